@@ -1,0 +1,415 @@
+.. ===========================================================================
+.. specification.rst   Moundridge-SCD block specification
+.. ===========================================================================
+
+=====================================
+Moundridge-SCD decoder slice (scd)
+=====================================
+
+1. Design
+=========
+
+Moundridge-SCD is one slice of an 800G staircase FEC line decoder. Sixteen
+slices decode the interleaved sub-streams of the line, and each slice takes
+one 2,048-bit block every 32 cycles of ``core_clk`` (1.0625 GHz), which is
+68 Gb/s of coded data. The code is a tiled-diagonal staircase code built on
+an extended BCH(256,239) component code. Every new row is decoded once by a
+soft-decision Chase pass as it arrives, and then sits in a window of 96
+syndromes where a hard-decision engine keeps working on it. The slice sends
+the oldest block's hard decisions seven blocks after it arrived.
+
+The block is hardened flat as the level ``scd`` with the top module
+``scd_top`` on ASAP7. It contains six units and eight
+``fakeregfile_128x64`` register-file macros, as the following table lists.
+
+=====  ======================  ==============================================
+Unit   Module                  Function
+=====  ======================  ==============================================
+a      ``scd_row_assembler``   input registers, framing, 128-LLR rows
+b      ``scd_tile_store``      eight SRAMs, address map, empty-slot masking
+c      ``scd_chase_engine``    Chase pass with ``NUM_PATTERNS`` kernels
+d      ``scd_hard_engine``     syndrome window, hard kernel, toggle table
+e      ``scd_output_reader``   output beats of the oldest block
+f      ``scd_apb_regs``        enable, counters, status, clock crossings
+=====  ======================  ==============================================
+
+The macro, the clock gate and the synchronizer are used only through the
+wrappers ``scd_sram_1r1w``, ``scd_clock_gate`` and ``scd_sync``.
+
+The parameter ``NUM_PATTERNS`` (N) sets the number of Chase test patterns.
+It is 8 in this design, and values from 4 to 16 are accepted. Throughput
+does not depend on it.
+
+2. Code structure
+=================
+
+2.1 Blocks, tiles and codewords
+-------------------------------
+
+A block has 16 rows of 128 bits. Tile column c (0 to 7) holds columns 16c
+to 16c+15 of every row, so one tile row is a 16-bit segment, and a block
+has 8 tile columns of 16 tile rows. Blocks are numbered in arrival order
+from 0, the first block after a core reset.
+
+Codeword (B, r) joins row r of block B with one tile-row segment from every
+tile column of the four blocks before it. Its 256 positions p are taken as
+the following table gives. Degree is the exponent of the position in the
+BCH code polynomial.
+
+=================================  ===========================================================  =====================
+Position p                         Bit                                                          Degree
+=================================  ===========================================================  =====================
+16c + j, c = 0..7, j = 0..15       block B-1-floor(c/2), tile column c, tile row (r+c) mod 16,  254 - p
+                                   lane j (row column 16c+j)
+128 + k, k = 0..126                block B, row r, column k                                     126 - k
+255                                block B, row r, column 127                                   overall parity
+=================================  ===========================================================  =====================
+
+Positions 0 to 127 are the diagonal part and positions 128 to 255 the row
+part of the codeword. Every bit lies in exactly two codewords: bit
+(block X, row t, column 16c+j) is position 128+16c+j of its row codeword
+(X, t), and position 16c+j of the diagonal codeword
+(X+1+floor(c/2), (t-c) mod 16). Each of the two is the other's crossing
+codeword for that bit.
+
+2.2 Component code
+------------------
+
+The component code is BCH(255,239) with t = 2 over GF(2^8), extended by an
+even overall parity bit. The field is built on the primitive polynomial
+x^8+x^4+x^3+x^2+1 (0x11D), with alpha = 0x02, and a field element is held
+with bit i as the coefficient of alpha^i. The generator is the product of
+the minimal polynomials of alpha and alpha^3, of degree 16.
+
+The encoder is systematic. Positions 0 to 238 carry information (the
+diagonal part from earlier blocks and row columns 0 to 110), positions 239
+to 254 (row columns 111 to 126) carry the BCH parity, and position 255 (row
+column 127) makes the number of ones in the codeword even. Each row
+therefore carries 111 information bits. An encoder starts a stream with
+four all-zero blocks of history (blocks -4 to -1).
+
+2.3 Syndromes
+-------------
+
+The syndrome of a 256-bit word h is three values::
+
+    S1 = sum over p = 0..254 of h[p] * alpha^(254-p)
+    S3 = sum over p = 0..254 of h[p] * alpha^(3*(254-p) mod 255)
+    P  = xor over p = 0..255 of h[p]
+
+A codeword has S1 = S3 = 0 and P = 0. The column of position p is its
+contribution when h[p] = 1: (alpha^(254-p), alpha^(3(254-p)), 1) for p up
+to 254 and (0, 0, 1) for p = 255. A syndrome is stored as 17 bits with S1
+in bits 7:0, S3 in bits 15:8 and P in bit 16.
+
+2.4 LLR format
+--------------
+
+An LLR is 4 bits in sign-magnitude form. Bit 3 is the sign and the hard
+decision (1 means a decoded 1), and bits 2:0 are the magnitude, 0 being the
+least reliable. In an input beat, the LLR of row column k (0 to 63 of the
+beat) occupies ``llr_in_data[4k+3:4k]``. In a store word, lane j (0 to 15)
+occupies bits 4j+3 to 4j.
+
+3. Decoding
+===========
+
+3.1 Bounded-distance kernel
+---------------------------
+
+The kernel decodes one syndrome (S1, S3, P) by the usual extended-BCH rules
+and returns either a failure or a set K of zero, one or two positions to
+flip. The cases are given in the following table, where log is the
+discrete logarithm to base alpha.
+
+=========================================  ==========  ==================================
+Syndrome                                   Parity P    Result K
+=========================================  ==========  ==================================
+S1 = 0, S3 = 0                             0           success, K empty
+S1 = 0, S3 = 0                             1           success, K = {255}
+S1 = 0, S3 != 0                            any         failure
+S1 != 0, S3 = S1^3                         1           success, K = {q}
+S1 != 0, S3 = S1^3                         0           success, K = {q, 255}
+S1 != 0, S3 != S1^3, Tr(c) = 0             0           success, K = {q1, q2}
+S1 != 0, S3 != S1^3, Tr(c) = 0             1           failure
+S1 != 0, S3 != S1^3, Tr(c) = 1             any         failure
+=========================================  ==========  ==================================
+
+Here q = 254 - log(S1). For two errors, c = S3 * S1^-3 + 1, and y0 is
+either root of y^2 + y + c = 0, which has two distinct nonzero roots y0 and
+y0+1 exactly when the trace Tr(c) = c + c^2 + c^4 + ... + c^128 is zero.
+The error locators are X1 = S1*y0 and X2 = S1*(y0+1), and the positions are
+q1 = 254 - log(X1) and q2 = 254 - log(X2) taken mod 255. Note that both
+locators are nonzero and distinct, so every two-error result names two
+distinct positions below 255.
+
+3.2 Chase pass
+--------------
+
+The Chase pass decodes each codeword of a decoded block (section 3.5) as
+its row arrives. With N test patterns it uses M = ceil(log2 N) least
+reliable positions. Its steps are:
+
+1. Take the hard decisions h[p] and magnitudes m[p] of all 256 positions,
+   with the toggle table merged into the diagonal part (section 3.7).
+2. Compute the syndrome S of h.
+3. Order the positions by magnitude, and by position where magnitudes are
+   equal, lowest first. The first M are the least-reliable positions
+   lambda_0 to lambda_(M-1).
+4. For each pattern k from 0 to N-1, let E_k hold lambda_m for every bit m
+   that is set in k. Run the kernel on S plus the columns of E_k. A
+   successful kernel gives the final flip set F_k = E_k xor K_k (positions
+   in both sets cancel) and the metric, the sum of m[p] over F_k.
+5. The successful pattern with the least metric wins, and of equal metrics
+   the lower k wins. Its flip set F is applied: the row part to the row
+   written back, the diagonal part to the diagonal words written back, and
+   each diagonal flip to the syndrome of its crossing codeword (section
+   3.4).
+6. If no pattern succeeds, the bits stand and the codeword is counted as
+   uncorrectable.
+
+A codeword of a block that is not decoded gets no Chase pass. Its row is
+written as received, its merged toggles are written back, and its window
+slot is written invalid.
+
+3.3 Chase latency and schedule
+------------------------------
+
+The Chase engine has a fixed latency L = 12 cycles. Cycle numbers in this
+specification count ``core_clk`` cycles. A beat is accepted in its accept
+cycle A0, the cycle in which it stands in the input registers, one cycle
+after the rising edge that sampled ``llr_in_data``. For codeword (B, r), T
+is the read cycle, the cycle in which the diagonal read address stands at
+the SRAM pins. Its events fall in the following cycles.
+
+=========================  ===========  =========================================================
+Event                      Cycle        Notes
+=========================  ===========  =========================================================
+beat 2r+1 of block B       T - 1        accept cycle, row r complete
+diagonal read              T            toggle-table lookup and entry release in the same cycle
+read data, toggle merge    T + 1        data captured at the end of the cycle
+row write                  T + L - 1    corrected row, all eight SRAMs, full word
+diagonal write             T + L        sign bits only, a tile column whose signs changed
+handover                   T + L        slot rebuilt, crossing updates of even tile columns
+handover complete          T + L + 1    crossing updates of odd tile columns
+=========================  ===========  =========================================================
+
+A codeword is in flight from cycle T to cycle T + L + 1, both included,
+whether or not its block is decoded. A write "in cycle t" takes effect at
+the end of t, so it is seen from cycle t + 1.
+
+3.4 Syndrome window
+-------------------
+
+The window holds the syndromes of the 96 most recently handed-over
+codewords. Codeword (B, r) has the global index n = 16B + r and uses slot
+n mod 96, that is 16 * (B mod 6) + r. A slot holds the syndrome (17 bits),
+a valid bit and a tag, B mod 8. Core reset clears every valid bit.
+
+The window accepts the following writes, each taking effect at the end of
+its cycle.
+
+=================  ==================================================  ========================================
+Write              Cycle                                               Effect
+=================  ==================================================  ========================================
+rebuild            T + L of codeword n                                 slot n mod 96: syndrome of the codeword
+                                                                       after its corrections (zero if the
+                                                                       Chase pass succeeded, the received
+                                                                       syndrome if it failed), tag B mod 8,
+                                                                       valid = block decoded
+Chase crossing     T + L (even c), T + L + 1 (odd c) of codeword n     syndrome of the crossing codeword xor
+update                                                                 the columns of its flipped bits
+hard own update    apply cycle of a hard decode (section 3.6)          syndrome xor the columns of the flips
+hard crossing      one and two cycles after the apply cycle            syndrome xor the column of the flipped
+update                                                                 bit in the crossing codeword
+=================  ==================================================  ========================================
+
+A Chase crossing update from tile column c of codeword (B, r) targets the
+codeword (B-1-floor(c/2), (r+c) mod 16) and carries the columns of
+positions 128+16c+j for every flipped lane j. A crossing update, from
+either engine, carries the block of its target. It is applied only if, in
+its own cycle, the target slot is valid, its tag equals that block mod 8,
+and no rebuild writes the slot in that cycle. Otherwise it is dropped.
+Updates that meet in one slot in one cycle are all applied.
+
+3.5 Framing, decoded blocks and resets
+--------------------------------------
+
+A block is 32 consecutive accepted beats, the first of which carries
+``llr_in_sob``. Beats 2r and 2r+1 carry columns 0 to 63 and 64 to 127 of
+row r. A beat is presented when ``llr_in_valid`` is high at a rising edge
+of ``core_clk``. Valid may be low between any two beats, which stalls the
+row assembly, the reads and the hard engine's visits, but not the Chase
+pipeline.
+
+The assembler expects beat 0 after reset and after every beat 31. A
+presented beat is handled as follows.
+
+=========================  ==========================  ======================================================
+Expected beat              ``llr_in_sob``              Outcome
+=========================  ==========================  ======================================================
+0                          1                           accepted as beat 0 of the next block
+0                          0                           discarded, framing error set, eligibility count cleared
+1 to 31                    0                           accepted as the expected beat
+1 to 31                    1                           accepted as the expected beat, sob ignored, framing
+                                                       error set
+=========================  ==========================  ======================================================
+
+A block is decoded when the eligibility count is at least 4 and the enable,
+as seen in the core, is high in the accept cycle of its beat 0. The
+eligibility count is cleared by core reset and by a discarded beat, and it
+counts the blocks begun since then, up to 4. The first four blocks after a
+core reset or after a discarded beat are therefore never decoded, because
+their diagonal parts would read blocks that do not belong to the stream.
+Their bits can still be corrected later by the diagonal codewords of
+decoded blocks and by the hard engine. A discarded beat does not change the
+block numbering, so the output sequence carries on.
+
+Beats sampled at the first two rising edges of ``core_clk`` after
+``core_rst_n`` rises are ignored, because the core reset is released
+through a two-stage synchronizer. The first beat that can be accepted is
+the one sampled at the third rising edge.
+
+3.6 Hard engine
+---------------
+
+The hard engine decodes one window slot per accepted beat with one kernel.
+In the accept cycle A0 of beat k of block B, it starts a visit of codeword
+
+* n - 7 for odd k, where n = 16B + (k-1)/2 (the first pass), and
+* n - 23 for even k, where n = 16B + k/2 (the second pass).
+
+A visit of a negative index does nothing. The slot is read in cycle V =
+A0 + 1, and the decode applies or is skipped in cycle A = V + 5. The first
+pass comes right after the handover, and the second after the crossing
+codewords of tile columns 0 and 1 have been handed over and before those of
+tile columns 2 and 3 are read, when input arrives without gaps.
+
+A decode of codeword (X, r), read from slot s in cycle V, is applied in
+cycle A only if all of the following hold:
+
+1. In cycle V the slot was valid with the tag X mod 8.
+2. The kernel succeeded with at least one flip.
+3. No rebuild, applied crossing update or applied hard update wrote slot s
+   in cycles V to A-1, and no rebuild or applied Chase crossing update
+   writes it in cycle A.
+4. No hard crossing update is due in cycle A.
+5. Every flipped bit lies in a block Y with Y >= 0 (written since the core
+   reset) and Y >= Bref - 6, where Bref is the block of the latest beat
+   accepted in or before cycle A (newer than the block being output).
+6. No flipped bit of the row part (p >= 128) has its crossing codeword in
+   flight in cycle A.
+7. The toggle table can take every flip (section 3.7).
+
+A flipped position p maps to a stored bit as the table in section 2.1
+gives. An applied decode toggles each flipped bit through the toggle table
+in cycle A, XORs the columns of its flips into slot s in cycle A, and
+schedules one crossing update for each flip, the lower position in cycle
+A+1 and the higher in cycle A+2. A crossing update for position p >= 128
+targets codeword (X+1+floor(c/2), (r-c) mod 16) at position 16c+j, with c
+= floor((p-128)/16) and j = (p-128) mod 16. One for position p < 128
+targets codeword (X-1-floor(c/2), (r+c) mod 16) at position 128+p, with c
+= floor(p/16). The hard engine's crossing updates obey the same apply rule
+as the Chase engine's (section 3.4).
+
+With these rules every valid slot holds the syndrome of the stored bits,
+with pending toggles taken as stored.
+
+3.7 Toggle table
+----------------
+
+Every read slot of every SRAM is booked, so a hard flip cannot read its
+word and write it back. Each tile column has a table of 8 entries, each
+with a valid bit, a word address (7 bits) and a 16-bit toggle mask.
+
+In the read cycle of every read (diagonal or output), the table of each
+tile column is searched for the read address. A matching entry's mask is
+XORed into the sign bits of the word read, in the cycle after, and the
+entry is freed at the end of the read cycle. The codeword's diagonal write
+then stores the merged signs, and an output read sends them.
+
+An applied hard decode inserts its flips at the end of its apply cycle. A
+flip whose word address matches a valid entry XORs its lane into that
+entry's mask, and the entry stays valid even if the mask becomes zero. A
+flip to any other word takes the free entry with the lowest index, and two
+flips to one word share one entry. The table can take the decode when, in
+every tile column, the entries it needs are no more than the entries that
+are free at the start of the apply cycle. Core reset frees every entry.
+
+3.8 Output
+----------
+
+When beat k of block B is accepted and B >= 7, beat k of block B-7 is sent:
+beat 2t carries columns 0 to 63 and beat 2t+1 columns 64 to 127 of row t,
+one sign a bit, with column c of the beat in ``dec_out_data[c]``. Row t of
+block B-7 is read from all eight SRAMs in the cycle after the accept cycle
+of beat 2t, with the toggle table merged. The output beat leaves the
+output registers exactly four cycles after the accept cycle of its input
+beat, that is, the beat sampled at ``llr_in_*`` on rising edge e appears
+on ``dec_out_*`` after rising edge e+4. ``dec_out_sob`` is high with beat
+0. The first seven blocks after a core reset produce no output, and input
+that stops leaves the last seven blocks inside until more blocks arrive.
+
+3.9 Counters
+------------
+
+The corrected-bit counter adds the size of every applied flip set: |F| of
+each successful Chase pass and the number of flips of each applied hard
+decode. The uncorrectable counter counts the codewords of decoded blocks
+whose Chase pass found no successful pattern. Both are 32 bits and wrap.
+The framing-error bit is sticky. All three live in the core domain, and a
+core reset clears them.
+
+4. Tile store
+=============
+
+SRAM c holds tile column c of the last eight blocks. The tile row t of
+block B is at word address 16 * (B mod 8) + t, with lane j in bits 4j+3 to
+4j. Each SRAM serves one read and one write a cycle, booked as the
+following table gives.
+
+==========  ====================================================  ================================
+Port        Use                                                   Cycle
+==========  ====================================================  ================================
+read        diagonal read of codeword (B, r), SRAM c at block     T, after beat 2r+1
+            B-1-floor(c/2), tile row (r+c) mod 16
+read        output read of block B-7, tile row t                  cycle after the accept of beat 2t
+write       row write, block B, tile row r, full word             T + L - 1
+write       diagonal write, sign bits of the diagonal word        T + L
+==========  ====================================================  ================================
+
+A read of a block slot that has not been written since the last core reset
+returns zero. A row of block B-1 is written at T + L - 1 after its own read
+and read again by block B no sooner than 30 cycles after that read, which
+leaves 19 cycles of margin at L = 12. The Chase pass of block B writes
+diagonal flips into blocks B-1 to B-4, which nothing reads again until
+output, and no address is read and written in the same cycle.
+
+5. Registers and ports
+======================
+
+The ports and the APB register map are specified in the interface
+document (Moundridge-SCD interface, sections 1 and 2).
+
+6. Clocks, resets and modes
+===========================
+
+=================  ===========  =========================  =====================
+Clock (SDC name)   Source port  Mode func                  Mode shift
+=================  ===========  =========================  =====================
+``core_clk``       core_clk     0.941 ns                   10 ns
+``apb_clk``        apb_pclk     10 ns, asynchronous        10 ns
+=================  ===========  =========================  =====================
+
+Both resets are asserted asynchronously and released through a
+two-stage ``scd_sync`` in their own domain. Every other register has a
+synchronous reset or none. A core reset alone clears the decoding state
+(window valid bits, toggle entries, framing, eligibility count, block
+numbering, counters and the output beat) and leaves the APB registers as
+they were. An APB reset alone clears the APB registers, so the enable falls
+and blocks begun after the core sees it are not decoded; the core keeps
+decoding and counting. Clock gates are held open while their domain's reset
+is asserted, so every synchronous reset sees a clock edge.
+
+Clock gating uses the ICG cell with its test enable on ``scan_en``. In the
+shift mode every scan flop shifts through one of 16 chains at 10 ns.
