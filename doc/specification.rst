@@ -294,12 +294,22 @@ cycle A only if all of the following hold:
    in cycles V to A-1, and no rebuild or applied Chase crossing update
    writes it in cycle A.
 4. No hard crossing update is due in cycle A.
-5. Every flipped bit lies in a block Y with Y >= 0 (written since the core
-   reset) and Y >= Bref - 6, where Bref is the block of the latest beat
-   accepted in or before cycle A (newer than the block being output).
-6. No flipped bit of the row part (p >= 128) has its crossing codeword in
-   flight in cycle A.
-7. The toggle table can take every flip (section 3.7).
+5. The toggle table can take every flip (section 3.7).
+
+The visit schedule guarantees two further rules, which are therefore not
+checked in the apply cycle. First, every flipped bit lies in a block Y with
+Y >= 0 (written since the core reset) and Y >= Bref - 6, where Bref is the
+block of the latest beat accepted in or before cycle A, so a flip never
+reaches a block whose output has begun. A visit reaches back at most 23
+codewords, and the apply cycle comes at most three codewords later, so
+Bref is at most X+2, while the diagonal part reaches back to X-4, and only
+blocks from the fifth after a reset or a discarded beat are decoded.
+Second, no flipped bit of the row part (p >= 128) has its crossing
+codeword in flight in cycle A. That crossing codeword is n+15 or later.
+At a first pass it has not been read by cycle A, and at a second pass
+n+15 and n+16 have completed their handover by cycle V, while n+29 is read
+no sooner than eight cycles after cycle A. The reference model stops with
+an error if either rule is ever broken.
 
 A flipped position p maps to a stored bit as the table in section 2.1
 gives. An applied decode toggles each flipped bit through the toggle table
@@ -353,7 +363,7 @@ that stops leaves the last seven blocks inside until more blocks arrive.
 3.9 Counters
 ------------
 
-The corrected-bit counter adds the size of every applied flip set: |F| of
+The corrected-bit counter adds the size of every applied flip set: the size of F for
 each successful Chase pass and the number of flips of each applied hard
 decode. The uncorrectable counter counts the codewords of decoded blocks
 whose Chase pass found no successful pattern. Both are 32 bits and wrap.

@@ -1,0 +1,349 @@
+.. ===========================================================================
+.. model.rst   reference model and test cases of scd
+.. ===========================================================================
+
+==================================
+Moundridge-SCD reference model
+==================================
+
+1. Design
+=========
+
+The reference model describes ``scd_top`` at its ports, one core cycle at a
+time. For every cycle it takes ``core_rst_n``, the three ``llr_in_*`` inputs
+and the enable as the core sees it, and it gives ``dec_out_*`` for that
+cycle. After the last cycle it gives the values of ``CORRECTED``,
+``UNCORRECT`` and ``FRAMING``. It follows the specification (Moundridge-SCD
+decoder slice, sections 2 to 4) step by step, with L = 12 and N = 8 unless
+told otherwise.
+
+The model holds the eight SRAMs as 128 words of 16 LLRs each and writes them
+in the cycles that the specification books: the corrected row at T + L - 1,
+and the sign bits of a diagonal word at T + L when a Chase flip or a merged
+toggle changed them. The window, the toggle tables, the empty-slot flags and
+the in-flight codewords are held the same way. A schedule fault in the
+specification therefore shows as a wrong output, a window slot that
+disagrees with the store, or a model hazard, rather than being hidden by a
+shortcut. The model is written in Python 3.11 with the standard library
+only, in the modules listed in the following table.
+
+=================  ============================================================
+Module             Contents
+=================  ============================================================
+``gf256.py``       GF(2^8) on 0x11D: exponent and log tables, trace, roots of
+                   y^2 + y + c
+``bch.py``         generator, syndrome columns, systematic encoder, kernel
+                   ``kernel(syndrome)`` and Chase pass ``chase(llrs, patterns)``
+``staircase.py``   position map, crossing codewords, staircase encoder
+``channel.py``     BPSK over AWGN, quantisation, error injection
+``scd_model.py``   decoder class ``Decoder`` with ``step()``, vector files,
+                   self-checks, command line
+``make_cases.py``  case builder and writer of the test vectors
+=================  ============================================================
+
+The kernel returns the flip set, or ``None`` for a failure, together with the
+name of the kernel table row that decided it. The Chase pass returns the
+syndrome, the least reliable positions, the winning pattern, its flip set and
+metric, and the outcome of every pattern. Both can be called on their own for
+unit checks of the kernels and the Chase engine.
+
+2. Readings of the specification
+================================
+
+Where the specification leaves a point open, the model takes the reading in
+the following table.
+
+==================================  ==========================================================
+Point                               Reading in the model
+==================================  ==========================================================
+core reset                          A line with ``core_rst_n`` low clears the core state at its
+                                    rising edge and drops every codeword, visit, update and
+                                    output beat in flight. SRAM writes of the cycle before
+                                    still land, and the SRAM contents stay.
+row write                           The received magnitudes are written back, and only the
+                                    signs of the Chase flips change.
+diagonal write                      Made for a tile column with a Chase flip or a matching
+                                    toggle entry, even one whose mask is zero.
+hard crossing updates               A single flip sends its update in cycle A + 1. An update
+                                    counts as due for condition 4 even if it is dropped later.
+new toggle entry                    The lowest entry that was free at the start of the apply
+                                    cycle.
+blind edges                         The two rising edges after release, whether or not a beat
+                                    is presented on them.
+counters                            A Chase pass counts at handover (T + L), a hard decode in
+                                    its apply cycle.
+NUM_PATTERNS not a power of two     M = ceil(log2 N), with patterns 0 to N - 1.
+==================================  ==========================================================
+
+3. Operation
+============
+
+The model and the cases are run with the commands in the following table,
+from the repository root. Every command exits non-zero on a failure.
+
+==================================================  =========================================
+Command                                             Function
+==================================================  =========================================
+``python3 model/scd_model.py --selftest``           self-checks of the model, about 4 s
+``python3 model/make_cases.py``                     writes all cases into ``tests/cases``,
+                                                    about 15 s
+``python3 model/scd_model.py CASE.in.hex --check``  reruns one case and compares its
+                                                    ``.out.hex`` and ``.final.hex``
+``python3 model/scd_model.py CASE.in.hex --trace``  prints the internal events of every cycle
+``--patterns N``                                    runs the decoder with NUM_PATTERNS = N
+==================================================  =========================================
+
+The self-checks cover the generator polynomial (0x16F63), zero syndromes of
+random and staircase codewords, the kernel on every single and double error
+position of random codewords, the kernel failure rows, a known three-error
+Chase pattern with its LRP order, a clean stream that must come back
+unchanged, and a stream at a raw BER of 4e-3 whose decoded blocks must carry
+at most a quarter of the raw errors.
+
+While it writes the cases, ``make_cases.py`` also checks the model. Every
+fourth cycle, each valid window slot that the hard engine can still visit,
+and that no in-flight codeword or pending hard update touches, is compared
+with the syndrome of its bits as stored, with pending toggles applied. A
+read of a word that was not written since the core reset, two reads or two
+writes of one SRAM in one cycle, a read and a write of one address, two hard
+updates in one cycle, and a toggle insert that meets a release of the same
+word all stop the run. The crafted codewords must decode as predicted, and no
+beat 0 may be accepted within 120 cycles after an APB command.
+
+4. Trace
+========
+
+With ``--trace`` every line starts with the cycle number, followed by one
+event, so ``grep '^1234 '`` gives one cycle and ``grep ' decode '`` one kind
+of event. Codewords are written as ``cw=B.r``. The events are listed in the
+following table.
+
+==================  ==========================================================
+Event               Meaning
+==================  ==========================================================
+``reset``           first cycle with ``core_rst_n`` low
+``blind``           beat presented on one of the two blind edges, ignored
+``accept``          accepted beat, with its block, beat and decode flag
+``discard``         beat at expected beat 0 without sob
+``framing``         sob on an expected beat 1 to 31
+``chase``           diagonal read of a codeword (T): syndrome, LRPs, winner,
+                    flip set, metric and the kernel row of every pattern
+``row-write``       corrected row written (T + L - 1)
+``diag-write``      sign bits of a diagonal word written (T + L)
+``rebuild``         window slot written at handover (T + L)
+``xupd``            crossing update, Chase or hard, applied or dropped with
+                    the reason (invalid slot, tag, rebuild)
+``visit``           hard visit started, with its read and apply cycles
+``vread``           window slot read by a visit (V), with the kernel row
+``decode``          hard decode applied with its flips, or skipped with the
+                    lowest failing condition and the list of all that failed
+``toggle-insert``   flip merged into a toggle entry
+``toggle-release``  entry freed by a diagonal or output read
+``out-read``        row of block B - 7 read for output
+``out``             output beat, with block, beat and data
+==================  ==========================================================
+
+5. Channel and quantisation
+===========================
+
+Every case starts from the staircase encoder with four all-zero history
+blocks and random information bits from a seeded generator, so the vectors
+are the same on every run. The encoder keeps its history through a core
+reset of the decoder, as the line would.
+
+The noisy cases send bit 0 as +1 and bit 1 as -1 and add white Gaussian
+noise of deviation sigma to every bit. Sigma is set from the raw bit error
+rate p of the hard decisions by sigma = 1 / Q^-1(p), and Eb/N0 = 1 / (2 R
+sigma^2) with the code rate R = 111/128. A received sample y is quantised to
+a sign of 1 for y < 0 and a magnitude of ``min(7, floor(4 * abs(y)))``, in
+steps of a quarter of the noiseless amplitude.
+
+The crafted cases use a channel without noise, in which every bit is right
+and every magnitude is drawn evenly from a stated range. Errors are then
+injected as a wrong sign with a chosen magnitude, and weak bits as a right
+sign with a chosen low magnitude. The channels are given in the following
+table.
+
+=============  ===========================  ==================
+Case           Channel                      Eb/N0
+=============  ===========================  ==================
+workload       AWGN, raw BER 4.0e-3         6.08 dB
+gaps           AWGN, raw BER 4.0e-3         6.08 dB
+dense          10 crafted blocks, then      4.94 dB
+               AWGN at raw BER 1.0e-2
+kernel         no noise, magnitudes 4 to 7  -
+enable         AWGN, raw BER 3.0e-3         6.39 dB
+core_reset     AWGN, raw BER 3.0e-3, with   6.39 dB, 3.10 dB
+               blocks 17 to 30 at 3.0e-2
+blind          AWGN, raw BER 3.0e-3         6.39 dB
+apb_reset      AWGN, raw BER 3.0e-3         6.39 dB
+framing        AWGN, raw BER 3.0e-3         6.39 dB
+toggle_full    no noise, magnitudes 5 to 7  -
+flood          AWGN, raw BER 3.0e-2         3.10 dB
+=============  ===========================  ==================
+
+6. Test vectors
+===============
+
+Each case NAME has three files in ``tests/cases``, as the following table
+gives. Line i of the first two files belongs to core cycle i, the cycle after
+rising edge i of ``core_clk``.
+
+===================  ==========================================================
+File                 Contents
+===================  ==========================================================
+``NAME.in.hex``      66 hex digits a line: ``apb_cmd[3:0]``, 1'b0,
+                     ``core_rst_n``, ``llr_in_valid``, ``llr_in_sob``,
+                     ``llr_in_data[255:0]``, to be sampled at rising edge i
+``NAME.out.hex``     17 hex digits a line: 2'b0, ``dec_out_valid``,
+                     ``dec_out_sob``, ``dec_out_data[63:0]`` as driven after
+                     rising edge i, all zero while ``dec_out_valid`` is low
+``NAME.final.hex``   four lines of 8 hex digits: the number of cycles,
+                     ``CORRECTED``, ``UNCORRECT`` and ``FRAMING``
+===================  ==========================================================
+
+The command codes of ``apb_cmd`` are listed in the following table. The
+testbench starts the action on the APB side in the cycle of its line.
+
+====  ==============================================================
+Code  Action
+====  ==============================================================
+0     none
+1     write ``CTRL`` = 1
+2     write ``CTRL`` = 0
+3     ``apb_presetn`` low for 5 APB cycles, then write ``CTRL`` = 1 in
+      the first APB cycle after it rises
+====  ==============================================================
+
+The model takes the enable at a beat 0 sampled at edge e to be the value left
+by the last command on a line at or before e - 120, and 0 before the first
+command. No case places a beat 0 within 120 cycles after a command, so the
+crossing delay of the enable never decides a result. Every case holds
+``core_rst_n`` low on lines 0 to 3 and ends with 48 idle cycles, so the
+registers have settled when the testbench reads them. In the idle cycles of
+the gaps and dense cases, ``llr_in_data`` and ``llr_in_sob`` carry random
+values with ``llr_in_valid`` low.
+
+7. Cases
+========
+
+The eleven cases are listed in the following table. Together they take
+18,802 cycles.
+
+=============  ======  ======  ===============================================================
+Case           Cycles  Blocks  Content
+=============  ======  ======  ===============================================================
+workload       3,692   110     sustained stream without gaps, enable written in cycle 0
+gaps           3,525   50      1 to 5 idle cycles after a quarter of the beats, 20 to 80
+                               between a fifth of the blocks
+dense          2,245   44      two crafted late crossing updates (section 9), then raw BER
+                               1e-2 with 1 or 2 idle cycles after 40% of the beats
+kernel         684     16      every row of the kernel table on pattern 0, three-error words
+                               decoded through an LRP, LRP ties, a metric tie
+enable         1,954   30      enable changed at a block boundary, between two beats, one
+                               cycle after a beat 0 and in gaps, block 15 alone disabled
+                               between decoded blocks, and a short pulse that no block sees
+core_reset     1,473   41      core reset of 6 cycles inside block 16 with beats still
+                               presented, first sob on the third edge after release, then
+                               14 blocks at raw BER 3e-2
+blind          1,135   28      sob on the second edge after release, at power-on and after a
+                               mid-traffic reset, each followed by 31 discarded beats
+apb_reset      1,223   27      APB reset inside block 12 and one cycle after beat 0 of
+                               block 20
+framing        1,119   27      sob on beat 9, a block one beat short, a block without sob
+toggle_full    620     14      16 hard flips into SRAM 0 of block 3, of which 8 fit the table
+flood          1,132   30      raw BER 3e-2 throughout
+=============  ======  ======  ===============================================================
+
+The kernel case places its codewords so that their diagonal parts are clean,
+and the case builder predicts each Chase result before the run. Pattern 0 sees
+each kernel row: K empty, {255}, {q}, {q, 255}, {q1, q2}, two roots with odd
+parity, Tr(c) = 1 with three and four errors, and S1 = 0 with S3 != 0. Two
+three-error codewords have one error at magnitude 1 and are decoded by
+pattern 1. Two codewords have four weak bits of equal magnitude with the
+error on the lowest or on the highest of them, so only the lower three are
+least reliable. One codeword is at distance three from two codewords, reached
+by patterns 1 and 2 at equal metric, and pattern 1 must win.
+
+In the toggle_full case, each codeword (4, r) has one error in block 3 and
+two in its own tile column 0 and fails its Chase pass. Codeword (5, r)
+corrects the two, and the second hard pass of (4, r) then flips the block 3
+bit. Those entries stay until block 3 is sent, so the table of SRAM 0 fills
+after eight decodes and the next eight are skipped.
+
+8. Results
+==========
+
+The model gives the figures in the following table. A skipped decode is
+counted under the lowest-numbered apply condition that failed, in the order
+of section 3.6 of the specification. The register values are those after the
+last cycle, so they count from the last core reset.
+
+=============  =======  =====  ======  =======  ===============================  ====  =========  =========
+Case           Decoded  Chase  Chase   Hard     Skipped, condition 1 to 5        Peak  CORRECTED  UNCORRECT
+               blocks   ok     failed  applied
+=============  =======  =====  ======  =======  ===============================  ====  =========  =========
+workload       106      1696   0       34       128, 3327, 0, 1, 0               3     994        0
+gaps           46       736    0       9        128, 1433, 0, 0, 0               2     449        0
+dense          40       625    15      126      128, 1082, 1, 4, 37              8     1226       15
+kernel         12       191    1       11       128, 343, 0, 0, 0                5     78         1
+enable         21       336    0       0        288, 642, 0, 0, 0                0     155        0
+core_reset     33       501    11      51       256, 853, 0, 14, 53              8     846        11
+blind          20       308    0       2        256, 561, 0, 0, 0                1     81         0
+apb_reset      23       368    0       3        128, 703, 0, 0, 0                2     162        0
+framing        15       240    0       0        384, 450, 0, 0, 0                0     128        0
+toggle_full    10       144    16      8        128, 274, 0, 0, 8                8     40         16
+flood          26       392    24      94       128, 585, 0, 23, 100             8     1457       24
+=============  =======  =====  ======  =======  ===============================  ====  =========  =========
+
+``FRAMING`` ends at 1 in the blind and framing cases and at 0 in the others.
+In the core_reset and blind cases the counts of blocks, Chase passes and hard
+decodes include the blocks before the mid-traffic reset.
+
+The output was compared with the encoder's data for every block that was
+sent whole, as the following table gives. Decoded blocks are those whose own
+rows got a Chase pass. The other blocks are the first four after a reset or
+a discarded beat and the disabled ones, whose bits are corrected only through
+the diagonal codewords of later blocks.
+
+=============  =============  =======  ===========  ===========  =======  =========
+Case           Blocks         Bits     Raw errors   Raw BER      After    After BER
+=============  =============  =======  ===========  ===========  =======  =========
+workload       decoded        202,752  776          3.8e-3       55       2.7e-4
+workload       first four     8,192    27           3.3e-3       12       1.5e-3
+gaps           decoded        79,872   329          4.1e-3       12       1.5e-4
+gaps           first four     8,192    29           3.5e-3       8        9.8e-4
+dense          decoded        67,584   602          8.9e-3       492      7.3e-3
+core_reset     decoded        37,440   676          1.8e-2       936      2.5e-2
+flood          decoded        38,912   1,198        3.1e-2       1,847    4.7e-2
+=============  =============  =======  ===========  ===========  =======  =========
+
+At a raw BER of 4e-3 the decoder cuts the errors of the decoded blocks by a
+factor of 14 (workload) and 27 (gaps). Of the 67 errors left in the workload
+output, 48 are bits that were received right and flipped by a miscorrection.
+A test pattern with an odd number of flips turns a three-error word into one
+of even parity, and the kernel decodes half of all even-parity syndromes
+(0.50 measured on random four-error words), so a word whose errors miss the
+LRPs is more often miscorrected than reported as uncorrectable. At 1e-2 the
+decoder still gains a little, and at 3e-2 it sends more errors than it
+received.
+
+9. Apply condition coverage
+===========================
+
+The following table gives, for each apply condition of the hard engine,
+where it decides a skip.
+
+=========  =======================================  ==============================================
+Condition  Deciding skips                           Note
+=========  =======================================  ==============================================
+1          every case                               visits of blocks that are not decoded
+2          every case                               kernel failure or empty flip set
+3          dense (1)                                only in the crafted late crossing update
+4          workload, dense, core_reset, flood       a crossing update of an earlier decode is due
+5          dense, core_reset, toggle_full, flood    full toggle table
+=========  =======================================  ==============================================
+
+The two rules that the visit schedule guarantees (the block age of every
+flip, and no crossing codeword in flight) are asserted in every cycle in
+which a decode of a valid slot has flips. No case breaks them.

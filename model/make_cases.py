@@ -1,0 +1,781 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py   testbench vectors for tests/cases
+# =============================================================================
+
+import argparse
+import os
+import random
+import sys
+import time
+from collections import Counter
+
+import bch
+import channel
+import scd_model
+import staircase
+from scd_model import BEATS_PER_BLOCK, ENABLE_DELAY, MASK64, MASK256
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR  = os.path.join(REPOSITORY, "tests", "cases")
+
+RESET_CYCLES = 4
+FIRST_BEAT   = 124
+TAIL_CYCLES  = 48
+CHECK_EVERY  = 4
+
+CMD_NONE      = 0
+CMD_ENABLE    = 1
+CMD_DISABLE   = 2
+CMD_APB_RESET = 3
+
+WORKLOAD_BER = 4e-3
+GAPS_BER     = 4e-3
+LIGHT_BER    = 3e-3
+DENSE_BER    = 1e-2
+FLOOD_BER    = 3e-2
+
+# -----------------------------------------------------------------------------
+# Case builder
+# -----------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.seed = seed
+        self.random = random.Random(seed)
+        self.encoder = staircase.StaircaseEncoder(seed)
+        self.sent = []
+        self.received = []
+        self.lines = []
+        self.sources = []
+        self.pending_command = CMD_NONE
+        self.crafted = {}
+        self.decodes = {}
+        self.link = None
+        self.link_label = ""
+
+    # Stream content
+
+    def awgn(self, ber):
+        sigma = channel.sigma_for_ber(ber)
+        self.link = channel.AwgnChannel(self.seed + 1, sigma)
+        self.link_label = "AWGN, raw BER %.1e (Eb/N0 %.2f dB)" % (
+            ber, channel.ebn0_for_sigma(sigma))
+
+    def clean(self, low, high):
+        self.link = channel.CleanChannel(self.seed + 1, low, high)
+        self.link_label = "no noise, magnitudes %d to %d, crafted errors" % (low, high)
+
+    def new_blocks(self, count, link=None):
+        link = link or self.link
+        indices = []
+        for _ in range(count):
+            rows = self.encoder.next_block()
+            self.sent.append(rows)
+            self.received.append([link.row(bits) for bits in rows])
+            indices.append(len(self.sent) - 1)
+        return indices
+
+    def flip(self, block, row, column, magnitude):
+        channel.inject_error(self.received[block], self.sent[block], row, column, magnitude)
+
+    def weaken(self, block, row, column, magnitude):
+        channel.inject_magnitude(self.received[block], self.sent[block], row, column,
+                                 magnitude)
+
+    def beat_data(self, block, beat):
+        return (self.received[block][beat // 2] >> (256 * (beat % 2))) & MASK256
+
+    # Timeline, one line per core cycle
+
+    @property
+    def now(self):
+        return len(self.lines)
+
+    def _line(self, rst_n, valid, sob, data, source=None):
+        self.lines.append((self.pending_command, rst_n, valid, sob, data))
+        self.sources.append(source)
+        self.pending_command = CMD_NONE
+
+    def command(self, code):
+        """APB command on the next line; returns that line's cycle."""
+        if self.pending_command:
+            raise ValueError("two commands on one line")
+        self.pending_command = code
+        return self.now
+
+    def settle(self, command_cycle):
+        """Idle until a beat 0 may follow the command."""
+        self.idle_until(command_cycle + ENABLE_DELAY)
+
+    def idle(self, cycles, garbage=False):
+        for _ in range(cycles):
+            if garbage:
+                self._line(1, 0, self.random.getrandbits(1), self.random.getrandbits(256))
+            else:
+                self._line(1, 0, 0, 0)
+
+    def idle_until(self, cycle):
+        self.idle(max(0, cycle - self.now))
+
+    def reset(self, cycles, traffic=()):
+        """core_rst_n low, with (block, beat) pairs still presented meanwhile."""
+        traffic = list(traffic)
+        for index in range(cycles):
+            if index < len(traffic):
+                block, beat = traffic[index]
+                self._line(0, 1, int(beat == 0), self.beat_data(block, beat), (block, beat))
+            else:
+                self._line(0, 0, 0, 0)
+
+    def beat(self, block, beat, sob=None):
+        if sob is None:
+            sob = int(beat == 0)
+        self._line(1, 1, sob, self.beat_data(block, beat), (block, beat))
+
+    def block(self, block, beats=range(BEATS_PER_BLOCK), gap=None, sob_beats=(0,),
+              gap_after=None):
+        for beat in beats:
+            self.beat(block, beat, int(beat in sob_beats))
+            if gap:
+                self.idle(gap(), garbage=True)
+            if gap_after and beat in gap_after:
+                self.idle(gap_after[beat])
+
+    def stream(self, blocks, gap=None, block_gap=None):
+        for block in blocks:
+            self.block(block, gap=gap)
+            if block_gap:
+                self.idle(block_gap(), garbage=gap is not None)
+
+    def start(self):
+        """Enable, core reset for the first cycles, then idle until beat 0 may come."""
+        self.command(CMD_ENABLE)
+        self.reset(RESET_CYCLES)
+        self.idle_until(FIRST_BEAT)
+
+    # Crafted codewords
+
+    def expect(self, block, row, label, check):
+        self.crafted[(block, row)] = (label, check)
+
+    def expect_decode(self, block, row, pass_number, failing):
+        self.decodes[(block, row, pass_number)] = failing
+
+    def attempt(self):
+        """Start a trial edit of the received LLRs; returns the copy to restore."""
+        saved = self.received
+        self.received = [list(rows) for rows in saved]
+        return saved
+
+    def predicted_llrs(self, block, row, raw_blocks=()):
+        """Codeword LLRs with stored signs taken as sent, except in raw_blocks."""
+        llrs = []
+        for position in range(bch.POSITIONS):
+            source_block, source_row, column = staircase.bit_location(block, row, position)
+            if source_block < 0:
+                llrs.append(0)
+                continue
+            llr = channel.get_llr(self.received[source_block][source_row], column)
+            if position < staircase.ROW_COLUMNS and source_block not in raw_blocks:
+                bit = self.sent[source_block][source_row] >> column & 1
+                llr = channel.make_llr(bit, llr & 7)
+            llrs.append(llr)
+        return llrs
+
+    def chase(self, block, row, raw_blocks=()):
+        return bch.chase(self.predicted_llrs(block, row, raw_blocks))
+
+
+def random_gaps(rng, chance, low, high):
+    def gap():
+        return rng.randint(low, high) if rng.random() < chance else 0
+    return gap
+
+
+# -----------------------------------------------------------------------------
+# Streams at a fixed channel
+# -----------------------------------------------------------------------------
+
+
+def case_workload():
+    case = Case("workload", 1001, "sustained stream of 110 blocks without gaps")
+    case.awgn(WORKLOAD_BER)
+    blocks = case.new_blocks(110)
+    case.start()
+    case.stream(blocks)
+    return case
+
+
+def case_gaps():
+    case = Case("gaps", 1002, "random gaps between beats and between blocks")
+    case.awgn(GAPS_BER)
+    blocks = case.new_blocks(50)
+    case.start()
+    case.stream(blocks, gap=random_gaps(case.random, 0.25, 1, 5),
+                block_gap=random_gaps(case.random, 0.2, 20, 80))
+    return case
+
+
+def case_flood():
+    case = Case("flood", 1011, "uncorrectable flood at very high BER")
+    case.awgn(FLOOD_BER)
+    blocks = case.new_blocks(30)
+    case.start()
+    case.stream(blocks)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Hard engine collisions
+# -----------------------------------------------------------------------------
+
+
+def _late_update(case, block, row):
+    """Second hard pass of (block, row) whose crossing updates reach (block+1, row).
+
+    Codeword (block, row) fails its Chase pass with errors in row columns j1
+    and j2 (tile column 0) and one relay error in tile column 1. The Chase
+    pass of (block+1, row-1) corrects the relay error, so the second pass of
+    (block, row) flips j1 and j2. Codeword (block+1, row) holds j1, j2 and an
+    error of its own and also fails, so the two crossing updates land on it
+    around its first-pass read one beat later.
+    """
+    newer = block + 1
+    for _ in range(5000):
+        saved = case.attempt()
+        first, second = sorted(case.random.sample(range(16), 2))
+        relay_column = 16 + case.random.randrange(16)
+        newer_column = 32 + case.random.randrange(16)
+        for column in (first, second, relay_column):
+            case.flip(block, row, column, 7)
+        case.flip(newer, row, newer_column, 7)
+        older_result = case.chase(block, row, raw_blocks=(block,))
+        relay_result = case.chase(newer, row - 1, raw_blocks=(block,))
+        newer_result = case.chase(newer, row, raw_blocks=(block,))
+        if not older_result.success and not newer_result.success and \
+                relay_result.success and relay_result.flips == (relay_column,):
+            break
+        case.received = saved
+    else:
+        raise RuntimeError("dense: no error pattern for %d.%d" % (block, row))
+    case.expect(block, row, "Chase fails", lambda result: not result.success)
+    case.expect(newer, row - 1, "corrects the relay error",
+                lambda result, c=relay_column: result.flips == (c,))
+    case.expect(newer, row, "Chase fails", lambda result: not result.success)
+    case.expect_decode(block, row, 2, ())
+
+
+def case_dense():
+    case = Case("dense", 1003, "hard visits meet handovers and crossing updates")
+    clean = case.new_blocks(10, channel.CleanChannel(case.seed + 2, 5, 7))
+    case.awgn(DENSE_BER)
+    noisy = case.new_blocks(34)
+    case.link_label += ", after 10 crafted blocks without noise"
+
+    # A gap of 6 idle cycles inside row (6, 10) makes the second crossing update
+    # of (5, 3) land in the read cycle of the first pass of (6, 3), which is
+    # then skipped by condition 3. With 8 idle cycles inside row (8, 12) both
+    # updates land before the read, and the first pass of (8, 5) applies.
+    _late_update(case, 5, 3)
+    case.expect_decode(6, 3, 1, (3,))
+    _late_update(case, 7, 5)
+    case.expect_decode(8, 5, 1, ())
+
+    case.start()
+    case.stream(clean[:6])
+    case.block(clean[6], gap_after={20: 6})
+    case.stream(clean[7:8])
+    case.block(clean[8], gap_after={24: 8})
+    case.stream(clean[9:10])
+    case.stream(noisy, gap=random_gaps(case.random, 0.4, 1, 2))
+    return case
+
+
+def case_toggle_full():
+    case = Case("toggle_full", 1010, "hard flips fill the toggle table of SRAM 0")
+    case.clean(5, 7)
+    blocks = case.new_blocks(14)
+
+    # Codeword (4, r) gets three errors that no Chase pattern decodes: one in
+    # its diagonal part (block 3, which is not decoded) and two in its row, tile
+    # column 0. The crossing codeword (5, r) corrects the two, and the second
+    # hard pass of (4, r) then flips the block 3 bit through SRAM 0. The entries
+    # stay until block 3 is sent, so the ninth decode finds the table full.
+    for row in range(16):
+        for _ in range(5000):
+            saved = case.attempt()
+            lanes = case.random.sample(range(16), 2)
+            case.flip(3, row, case.random.randrange(16), 7)
+            for lane in lanes:
+                case.flip(4, row, lane, 7)
+            own = case.chase(4, row, raw_blocks=range(4))
+            cross = case.chase(5, row, raw_blocks=range(5))
+            if not own.success and cross.success and cross.flips == tuple(sorted(lanes)):
+                break
+            case.received = saved
+        else:
+            raise RuntimeError("toggle_full: no error pattern for row %d" % row)
+        case.expect(4, row, "Chase fails", lambda result: not result.success)
+
+    case.start()
+    case.stream(blocks)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Kernel rows and tie rules
+# -----------------------------------------------------------------------------
+
+# Blocks 5 and 6 carry the kernel rows in row columns 96 to 126, and block 4
+# the tie cases in columns 64 to 127. The diagonal parts of all crafted
+# codewords are then clean, so their Chase results are known before the run.
+
+KERNEL_COLUMNS = range(96, 127)
+
+
+def _kernel_case_of(columns):
+    return bch.kernel(bch.syndrome_of([128 + column for column in columns]))[1]
+
+
+def _find_columns(case, count, wanted):
+    for _ in range(20000):
+        columns = tuple(sorted(case.random.sample(KERNEL_COLUMNS, count)))
+        if _kernel_case_of(columns) == wanted:
+            return columns
+    raise RuntimeError("kernel: no columns for %s" % wanted)
+
+
+def _weight_six(case, low, high):
+    """Six row columns in low..high whose positions form a codeword."""
+    while True:
+        columns = case.random.sample(range(low, high), 4)
+        flips, _ = bch.kernel(bch.syndrome_of([128 + c for c in columns]))
+        if flips is None or len(flips) != 2 or min(flips) < 128 + low:
+            continue
+        return sorted(columns + [p - 128 for p in flips])
+
+
+def case_kernel():
+    case = Case("kernel", 1004, "every kernel table row, LRP and metric ties")
+    case.clean(4, 7)
+    blocks = case.new_blocks(16)
+
+    # Kernel table rows as seen by pattern 0
+    s1_zero = _find_columns(case, 3, bch.CASE_S1_ZERO)
+    trace_one = _find_columns(case, 3, bch.CASE_TRACE_ONE)
+    rows = (
+        ((127,),                                   bch.CASE_PARITY),
+        ((100,),                                   bch.CASE_SINGLE),
+        ((100, 127),                               bch.CASE_SINGLE_255),
+        ((97, 120),                                bch.CASE_DOUBLE),
+        ((97, 120, 127),                           bch.CASE_DOUBLE_ODD),
+        (trace_one,                                bch.CASE_TRACE_ONE),
+        (s1_zero,                                  bch.CASE_S1_ZERO),
+        (_find_columns(case, 4, bch.CASE_TRACE_ONE), bch.CASE_TRACE_ONE),
+        (_find_columns(case, 4, bch.CASE_DOUBLE),    bch.CASE_DOUBLE),
+        ((),                                       bch.CASE_ZERO),
+    )
+    for index, (columns, expected) in enumerate(rows):
+        block, row = 5 + index // 8, (3 * index) % 16
+        for column in columns:
+            case.flip(block, row, column, 6)
+        case.expect(block, row, "pattern 0 kernel %s" % expected,
+                    lambda result, e=expected: result.patterns[0].case == e)
+
+    # Three errors, one of them least reliable, decoded by a test pattern
+    for index, columns in enumerate((trace_one, s1_zero)):
+        block, row = 6, 4 + 2 * index
+        for column in columns:
+            case.flip(block, row, column, 3)
+        case.flip(block, row, columns[1], 1)
+        case.expect(block, row, "three errors, one least reliable",
+                    lambda result, c=columns: result.success
+                    and result.flips == tuple(128 + x for x in c))
+
+    # LRP tie: four weak bits of equal magnitude, the error on the lowest or the
+    # highest of them, so only the lowest three become least reliable
+    weak = (70, 84, 99, 113)
+    for row, error_column in ((1, weak[0]), (3, weak[3])):
+        for column in weak:
+            case.weaken(4, row, column, 2)
+        case.flip(4, row, error_column, 2)
+        for column in (75, 118):
+            case.flip(4, row, column, 3)
+        case.expect(4, row, "LRP tie on magnitude 2",
+                    lambda result: result.lrp == tuple(128 + c for c in weak[:3]))
+
+    # Metric tie: patterns 1 and 2 reach two codewords at equal metric
+    row = 6
+    while True:
+        saved = case.attempt()
+        columns = _weight_six(case, 64, 127)
+        first, second, third, fourth, fifth, sixth = columns
+        for column in (second, third):
+            case.flip(4, row, column, 5)
+        case.flip(4, row, first, 1)
+        case.weaken(4, row, fourth, 1)
+        for column in (fifth, sixth):
+            case.weaken(4, row, column, 5)
+        case.weaken(4, row, max(c for c in range(64, 128) if c not in columns), 1)
+        result = case.chase(4, row)
+        if result.success and result.winner == 1 and any(
+                p.metric == result.metric and p.final != result.flips
+                for p in result.patterns):
+            break
+        case.received = saved
+    case.expect(4, row, "metric tie, lower pattern wins",
+                lambda result: result.winner == 1 and any(
+                    p.metric == result.metric and p.final != result.flips
+                    for p in result.patterns))
+
+    for (block, row), (label, check) in case.crafted.items():
+        if not check(case.chase(block, row)):
+            raise AssertionError("kernel: prediction fails for %d.%d (%s)"
+                                 % (block, row, label))
+
+    case.start()
+    case.stream(blocks)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Enable, resets and framing
+# -----------------------------------------------------------------------------
+
+
+def case_enable():
+    case = Case("enable", 1005, "enable toggled at and between block boundaries")
+    case.awgn(LIGHT_BER)
+    blocks = case.new_blocks(30)
+    case.start()
+
+    # Blocks 0 to 9 enabled, disabled at the boundary after block 9
+    case.stream(blocks[0:10])
+    command_cycle = case.command(CMD_DISABLE)
+    case.idle(1)
+    case.settle(command_cycle)
+
+    # Blocks 10 and 11 disabled, enabled between two beats of block 11
+    case.stream(blocks[10:11])
+    case.block(blocks[11], beats=range(16))
+    command_cycle = case.command(CMD_ENABLE)
+    case.block(blocks[11], beats=range(16, 32))
+    case.settle(command_cycle)
+
+    # Block 15 alone disabled, between enabled blocks 14 and 16
+    case.stream(blocks[12:14])
+    case.beat(blocks[14], 0)
+    command_cycle = case.command(CMD_DISABLE)
+    case.block(blocks[14], beats=range(1, 32))
+    case.settle(command_cycle)
+    case.beat(blocks[15], 0)
+    command_cycle = case.command(CMD_ENABLE)
+    case.block(blocks[15], beats=range(1, 32))
+    case.settle(command_cycle)
+
+    # Short disable pulse inside a gap, seen by no block
+    case.stream(blocks[16:20])
+    case.idle(10)
+    case.command(CMD_DISABLE)
+    case.idle(40)
+    command_cycle = case.command(CMD_ENABLE)
+    case.idle(1)
+    case.settle(command_cycle)
+
+    # Disabled in a gap between blocks 23 and 24, enabled again after block 25
+    case.stream(blocks[20:24])
+    case.idle(10)
+    command_cycle = case.command(CMD_DISABLE)
+    case.idle(1)
+    case.settle(command_cycle)
+    case.stream(blocks[24:26])
+    command_cycle = case.command(CMD_ENABLE)
+    case.idle(1)
+    case.settle(command_cycle)
+    case.stream(blocks[26:30])
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 1006, "core reset alone mid-traffic, then a flood")
+    case.awgn(LIGHT_BER)
+    before = case.new_blocks(17)
+    flood = case.new_blocks(14, channel.AwgnChannel(case.seed + 2,
+                                                    channel.sigma_for_ber(FLOOD_BER)))
+    after = case.new_blocks(10)
+    case.link_label += ", blocks 17 to 30 at raw BER %.1e" % FLOOD_BER
+    case.start()
+    case.stream(before[:16])
+
+    # Beats of block 16 keep coming through the reset and the two blind edges,
+    # and the next sob lands on the third edge after core_rst_n rises
+    interrupted = before[16]
+    case.block(interrupted, beats=range(13))
+    case.reset(6, traffic=[(interrupted, beat) for beat in range(13, 19)])
+    case.beat(interrupted, 19)
+    case.beat(interrupted, 20)
+    case.stream(flood + after)
+    return case
+
+
+def case_blind():
+    case = Case("blind", 1007, "sob on the second edge after reset release")
+    case.awgn(LIGHT_BER)
+    blocks = case.new_blocks(30)
+
+    # Lines 0 to 3 in reset, so edges 4 and 5 are blind
+    case.command(CMD_ENABLE)
+    case.reset(RESET_CYCLES)
+    case.idle(1)
+    case.block(blocks[0])
+    case.idle_until(FIRST_BEAT)
+    case.stream(blocks[1:15])
+
+    # Mid-traffic reset with the next sob again on the second edge
+    case.block(blocks[15], beats=range(21))
+    case.reset(5, traffic=[(blocks[15], beat) for beat in range(21, 26)])
+    case.beat(blocks[15], 26)
+    case.block(blocks[16])
+    case.idle(40)
+    case.stream(blocks[17:30])
+    return case
+
+
+def case_apb_reset():
+    case = Case("apb_reset", 1008, "APB reset alone mid-traffic")
+    case.awgn(LIGHT_BER)
+    blocks = case.new_blocks(27)
+    case.start()
+    case.stream(blocks[:12])
+
+    # Inside block 12, between beats 9 and 10
+    case.block(blocks[12], beats=range(10))
+    command_cycle = case.command(CMD_APB_RESET)
+    case.block(blocks[12], beats=range(10, 32))
+    case.settle(command_cycle)
+    case.stream(blocks[13:20])
+
+    # One cycle after beat 0 of block 20
+    case.beat(blocks[20], 0)
+    command_cycle = case.command(CMD_APB_RESET)
+    case.block(blocks[20], beats=range(1, 32))
+    case.settle(command_cycle)
+    case.stream(blocks[21:27])
+    return case
+
+
+def case_framing():
+    case = Case("framing", 1009, "misplaced sob, short block, missing sob")
+    case.awgn(LIGHT_BER)
+    blocks = case.new_blocks(29)
+    case.start()
+    case.stream(blocks[:8])
+
+    # Misplaced sob on beat 9
+    case.block(blocks[8], sob_beats=(0, 9))
+    case.stream(blocks[9:12])
+
+    # One beat short: the next sob lands on expected beat 31, and the rest of
+    # that block is discarded beat by beat
+    case.block(blocks[12], beats=range(31))
+    case.block(blocks[13])
+    case.stream(blocks[14:19])
+
+    # A whole block without sob
+    case.idle(20)
+    case.block(blocks[19], sob_beats=())
+    case.stream(blocks[20:29])
+    return case
+
+
+CASES = (
+    case_workload,
+    case_gaps,
+    case_dense,
+    case_kernel,
+    case_enable,
+    case_core_reset,
+    case_blind,
+    case_apb_reset,
+    case_framing,
+    case_toggle_full,
+    case_flood,
+)
+
+# -----------------------------------------------------------------------------
+# Run and check
+# -----------------------------------------------------------------------------
+
+
+def check_enable_rule(case, decoder):
+    commands = [cycle for cycle, line in enumerate(case.lines) if line[0]]
+    for cycle, _, beat, _, _ in decoder.accepted:
+        if beat:
+            continue
+        for command_cycle in commands:
+            if 0 <= cycle - command_cycle < ENABLE_DELAY:
+                raise AssertionError("%s: command at %d is %d cycles before beat 0 at %d"
+                                     % (case.name, command_cycle, cycle - command_cycle, cycle))
+
+
+def check_crafted(case, decoder):
+    decodes = {}
+    for _, block, row, pass_number, failing in decoder.decode_log:
+        decodes.setdefault((block, row, pass_number), failing)
+    for key, failing in case.decodes.items():
+        if decodes.get(key) != failing:
+            raise AssertionError("%s: decode of %d.%d pass %d failed %s, expected %s"
+                                 % (case.name, *key, decodes.get(key), failing))
+    seen = set()
+    for _, block, row, result in decoder.chase_log:
+        if (block, row) in case.crafted:
+            label, check = case.crafted[(block, row)]
+            if not check(result):
+                raise AssertionError("%s: codeword %d.%d (%s) decoded as %s"
+                                     % (case.name, block, row, label, result))
+            seen.add((block, row))
+    missing = set(case.crafted) - seen
+    if missing:
+        raise AssertionError("%s: crafted codewords not decoded: %s"
+                             % (case.name, sorted(missing)))
+
+
+def run_case(case, check_every=CHECK_EVERY):
+    case.idle(TAIL_CYCLES)
+    decoder, outputs = scd_model.run(case.lines, check_every=check_every)
+    check_enable_rule(case, decoder)
+    check_crafted(case, decoder)
+    if decoder.stats.window_mismatches:
+        raise AssertionError("%s: %d window slots differ from the store"
+                             % (case.name, decoder.stats.window_mismatches))
+    if decoder.stats.stale_reads:
+        raise AssertionError("%s: %d reads of words not written since reset"
+                             % (case.name, decoder.stats.stale_reads))
+    return decoder, outputs
+
+
+def residual_errors(case, decoder):
+    """Raw and decoded bit errors of the sent beats against the encoder's data."""
+    accepted = {}
+    for cycle, block, beat, decoded, epoch in decoder.accepted:
+        accepted.setdefault((epoch, block), []).append((case.sources[cycle], beat, decoded))
+
+    # Blocks whose 32 beats all came in order from one encoder block
+    mapping = {}
+    for key, beats in accepted.items():
+        sources = {source[0] for source, _, _ in beats}
+        if len(beats) == BEATS_PER_BLOCK and len(sources) == 1 and \
+                all(source[1] == beat for source, beat, _ in beats):
+            mapping[key] = (sources.pop(), beats[0][2])
+
+    figures = Counter()
+    for _, block, beat, data, epoch in decoder.sent_beats:
+        if (epoch, block) not in mapping:
+            figures["unmatched_beats"] += 1
+            continue
+        source, decoded = mapping[(epoch, block)]
+        shift = 64 * (beat % 2)
+        sent = case.sent[source][beat // 2] >> shift & MASK64
+        hard = channel.hard_bits(case.received[source][beat // 2]) >> shift & MASK64
+        group = "decoded" if decoded else "other"
+        figures[group + "_bits"] += 64
+        figures[group + "_raw"] += (hard ^ sent).bit_count()
+        figures[group + "_post"] += (data ^ sent).bit_count()
+    return figures
+
+
+def write_case(case, decoder, outputs, directory):
+    stem = os.path.join(directory, case.name)
+    with open(stem + ".in.hex", "w") as handle:
+        for line in case.lines:
+            handle.write("%066x\n" % scd_model.pack_input(*line))
+    with open(stem + ".out.hex", "w") as handle:
+        for output in outputs:
+            handle.write("%017x\n" % scd_model.pack_output(*output))
+    with open(stem + ".final.hex", "w") as handle:
+        for value in (len(outputs), *decoder.registers()):
+            handle.write("%08x\n" % value)
+
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+
+def report(results):
+    header = "%-12s %6s %6s %4s %5s %5s %5s %-34s %4s %6s %6s %3s"
+    print(header % ("case", "cycles", "blocks", "dec", "chase", "fail", "hard",
+                    "skipped by condition 1..5", "peak", "corr", "uncorr", "frm"))
+    for case, decoder, outputs in results:
+        stats = decoder.stats
+        skipped = " ".join("%d:%d" % (c, stats.skipped[c]) for c in range(1, 6))
+        corrected, uncorrect, framing = decoder.registers()
+        print(header % (case.name, len(outputs), stats.blocks, stats.blocks_decoded,
+                        stats.chase_success, stats.chase_failed, stats.hard_applied,
+                        skipped, stats.toggle_peak, corrected, uncorrect, framing))
+
+    print("\nresidual bit errors of the sent blocks against the encoder's data")
+    for case, decoder, _ in results:
+        figures = residual_errors(case, decoder)
+        for group, label in (("decoded", "decoded blocks"), ("other", "other blocks")):
+            if figures[group + "_bits"]:
+                print("%-12s %-15s %7d bits %6d raw %6d after decoding"
+                      % (case.name, label, figures[group + "_bits"],
+                         figures[group + "_raw"], figures[group + "_post"]))
+
+    print("\nconditions failing on decodes of valid slots (all, not only the first)")
+    for case, decoder, _ in results:
+        stats = decoder.stats
+        print("%-12s %s   applied by pass %s   chase flips %d   hard flips %d"
+              % (case.name, " ".join("%d:%d" % (c, stats.failing[c]) for c in range(1, 6)),
+                 dict(sorted(stats.applied_by_pass.items())), stats.chase_flips,
+                 stats.hard_flips))
+
+    print("\ncrossing updates and toggle entries")
+    for case, decoder, _ in results:
+        stats = decoder.stats
+        print("%-12s %s   zero masks %d   window checks %d"
+              % (case.name, dict(sorted(stats.updates.items())), stats.toggle_zero_masks,
+                 stats.window_checks))
+
+    print("\nkernel outcomes, Chase patterns and hard decodes of valid slots")
+    for case, decoder, _ in results:
+        stats = decoder.stats
+        chase = " ".join("%s:%d" % (k, stats.chase_cases[k]) for k in bch.KERNEL_CASES)
+        hard = " ".join("%s:%d" % (k, stats.hard_cases[k]) for k in bch.KERNEL_CASES)
+        print("%-12s chase %s\n%-12s hard  %s" % (case.name, chase, "", hard))
+
+    print("\ncases and channels")
+    for case, _, _ in results:
+        print("%-12s %s\n%-12s %s" % (case.name, case.summary, "", case.link_label))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the scd_top test vectors")
+    parser.add_argument("--only", action="append", help="case name, may repeat")
+    parser.add_argument("--out", default=CASES_DIR, help="output folder")
+    parser.add_argument("--check-every", type=int, default=CHECK_EVERY,
+                        help="cycles between window checks, 0 for none")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    start = time.time()
+    results = []
+    for builder in CASES:
+        if args.only and builder.__name__[len("case_"):] not in args.only:
+            continue
+        case = builder()
+        decoder, outputs = run_case(case, args.check_every)
+        write_case(case, decoder, outputs, args.out)
+        results.append((case, decoder, outputs))
+    report(results)
+    print("\n%d cases written to %s in %.1f s" % (len(results), args.out, time.time() - start))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
