@@ -95,7 +95,12 @@ acknowledge, the access completes with ``apb_pslverr`` high and
 ``apb_prdata`` zero as soon as the APB domain sees the core reset.
 ``CORE_READY`` rises two rising edges of ``apb_pclk`` after the core's own
 reset synchronizer releases, and falls two edges after ``core_rst_n``
-falls.
+falls. A core reset that ends within those two edges may start an access
+that still saw ``CORE_READY`` high. That access waits for the acknowledge,
+which the reset has cleared, and completes with ``apb_pslverr`` high as soon
+as ``CORE_READY`` falls. A core reset shorter than two ``apb_pclk`` cycles
+may never show on ``CORE_READY``, and an access then completes normally
+with the values after the reset.
 
 2.3 Requests that meet
 ----------------------

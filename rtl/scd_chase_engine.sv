@@ -1,0 +1,792 @@
+// ============================================================================
+// scd_chase_engine.sv   Chase pass over one codeword per row
+// ============================================================================
+
+module scd_chase_engine #(
+  parameter int NUM_PATTERNS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         row_valid,
+  input  logic         row_decode,
+  input  logic [2:0]   row_block,
+  input  logic [2:0]   row_bank,
+  input  logic [3:0]   row_index,
+  input  logic [511:0] row_llr,
+  input  logic [511:0] diag_llr,
+  input  logic [7:0]   diag_toggled,
+
+  output logic         wb_valid,
+  output logic [2:0]   wb_block,
+  output logic [2:0]   wb_bank,
+  output logic [3:0]   wb_row,
+  output logic [511:0] wb_row_llr,
+  output logic [127:0] wb_diag_sign,
+  output logic [7:0]   wb_diag_write,
+
+  output logic         ho_decode,
+  output logic         ho_success,
+  output logic [16:0]  ho_syndrome,
+  output logic [2:0]   ho_flip_count,
+  output logic [135:0] ho_cross_delta
+);
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  localparam int LRP_COUNT        = $clog2(NUM_PATTERNS);
+  localparam int METRIC_WIDTH     = $clog2((LRP_COUNT + 2) * 7 + 1);
+  localparam int WEIGHT_WIDTH     = $clog2(LRP_COUNT * 7 + 1);
+
+  // Tree levels whose lists are registered at the end of stages 1 and 2
+  localparam int STAGE1_LEVEL     = 4;
+  localparam int STAGE2_LEVEL     = 7;
+
+  // Kernels served by one copy of the stage 5 magnitudes, two lookups each
+  localparam int GROUP_SIZE       = 4;
+  localparam int MAGNITUDE_COPIES = (NUM_PATTERNS + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  // --------------------------------------------------------------------------
+  // Field tables
+  // --------------------------------------------------------------------------
+
+  function automatic logic [255:0][7:0] build_exp_table();
+    logic [255:0][7:0] table_value;
+    logic [7:0]        element;
+    table_value = '0;
+    element = 8'h01;
+    for (int exponent = 0; exponent < 255; exponent++) begin
+      table_value[exponent] = element;
+      element = {element[6:0], 1'b0} ^ (element[7] ? 8'h1d : 8'h00);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][7:0] EXP_TABLE = build_exp_table();
+
+  // Column of position p: {P, S3, S1} = {1, alpha^(3(254-p)), alpha^(254-p)},
+  // and {1, 0, 0} for the parity position 255.
+  function automatic logic [255:0][16:0] build_column_table();
+    logic [255:0][16:0] table_value;
+    table_value = '0;
+    for (int position = 0; position < 255; position++) begin
+      table_value[position] = {1'b1, EXP_TABLE[(3 * (254 - position)) % 255], EXP_TABLE[254 - position]};
+    end
+    table_value[255] = {1'b1, 16'h0000};
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][16:0] COLUMN_TABLE = build_column_table();
+
+  // Syndrome bit b is the parity of the signs at the positions whose column
+  // has bit b set.
+  function automatic logic [16:0][255:0] build_syndrome_masks();
+    logic [16:0][255:0] mask;
+    for (int syndrome_bit = 0; syndrome_bit < 17; syndrome_bit++) begin
+      for (int position = 0; position < 256; position++) begin
+        mask[syndrome_bit][position] = COLUMN_TABLE[position][syndrome_bit];
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [16:0][255:0] SYNDROME_MASK = build_syndrome_masks();
+
+  // Crossing delta bit b of tile column c is the parity of the flipped
+  // lanes j whose crossing column, that of position 128+16c+j, has bit b.
+  function automatic logic [7:0][16:0][15:0] build_cross_masks();
+    logic [7:0][16:0][15:0] mask;
+    for (int column = 0; column < 8; column++) begin
+      for (int syndrome_bit = 0; syndrome_bit < 17; syndrome_bit++) begin
+        for (int lane = 0; lane < 16; lane++) begin
+          mask[column][syndrome_bit][lane] = COLUMN_TABLE[128 + 16 * column + lane][syndrome_bit];
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [7:0][16:0][15:0] CROSS_MASK = build_cross_masks();
+
+  // --------------------------------------------------------------------------
+  // Stage 1: syndrome and the first tree levels
+  // --------------------------------------------------------------------------
+
+  logic [1023:0]     position_llr;
+  logic [255:0]      received_sign;
+  logic [255:0][2:0] received_magnitude;
+  logic [16:0]       received_syndrome;
+
+  // Diagonal part in positions 0 to 127, row in 128 to 255
+  assign position_llr = {row_llr, diag_llr};
+
+  always_comb begin
+    for (int position = 0; position < 256; position++) begin
+      received_sign[position] = position_llr[4 * position + 3];
+      received_magnitude[position] = position_llr[4 * position +: 3];
+    end
+  end
+
+  always_comb begin
+    for (int syndrome_bit = 0; syndrome_bit < 17; syndrome_bit++) begin
+      received_syndrome[syndrome_bit] = ^(received_sign & SYNDROME_MASK[syndrome_bit]);
+    end
+  end
+
+  // Tree of sorted lists: level l holds one list per group of 2^l positions,
+  // min(LRP_COUNT, 2^l) entries long.
+  function automatic int list_length(input int level);
+    return ((1 << level) < LRP_COUNT) ? (1 << level) : LRP_COUNT;
+  endfunction
+
+  localparam int STAGE1_NODES  = 256 >> STAGE1_LEVEL;
+  localparam int STAGE1_LENGTH = list_length(STAGE1_LEVEL);
+  localparam int STAGE2_NODES  = 256 >> STAGE2_LEVEL;
+  localparam int STAGE2_LENGTH = list_length(STAGE2_LEVEL);
+
+  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0] stage1_lrp_magnitude;
+  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][7:0] stage1_lrp_position;
+  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0] stage2_lrp_magnitude;
+  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][7:0] stage2_lrp_position;
+
+  for (genvar level = 0; level <= 8; level++) begin : gen_level
+    localparam int NODES  = 256 >> level;
+    localparam int LENGTH = list_length(level);
+
+    logic [NODES-1:0][LENGTH-1:0][2:0] magnitude;
+    logic [NODES-1:0][LENGTH-1:0][7:0] position;
+
+    if (level == 0) begin : gen_leaf
+      always_comb begin
+        for (int leaf = 0; leaf < 256; leaf++) begin
+          magnitude[leaf][0] = received_magnitude[leaf];
+          position[leaf][0] = 8'(leaf);
+        end
+      end
+    end else begin : gen_merge
+      localparam int INPUT_LENGTH = list_length(level - 1);
+
+      logic [2*NODES-1:0][INPUT_LENGTH-1:0][2:0] source_magnitude;
+      logic [2*NODES-1:0][INPUT_LENGTH-1:0][7:0] source_position;
+
+      if (level - 1 == STAGE1_LEVEL) begin : gen_from_stage1
+        assign source_magnitude = stage1_lrp_magnitude;
+        assign source_position = stage1_lrp_position;
+      end else if (level - 1 == STAGE2_LEVEL) begin : gen_from_stage2
+        assign source_magnitude = stage2_lrp_magnitude;
+        assign source_position = stage2_lrp_position;
+      end else begin : gen_direct
+        assign source_magnitude = gen_level[level-1].magnitude;
+        assign source_position = gen_level[level-1].position;
+      end
+
+      for (genvar node = 0; node < NODES; node++) begin : gen_node
+        scd_lrp_merge #(
+          .INPUT_LENGTH  (INPUT_LENGTH),
+          .OUTPUT_LENGTH (LENGTH)
+        ) u_merge (
+          .left_magnitude   (source_magnitude[2*node]),
+          .left_position    (source_position[2*node]),
+          .right_magnitude  (source_magnitude[2*node+1]),
+          .right_position   (source_position[2*node+1]),
+          .merged_magnitude (magnitude[node]),
+          .merged_position  (position[node])
+        );
+      end
+    end
+  end
+
+  logic              stage1_clock;
+  logic              stage1_valid;
+  logic              stage1_decode;
+  logic [2:0]        stage1_block;
+  logic [2:0]        stage1_bank;
+  logic [3:0]        stage1_row;
+  logic [7:0]        stage1_toggled;
+  logic [255:0]      stage1_sign;
+  logic [255:0][2:0] stage1_magnitude;
+  logic [16:0]       stage1_syndrome;
+
+  scd_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (row_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= row_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_decode <= row_decode;
+    stage1_block <= row_block;
+    stage1_bank <= row_bank;
+    stage1_row <= row_index;
+    stage1_toggled <= diag_toggled;
+    stage1_sign <= received_sign;
+    stage1_magnitude <= received_magnitude;
+    stage1_syndrome <= received_syndrome;
+    stage1_lrp_magnitude <= gen_level[STAGE1_LEVEL].magnitude;
+    stage1_lrp_position <= gen_level[STAGE1_LEVEL].position;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: middle tree levels
+  // --------------------------------------------------------------------------
+
+  logic              stage2_clock;
+  logic              stage2_valid;
+  logic              stage2_decode;
+  logic [2:0]        stage2_block;
+  logic [2:0]        stage2_bank;
+  logic [3:0]        stage2_row;
+  logic [7:0]        stage2_toggled;
+  logic [255:0]      stage2_sign;
+  logic [255:0][2:0] stage2_magnitude;
+  logic [16:0]       stage2_syndrome;
+
+  scd_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (stage1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge stage2_clock) begin
+    stage2_decode <= stage1_decode;
+    stage2_block <= stage1_block;
+    stage2_bank <= stage1_bank;
+    stage2_row <= stage1_row;
+    stage2_toggled <= stage1_toggled;
+    stage2_sign <= stage1_sign;
+    stage2_magnitude <= stage1_magnitude;
+    stage2_syndrome <= stage1_syndrome;
+    stage2_lrp_magnitude <= gen_level[STAGE2_LEVEL].magnitude;
+    stage2_lrp_position <= gen_level[STAGE2_LEVEL].position;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: last tree level and pattern syndromes
+  // --------------------------------------------------------------------------
+
+  logic [LRP_COUNT-1:0][2:0]     lrp_magnitude;
+  logic [LRP_COUNT-1:0][7:0]     lrp_position;
+  logic [LRP_COUNT-1:0][16:0]    lrp_column;
+  logic [NUM_PATTERNS-1:0][16:0] pattern_syndrome;
+
+  assign lrp_magnitude = gen_level[8].magnitude[0];
+  assign lrp_position = gen_level[8].position[0];
+
+  always_comb begin
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      lrp_column[lrp] = COLUMN_TABLE[lrp_position[lrp]];
+    end
+  end
+
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      pattern_syndrome[pattern] = stage2_syndrome;
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        if (pattern[lrp]) begin
+          pattern_syndrome[pattern] = pattern_syndrome[pattern] ^ lrp_column[lrp];
+        end
+      end
+    end
+  end
+
+  logic                          stage3_clock;
+  logic                          stage3_valid;
+  logic                          stage3_decode;
+  logic [2:0]                    stage3_block;
+  logic [2:0]                    stage3_bank;
+  logic [3:0]                    stage3_row;
+  logic [7:0]                    stage3_toggled;
+  logic [255:0]                  stage3_sign;
+  logic [255:0][2:0]             stage3_magnitude;
+  logic [16:0]                   stage3_syndrome;
+  logic [LRP_COUNT-1:0][2:0]     stage3_lrp_magnitude;
+  logic [LRP_COUNT-1:0][7:0]     stage3_lrp_position;
+  logic [NUM_PATTERNS-1:0][16:0] stage3_pattern_syndrome;
+
+  scd_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (stage2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge stage3_clock) begin
+    stage3_decode <= stage2_decode;
+    stage3_block <= stage2_block;
+    stage3_bank <= stage2_bank;
+    stage3_row <= stage2_row;
+    stage3_toggled <= stage2_toggled;
+    stage3_sign <= stage2_sign;
+    stage3_magnitude <= stage2_magnitude;
+    stage3_syndrome <= stage2_syndrome;
+    stage3_lrp_magnitude <= lrp_magnitude;
+    stage3_lrp_position <= lrp_position;
+    stage3_pattern_syndrome <= pattern_syndrome;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stages 4 and 5: kernels
+  // --------------------------------------------------------------------------
+
+  logic [NUM_PATTERNS-1:0]      kernel_valid;
+  logic [NUM_PATTERNS-1:0]      kernel_success;
+  logic [NUM_PATTERNS-1:0][1:0] kernel_count;
+  logic [NUM_PATTERNS-1:0][7:0] kernel_position_a;
+  logic [NUM_PATTERNS-1:0][7:0] kernel_position_b;
+
+  // The kernel registers kstage1 and kstage2 are the stage 4 and stage 5
+  // registers. A block that is not decoded leaves them unloaded, and its
+  // kernel_valid stays low.
+  for (genvar pattern = 0; pattern < NUM_PATTERNS; pattern++) begin : gen_pattern
+    scd_bd_kernel u_kernel (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .in_valid       (stage3_valid & stage3_decode),
+      .in_syndrome    (stage3_pattern_syndrome[pattern]),
+      .out_valid      (kernel_valid[pattern]),
+      .out_success    (kernel_success[pattern]),
+      .out_count      (kernel_count[pattern]),
+      .out_position_a (kernel_position_a[pattern]),
+      .out_position_b (kernel_position_b[pattern])
+    );
+  end
+
+  logic                      stage4_clock;
+  logic                      stage4_valid;
+  logic                      stage4_decode;
+  logic [2:0]                stage4_block;
+  logic [2:0]                stage4_bank;
+  logic [3:0]                stage4_row;
+  logic [7:0]                stage4_toggled;
+  logic [255:0]              stage4_sign;
+  logic [255:0][2:0]         stage4_magnitude;
+  logic [16:0]               stage4_syndrome;
+  logic [LRP_COUNT-1:0][2:0] stage4_lrp_magnitude;
+  logic [LRP_COUNT-1:0][7:0] stage4_lrp_position;
+
+  scd_clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (stage3_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge stage4_clock) begin
+    stage4_decode <= stage3_decode;
+    stage4_block <= stage3_block;
+    stage4_bank <= stage3_bank;
+    stage4_row <= stage3_row;
+    stage4_toggled <= stage3_toggled;
+    stage4_sign <= stage3_sign;
+    stage4_magnitude <= stage3_magnitude;
+    stage4_syndrome <= stage3_syndrome;
+    stage4_lrp_magnitude <= stage3_lrp_magnitude;
+    stage4_lrp_position <= stage3_lrp_position;
+  end
+
+  logic                      stage5_clock;
+  logic                      stage5_valid;
+  logic                      stage5_decode;
+  logic [2:0]                stage5_block;
+  logic [2:0]                stage5_bank;
+  logic [3:0]                stage5_row;
+  logic [7:0]                stage5_toggled;
+  logic [255:0]              stage5_sign;
+  logic [16:0]               stage5_syndrome;
+  logic [LRP_COUNT-1:0][2:0] stage5_lrp_magnitude;
+  logic [LRP_COUNT-1:0][7:0] stage5_lrp_position;
+
+  // One copy of the magnitudes for every group of kernels keeps each bit
+  // within 16 loads. Keep the copies apart, or synthesis merges them.
+  (* keep *) logic [255:0][2:0] stage5_magnitude_copy [MAGNITUDE_COPIES];
+
+  scd_clock_gate u_gate_stage5 (
+    .clk         (clk),
+    .enable      (stage4_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+  end
+
+  always_ff @(posedge stage5_clock) begin
+    stage5_decode <= stage4_decode;
+    stage5_block <= stage4_block;
+    stage5_bank <= stage4_bank;
+    stage5_row <= stage4_row;
+    stage5_toggled <= stage4_toggled;
+    stage5_sign <= stage4_sign;
+    stage5_syndrome <= stage4_syndrome;
+    stage5_lrp_magnitude <= stage4_lrp_magnitude;
+    stage5_lrp_position <= stage4_lrp_position;
+    for (int copy = 0; copy < MAGNITUDE_COPIES; copy++) begin
+      stage5_magnitude_copy[copy] <= stage4_magnitude;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 6: magnitudes at the kernel flips
+  // --------------------------------------------------------------------------
+
+  logic [NUM_PATTERNS-1:0]                   pattern_success;
+  logic [NUM_PATTERNS-1:0]                   has_flip_a;
+  logic [NUM_PATTERNS-1:0]                   has_flip_b;
+  logic [NUM_PATTERNS-1:0][2:0]              flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][2:0]              flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0]                   cancel_a;
+  logic [NUM_PATTERNS-1:0]                   cancel_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    lrp_include;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] pattern_weight;
+
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      pattern_success[pattern] = kernel_valid[pattern] & kernel_success[pattern];
+      has_flip_a[pattern] = (kernel_count[pattern] != 2'd0);
+      has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
+      flip_magnitude_a[pattern] = stage5_magnitude_copy[pattern / GROUP_SIZE][kernel_position_a[pattern]];
+      flip_magnitude_b[pattern] = stage5_magnitude_copy[pattern / GROUP_SIZE][kernel_position_b[pattern]];
+    end
+  end
+
+  // A kernel flip on a position of the pattern cancels both.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      cancel_a[pattern] = 1'b0;
+      cancel_b[pattern] = 1'b0;
+      pattern_weight[pattern] = '0;
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        logic match_a;
+        logic match_b;
+        match_a = pattern[lrp] && has_flip_a[pattern] && (kernel_position_a[pattern] == stage5_lrp_position[lrp]);
+        match_b = pattern[lrp] && has_flip_b[pattern] && (kernel_position_b[pattern] == stage5_lrp_position[lrp]);
+        cancel_a[pattern] = cancel_a[pattern] | match_a;
+        cancel_b[pattern] = cancel_b[pattern] | match_b;
+        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
+        if (pattern[lrp]) begin
+          pattern_weight[pattern] = pattern_weight[pattern] + WEIGHT_WIDTH'(stage5_lrp_magnitude[lrp]);
+        end
+      end
+    end
+  end
+
+  logic                                      stage6_clock;
+  logic                                      stage6_valid;
+  logic                                      stage6_decode;
+  logic [2:0]                                stage6_block;
+  logic [2:0]                                stage6_bank;
+  logic [3:0]                                stage6_row;
+  logic [7:0]                                stage6_toggled;
+  logic [255:0]                              stage6_sign;
+  logic [127:0][2:0]                         stage6_row_magnitude;
+  logic [16:0]                               stage6_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                 stage6_lrp_position;
+  logic [NUM_PATTERNS-1:0]                   stage6_success;
+  logic [NUM_PATTERNS-1:0]                   stage6_has_flip_a;
+  logic [NUM_PATTERNS-1:0]                   stage6_has_flip_b;
+  logic [NUM_PATTERNS-1:0]                   stage6_cancel_a;
+  logic [NUM_PATTERNS-1:0]                   stage6_cancel_b;
+  logic [NUM_PATTERNS-1:0][2:0]              stage6_flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][2:0]              stage6_flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0][7:0]              stage6_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]              stage6_position_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    stage6_lrp_include;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage6_weight;
+
+  scd_clock_gate u_gate_stage6 (
+    .clk         (clk),
+    .enable      (stage5_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage6_valid <= 1'b0;
+    end else begin
+      stage6_valid <= stage5_valid;
+    end
+  end
+
+  always_ff @(posedge stage6_clock) begin
+    stage6_decode <= stage5_decode;
+    stage6_block <= stage5_block;
+    stage6_bank <= stage5_bank;
+    stage6_row <= stage5_row;
+    stage6_toggled <= stage5_toggled;
+    stage6_sign <= stage5_sign;
+    stage6_row_magnitude <= stage5_magnitude_copy[0][255:128];
+    stage6_syndrome <= stage5_syndrome;
+    stage6_lrp_position <= stage5_lrp_position;
+    stage6_success <= pattern_success;
+    stage6_has_flip_a <= has_flip_a;
+    stage6_has_flip_b <= has_flip_b;
+    stage6_cancel_a <= cancel_a;
+    stage6_cancel_b <= cancel_b;
+    stage6_flip_magnitude_a <= flip_magnitude_a;
+    stage6_flip_magnitude_b <= flip_magnitude_b;
+    stage6_position_a <= kernel_position_a;
+    stage6_position_b <= kernel_position_b;
+    stage6_lrp_include <= lrp_include;
+    stage6_weight <= pattern_weight;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 7: metrics and selection
+  // --------------------------------------------------------------------------
+
+  logic [NUM_PATTERNS-1:0][METRIC_WIDTH-1:0] metric;
+  logic [NUM_PATTERNS-1:0]                   winner;
+  logic                                      any_success;
+  logic                                      selected_keep_a;
+  logic                                      selected_keep_b;
+  logic [7:0]                                selected_position_a;
+  logic [7:0]                                selected_position_b;
+  logic [LRP_COUNT-1:0]                      selected_lrp_include;
+
+  // The metric adds the kernel flips off the pattern and takes back the
+  // pattern positions that a kernel flip cancels.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      logic [METRIC_WIDTH-1:0] term_a;
+      logic [METRIC_WIDTH-1:0] term_b;
+      term_a = '0;
+      term_b = '0;
+      if (stage6_has_flip_a[pattern]) begin
+        term_a = stage6_cancel_a[pattern] ? -METRIC_WIDTH'(stage6_flip_magnitude_a[pattern]) : METRIC_WIDTH'(stage6_flip_magnitude_a[pattern]);
+      end
+      if (stage6_has_flip_b[pattern]) begin
+        term_b = stage6_cancel_b[pattern] ? -METRIC_WIDTH'(stage6_flip_magnitude_b[pattern]) : METRIC_WIDTH'(stage6_flip_magnitude_b[pattern]);
+      end
+      metric[pattern] = METRIC_WIDTH'(stage6_weight[pattern]) + term_a + term_b;
+    end
+  end
+
+  // Least metric wins, and a lower pattern wins a tie.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      winner[pattern] = stage6_success[pattern];
+      for (int other = 0; other < NUM_PATTERNS; other++) begin
+        if (other < pattern) begin
+          winner[pattern] = winner[pattern] & ~(stage6_success[other] & (metric[other] <= metric[pattern]));
+        end
+        if (other > pattern) begin
+          winner[pattern] = winner[pattern] & ~(stage6_success[other] & (metric[other] < metric[pattern]));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    any_success = |stage6_success;
+    selected_keep_a = 1'b0;
+    selected_keep_b = 1'b0;
+    selected_position_a = '0;
+    selected_position_b = '0;
+    selected_lrp_include = '0;
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      selected_keep_a = selected_keep_a | (winner[pattern] & stage6_has_flip_a[pattern] & ~stage6_cancel_a[pattern]);
+      selected_keep_b = selected_keep_b | (winner[pattern] & stage6_has_flip_b[pattern] & ~stage6_cancel_b[pattern]);
+      selected_position_a = selected_position_a | ({8{winner[pattern]}} & stage6_position_a[pattern]);
+      selected_position_b = selected_position_b | ({8{winner[pattern]}} & stage6_position_b[pattern]);
+      selected_lrp_include = selected_lrp_include | ({LRP_COUNT{winner[pattern]}} & stage6_lrp_include[pattern]);
+    end
+  end
+
+  logic                      stage7_clock;
+  logic                      stage7_valid;
+  logic                      stage7_decode;
+  logic [2:0]                stage7_block;
+  logic [2:0]                stage7_bank;
+  logic [3:0]                stage7_row;
+  logic [7:0]                stage7_toggled;
+  logic [255:0]              stage7_sign;
+  logic [127:0][2:0]         stage7_row_magnitude;
+  logic [16:0]               stage7_syndrome;
+  logic [LRP_COUNT-1:0][7:0] stage7_lrp_position;
+  logic                      stage7_success;
+  logic                      stage7_keep_a;
+  logic                      stage7_keep_b;
+  logic [7:0]                stage7_position_a;
+  logic [7:0]                stage7_position_b;
+  logic [LRP_COUNT-1:0]      stage7_lrp_include;
+
+  scd_clock_gate u_gate_stage7 (
+    .clk         (clk),
+    .enable      (stage6_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage7_valid <= 1'b0;
+    end else begin
+      stage7_valid <= stage6_valid;
+    end
+  end
+
+  always_ff @(posedge stage7_clock) begin
+    stage7_decode <= stage6_decode;
+    stage7_block <= stage6_block;
+    stage7_bank <= stage6_bank;
+    stage7_row <= stage6_row;
+    stage7_toggled <= stage6_toggled;
+    stage7_sign <= stage6_sign;
+    stage7_row_magnitude <= stage6_row_magnitude;
+    stage7_syndrome <= stage6_syndrome;
+    stage7_lrp_position <= stage6_lrp_position;
+    stage7_success <= any_success;
+    stage7_keep_a <= selected_keep_a;
+    stage7_keep_b <= selected_keep_b;
+    stage7_position_a <= selected_position_a;
+    stage7_position_b <= selected_position_b;
+    stage7_lrp_include <= selected_lrp_include;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 8: flip mask, write-back and handover
+  // --------------------------------------------------------------------------
+
+  logic [255:0]       flip_mask;
+  logic [255:0]       corrected_sign;
+  logic [511:0]       corrected_row_llr;
+  logic [7:0]         diag_write;
+  logic [7:0][16:0]   cross_delta;
+  logic [2:0]         flip_count;
+
+  always_comb begin
+    for (int position = 0; position < 256; position++) begin
+      flip_mask[position] = (stage7_keep_a && stage7_position_a == 8'(position))
+                          || (stage7_keep_b && stage7_position_b == 8'(position));
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        flip_mask[position] = flip_mask[position] || (stage7_lrp_include[lrp] && stage7_lrp_position[lrp] == 8'(position));
+      end
+    end
+  end
+
+  assign corrected_sign = stage7_sign ^ flip_mask;
+
+  always_comb begin
+    for (int column = 0; column < 128; column++) begin
+      corrected_row_llr[4 * column + 3] = corrected_sign[128 + column];
+      corrected_row_llr[4 * column +: 3] = stage7_row_magnitude[column];
+    end
+  end
+
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      diag_write[column] = (|flip_mask[16 * column +: 16]) | stage7_toggled[column];
+      for (int syndrome_bit = 0; syndrome_bit < 17; syndrome_bit++) begin
+        cross_delta[column][syndrome_bit] = ^(flip_mask[16 * column +: 16] & CROSS_MASK[column][syndrome_bit]);
+      end
+    end
+  end
+
+  always_comb begin
+    flip_count = 3'(stage7_keep_a) + 3'(stage7_keep_b);
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      flip_count = flip_count + 3'(stage7_lrp_include[lrp]);
+    end
+  end
+
+  logic              stage8_clock;
+  logic              stage8_valid;
+  logic              stage8_decode;
+  logic [2:0]        stage8_block;
+  logic [2:0]        stage8_bank;
+  logic [3:0]        stage8_row;
+  logic [511:0]      stage8_row_llr;
+  logic [127:0]      stage8_diag_sign;
+  logic [7:0]        stage8_diag_write;
+  logic              stage8_success;
+  logic [16:0]       stage8_syndrome;
+  logic [2:0]        stage8_flip_count;
+  logic [7:0][16:0]  stage8_cross_delta;
+
+  scd_clock_gate u_gate_stage8 (
+    .clk         (clk),
+    .enable      (stage7_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage8_valid <= 1'b0;
+    end else begin
+      stage8_valid <= stage7_valid;
+    end
+  end
+
+  always_ff @(posedge stage8_clock) begin
+    stage8_decode <= stage7_decode;
+    stage8_block <= stage7_block;
+    stage8_bank <= stage7_bank;
+    stage8_row <= stage7_row;
+    stage8_row_llr <= corrected_row_llr;
+    stage8_diag_sign <= corrected_sign[127:0];
+    stage8_diag_write <= diag_write;
+    stage8_success <= stage7_success;
+    stage8_syndrome <= stage7_success ? 17'd0 : stage7_syndrome;
+    stage8_flip_count <= flip_count;
+    stage8_cross_delta <= cross_delta;
+  end
+
+  assign wb_valid = stage8_valid;
+  assign wb_block = stage8_block;
+  assign wb_bank = stage8_bank;
+  assign wb_row = stage8_row;
+  assign wb_row_llr = stage8_row_llr;
+  assign wb_diag_sign = stage8_diag_sign;
+  assign wb_diag_write = stage8_diag_write;
+  assign ho_decode = stage8_decode;
+  assign ho_success = stage8_success;
+  assign ho_syndrome = stage8_syndrome;
+  assign ho_flip_count = stage8_flip_count;
+  assign ho_cross_delta = stage8_cross_delta;
+
+endmodule

@@ -1,0 +1,790 @@
+// ============================================================================
+// scd_hard_engine.sv   syndrome window, hard decodes and toggle table
+// ============================================================================
+
+module scd_hard_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         beat_accept,
+  input  logic [4:0]   beat_index,
+  input  logic [2:0]   beat_block,
+  input  logic [2:0]   beat_bank,
+  input  logic [3:0]   beat_history,
+
+  input  logic         wb_valid,
+  input  logic [2:0]   wb_block,
+  input  logic [2:0]   wb_bank,
+  input  logic [3:0]   wb_row,
+  input  logic         ho_decode,
+  input  logic [16:0]  ho_syndrome,
+  input  logic [135:0] ho_cross_delta,
+
+  input  logic         lookup_valid,
+  input  logic [55:0]  lookup_address,
+  output logic [127:0] lookup_mask,
+  output logic [7:0]   lookup_hit,
+
+  output logic         hard_apply,
+  output logic [1:0]   hard_flip_count
+);
+
+  // --------------------------------------------------------------------------
+  // Syndrome columns
+  // --------------------------------------------------------------------------
+
+  // Column of position p: {1, alpha^(3(254-p)), alpha^(254-p)}, and
+  // {1, 0, 0} for the overall parity bit at p = 255.
+  function automatic logic [255:0][16:0] build_column_table();
+    logic [254:0][7:0]  power;
+    logic [255:0][16:0] table_value;
+    logic [7:0]         element;
+    element = 8'h01;
+    for (int exponent = 0; exponent < 255; exponent++) begin
+      power[exponent] = element;
+      element = {element[6:0], 1'b0} ^ (element[7] ? 8'h1d : 8'h00);
+    end
+    for (int position = 0; position < 255; position++) begin
+      table_value[position] = {1'b1, power[(3 * (254 - position)) % 255], power[254 - position]};
+    end
+    table_value[255] = {1'b1, 16'h0000};
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][16:0] COLUMN_TABLE = build_column_table();
+
+  // --------------------------------------------------------------------------
+  // Beat fields
+  // --------------------------------------------------------------------------
+
+  logic [3:0] beat_row;
+  logic       odd_accept;
+  logic       new_block;
+
+  assign beat_row   = beat_index[4:1];
+  assign odd_accept = beat_accept & beat_index[0];
+  assign new_block  = beat_accept & (beat_index == 5'd0);
+
+  // --------------------------------------------------------------------------
+  // Handover
+  // --------------------------------------------------------------------------
+
+  // The write-back stage is captured two cycles ahead of the rebuild. The
+  // even tile columns are routed to their ports in the first cycle and the
+  // odd ones in the second, which is also the rebuild cycle.
+  logic         handover_even;
+  logic         handover_odd;
+  logic [2:0]   handover_block;
+  logic [2:0]   handover_bank;
+  logic [3:0]   handover_row;
+  logic         handover_decode;
+  logic [16:0]  handover_syndrome;
+  logic [135:0] handover_delta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handover_even <= 1'b0;
+      handover_odd  <= 1'b0;
+    end else begin
+      handover_even <= wb_valid;
+      handover_odd  <= handover_even;
+    end
+  end
+
+  logic handover_clk;
+
+  scd_clock_gate u_handover_gate (
+    .clk         (clk),
+    .enable      (wb_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk) begin
+    handover_block    <= wb_block;
+    handover_bank     <= wb_bank;
+    handover_row      <= wb_row;
+    handover_decode   <= ho_decode;
+    handover_syndrome <= ho_syndrome;
+    handover_delta    <= ho_cross_delta;
+  end
+
+  // --------------------------------------------------------------------------
+  // Chase crossing ports
+  // --------------------------------------------------------------------------
+
+  // Port b carries the update into bank b. Its target block lies one to four
+  // blocks behind the handed-over codeword, two tile columns per block.
+  logic             port_load;
+  logic [5:0]       port_next_applied;
+  logic [5:0][3:0]  port_next_row;
+  logic [5:0][16:0] port_next_delta;
+  logic [5:0]       probe_valid;
+  logic [5:0][2:0]  probe_tag;
+
+  assign port_load = handover_even | handover_odd;
+
+  for (genvar b = 0; b < 6; b++) begin : gen_port
+    logic [3:0] bank_distance;
+    logic [2:0] blocks_back;
+    logic [1:0] pair;
+    logic [2:0] column;
+    logic [2:0] target_tag;
+    logic       in_reach;
+
+    assign bank_distance = {1'b0, handover_bank} + 4'(6 - b);
+    assign blocks_back   = (bank_distance >= 4'd6) ? 3'(bank_distance - 4'd6) : bank_distance[2:0];
+    assign in_reach    = (blocks_back != 3'd0) & (blocks_back <= 3'd4);
+    assign pair        = 2'(blocks_back - 3'd1);
+    assign column      = {pair, handover_odd};
+    assign target_tag  = handover_block - blocks_back;
+
+    assign port_next_row[b]   = handover_row + {1'b0, column};
+    assign port_next_delta[b] = handover_delta[17*column +: 17];
+
+    // Only a rebuild changes a slot's valid bit or tag, and none lands on
+    // these targets before the update does, so the apply rule is judged a
+    // cycle early.
+    assign port_next_applied[b] = port_load & in_reach & (|port_next_delta[b])
+                                & probe_valid[b] & (probe_tag[b] == target_tag);
+  end
+
+  logic [5:0]       port_applied;
+  logic [5:0][3:0]  port_row;
+  logic [5:0][16:0] port_delta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_applied <= '0;
+    end else begin
+      port_applied <= port_next_applied;
+    end
+  end
+
+  logic port_clk;
+
+  scd_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_row   <= port_next_row;
+    port_delta <= port_next_delta;
+  end
+
+  // --------------------------------------------------------------------------
+  // Hard crossing queue
+  // --------------------------------------------------------------------------
+
+  // The front entry is due in the current cycle, the back entry a cycle
+  // later. An entry holds the flipped position of the decode.
+  logic       queue_valid;
+  logic       queue_back_valid;
+  logic [2:0] queue_bank;
+  logic [3:0] queue_row;
+  logic [2:0] queue_tag;
+  logic [7:0] queue_position;
+  logic [2:0] back_bank;
+  logic [3:0] back_row;
+  logic [2:0] back_tag;
+  logic [7:0] back_position;
+
+  logic [16:0] cross_delta;
+  logic        cross_applied;
+
+  assign cross_delta = COLUMN_TABLE[{~queue_position[7], queue_position[6:0]}];
+
+  // --------------------------------------------------------------------------
+  // Window writes against the decodes in flight
+  // --------------------------------------------------------------------------
+
+  // Checks 0 to 5 watch the slots of the decodes in cycles V to A. Hard own
+  // updates are not checked because decodes in flight never share a slot.
+  logic [5:0][2:0] check_bank;
+  logic [5:0][3:0] check_row;
+  logic [5:0]      check_written;
+
+  for (genvar k = 0; k < 6; k++) begin : gen_check
+    logic rebuild_hit;
+    logic cross_hit;
+    logic chase_hit;
+
+    assign rebuild_hit = handover_odd & (handover_bank == check_bank[k]) & (handover_row == check_row[k]);
+    assign cross_hit   = cross_applied & (queue_bank == check_bank[k]) & (queue_row == check_row[k]);
+
+    always_comb begin
+      chase_hit = 1'b0;
+      for (int b = 0; b < 6; b++) begin
+        if (check_bank[k] == 3'(b)) begin
+          chase_hit = port_applied[b] & (port_row[b] == check_row[k]);
+        end
+      end
+    end
+
+    assign check_written[k] = rebuild_hit | chase_hit | cross_hit;
+  end
+
+  // --------------------------------------------------------------------------
+  // Visit sequencer (cycle A0)
+  // --------------------------------------------------------------------------
+
+  // Odd beat 2r+1 visits n-7 and even beat 2r visits n-23, so the visit is
+  // zero to two blocks back, at row r-7.
+  logic       row_wrap;
+  logic [1:0] blocks_back;
+  logic       visit_start;
+  logic [2:0] start_bank;
+  logic [2:0] start_tag;
+  logic [3:0] start_row;
+  logic [3:0] start_history;
+  logic [2:0] start_reach;
+
+  assign row_wrap      = (beat_row < 4'd7);
+  assign blocks_back   = {1'b0, ~beat_index[0]} + {1'b0, row_wrap};
+  assign visit_start   = beat_accept & (beat_history >= {2'b00, blocks_back});
+  assign start_bank    = (beat_bank >= {1'b0, blocks_back}) ? beat_bank - {1'b0, blocks_back}
+                                                            : beat_bank + 3'd6 - {1'b0, blocks_back};
+  assign start_tag     = beat_block - {1'b0, blocks_back};
+  assign start_row     = beat_row - 4'd7;
+  assign start_history = beat_history - {2'b00, blocks_back};
+
+  // Blocks written since reset before the visited one, up to the four that
+  // a diagonal reaches
+  assign start_reach = (start_history > 4'd4) ? 3'd4 : start_history[2:0];
+
+  logic       visit_valid;
+  logic [2:0] visit_bank;
+  logic [3:0] visit_row;
+  logic [2:0] visit_tag;
+  logic [2:0] visit_reach;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_valid <= 1'b0;
+    end else begin
+      visit_valid <= visit_start;
+    end
+  end
+
+  logic visit_clk;
+
+  scd_clock_gate u_visit_gate (
+    .clk         (clk),
+    .enable      (visit_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (visit_clk)
+  );
+
+  always_ff @(posedge visit_clk) begin
+    visit_bank  <= start_bank;
+    visit_row   <= start_row;
+    visit_tag   <= start_tag;
+    visit_reach <= start_reach;
+  end
+
+  assign check_bank[0] = visit_bank;
+  assign check_row[0]  = visit_row;
+
+  // --------------------------------------------------------------------------
+  // Slot read (cycle V)
+  // --------------------------------------------------------------------------
+
+  logic [16:0] window_syndrome;
+  logic        window_valid;
+  logic [2:0]  window_tag;
+
+  logic        read_valid;
+  logic [16:0] read_syndrome;
+  logic        read_slot_valid;
+  logic [2:0]  read_slot_tag;
+  logic [2:0]  read_bank;
+  logic [3:0]  read_row;
+  logic [2:0]  read_tag;
+  logic [2:0]  read_reach;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= visit_valid & ~check_written[0];
+    end
+  end
+
+  logic read_clk;
+
+  scd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (visit_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_syndrome   <= window_syndrome;
+    read_slot_valid <= window_valid;
+    read_slot_tag   <= window_tag;
+    read_bank       <= visit_bank;
+    read_row        <= visit_row;
+    read_tag        <= visit_tag;
+    read_reach      <= visit_reach;
+  end
+
+  assign check_bank[1] = read_bank;
+  assign check_row[1]  = read_row;
+
+  // --------------------------------------------------------------------------
+  // Hard kernel (cycles V+1 and V+2)
+  // --------------------------------------------------------------------------
+
+  logic       kernel_start;
+  logic       kernel_success;
+  logic [1:0] kernel_count;
+  logic [7:0] kernel_position_a;
+  logic [7:0] kernel_position_b;
+
+  assign kernel_start = read_valid & read_slot_valid & (read_slot_tag == read_tag);
+
+  // The kernel's own valid is left open: the stage valids below also carry
+  // the cancellations by window writes.
+  /* verilator lint_off PINCONNECTEMPTY */
+  scd_bd_kernel u_kernel (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (kernel_start),
+    .in_syndrome    (read_syndrome),
+    .out_valid      (),
+    .out_success    (kernel_success),
+    .out_count      (kernel_count),
+    .out_position_a (kernel_position_a),
+    .out_position_b (kernel_position_b)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic       solve1_valid;
+  logic [2:0] solve1_bank;
+  logic [3:0] solve1_row;
+  logic [2:0] solve1_tag;
+  logic [2:0] solve1_reach;
+  logic       solve2_valid;
+  logic [2:0] solve2_bank;
+  logic [3:0] solve2_row;
+  logic [2:0] solve2_tag;
+  logic [2:0] solve2_reach;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      solve1_valid <= 1'b0;
+      solve2_valid <= 1'b0;
+    end else begin
+      solve1_valid <= kernel_start & ~check_written[1];
+      solve2_valid <= solve1_valid & ~check_written[2];
+    end
+  end
+
+  logic solve1_clk;
+  logic solve2_clk;
+
+  scd_clock_gate u_solve1_gate (
+    .clk         (clk),
+    .enable      (kernel_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (solve1_clk)
+  );
+
+  scd_clock_gate u_solve2_gate (
+    .clk         (clk),
+    .enable      (solve1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (solve2_clk)
+  );
+
+  always_ff @(posedge solve1_clk) begin
+    solve1_bank  <= read_bank;
+    solve1_row   <= read_row;
+    solve1_tag   <= read_tag;
+    solve1_reach <= read_reach;
+  end
+
+  always_ff @(posedge solve2_clk) begin
+    solve2_bank  <= solve1_bank;
+    solve2_row   <= solve1_row;
+    solve2_tag   <= solve1_tag;
+    solve2_reach <= solve1_reach;
+  end
+
+  assign check_bank[2] = solve1_bank;
+  assign check_row[2]  = solve1_row;
+  assign check_bank[3] = solve2_bank;
+  assign check_row[3]  = solve2_row;
+
+  // --------------------------------------------------------------------------
+  // Kernel result (cycle V+3)
+  // --------------------------------------------------------------------------
+
+  logic       flip_valid;
+  logic [2:0] flip_bank;
+  logic [3:0] flip_row;
+  logic [2:0] flip_tag;
+  logic [2:0] flip_reach;
+  logic       flip_two;
+  logic [7:0] flip_position_a;
+  logic [7:0] flip_position_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flip_valid <= 1'b0;
+    end else begin
+      flip_valid <= solve2_valid & ~check_written[3] & kernel_success & (kernel_count != 2'd0);
+    end
+  end
+
+  logic flip_clk;
+
+  scd_clock_gate u_flip_gate (
+    .clk         (clk),
+    .enable      (solve2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flip_clk)
+  );
+
+  always_ff @(posedge flip_clk) begin
+    flip_bank       <= solve2_bank;
+    flip_row        <= solve2_row;
+    flip_tag        <= solve2_tag;
+    flip_reach      <= solve2_reach;
+    flip_two        <= kernel_count[1];
+    flip_position_a <= kernel_position_a;
+    flip_position_b <= kernel_position_b;
+  end
+
+  assign check_bank[4] = flip_bank;
+  assign check_row[4]  = flip_row;
+
+  // --------------------------------------------------------------------------
+  // Flip checks (cycle V+4)
+  // --------------------------------------------------------------------------
+
+  logic [6:0] address_a;
+  logic [6:0] address_b;
+  logic [2:0] offset_a;
+  logic [2:0] offset_b;
+  logic [2:0] cross_bank_a;
+  logic [2:0] cross_bank_b;
+  logic [3:0] cross_row_a;
+  logic [3:0] cross_row_b;
+  logic [2:0] cross_tag_a;
+  logic [2:0] cross_tag_b;
+
+  scd_flip_mapper u_map_a (
+    .row_part     (flip_position_a[7]),
+    .column       (flip_position_a[6:4]),
+    .slot_bank    (flip_bank),
+    .slot_row     (flip_row),
+    .slot_tag     (flip_tag),
+    .word_address (address_a),
+    .block_offset (offset_a),
+    .cross_bank   (cross_bank_a),
+    .cross_row    (cross_row_a),
+    .cross_tag    (cross_tag_a)
+  );
+
+  scd_flip_mapper u_map_b (
+    .row_part     (flip_position_b[7]),
+    .column       (flip_position_b[6:4]),
+    .slot_bank    (flip_bank),
+    .slot_row     (flip_row),
+    .slot_tag     (flip_tag),
+    .word_address (address_b),
+    .block_offset (offset_b),
+    .cross_bank   (cross_bank_b),
+    .cross_row    (cross_row_b),
+    .cross_tag    (cross_tag_b)
+  );
+
+  // Block age. The age test is finished in the apply cycle, where a beat 0
+  // accepted in that cycle moves the reference block on by one.
+  logic [2:0] latest_block;
+  logic [2:0] block_now;
+  logic [2:0] block_age;
+  logic [2:0] oldest_offset;
+  logic [3:0] span;
+  logic       reach_ok;
+  logic       age_ok_stay;
+  logic       age_ok_next;
+
+  assign block_now     = beat_accept ? beat_block : latest_block;
+  assign block_age     = block_now - flip_tag;
+  assign oldest_offset = (flip_two && offset_b > offset_a) ? offset_b : offset_a;
+  assign span          = {1'b0, oldest_offset} + {1'b0, block_age};
+  assign reach_ok      = (flip_reach >= oldest_offset);
+  assign age_ok_stay   = reach_ok & (span <= 4'd6);
+  assign age_ok_next   = reach_ok & (span <= 4'd5);
+
+  // Crossing codewords in flight in the apply cycle: the live reads of this
+  // cycle that are still in flight then, and a read that starts now.
+  logic [13:0] read_history;
+  logic [2:0]  read_count;
+  logic [6:0]  latest_read;
+  logic [2:0]  live_count;
+  logic [6:0]  cross_index_a;
+  logic [6:0]  cross_index_b;
+  logic [6:0]  distance_a;
+  logic [6:0]  distance_b;
+  logic        busy_a;
+  logic        busy_b;
+  logic        flight_conflict;
+
+  assign live_count    = read_count - {2'b00, read_history[13]};
+  assign cross_index_a = {cross_tag_a, cross_row_a};
+  assign cross_index_b = {cross_tag_b, cross_row_b};
+  assign distance_a    = latest_read - cross_index_a;
+  assign distance_b    = latest_read - cross_index_b;
+
+  assign busy_a = flip_position_a[7]
+                & ((distance_a < {4'd0, live_count}) | (odd_accept & ({beat_block, beat_row} == cross_index_a)));
+  assign busy_b = flip_position_b[7]
+                & ((distance_b < {4'd0, live_count}) | (odd_accept & ({beat_block, beat_row} == cross_index_b)));
+
+  assign flight_conflict = busy_a | (flip_two & busy_b);
+
+  // Toggle table search
+  logic [7:0] search_match_a;
+  logic [7:0] search_match_b;
+
+  // Apply stage registers
+  logic       apply_valid;
+  logic [2:0] apply_bank;
+  logic [3:0] apply_row;
+  logic       apply_two;
+  logic       apply_age_ok_stay;
+  logic       apply_age_ok_next;
+  logic       apply_flight_conflict;
+  logic [7:0] apply_position_a;
+  logic [7:0] apply_position_b;
+  logic [6:0] apply_address_a;
+  logic [6:0] apply_address_b;
+  logic [7:0] apply_match_a;
+  logic [7:0] apply_match_b;
+  logic [2:0] apply_cross_bank_a;
+  logic [2:0] apply_cross_bank_b;
+  logic [3:0] apply_cross_row_a;
+  logic [3:0] apply_cross_row_b;
+  logic [2:0] apply_cross_tag_a;
+  logic [2:0] apply_cross_tag_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= flip_valid & ~check_written[4];
+    end
+  end
+
+  logic apply_clk;
+
+  scd_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (flip_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
+    apply_bank            <= flip_bank;
+    apply_row             <= flip_row;
+    apply_two             <= flip_two;
+    apply_age_ok_stay     <= age_ok_stay;
+    apply_age_ok_next     <= age_ok_next;
+    apply_flight_conflict <= flight_conflict;
+    apply_position_a      <= flip_position_a;
+    apply_position_b      <= flip_position_b;
+    apply_address_a       <= address_a;
+    apply_address_b       <= address_b;
+    apply_match_a         <= search_match_a;
+    apply_match_b         <= search_match_b;
+    apply_cross_bank_a    <= cross_bank_a;
+    apply_cross_bank_b    <= cross_bank_b;
+    apply_cross_row_a     <= cross_row_a;
+    apply_cross_row_b     <= cross_row_b;
+    apply_cross_tag_a     <= cross_tag_a;
+    apply_cross_tag_b     <= cross_tag_b;
+  end
+
+  assign check_bank[5] = apply_bank;
+  assign check_row[5]  = apply_row;
+
+  // --------------------------------------------------------------------------
+  // Apply (cycle A)
+  // --------------------------------------------------------------------------
+
+  logic age_ok;
+  logic same_word;
+  logic insert_ready;
+  logic apply;
+
+  assign age_ok    = new_block ? apply_age_ok_next : apply_age_ok_stay;
+  assign same_word = apply_two & (apply_position_a[7:4] == apply_position_b[7:4]);
+
+  assign apply = apply_valid & ~check_written[5] & ~queue_valid & age_ok
+               & ~apply_flight_conflict & insert_ready;
+
+  assign hard_apply      = apply;
+  assign hard_flip_count = {apply_two, ~apply_two};
+
+  // Queue of crossing updates. An applied decode always finds it empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid      <= 1'b0;
+      queue_back_valid <= 1'b0;
+    end else begin
+      queue_valid      <= apply | queue_back_valid;
+      queue_back_valid <= apply & apply_two;
+    end
+  end
+
+  logic queue_clk;
+  logic back_clk;
+
+  scd_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (apply | queue_back_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  scd_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (apply | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_bank     <= queue_back_valid ? back_bank : apply_cross_bank_a;
+    queue_row      <= queue_back_valid ? back_row : apply_cross_row_a;
+    queue_tag      <= queue_back_valid ? back_tag : apply_cross_tag_a;
+    queue_position <= queue_back_valid ? back_position : apply_position_a;
+  end
+
+  always_ff @(posedge back_clk) begin
+    back_bank     <= apply_cross_bank_b;
+    back_row      <= apply_cross_row_b;
+    back_tag      <= apply_cross_tag_b;
+    back_position <= apply_position_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // Reads in flight and latest block
+  // --------------------------------------------------------------------------
+
+  // Bit k of the history is an odd beat accepted k+1 cycles ago, whose
+  // codeword is in flight in this cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_history <= '0;
+      read_count   <= '0;
+    end else begin
+      read_history <= {read_history[12:0], odd_accept};
+      read_count   <= live_count + {2'b00, odd_accept};
+    end
+  end
+
+  logic latest_read_clk;
+  logic latest_block_clk;
+
+  scd_clock_gate u_latest_read_gate (
+    .clk         (clk),
+    .enable      (odd_accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latest_read_clk)
+  );
+
+  scd_clock_gate u_latest_block_gate (
+    .clk         (clk),
+    .enable      (beat_accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latest_block_clk)
+  );
+
+  always_ff @(posedge latest_read_clk) begin
+    latest_read <= {beat_block, beat_row};
+  end
+
+  always_ff @(posedge latest_block_clk) begin
+    latest_block <= beat_block;
+  end
+
+  // --------------------------------------------------------------------------
+  // Syndrome window
+  // --------------------------------------------------------------------------
+
+  scd_syndrome_window u_window (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .rebuild_enable   (handover_odd),
+    .rebuild_bank     (handover_bank),
+    .rebuild_row      (handover_row),
+    .rebuild_syndrome (handover_syndrome),
+    .rebuild_valid    (handover_decode),
+    .rebuild_tag      (handover_block),
+    .chase_enable     (port_applied),
+    .chase_row        (port_row),
+    .chase_delta      (port_delta),
+    .own_enable       (apply),
+    .own_bank         (apply_bank),
+    .own_row          (apply_row),
+    .cross_request    (queue_valid),
+    .cross_bank       (queue_bank),
+    .cross_row        (queue_row),
+    .cross_tag        (queue_tag),
+    .cross_delta      (cross_delta),
+    .cross_applied    (cross_applied),
+    .read_bank        (visit_bank),
+    .read_row         (visit_row),
+    .read_syndrome    (window_syndrome),
+    .read_valid       (window_valid),
+    .read_tag         (window_tag),
+    .probe_row        (port_next_row),
+    .probe_valid      (probe_valid),
+    .probe_tag        (probe_tag)
+  );
+
+  // --------------------------------------------------------------------------
+  // Toggle table
+  // --------------------------------------------------------------------------
+
+  scd_toggle_table u_toggle (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .lookup_valid     (lookup_valid),
+    .lookup_address   (lookup_address),
+    .lookup_mask      (lookup_mask),
+    .lookup_hit       (lookup_hit),
+    .search_column_a  (flip_position_a[6:4]),
+    .search_address_a (address_a),
+    .search_column_b  (flip_position_b[6:4]),
+    .search_address_b (address_b),
+    .search_match_a   (search_match_a),
+    .search_match_b   (search_match_b),
+    .insert_enable    (apply),
+    .insert_two       (apply_two),
+    .insert_same_word (same_word),
+    .insert_column_a  (apply_position_a[6:4]),
+    .insert_lane_a    (apply_position_a[3:0]),
+    .insert_address_a (apply_address_a),
+    .insert_match_a   (apply_match_a),
+    .insert_column_b  (apply_position_b[6:4]),
+    .insert_lane_b    (apply_position_b[3:0]),
+    .insert_address_b (apply_address_b),
+    .insert_match_b   (apply_match_b),
+    .insert_ready     (insert_ready)
+  );
+
+endmodule
