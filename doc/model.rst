@@ -243,7 +243,7 @@ kernel         684     16      every row of the kernel table on pattern 0, three
 enable         1,954   30      enable changed at a block boundary, between two beats, one
                                cycle after a beat 0 and in gaps, block 15 alone disabled
                                between decoded blocks, and a short pulse that no block sees
-core_reset     1,473   41      core reset of 6 cycles inside block 16 with beats still
+core_reset     1,507   41      core reset of 40 cycles inside block 16 with beats still
                                presented, first sob on the third edge after release, then
                                14 blocks at raw BER 3e-2
 blind          1,135   28      sob on the second edge after release, at power-on and after a

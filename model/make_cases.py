@@ -512,12 +512,13 @@ def case_core_reset():
     case.stream(before[:16])
 
     # Beats of block 16 keep coming through the reset and the two blind edges,
-    # and the next sob lands on the third edge after core_rst_n rises
+    # and the next sob lands on the third edge after core_rst_n rises. The
+    # reset lasts 40 cycles, four APB cycles, so the APB side sees it.
     interrupted = before[16]
     case.block(interrupted, beats=range(13))
-    case.reset(6, traffic=[(interrupted, beat) for beat in range(13, 19)])
-    case.beat(interrupted, 19)
-    case.beat(interrupted, 20)
+    case.reset(40, traffic=[(interrupted, beat) for beat in range(13, 32)])
+    case.beat(flood[0], 5)
+    case.beat(flood[0], 6)
     case.stream(flood + after)
     return case
 
