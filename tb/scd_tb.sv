@@ -42,26 +42,26 @@ module scd_tb;
   // Design under test
   // --------------------------------------------------------------------------
 
-  logic         core_clk;
-  logic         core_rst_n;
-  logic [255:0] llr_in_data;
-  logic         llr_in_valid;
-  logic         llr_in_sob;
+  logic         core_clk      = 1'b0;
+  logic         core_rst_n    = 1'b0;
+  logic [255:0] llr_in_data   = '0;
+  logic         llr_in_valid  = 1'b0;
+  logic         llr_in_sob    = 1'b0;
   logic [63:0]  dec_out_data;
   logic         dec_out_valid;
   logic         dec_out_sob;
-  logic         apb_pclk;
-  logic         apb_presetn;
-  logic         apb_psel;
-  logic         apb_penable;
-  logic         apb_pwrite;
-  logic [11:0]  apb_paddr;
-  logic [31:0]  apb_pwdata;
+  logic         apb_pclk      = 1'b0;
+  logic         apb_presetn   = 1'b0;
+  logic         apb_psel      = 1'b0;
+  logic         apb_penable   = 1'b0;
+  logic         apb_pwrite    = 1'b0;
+  logic [11:0]  apb_paddr     = '0;
+  logic [31:0]  apb_pwdata    = '0;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic         scan_en;
-  logic [15:0]  scan_in;
+  logic         scan_en       = 1'b0;
+  logic [15:0]  scan_in       = '0;
   logic [15:0]  scan_out;
 
   scd_top dut (
@@ -93,26 +93,27 @@ module scd_tb;
   // --------------------------------------------------------------------------
 
   string       test_name;
-  real         core_period_ns;
-  int          error_count;
-  bit          run_finished;
+  real         core_period_ns = DEFAULT_PERIOD;
+  int          error_count  = 0;
+  bit          run_finished = 1'b0;
 
-  longint      core_edges;
-  longint      apb_edges;
+  longint      core_edges   = 0;
+  longint      apb_edges    = 0;
 
   logic [263:0] stimulus [MAX_CYCLES];
   logic [67:0]  expected [MAX_CYCLES];
   logic [31:0]  final_values [4];
-  int           cycle_count;
-  bit           playback_active;
-  bit           playback_done;
-  bit           traffic_seen;
-  longint       playback_first_edge;
+  int           cycle_count         = 0;
+  bit           playback_active     = 1'b0;
+  bit           playback_done       = 1'b0;
+  bit           traffic_seen        = 1'b0;
+  longint       playback_first_edge = 0;
 
   logic [3:0]   command_queue [$];
-  bit           apb_busy;
-  bit           follow_core_reset;
-  bit           read_request;
+  bit           apb_busy            = 1'b0;
+  bit           follow_core_reset   = 1'b0;
+  int           judged_resets       = 0;
+  bit           read_request        = 1'b0;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -165,7 +166,6 @@ module scd_tb;
     period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     high_ps   = period_ps / 2;
 
-    core_clk = 1'b0;
     forever begin
       #((period_ps - high_ps) / 1000.0);
       core_clk = 1'b1;
@@ -175,8 +175,6 @@ module scd_tb;
   end
 
   initial begin : apb_clock
-    apb_edges = 0;
-    apb_pclk  = 1'b0;
     #(APB_PHASE_PS / 1000.0);
     forever begin
       apb_pclk = 1'b1;
@@ -344,16 +342,15 @@ module scd_tb;
   // The accepted beats are tracked from the input side alone. A beat accepted
   // at edge e of block B >= 7 predicts an output beat after edge e + 4, and
   // a core reset seen at an edge clears what is still in the pipeline.
-  bit          reset_seen;
-  int          reset_edges;
-  real         core_fall_ns;
-  real         core_release_ns;
-  int          blind_edges;
-  int          expected_beat;
-  longint      block_number;
-  bit          framing_predicted;
-  bit          predicted_valid [8];
-  bit          predicted_sob [8];
+  bit          reset_seen        = 1'b0;
+  int          reset_edges       = 0;
+  real         core_fall_ns      = 0.0;
+  int          blind_edges       = BLIND_EDGES;
+  int          expected_beat     = 0;
+  longint      block_number      = -1;
+  bit          framing_predicted = 1'b0;
+  bit          predicted_valid [8] = '{default: 1'b0};
+  bit          predicted_sob [8]   = '{default: 1'b0};
 
   always @(posedge core_clk) begin : predictor
     int slot;
@@ -377,8 +374,6 @@ module scd_tb;
       end
     end else if (blind_edges > 0) begin
       blind_edges--;
-      if (blind_edges == 0)
-        core_release_ns = $realtime;
     end else if (llr_in_valid) begin
       if (expected_beat == 0 && !llr_in_sob) begin
         framing_predicted = 1'b1;
@@ -402,11 +397,11 @@ module scd_tb;
   // Output checks and vector playback
   // --------------------------------------------------------------------------
 
-  int          output_count;
-  longint      last_sob_edge;
-  longint      sob_spacing_max;
-  int          sob_count;
-  longint      compared_beats;
+  int          output_count    = 0;
+  longint      last_sob_edge   = -1;
+  longint      sob_spacing_max = 0;
+  int          sob_count       = 0;
+  longint      compared_beats  = 0;
 
   task automatic check_outputs(input longint edge_index);
     int slot;
@@ -529,23 +524,14 @@ module scd_tb;
   // --------------------------------------------------------------------------
 
   // Last value read of CORRECTED (0) and UNCORRECT (1), -1 after a core reset
-  longint counter_last [2];
-  int     counter_reads;
+  longint counter_last [2] = '{-1, -1};
+  int     counter_reads    = 0;
 
   always @(negedge core_rst_n) begin
     core_fall_ns    = $realtime;
     counter_last[0] = -1;
     counter_last[1] = -1;
   end
-
-  // True when an APB edge lies between two times, at least 0.5 ns from both
-  function automatic bit apb_edge_between(input real first_ns, input real last_ns);
-    longint index;
-    real    edge_ns;
-    index   = longint'($ceil((first_ns + 0.5 - APB_PHASE_PS / 1000.0) * 1000.0 / APB_PERIOD_PS));
-    edge_ns = APB_PHASE_PS / 1000.0 + index * APB_PERIOD_PS / 1000.0;
-    return edge_ns < last_ns - 0.5;
-  endfunction
 
   task automatic check_counter(input int index, input logic [31:0] value);
     longint last;
@@ -627,21 +613,22 @@ module scd_tb;
   end
 
   // The read starts in the APB cycle in which core_rst_n rises and must end
-  // with pslverr, in a second access cycle if the reset was shorter than an
-  // APB cycle. A reset with no APB edge between its fall and the core's
-  // release never reaches the APB domain, so pslverr is not judged then. Only
-  // resets in mid-traffic are followed, because the first release meets the
-  // enable write of the vectors.
+  // with pslverr in its first access cycle. A core reset shorter than two APB
+  // cycles may never show on CORE_READY, so pslverr is not judged then, and
+  // the run fails if no reset was judged. Only resets in mid-traffic are
+  // followed, because the first release meets the enable write of the vectors.
   initial begin : core_reset_follow
     logic [31:0] value;
     logic        error;
     int          cycles;
     longint      now_ps;
+    real         reset_ns;
 
     forever begin
       @(posedge core_rst_n);
       if (!follow_core_reset || !traffic_seen)
         continue;
+      reset_ns = $realtime - core_fall_ns;
 
       if (apb_busy) begin
         fail("APB busy when core_rst_n rose, so the first-cycle access could not start");
@@ -654,17 +641,18 @@ module scd_tb;
       if ((now_ps - APB_PHASE_PS) % APB_PERIOD_PS == 0)
         #0.001;
       apb_read(ADDR_CORRECTED, value, error, cycles);
-      if (apb_edge_between(core_fall_ns, core_release_ns)) begin
-        if (error !== 1'b1 || value !== 32'h0 || cycles > 2)
-          fail($sformatf("CORRECTED read in the first APB cycle after core_rst_n rose: pslverr %b, data 0x%08h after %0d access cycles, expected pslverr 1, data 0 within 2",
+      if (reset_ns >= 2.0 * APB_PERIOD_PS / 1000.0) begin
+        judged_resets++;
+        if (error !== 1'b1 || value !== 32'h0 || cycles != 1)
+          fail($sformatf("CORRECTED read in the first APB cycle after core_rst_n rose: pslverr %b, data 0x%08h after %0d access cycles, expected pslverr 1, data 0 after 1",
                          error, value, cycles));
         $display("core_rst_n rose in mid-traffic: CORRECTED read in the first APB cycle ended with pslverr %b after %0d access cycles",
                  error, cycles);
       end else begin
         if (value !== 32'h0)
           fail($sformatf("CORRECTED read in the first APB cycle after core_rst_n rose returned 0x%08h, expected 0", value));
-        $display("core_rst_n rose in mid-traffic: no APB edge fell inside the core reset, so pslverr %b after %0d access cycles was not judged",
-                 error, cycles);
+        $display("core_rst_n rose in mid-traffic after %0.1f ns low, under two APB cycles, so pslverr %b after %0d access cycles was not judged",
+                 reset_ns, error, cycles);
       end
 
       wait_core_ready();
@@ -767,6 +755,8 @@ module scd_tb;
 
     $display("test %s: %0d output beats compared, %0d output blocks, %0d counter reads",
              test_name, compared_beats, sob_count, counter_reads);
+    if (follow_core_reset && judged_resets == 0)
+      fail("no core reset in mid-traffic lasted two APB cycles, so the first-cycle CORRECTED read was never judged");
     if (test_name == "workload") begin
       if (sob_count < 2)
         fail("fewer than two output blocks, so no block spacing was measured");
@@ -987,49 +977,6 @@ module scd_tb;
   // --------------------------------------------------------------------------
 
   initial begin : main
-    error_count         = 0;
-    run_finished        = 1'b0;
-    core_edges          = 0;
-    reset_seen          = 1'b0;
-    reset_edges         = 0;
-    core_fall_ns        = 0.0;
-    core_release_ns     = 0.0;
-    blind_edges         = BLIND_EDGES;
-    expected_beat       = 0;
-    block_number        = -1;
-    framing_predicted   = 1'b0;
-    output_count        = 0;
-    last_sob_edge       = -1;
-    sob_spacing_max     = 0;
-    sob_count           = 0;
-    compared_beats      = 0;
-    playback_active     = 1'b0;
-    playback_done       = 1'b0;
-    traffic_seen        = 1'b0;
-    playback_first_edge = 0;
-    cycle_count         = 0;
-    apb_busy            = 1'b0;
-    follow_core_reset   = 1'b0;
-    read_request        = 1'b0;
-    counter_last[0]     = -1;
-    counter_reads       = 0;
-    counter_last[1]     = -1;
-    foreach (predicted_valid[i]) begin
-      predicted_valid[i] = 1'b0;
-      predicted_sob[i]   = 1'b0;
-    end
-
-    core_rst_n   = 1'b0;
-    apb_presetn  = 1'b0;
-    drive_idle();
-    apb_psel     = 1'b0;
-    apb_penable  = 1'b0;
-    apb_pwrite   = 1'b0;
-    apb_paddr    = '0;
-    apb_pwdata   = '0;
-    scan_en      = 1'b0;
-    scan_in      = '0;
-
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("no +test=NAME given");
       error_count = 1;
