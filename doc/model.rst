@@ -86,7 +86,7 @@ Command                                             Function
 ==================================================  =========================================
 ``python3 model/scd_model.py --selftest``           self-checks of the model, about 4 s
 ``python3 model/make_cases.py``                     writes all cases into ``tests/cases``,
-                                                    about 15 s
+                                                    about 25 s
 ``python3 model/scd_model.py CASE.in.hex --check``  reruns one case and compares its
                                                     ``.out.hex`` and ``.final.hex``
 ``python3 model/scd_model.py CASE.in.hex --trace``  prints the internal events of every cycle
@@ -108,7 +108,8 @@ read of a word that was not written since the core reset, two reads or two
 writes of one SRAM in one cycle, a read and a write of one address, two hard
 updates in one cycle, and a toggle insert that meets a release of the same
 word all stop the run. The crafted codewords must decode as predicted, and no
-beat 0 may be accepted within 120 cycles after an APB command.
+beat 0 may be accepted within 120 cycles after an APB command. The figures of
+sections 8 and 9 are printed at the end of the run.
 
 4. Trace
 ========
@@ -169,10 +170,12 @@ Case           Channel                      Eb/N0
 =============  ===========================  ==================
 workload       AWGN, raw BER 4.0e-3         6.08 dB
 gaps           AWGN, raw BER 4.0e-3         6.08 dB
-dense          10 crafted blocks, then      4.94 dB
+dense          38 crafted blocks, then      4.94 dB
                AWGN at raw BER 1.0e-2
 kernel         no noise, magnitudes 4 to 7  -
-enable         AWGN, raw BER 3.0e-3         6.39 dB
+enable         AWGN, raw BER 3.0e-3, with   6.39 dB
+               blocks 10, 11 and 20 to 25
+               without noise
 core_reset     AWGN, raw BER 3.0e-3, with   6.39 dB, 3.10 dB
                blocks 17 to 30 at 3.0e-2
 blind          AWGN, raw BER 3.0e-3         6.39 dB
@@ -228,7 +231,7 @@ values with ``llr_in_valid`` low.
 ========
 
 The eleven cases are listed in the following table. Together they take
-18,802 cycles.
+20,270 cycles.
 
 =============  ======  ======  ===============================================================
 Case           Cycles  Blocks  Content
@@ -236,13 +239,15 @@ Case           Cycles  Blocks  Content
 workload       3,692   110     sustained stream without gaps, enable written in cycle 0
 gaps           3,525   50      1 to 5 idle cycles after a quarter of the beats, 20 to 80
                                between a fifth of the blocks
-dense          2,245   44      two crafted late crossing updates (section 9), then raw BER
-                               1e-2 with 1 or 2 idle cycles after 40% of the beats
+dense          3,146   72      three crafted late crossing updates, hard decodes in every
+                               window slot in blocks 10 to 33, then raw BER 1e-2 with 1 or
+                               2 idle cycles after 40% of the beats
 kernel         684     16      every row of the kernel table on pattern 0, three-error words
                                decoded through an LRP, LRP ties, a metric tie
 enable         1,954   30      enable changed at a block boundary, between two beats, one
-                               cycle after a beat 0 and in gaps, block 15 alone disabled
-                               between decoded blocks, and a short pulse that no block sees
+                               cycle after a beat 0 and in gaps, block 16 alone disabled
+                               between decoded blocks, and a short pulse that no block sees,
+                               correctable errors in the disabled blocks
 core_reset     1,507   41      core reset of 40 cycles inside block 16 with beats still
                                presented, first sob on the third edge after release, then
                                14 blocks at raw BER 3e-2
@@ -251,7 +256,8 @@ blind          1,135   28      sob on the second edge after release, at power-on
 apb_reset      1,223   27      APB reset inside block 12 and one cycle after beat 0 of
                                block 20
 framing        1,119   27      sob on beat 9, a block one beat short, a block without sob
-toggle_full    620     14      16 hard flips into SRAM 0 of block 3, of which 8 fit the table
+toggle_full    1,153   30      every toggle table filled to eight entries, core reset with
+                               five entries pending, then full tables of SRAMs 6 and 7
 flood          1,132   30      raw BER 3e-2 throughout
 =============  ======  ======  ===============================================================
 
@@ -265,11 +271,54 @@ error on the lowest or on the highest of them, so only the lower three are
 least reliable. One codeword is at distance three from two codewords, reached
 by patterns 1 and 2 at equal metric, and pattern 1 must win.
 
-In the toggle_full case, each codeword (4, r) has one error in block 3 and
-two in its own tile column 0 and fails its Chase pass. Codeword (5, r)
-corrects the two, and the second hard pass of (4, r) then flips the block 3
-bit. Those entries stay until block 3 is sent, so the table of SRAM 0 fills
-after eight decodes and the next eight are skipped.
+The crafted hard decodes use relayed targets. A target codeword gets two row
+errors in tile column 0 or 1 and one or two further errors, all of magnitude
+7, placed so that no Chase pattern decodes it. Its crossing codeword in the
+next block, the relay, holds the two row errors in its diagonal part and
+corrects them. The Chase crossing updates of the relay then leave only the
+further errors in the slot of the target, and its second hard pass flips
+them. The case builder predicts the Chase result of every target and relay,
+and the run stops if a second pass is not applied as planned.
+
+In a crossing chain, codeword (B, r) is a target whose further error j is a
+row bit of tile column 0, and (B+1, r) is a target that holds j in its
+diagonal part. The second pass of (B, r) flips j, and only its hard crossing
+update clears j from the slot of (B+1, r), so a dropped update shows as a
+second flip of j. For r in 0 to 3 or 8 to 11, the update lands one cycle
+before row r+4 of that bank is handed over.
+
+The dense case sweeps the window in blocks 10 to 33. Block B holds targets in
+the four rows equal to (B + floor(B/6) + 3) mod 4, so that in 24 blocks every
+window slot holds a target once. Each target flips one or two row bits of
+tile columns 2 to 7, whose crossing codewords are read after the second pass.
+Every such crossing codeword carries two errors of its own and fails its
+Chase pass if the hard flip was not made, so a missing hard decode changes
+the output and ``UNCORRECT``. Four of the 96 targets are left out because
+every crossing codeword that they could use is taken. The late crossing
+updates give first-pass decodes of (8, 5) in bank 2 and (5, 10) in bank 5,
+with 8 idle cycles inside rows (8, 12) and (6, 1).
+
+In the enable case, the disabled blocks 10, 11, 24 and 25 are sent without
+noise. Blocks 10 and 24 carry an error in tile column 0 of every row and
+another in tile column 1 of every even row. Only codewords of the disabled
+blocks read these bits, so they are sent uncorrected, and every codeword of
+blocks 11 and 25 holds one or two of them in an invalid window slot. Blocks
+21 and 22 carry crossing chains in rows 2 and 8 into bank 4, whose rows 6 and
+12 still hold the disabled block 16.
+
+In the toggle_full case, blocks 4 to 7 hold eight targets each, in alternate
+rows, and their decodes flip bits of blocks 2 and 3, which are not decoded.
+Block 4 fills SRAMs 0 and 1, block 5 SRAMs 2 and 3 with three flips into
+SRAM 5, block 6 SRAMs 4 and 5, and block 7 SRAMs 6 and 7. Row flips of block
+8 then bring SRAMs 3 and 4 to eight entries as well, and the tables stay full
+until block 3 is sent during block 10. The third entry of SRAM 5 holds tile
+row 10 of block 2, and the single flip of codeword (6, 5) goes to tile row 10
+of block 3, a word address that differs from it only in bit 4. Five targets
+of block 16 leave entries in SRAM 4, at word addresses of block slot 0, when
+a core reset of five cycles follows block 17. After the reset, blocks 4 and 5
+carry two crossing chains into bank 5, whose rows have not been written since
+the reset, and blocks 6 and 7 send 28 flips into SRAMs 6 and 7, so that some
+decodes find a table full.
 
 8. Results
 ==========
@@ -285,26 +334,27 @@ Case           Decoded  Chase  Chase   Hard     Skipped, condition 1 to 5       
 =============  =======  =====  ======  =======  ===============================  ====  =========  =========
 workload       106      1696   0       34       128, 3327, 0, 1, 0               3     994        0
 gaps           46       736    0       9        128, 1433, 0, 0, 0               2     449        0
-dense          40       625    15      126      128, 1082, 1, 4, 37              8     1226       15
+dense          68       978    110     222      128, 1867, 1, 2, 54              8     1855       110
 kernel         12       191    1       11       128, 343, 0, 0, 0                5     78         1
-enable         21       336    0       0        288, 642, 0, 0, 0                0     155        0
+enable         21       332    4       2        288, 640, 0, 0, 0                2     144        4
 core_reset     33       501    11      51       256, 853, 0, 14, 53              8     846        11
 blind          20       308    0       2        256, 561, 0, 0, 0                1     81         0
 apb_reset      23       368    0       3        128, 703, 0, 0, 0                2     162        0
 framing        15       240    0       0        384, 450, 0, 0, 0                0     128        0
-toggle_full    10       144    16      8        128, 274, 0, 0, 8                8     40         16
+toggle_full    22       288    63      57       256, 583, 0, 0, 4                8     60         18
 flood          26       392    24      94       128, 585, 0, 23, 100             8     1457       24
 =============  =======  =====  ======  =======  ===============================  ====  =========  =========
 
 ``FRAMING`` ends at 1 in the blind and framing cases and at 0 in the others.
-In the core_reset and blind cases the counts of blocks, Chase passes and hard
-decodes include the blocks before the mid-traffic reset.
+In the core_reset, blind and toggle_full cases the counts of blocks, Chase
+passes and hard decodes include the blocks before the mid-traffic reset.
 
 The output was compared with the encoder's data for every block that was
 sent whole, as the following table gives. Decoded blocks are those whose own
 rows got a Chase pass. The other blocks are the first four after a reset or
 a discarded beat and the disabled ones, whose bits are corrected only through
-the diagonal codewords of later blocks.
+the diagonal codewords of later blocks. Blocks sent without noise are left
+out.
 
 =============  =============  =======  ===========  ===========  =======  =========
 Case           Blocks         Bits     Raw errors   Raw BER      After    After BER
@@ -313,7 +363,7 @@ workload       decoded        202,752  776          3.8e-3       55       2.7e-4
 workload       first four     8,192    27           3.3e-3       12       1.5e-3
 gaps           decoded        79,872   329          4.1e-3       12       1.5e-4
 gaps           first four     8,192    29           3.5e-3       8        9.8e-4
-dense          decoded        67,584   602          8.9e-3       492      7.3e-3
+dense          decoded        55,296   573          1.0e-2       535      9.7e-3
 core_reset     decoded        37,440   676          1.8e-2       936      2.5e-2
 flood          decoded        38,912   1,198        3.1e-2       1,847    4.7e-2
 =============  =============  =======  ===========  ===========  =======  =========
@@ -328,8 +378,8 @@ LRPs is more often miscorrected than reported as uncorrectable. At 1e-2 the
 decoder still gains a little, and at 3e-2 it sends more errors than it
 received.
 
-9. Apply condition coverage
-===========================
+9. Hard engine coverage
+=======================
 
 The following table gives, for each apply condition of the hard engine,
 where it decides a skip.
@@ -347,3 +397,32 @@ Condition  Deciding skips                           Note
 The two rules that the visit schedule guarantees (the block age of every
 flip, and no crossing codeword in flight) are asserted in every cycle in
 which a decode of a valid slot has flips. No case breaks them.
+
+The case builder also reports where the hard engine acts, as the following
+table gives. A slot is counted when a decode of the codeword in it was
+applied. An idle slot visit is a visit of a codeword that was not decoded
+but whose bits as stored the kernel would correct, so that a valid bit set
+in error there would lead to a decode. The peak is the largest number of
+entries that the toggle table of each SRAM held at once.
+
+=============  =============  ===========  =============  =================  =============
+Case           Slots with an  First-pass   Idle slot      Peak entries,      Entries freed
+               applied        decodes      visits, banks  SRAM 0 to 7        by core reset
+               decode
+=============  =============  ===========  =============  =================  =============
+workload       30             0            0 to 3         3 3 0 0 0 0 0 0    0
+gaps           9              0            0 to 3         2 2 0 0 0 0 0 0    0
+dense          95             2            none           8 8 2 2 5 6 7 5    0
+kernel         10             0            none           5 0 0 0 0 0 0 0    0
+enable         2              0            0 to 5         2 0 0 0 0 0 0 0    0
+core_reset     38             0            0 to 3         8 8 1 0 1 1 2 2    1
+blind          2              0            0 to 3         1 0 0 0 0 0 0 0    0
+apb_reset      3              0            0 to 3         2 0 0 0 0 0 0 0    0
+framing        0              0            0 to 4         0 0 0 0 0 0 0 0    0
+toggle_full    47             0            0 to 3         8 8 8 8 8 8 8 8    5
+flood          57             0            0 to 3         8 8 0 1 2 1 1 2    0
+=============  =============  ===========  =============  =================  =============
+
+Over all cases every one of the 96 slots has an applied decode, and every
+entry of every toggle table is taken at least once. The dense case alone
+covers 95 slots with every tag value from 0 to 7.

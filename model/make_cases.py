@@ -14,7 +14,7 @@ import bch
 import channel
 import scd_model
 import staircase
-from scd_model import BEATS_PER_BLOCK, ENABLE_DELAY, MASK64, MASK256
+from scd_model import BEATS_PER_BLOCK, ENABLE_DELAY, MASK64, MASK256, SECOND_PASS
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR  = os.path.join(REPOSITORY, "tests", "cases")
@@ -23,6 +23,7 @@ RESET_CYCLES = 4
 FIRST_BEAT   = 124
 TAIL_CYCLES  = 48
 CHECK_EVERY  = 4
+BANKS        = scd_model.WINDOW_SLOTS // staircase.BLOCK_ROWS
 
 CMD_NONE      = 0
 CMD_ENABLE    = 1
@@ -49,11 +50,15 @@ class Case:
         self.encoder = staircase.StaircaseEncoder(seed)
         self.sent = []
         self.received = []
+        self.quiet = set()
         self.lines = []
         self.sources = []
         self.pending_command = CMD_NONE
         self.crafted = {}
         self.decodes = {}
+        self.roles = {}
+        self.sinks = set()
+        self.dropped = []
         self.link = None
         self.link_label = ""
 
@@ -77,6 +82,8 @@ class Case:
             self.sent.append(rows)
             self.received.append([link.row(bits) for bits in rows])
             indices.append(len(self.sent) - 1)
+            if isinstance(link, channel.CleanChannel):
+                self.quiet.add(indices[-1])
         return indices
 
     def flip(self, block, row, column, magnitude):
@@ -171,8 +178,9 @@ class Case:
         self.received = [list(rows) for rows in saved]
         return saved
 
-    def predicted_llrs(self, block, row, raw_blocks=()):
-        """Codeword LLRs with stored signs taken as sent, except in raw_blocks."""
+    def predicted_llrs(self, block, row, raw_blocks=(), raw_rows=()):
+        """Codeword LLRs with stored signs taken as sent, except in raw_blocks
+        and raw_rows (block, row)."""
         llrs = []
         for position in range(bch.POSITIONS):
             source_block, source_row, column = staircase.bit_location(block, row, position)
@@ -180,14 +188,105 @@ class Case:
                 llrs.append(0)
                 continue
             llr = channel.get_llr(self.received[source_block][source_row], column)
-            if position < staircase.ROW_COLUMNS and source_block not in raw_blocks:
+            raw = source_block in raw_blocks or (source_block, source_row) in raw_rows
+            if position < staircase.ROW_COLUMNS and not raw:
                 bit = self.sent[source_block][source_row] >> column & 1
                 llr = channel.make_llr(bit, llr & 7)
             llrs.append(llr)
         return llrs
 
-    def chase(self, block, row, raw_blocks=()):
-        return bch.chase(self.predicted_llrs(block, row, raw_blocks))
+    def chase(self, block, row, raw_blocks=(), raw_rows=()):
+        return bch.chase(self.predicted_llrs(block, row, raw_blocks, raw_rows))
+
+    # Codeword roles of the crafted hard decodes
+
+    def claim(self, block, row, role):
+        row %= staircase.BLOCK_ROWS
+        if (block, row) in self.roles or (block, row) in self.sinks:
+            raise ValueError("%s: codeword %d.%d is already taken" % (self.name, block, row))
+        self.roles[(block, row)] = role
+
+    def is_free(self, block, row):
+        key = (block, row % staircase.BLOCK_ROWS)
+        return key not in self.roles and key not in self.sinks
+
+    def relayed_target(self, block, row, relay_tile, segments, raw_blocks=(),
+                       applies=True, witness=False, claimed=False):
+        """Codeword that fails its Chase pass and is finished by its second hard pass.
+
+        Two row errors in tile column relay_tile (0 or 1) are corrected by the
+        Chase pass of the crossing codeword in the next block, the relay. The
+        errors of the 16-bit segments (position // 16) are left for the hard
+        engine. A row segment of tile column 2 or higher has its crossing
+        codeword read after the second pass, and with witness set that
+        codeword gets two errors of its own, so that it fails its Chase pass
+        exactly when the hard flip was not made.
+        """
+        first_lane = 16 * relay_tile
+        relay_block, relay_row, _ = staircase.crossing(block, row,
+                                                       staircase.ROW_COLUMNS + first_lane)
+        if not claimed:
+            self.claim(block, row, "target")
+            self.claim(relay_block, relay_row, "relay")
+        for _ in range(5000):
+            saved = self.attempt()
+            lanes = sorted(self.random.sample(range(16), 2))
+            for lane in lanes:
+                self.flip(block, row, first_lane + lane, 7)
+            positions = set()
+            for segment in segments:
+                position = 16 * segment + self.random.randrange(16)
+                while position in positions:
+                    position = 16 * segment + self.random.randrange(16)
+                positions.add(position)
+                source_block, source_row, column = staircase.bit_location(block, row, position)
+                self.flip(source_block, source_row, column, 7)
+            own = self.chase(block, row, raw_blocks)
+            relay = self.chase(relay_block, relay_row, raw_blocks, {(block, row)})
+            wanted = tuple(first_lane + lane for lane in lanes)
+            if not own.success and relay.success and relay.flips == wanted:
+                break
+            self.received = saved
+        else:
+            raise RuntimeError("%s: no error pattern for %d.%d" % (self.name, block, row))
+        self.expect(block, row, "Chase fails", lambda result: not result.success)
+        self.expect(relay_block, relay_row, "corrects the relayed pair",
+                    lambda result, w=wanted: result.flips == w)
+        if applies:
+            self.expect_decode(block, row, 2, ())
+
+        sinks = {}
+        for position in positions:
+            if position >= staircase.ROW_COLUMNS:
+                sink = staircase.crossing(block, row, position)[:2]
+                sinks.setdefault(sink, []).append(position)
+        for sink in sinks:
+            if not self.is_free(*sink):
+                raise ValueError("%s: crossing codeword %d.%d of %d.%d is taken"
+                                 % (self.name, *sink, block, row))
+            self.sinks.add(sink)
+            if witness:
+                self.witness(sink, (block, row), raw_blocks)
+
+    def witness(self, sink, target, raw_blocks=()):
+        """Two errors in the row of sink, which then decodes only if the hard
+        flips of target reached it."""
+        block, row = sink
+        for _ in range(5000):
+            saved = self.attempt()
+            columns = sorted(self.random.sample(range(staircase.ROW_COLUMNS), 2))
+            for column in columns:
+                self.flip(block, row, column, 7)
+            clean = self.chase(block, row, raw_blocks)
+            stale = self.chase(block, row, raw_blocks, {target})
+            wanted = tuple(staircase.ROW_COLUMNS + column for column in columns)
+            if clean.success and clean.flips == wanted and not stale.success:
+                break
+            self.received = saved
+        else:
+            raise RuntimeError("%s: no witness errors for %d.%d" % (self.name, block, row))
+        self.expect(block, row, "witness corrects its own pair",
+                    lambda result, w=wanted: result.flips == w)
 
 
 def random_gaps(rng, chance, low, high):
@@ -245,6 +344,9 @@ def _late_update(case, block, row):
     around its first-pass read one beat later.
     """
     newer = block + 1
+    case.claim(block, row, "target")
+    case.claim(newer, row - 1, "relay")
+    case.claim(newer, row, "target")
     for _ in range(5000):
         saved = case.attempt()
         first, second = sorted(case.random.sample(range(16), 2))
@@ -262,6 +364,7 @@ def _late_update(case, block, row):
         case.received = saved
     else:
         raise RuntimeError("dense: no error pattern for %d.%d" % (block, row))
+    case.sinks.add(staircase.crossing(newer, row, staircase.ROW_COLUMNS + newer_column)[:2])
     case.expect(block, row, "Chase fails", lambda result: not result.success)
     case.expect(newer, row - 1, "corrects the relay error",
                 lambda result, c=relay_column: result.flips == (c,))
@@ -269,60 +372,203 @@ def _late_update(case, block, row):
     case.expect_decode(block, row, 2, ())
 
 
+def _sweep(case, first, count, shift):
+    """Second-pass hard decodes in four rows of every block, each window slot once
+    in 24 blocks.
+
+    Block B holds its targets in the rows equal to (B + B // 6 + shift) mod 4,
+    so that the rows of one bank move on by three every six blocks, and
+    relays them through tile column 0 to the same rows of block B+1. Every
+    hard flip is a row bit of tile column 2 to 7 whose crossing codeword is a
+    free row with a witness pair.
+    """
+    plan = {}
+    for block in range(first, first + count):
+        offset = (block + block // 6 + shift) % 4
+        plan[block] = range(offset, 16, 4)
+    for block, rows in plan.items():
+        for row in rows:
+            case.claim(block, row, "target")
+            case.claim(block + 1, row, "relay")
+
+    # Flip shapes in turn: one bit, two bits in two tile columns, two in one.
+    # A target right before another gets one bit, because the crossing update
+    # of a second bit would be due in the apply cycle of its neighbour. A
+    # tile column is left out while five of its entries are still pending,
+    # from the second pass (n + 23) to the read of the crossing codeword.
+    pending = {tile: [] for tile in range(2, 8)}
+    shapes = (1, 2, 2, 1, 2)
+    targets = [staircase.BLOCK_ROWS * b + r for b, rows in plan.items() for r in rows]
+    for index, target in enumerate(targets):
+        block, row = divmod(target, staircase.BLOCK_ROWS)
+        choices = []
+        for tile in range(2, 8):
+            position = staircase.ROW_COLUMNS + staircase.TILE_WIDTH * tile
+            sink = staircase.crossing(block, row, position)[:2]
+            live = sum(end > target + SECOND_PASS for end in pending[tile])
+            if case.is_free(*sink) and live < 5:
+                choices.append(tile)
+        choices.sort(key=lambda tile: (len(pending[tile]), (tile + index) % 6))
+        if not choices:
+            del case.roles[(block, row)]
+            del case.roles[(block + 1, row)]
+            case.dropped.append((block, row))
+            continue
+
+        shape = shapes[index % len(shapes)]
+        if index + 1 < len(targets) and targets[index + 1] - target < 2:
+            shape = 1
+        if shape == 1:
+            tiles = choices[:1]
+        elif index % 3 == 0 or len(choices) == 1:
+            tiles = [choices[0], choices[0]]
+        else:
+            tiles = choices[:2]
+        for tile in set(tiles):
+            pending[tile].append(target + staircase.BLOCK_ROWS * (1 + tile // 2) - tile)
+        case.relayed_target(block, row, 0, [8 + tile for tile in tiles], witness=True,
+                            claimed=True)
+
+
 def case_dense():
     case = Case("dense", 1003, "hard visits meet handovers and crossing updates")
-    clean = case.new_blocks(10, channel.CleanChannel(case.seed + 2, 5, 7))
+    clean = case.new_blocks(38, channel.CleanChannel(case.seed + 2, 5, 7))
     case.awgn(DENSE_BER)
     noisy = case.new_blocks(34)
-    case.link_label += ", after 10 crafted blocks without noise"
+    case.link_label += ", after 38 crafted blocks without noise"
 
     # A gap of 6 idle cycles inside row (6, 10) makes the second crossing update
     # of (5, 3) land in the read cycle of the first pass of (6, 3), which is
-    # then skipped by condition 3. With 8 idle cycles inside row (8, 12) both
-    # updates land before the read, and the first pass of (8, 5) applies.
+    # then skipped by condition 3. With 8 idle cycles inside rows (6, 1) and
+    # (8, 12) both updates land before the read, and the first passes of
+    # (5, 10) and (8, 5) apply.
     _late_update(case, 5, 3)
     case.expect_decode(6, 3, 1, (3,))
+    _late_update(case, 4, 10)
+    case.expect_decode(5, 10, 1, ())
     _late_update(case, 7, 5)
     case.expect_decode(8, 5, 1, ())
 
+    # Hard decodes over the whole window in blocks 10 to 33
+    _sweep(case, 10, 24, 3)
+
     case.start()
     case.stream(clean[:6])
-    case.block(clean[6], gap_after={20: 6})
+    case.block(clean[6], gap_after={2: 8, 20: 6})
     case.stream(clean[7:8])
     case.block(clean[8], gap_after={24: 8})
-    case.stream(clean[9:10])
+    case.stream(clean[9:])
     case.stream(noisy, gap=random_gaps(case.random, 0.4, 1, 2))
     return case
 
 
+def _crossing_chain(case, block, row, raw_blocks):
+    """Second pass of (block, row) flips a row bit of tile column 0 into the
+    failed codeword (block+1, row).
+
+    Both codewords carry a relayed pair in tile column 1, and (block, row) also
+    the bit j, which (block+1, row) reads in its diagonal part. The hard
+    crossing update of j is the only change that clears (block+1, row), and it
+    lands while row+4 of that bank has not yet been handed over.
+    """
+    newer = block + 1
+    case.claim(block, row, "target")
+    case.claim(newer, row - 1, "relay")
+    case.claim(newer, row, "target")
+    case.claim(block + 2, row - 1, "relay")
+    for _ in range(5000):
+        saved = case.attempt()
+        lane = case.random.randrange(16)
+        older_pair = sorted(case.random.sample(range(16), 2))
+        newer_pair = sorted(case.random.sample(range(16), 2))
+        case.flip(block, row, lane, 7)
+        for column in older_pair:
+            case.flip(block, row, 16 + column, 7)
+        for column in newer_pair:
+            case.flip(newer, row, 16 + column, 7)
+        older = case.chase(block, row, raw_blocks)
+        newer_result = case.chase(newer, row, raw_blocks, {(block, row)})
+        older_relay = case.chase(newer, row - 1, raw_blocks, {(block, row)})
+        newer_relay = case.chase(block + 2, row - 1, raw_blocks, {(newer, row)})
+        older_flips = tuple(16 + column for column in older_pair)
+        newer_flips = tuple(16 + column for column in newer_pair)
+        if not older.success and not newer_result.success and \
+                older_relay.flips == older_flips and newer_relay.flips == newer_flips:
+            break
+        case.received = saved
+    else:
+        raise RuntimeError("%s: no chain for %d.%d" % (case.name, block, row))
+    case.expect(block, row, "Chase fails", lambda result: not result.success)
+    case.expect(newer, row, "Chase fails", lambda result: not result.success)
+    case.expect(newer, row - 1, "corrects the relayed pair",
+                lambda result, w=older_flips: result.flips == w)
+    case.expect(block + 2, row - 1, "corrects the relayed pair",
+                lambda result, w=newer_flips: result.flips == w)
+    case.expect_decode(block, row, 2, ())
+    case.expect_decode(newer, row, 2, (2,))
+
+
 def case_toggle_full():
-    case = Case("toggle_full", 1010, "hard flips fill the toggle table of SRAM 0")
+    case = Case("toggle_full", 1010, "hard flips fill every toggle table, core reset")
     case.clean(5, 7)
-    blocks = case.new_blocks(14)
+    blocks = case.new_blocks(18)
+    restart = case.new_blocks(12)
 
-    # Codeword (4, r) gets three errors that no Chase pattern decodes: one in
-    # its diagonal part (block 3, which is not decoded) and two in its row, tile
-    # column 0. The crossing codeword (5, r) corrects the two, and the second
-    # hard pass of (4, r) then flips the block 3 bit through SRAM 0. The entries
-    # stay until block 3 is sent, so the ninth decode finds the table full.
-    for row in range(16):
-        for _ in range(5000):
-            saved = case.attempt()
-            lanes = case.random.sample(range(16), 2)
-            case.flip(3, row, case.random.randrange(16), 7)
-            for lane in lanes:
-                case.flip(4, row, lane, 7)
-            own = case.chase(4, row, raw_blocks=range(4))
-            cross = case.chase(5, row, raw_blocks=range(5))
-            if not own.success and cross.success and cross.flips == tuple(sorted(lanes)):
-                break
-            case.received = saved
-        else:
-            raise RuntimeError("toggle_full: no error pattern for row %d" % row)
-        case.expect(4, row, "Chase fails", lambda result: not result.success)
+    # Every decode of blocks 4 to 7 flips bits of blocks 2 and 3, which are
+    # not decoded, and each SRAM gets eight entries, which stay until those
+    # blocks are sent. Block 4 relays through tile column 0 and the others
+    # through tile column 1, so no two targets are neighbours.
+    fill = {4: (0, 1), 5: (2, 3), 6: (4, 5), 7: (6, 7)}
+    shapes = {}
+    for block, tiles in fill.items():
+        for row in range(block > 4, 16, 2):
+            shapes[(block, row)] = tiles
 
+    # SRAM 5 first gets three words of block 2 from block 5, and the single
+    # flip of (6, 5) then lands in tile row 10 of block 3, which differs from
+    # the third entry (block 2, tile row 10) only in address bit 4.
+    for row in (1, 3, 5):
+        shapes[(5, row)] = (2, 5)
+    shapes[(6, 5)] = (5,)
+    for row in (11, 13, 15):
+        shapes[(6, row)] = (4,)
+    for (block, row), tiles in shapes.items():
+        case.relayed_target(block, row, 0 if block == 4 else 1, tiles, raw_blocks=range(4))
+
+    # Row flips of block 8 top up SRAMs 3 and 4 before block 3 is sent
+    case.relayed_target(8, 1, 0, (11, 12))
+    for row in (3, 5):
+        case.relayed_target(8, row, 0, (11,))
+    for row in range(7, 16, 2):
+        case.relayed_target(8, row, 0, (12, 14), applies=False)
+
+    # Five entries of SRAM 4 are pending when the core reset comes after block
+    # 17. Their words are in block slot 0, which after the reset is read first
+    # by the diagonals of block 3, a block that is not decoded.
+    for row in range(0, 10, 2):
+        case.relayed_target(16, row, 0, (12,))
+
+    # After the reset, blocks 4 and 5 (restart[4:6]) carry two crossing chains
+    # into bank 5 before its rows are written. Blocks 6 and 7 then send 28
+    # flips into SRAMs 6 and 7, so half of their decodes find a table full.
+    for row in (1, 9):
+        _crossing_chain(case, restart[4], row, raw_blocks=restart[:4])
+    for row in (2, 4, 6, 10, 12, 14):
+        case.relayed_target(restart[6], row, 0, (6, 7), raw_blocks=restart[:4],
+                            applies=False)
+    for row in range(1, 16, 2):
+        case.relayed_target(restart[7], row, 0, (6, 7), raw_blocks=restart[:4],
+                            applies=False)
+
+    # The entry address registers load in every reset cycle. After five
+    # cycles the apply stage holds a word of block slot 0 as well, so an entry
+    # that kept its valid bit through the reset would still be read.
     case.start()
     case.stream(blocks)
+    case.idle(12)
+    case.reset(5)
+    case.idle(4)
+    case.stream(restart)
     return case
 
 
@@ -450,7 +696,30 @@ def case_kernel():
 def case_enable():
     case = Case("enable", 1005, "enable toggled at and between block boundaries")
     case.awgn(LIGHT_BER)
-    blocks = case.new_blocks(30)
+    quiet = channel.CleanChannel(case.seed + 2, 5, 7)
+    blocks = case.new_blocks(10)
+    blocks += case.new_blocks(2, quiet)
+    blocks += case.new_blocks(8)
+    blocks += case.new_blocks(6, quiet)
+    blocks += case.new_blocks(4)
+    case.link_label += ", blocks 10, 11 and 20 to 25 without noise"
+
+    # Disabled pairs 10, 11 and 24, 25: the first of each pair gets one error
+    # in tile column 0 of every row and another in tile column 1 of every even
+    # row. No decoded codeword reads those bits, so they stay, and every
+    # codeword of the second block of the pair holds one or two of them in an
+    # invalid window slot.
+    for block in (10, 24):
+        for row in range(16):
+            case.flip(block, row, case.random.randrange(16), 7)
+            if row % 2 == 0:
+                case.flip(block, row, 16 + case.random.randrange(16), 7)
+
+    # Chains from block 21 into bank 4, whose rows 4 to 7 and 12 to 15 still
+    # hold the disabled block 16 when the hard crossing updates come
+    for row in (2, 8):
+        _crossing_chain(case, 21, row, raw_blocks=())
+
     case.start()
 
     # Blocks 0 to 9 enabled, disabled at the boundary after block 9
@@ -466,19 +735,19 @@ def case_enable():
     case.block(blocks[11], beats=range(16, 32))
     case.settle(command_cycle)
 
-    # Block 15 alone disabled, between enabled blocks 14 and 16
-    case.stream(blocks[12:14])
-    case.beat(blocks[14], 0)
-    command_cycle = case.command(CMD_DISABLE)
-    case.block(blocks[14], beats=range(1, 32))
-    case.settle(command_cycle)
+    # Block 16 alone disabled, between enabled blocks 15 and 17
+    case.stream(blocks[12:15])
     case.beat(blocks[15], 0)
-    command_cycle = case.command(CMD_ENABLE)
+    command_cycle = case.command(CMD_DISABLE)
     case.block(blocks[15], beats=range(1, 32))
+    case.settle(command_cycle)
+    case.beat(blocks[16], 0)
+    command_cycle = case.command(CMD_ENABLE)
+    case.block(blocks[16], beats=range(1, 32))
     case.settle(command_cycle)
 
     # Short disable pulse inside a gap, seen by no block
-    case.stream(blocks[16:20])
+    case.stream(blocks[17:20])
     case.idle(10)
     case.command(CMD_DISABLE)
     case.idle(40)
@@ -623,22 +892,47 @@ def check_enable_rule(case, decoder):
                                      % (case.name, command_cycle, cycle - command_cycle, cycle))
 
 
+def source_blocks(case, decoder):
+    """Encoder block of every (epoch, decoder block) that was accepted."""
+    mapping = {}
+    for cycle, block, _, _, epoch in decoder.accepted:
+        source = case.sources[cycle]
+        if source is not None:
+            mapping.setdefault((epoch, block), source[0])
+    return mapping
+
+
+def epochs(case):
+    """Core-reset count in force at every cycle, as the decoder keeps it."""
+    count = 0
+    values = []
+    for cycle, line in enumerate(case.lines):
+        if not line[1] and (cycle == 0 or case.lines[cycle - 1][1]):
+            count += 1
+        values.append(count)
+    return values
+
+
 def check_crafted(case, decoder):
+    mapping = source_blocks(case, decoder)
+    epoch_of = epochs(case)
     decodes = {}
-    for _, block, row, pass_number, failing in decoder.decode_log:
-        decodes.setdefault((block, row, pass_number), failing)
+    for cycle, block, row, pass_number, failing in decoder.decode_log:
+        source = mapping.get((epoch_of[cycle], block))
+        decodes.setdefault((source, row, pass_number), failing)
     for key, failing in case.decodes.items():
         if decodes.get(key) != failing:
             raise AssertionError("%s: decode of %d.%d pass %d failed %s, expected %s"
                                  % (case.name, *key, decodes.get(key), failing))
     seen = set()
-    for _, block, row, result in decoder.chase_log:
-        if (block, row) in case.crafted:
-            label, check = case.crafted[(block, row)]
+    for cycle, block, row, result in decoder.chase_log:
+        key = (mapping.get((epoch_of[cycle], block)), row)
+        if key in case.crafted:
+            label, check = case.crafted[key]
             if not check(result):
                 raise AssertionError("%s: codeword %d.%d (%s) decoded as %s"
-                                     % (case.name, block, row, label, result))
-            seen.add((block, row))
+                                     % (case.name, *key, label, result))
+            seen.add(key)
     missing = set(case.crafted) - seen
     if missing:
         raise AssertionError("%s: crafted codewords not decoded: %s"
@@ -647,7 +941,8 @@ def check_crafted(case, decoder):
 
 def run_case(case, check_every=CHECK_EVERY):
     case.idle(TAIL_CYCLES)
-    decoder, outputs = scd_model.run(case.lines, check_every=check_every)
+    case.coverage = Coverage()
+    decoder, outputs = simulate(case.lines, check_every, case.coverage)
     check_enable_rule(case, decoder)
     check_crafted(case, decoder)
     if decoder.stats.window_mismatches:
@@ -656,6 +951,80 @@ def run_case(case, check_every=CHECK_EVERY):
     if decoder.stats.stale_reads:
         raise AssertionError("%s: %d reads of words not written since reset"
                              % (case.name, decoder.stats.stale_reads))
+    return decoder, outputs
+
+
+# -----------------------------------------------------------------------------
+# Coverage of the hard engine
+# -----------------------------------------------------------------------------
+
+
+class Coverage:
+    def __init__(self):
+        tables = range(staircase.TILE_COLUMNS)
+        self.applied = Counter()
+        self.applied_tags = Counter()
+        self.applied_passes = Counter()
+        self.idle_slots = Counter()
+        self.entry_inserts = [[0] * scd_model.TOGGLE_ENTRIES for _ in tables]
+        self.entry_releases = [[0] * scd_model.TOGGLE_ENTRIES for _ in tables]
+        self.peak = [0] * staircase.TILE_COLUMNS
+        self.reset_entries = 0
+        self._previous = None
+
+    def before(self, decoder, rst_n):
+        # Entries that a core reset frees
+        if not rst_n:
+            if not decoder.in_reset:
+                self.reset_entries += sum(entry is not None for table in decoder.toggles
+                                          for entry in table)
+            return
+
+        # Visits of slots whose codeword was not decoded but whose stored bits
+        # the kernel would correct
+        for visit in decoder.due_visit_read.get(decoder.cycle, ()):
+            slot = visit.slot
+            if decoder.window_valid[slot] or \
+                    decoder.window_tag[slot] != visit.block % scd_model.TAG_BLOCKS:
+                continue
+            flips, _ = bch.kernel(bch.syndrome(decoder.stored_bits(visit.block, visit.row)))
+            if flips:
+                self.idle_slots[(visit.block % BANKS, visit.row)] += 1
+
+    def after(self, decoder):
+        current = [[None if entry is None else id(entry) for entry in table]
+                   for table in decoder.toggles]
+        for tile, table in enumerate(current):
+            self.peak[tile] = max(self.peak[tile], sum(entry is not None for entry in table))
+            for index, entry in enumerate(table):
+                if self._previous is None:
+                    continue
+                before = self._previous[tile][index]
+                if entry is not None and entry != before:
+                    self.entry_inserts[tile][index] += 1
+                if before is not None and entry != before:
+                    self.entry_releases[tile][index] += 1
+        self._previous = current
+
+    def finish(self, decoder):
+        for _, block, row, pass_number, failing in decoder.decode_log:
+            if failing:
+                continue
+            self.applied[(block % BANKS, row)] += 1
+            self.applied_tags[block % scd_model.TAG_BLOCKS] += 1
+            self.applied_passes[pass_number] += 1
+
+
+def simulate(lines, check_every, coverage):
+    """scd_model.run with the coverage sampled around every cycle."""
+    decoder = scd_model.Decoder(check_every=check_every)
+    enables = scd_model.enable_per_cycle([line[0] for line in lines])
+    outputs = []
+    for (_, rst_n, valid, sob, data), enable in zip(lines, enables):
+        coverage.before(decoder, rst_n)
+        outputs.append(decoder.step(rst_n, valid, sob, data, enable))
+        coverage.after(decoder)
+    coverage.finish(decoder)
     return decoder, outputs
 
 
@@ -682,7 +1051,7 @@ def residual_errors(case, decoder):
         shift = 64 * (beat % 2)
         sent = case.sent[source][beat // 2] >> shift & MASK64
         hard = channel.hard_bits(case.received[source][beat // 2]) >> shift & MASK64
-        group = "decoded" if decoded else "other"
+        group = ("decoded" if decoded else "other") + ("_quiet" if source in case.quiet else "")
         figures[group + "_bits"] += 64
         figures[group + "_raw"] += (hard ^ sent).bit_count()
         figures[group + "_post"] += (data ^ sent).bit_count()
@@ -722,7 +1091,9 @@ def report(results):
     print("\nresidual bit errors of the sent blocks against the encoder's data")
     for case, decoder, _ in results:
         figures = residual_errors(case, decoder)
-        for group, label in (("decoded", "decoded blocks"), ("other", "other blocks")):
+        for group, label in (("decoded", "decoded blocks"), ("other", "other blocks"),
+                             ("decoded_quiet", "decoded, quiet"),
+                             ("other_quiet", "other, quiet")):
             if figures[group + "_bits"]:
                 print("%-12s %-15s %7d bits %6d raw %6d after decoding"
                       % (case.name, label, figures[group + "_bits"],
@@ -749,6 +1120,54 @@ def report(results):
         chase = " ".join("%s:%d" % (k, stats.chase_cases[k]) for k in bch.KERNEL_CASES)
         hard = " ".join("%s:%d" % (k, stats.hard_cases[k]) for k in bch.KERNEL_CASES)
         print("%-12s chase %s\n%-12s hard  %s" % (case.name, chase, "", hard))
+
+    print("\nhard decodes applied, by window bank and row (all cases)")
+    print("%-12s %-6s %s" % ("case", "slots", "bank 0 to 5, tags 0 to 7, passes 1 and 2"))
+    total = Counter()
+    for case, _, _ in results:
+        coverage = case.coverage
+        total.update(coverage.applied)
+        banks = [sum(coverage.applied[(bank, row)] for row in range(16)) for bank in range(BANKS)]
+        tags = [coverage.applied_tags[tag] for tag in range(scd_model.TAG_BLOCKS)]
+        print("%-12s %2d/96  %s  %s  %d %d"
+              % (case.name, len(coverage.applied), " ".join("%3d" % n for n in banks),
+                 " ".join("%3d" % n for n in tags), coverage.applied_passes[1],
+                 coverage.applied_passes[2]))
+    for bank in range(BANKS):
+        print("bank %d   %s" % (bank, " ".join("%3d" % total[(bank, row)] for row in range(16))))
+    print("slots with an applied decode: %d of 96" % len(total))
+    for case, _, _ in results:
+        if case.dropped:
+            print("%s: targets left out for want of a free crossing codeword: %s"
+                  % (case.name, " ".join("%d.%d" % key for key in case.dropped)))
+
+    print("\nvisits of slots not decoded whose stored bits the kernel corrects")
+    total = Counter()
+    for case, _, _ in results:
+        total.update(case.coverage.idle_slots)
+        banks = [sum(case.coverage.idle_slots[(bank, row)] for row in range(16))
+                 for bank in range(BANKS)]
+        print("%-12s %2d slots, by bank %s"
+              % (case.name, len(case.coverage.idle_slots), " ".join("%3d" % n for n in banks)))
+    for bank in range(BANKS):
+        print("bank %d   %s" % (bank, " ".join("%3d" % total[(bank, row)] for row in range(16))))
+
+    print("\ntoggle tables: peak entries per SRAM, entries freed by a core reset")
+    inserts = [[0] * scd_model.TOGGLE_ENTRIES for _ in range(staircase.TILE_COLUMNS)]
+    releases = [[0] * scd_model.TOGGLE_ENTRIES for _ in range(staircase.TILE_COLUMNS)]
+    for case, _, _ in results:
+        coverage = case.coverage
+        for tile in range(staircase.TILE_COLUMNS):
+            for index in range(scd_model.TOGGLE_ENTRIES):
+                inserts[tile][index] += coverage.entry_inserts[tile][index]
+                releases[tile][index] += coverage.entry_releases[tile][index]
+        print("%-12s peak %s   freed by reset %d"
+              % (case.name, " ".join(str(n) for n in coverage.peak), coverage.reset_entries))
+    print("inserts and releases by SRAM and entry (all cases)")
+    for tile in range(staircase.TILE_COLUMNS):
+        print("sram %d   %s" % (tile, " ".join("%4d/%-4d" % (inserts[tile][index],
+                                                          releases[tile][index])
+                                              for index in range(scd_model.TOGGLE_ENTRIES))))
 
     print("\ncases and channels")
     for case, _, _ in results:
