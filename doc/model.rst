@@ -14,8 +14,9 @@ time. For every cycle it takes ``core_rst_n``, the three ``llr_in_*`` inputs
 and the enable as the core sees it, and it gives ``dec_out_*`` for that
 cycle. After the last cycle it gives the values of ``CORRECTED``,
 ``UNCORRECT`` and ``FRAMING``. It follows the specification (Moundridge-SCD
-decoder slice, sections 2 to 4) step by step, with L = 12 and N = 8 unless
-told otherwise.
+decoder slice, sections 2 to 4) step by step, with L = 14, N = 4 and hard
+visits of codewords n - 8 (first pass) and n - 25 (second pass) unless told
+otherwise.
 
 The model holds the eight SRAMs as 128 words of 16 LLRs each and writes them
 in the cycles that the specification books: the corrected row at T + L - 1,
@@ -84,9 +85,9 @@ from the repository root. Every command exits non-zero on a failure.
 ==================================================  =========================================
 Command                                             Function
 ==================================================  =========================================
-``python3 model/scd_model.py --selftest``           self-checks of the model, about 4 s
+``python3 model/scd_model.py --selftest``           self-checks of the model, about 5 s
 ``python3 model/make_cases.py``                     writes all cases into ``tests/cases``,
-                                                    about 25 s
+                                                    about 20 s
 ``python3 model/scd_model.py CASE.in.hex --check``  reruns one case and compares its
                                                     ``.out.hex`` and ``.final.hex``
 ``python3 model/scd_model.py CASE.in.hex --trace``  prints the internal events of every cycle
@@ -231,7 +232,7 @@ values with ``llr_in_valid`` low.
 ========
 
 The eleven cases are listed in the following table. Together they take
-20,270 cycles.
+20,276 cycles.
 
 =============  ======  ======  ===============================================================
 Case           Cycles  Blocks  Content
@@ -239,7 +240,7 @@ Case           Cycles  Blocks  Content
 workload       3,692   110     sustained stream without gaps, enable written in cycle 0
 gaps           3,525   50      1 to 5 idle cycles after a quarter of the beats, 20 to 80
                                between a fifth of the blocks
-dense          3,146   72      three crafted late crossing updates, hard decodes in every
+dense          3,148   72      three crafted late crossing updates, hard decodes in every
                                window slot in blocks 10 to 33, then raw BER 1e-2 with 1 or
                                2 idle cycles after 40% of the beats
 kernel         684     16      every row of the kernel table on pattern 0, three-error words
@@ -256,7 +257,7 @@ blind          1,135   28      sob on the second edge after release, at power-on
 apb_reset      1,223   27      APB reset inside block 12 and one cycle after beat 0 of
                                block 20
 framing        1,119   27      sob on beat 9, a block one beat short, a block without sob
-toggle_full    1,153   30      every toggle table filled to eight entries, core reset with
+toggle_full    1,157   30      every toggle table filled to eight entries, core reset with
                                five entries pending, then full tables of SRAMs 6 and 7
 flood          1,132   30      raw BER 3e-2 throughout
 =============  ======  ======  ===============================================================
@@ -266,9 +267,11 @@ and the case builder predicts each Chase result before the run. Pattern 0 sees
 each kernel row: K empty, {255}, {q}, {q, 255}, {q1, q2}, two roots with odd
 parity, Tr(c) = 1 with three and four errors, and S1 = 0 with S3 != 0. Two
 three-error codewords have one error at magnitude 1 and are decoded by
-pattern 1. Two codewords have four weak bits of equal magnitude with the
-error on the lowest or on the highest of them, so only the lower three are
-least reliable. One codeword is at distance three from two codewords, reached
+pattern 1. Two codewords have three weak bits of equal magnitude with the
+error on the lowest or on the highest of them, so only the lower two are
+least reliable. Their two further errors are drawn so that no pattern
+miscorrects, because a wrong flip would reach the diagonal part of a kernel
+row codeword. One codeword is at distance three from two codewords, reached
 by patterns 1 and 2 at equal metric, and pattern 1 must win.
 
 The crafted hard decodes use relayed targets. A target codeword gets two row
@@ -284,8 +287,8 @@ In a crossing chain, codeword (B, r) is a target whose further error j is a
 row bit of tile column 0, and (B+1, r) is a target that holds j in its
 diagonal part. The second pass of (B, r) flips j, and only its hard crossing
 update clears j from the slot of (B+1, r), so a dropped update shows as a
-second flip of j. For r in 0 to 3 or 8 to 11, the update lands one cycle
-before row r+4 of that bank is handed over.
+second flip of j. The update lands one cycle after row r+4 of that bank is
+handed over and one cycle before row r+5.
 
 The dense case sweeps the window in blocks 10 to 33. Block B holds targets in
 the four rows equal to (B + floor(B/6) + 3) mod 4, so that in 24 blocks every
@@ -293,29 +296,39 @@ window slot holds a target once. Each target flips one or two row bits of
 tile columns 2 to 7, whose crossing codewords are read after the second pass.
 Every such crossing codeword carries two errors of its own and fails its
 Chase pass if the hard flip was not made, so a missing hard decode changes
-the output and ``UNCORRECT``. Four of the 96 targets are left out because
-every crossing codeword that they could use is taken. The late crossing
-updates give first-pass decodes of (8, 5) in bank 2 and (5, 10) in bank 5,
-with 8 idle cycles inside rows (8, 12) and (6, 1).
+the output and ``UNCORRECT``. One of the 96 targets, (22, 12), is left out
+because every crossing codeword that it could use is taken.
+
+In a late crossing update, the second pass of (B, r) flips two row bits of
+tile column 0 that the failed codeword (B+1, r) holds in its diagonal part.
+The first pass of (B+1, r) comes one beat before that second pass, so it is
+skipped by condition 2, and the second pass of (B+1, r) then flips its
+remaining error. For (5, 3) the first update lands two cycles after the
+apply cycle of the first pass of (6, 3). For (4, 10) and (7, 5) it lands
+later, behind 8 and 6 idle cycles after rows (6, 2) and (8, 13).
 
 In the enable case, the disabled blocks 10, 11, 24 and 25 are sent without
 noise. Blocks 10 and 24 carry an error in tile column 0 of every row and
 another in tile column 1 of every even row. Only codewords of the disabled
 blocks read these bits, so they are sent uncorrected, and every codeword of
 blocks 11 and 25 holds one or two of them in an invalid window slot. Blocks
-21 and 22 carry crossing chains in rows 2 and 8 into bank 4, whose rows 6 and
-12 still hold the disabled block 16.
+21 and 22 carry crossing chains in rows 2 and 8 into bank 4. When their hard
+crossing updates arrive, rows 7 to 15 and 13 to 15 of that bank still hold
+the disabled block 16.
 
 In the toggle_full case, blocks 4 to 7 hold eight targets each, in alternate
 rows, and their decodes flip bits of blocks 2 and 3, which are not decoded.
 Block 4 fills SRAMs 0 and 1, block 5 SRAMs 2 and 3 with three flips into
 SRAM 5, block 6 SRAMs 4 and 5, and block 7 SRAMs 6 and 7. Row flips of block
 8 then bring SRAMs 3 and 4 to eight entries as well, and the tables stay full
-until block 3 is sent during block 10. The third entry of SRAM 5 holds tile
+until block 3 is sent during block 10. Four idle cycles are placed before
+block 10 because the second pass of (8, 5) would otherwise apply after the
+first output read of block 3. The third entry of SRAM 5 holds tile
 row 10 of block 2, and the single flip of codeword (6, 5) goes to tile row 10
 of block 3, a word address that differs from it only in bit 4. Five targets
-of block 16 leave entries in SRAM 4, at word addresses of block slot 0, when
-a core reset of five cycles follows block 17. After the reset, blocks 4 and 5
+of block 16, in rows 0, 2, 4, 5 and 6, have their second passes in block 17
+and leave entries in SRAM 4, at word addresses of block slot 0, when a core
+reset of five cycles follows block 17. After the reset, blocks 4 and 5
 carry two crossing chains into bank 5, whose rows have not been written since
 the reset, and blocks 6 and 7 send 28 flips into SRAMs 6 and 7, so that some
 decodes find a table full.
@@ -332,17 +345,17 @@ last cycle, so they count from the last core reset.
 Case           Decoded  Chase  Chase   Hard     Skipped, condition 1 to 5        Peak  CORRECTED  UNCORRECT
                blocks   ok     failed  applied
 =============  =======  =====  ======  =======  ===============================  ====  =========  =========
-workload       106      1696   0       34       128, 3327, 0, 1, 0               3     994        0
-gaps           46       736    0       9        128, 1433, 0, 0, 0               2     449        0
-dense          68       978    110     222      128, 1867, 1, 2, 54              8     1855       110
-kernel         12       191    1       11       128, 343, 0, 0, 0                5     78         1
-enable         21       332    4       2        288, 640, 0, 0, 0                2     144        4
-core_reset     33       501    11      51       256, 853, 0, 14, 53              8     846        11
-blind          20       308    0       2        256, 561, 0, 0, 0                1     81         0
-apb_reset      23       368    0       3        128, 703, 0, 0, 0                2     162        0
-framing        15       240    0       0        384, 450, 0, 0, 0                0     128        0
-toggle_full    22       288    63      57       256, 583, 0, 0, 4                8     60         18
-flood          26       392    24      94       128, 585, 0, 23, 100             8     1457       24
+workload       106      1690   6       32       128, 3327, 0, 0, 0               3     966        6
+gaps           46       733    3       15       128, 1424, 0, 0, 0               3     451        3
+dense          68       936    152     230      128, 1884, 0, 6, 23              8     1662       152
+kernel         12       189    3       9        128, 342, 0, 0, 0                4     63         3
+enable         21       332    4       2        288, 637, 0, 0, 0                2     144        4
+core_reset     33       461    50      61       256, 875, 0, 8, 21               8     641        50
+blind          20       307    0       2        256, 555, 0, 0, 0                1     81         0
+apb_reset      23       367    1       3        128, 700, 0, 0, 0                1     161        1
+framing        15       240    0       0        384, 447, 0, 0, 0                0     128        0
+toggle_full    22       287    63      58       256, 577, 0, 0, 3                8     62         18
+flood          26       309    107     93       128, 626, 0, 14, 66              8     1056       107
 =============  =======  =====  ======  =======  ===============================  ====  =========  =========
 
 ``FRAMING`` ends at 1 in the blind and framing cases and at 0 in the others.
@@ -359,24 +372,49 @@ out.
 =============  =============  =======  ===========  ===========  =======  =========
 Case           Blocks         Bits     Raw errors   Raw BER      After    After BER
 =============  =============  =======  ===========  ===========  =======  =========
-workload       decoded        202,752  776          3.8e-3       55       2.7e-4
-workload       first four     8,192    27           3.3e-3       12       1.5e-3
+workload       decoded        202,752  776          3.8e-3       48       2.4e-4
+workload       first four     8,192    27           3.3e-3       15       1.8e-3
 gaps           decoded        79,872   329          4.1e-3       12       1.5e-4
-gaps           first four     8,192    29           3.5e-3       8        9.8e-4
-dense          decoded        55,296   573          1.0e-2       535      9.7e-3
-core_reset     decoded        37,440   676          1.8e-2       936      2.5e-2
-flood          decoded        38,912   1,198        3.1e-2       1,847    4.7e-2
+gaps           first four     8,192    29           3.5e-3       10       1.2e-3
+dense          decoded        55,296   573          1.0e-2       491      8.9e-3
+core_reset     decoded        37,440   676          1.8e-2       841      2.2e-2
+flood          decoded        38,912   1,198        3.1e-2       1,739    4.5e-2
 =============  =============  =======  ===========  ===========  =======  =========
 
 At a raw BER of 4e-3 the decoder cuts the errors of the decoded blocks by a
-factor of 14 (workload) and 27 (gaps). Of the 67 errors left in the workload
-output, 48 are bits that were received right and flipped by a miscorrection.
+factor of 16 (workload) and 27 (gaps). Of the 63 errors left in the workload
+output, 40 are bits that were received right and flipped by a miscorrection.
 A test pattern with an odd number of flips turns a three-error word into one
 of even parity, and the kernel decodes half of all even-parity syndromes
 (0.50 measured on random four-error words), so a word whose errors miss the
 LRPs is more often miscorrected than reported as uncorrectable. At 1e-2 the
 decoder still gains a little, and at 3e-2 it sends more errors than it
 received.
+
+The streams of the noisy cases were also run with ``--patterns 8``, with the
+same L and visit offsets, as the following table gives. The dense case is
+left out because its crafted blocks are built for N = 4.
+
+=============  =============  ===========  ==============  ==============  ==============  ==============
+Case           Blocks         Raw errors   After, N = 8    After, N = 4    UNCORRECT,      UNCORRECT,
+                                                                           N = 8           N = 4
+=============  =============  ===========  ==============  ==============  ==============  ==============
+workload       decoded        776          55              48              0               6
+workload       first four     27           12              15              -               -
+gaps           decoded        329          12              12              0               3
+gaps           first four     29           8               10              -               -
+core_reset     decoded        676          938             841             11              50
+flood          decoded        1,198        1,844           1,739           24              107
+=============  =============  ===========  ==============  ==============  ==============  ==============
+
+With N = 4 the decoded blocks carry the same number of errors or fewer at
+every raw BER, and more codewords are reported as uncorrectable. Fewer test
+patterns give a word whose errors miss the LRPs fewer chances to reach a
+wrong codeword, so some words that N = 8 miscorrects are now left as they
+were received. In the workload case the bits received right and flipped by
+a miscorrection fall from 48 to 40. The first four blocks, which are
+corrected only through later diagonal codewords and the hard engine, gain
+slightly less.
 
 9. Hard engine coverage
 =======================
@@ -388,11 +426,26 @@ where it decides a skip.
 Condition  Deciding skips                           Note
 =========  =======================================  ==============================================
 1          every case                               visits of blocks that are not decoded
-2          every case                               kernel failure or empty flip set
-3          dense (1)                                only in the crafted late crossing update
-4          workload, dense, core_reset, flood       a crossing update of an earlier decode is due
+2          every case                               kernel failure or empty flip set, and every
+                                                    first pass of a decoded block
+3          none                                     cannot be reached, see below
+4          dense, core_reset, flood                 a crossing update of an earlier decode is due
 5          dense, core_reset, toggle_full, flood    full toggle table
 =========  =======================================  ==============================================
+
+With visits of n - 8 and n - 25, no write can reach a slot between the read
+and apply cycles of its visits, so condition 3 never fails, and it is kept
+in the model only because the specification lists it. The first pass of
+codeword m is read one cycle after its handover is complete, and the first
+later write to its slot is a hard crossing update from the second pass of
+m - 16, which lands two cycles after the first-pass apply cycle. Nothing
+changes the slot in between, so a first pass always finds the syndrome that
+failed the Chase pass and never applies. The Chase crossing updates of
+m + 15 and m + 16 land at least three cycles before the second-pass read,
+and the next writes after them, from m + 29, m + 30 and the second passes
+of m + 15 and m + 16, land after the second-pass apply cycle. Only a
+first-pass decode of m + 15 or m + 16 could write the slot inside that
+window.
 
 The two rules that the visit schedule guarantees (the block age of every
 flip, and no crossing codeword in flight) are asserted in every cycle in
@@ -403,26 +456,27 @@ table gives. A slot is counted when a decode of the codeword in it was
 applied. An idle slot visit is a visit of a codeword that was not decoded
 but whose bits as stored the kernel would correct, so that a valid bit set
 in error there would lead to a decode. The peak is the largest number of
-entries that the toggle table of each SRAM held at once.
+entries that the toggle table of each SRAM held at once. Every applied
+decode is a second pass.
 
-=============  =============  ===========  =============  =================  =============
-Case           Slots with an  First-pass   Idle slot      Peak entries,      Entries freed
-               applied        decodes      visits, banks  SRAM 0 to 7        by core reset
+=============  =============  =============  =================  =============
+Case           Slots with an  Idle slot      Peak entries,      Entries freed
+               applied        visits, banks  SRAM 0 to 7        by core reset
                decode
-=============  =============  ===========  =============  =================  =============
-workload       30             0            0 to 3         3 3 0 0 0 0 0 0    0
-gaps           9              0            0 to 3         2 2 0 0 0 0 0 0    0
-dense          95             2            none           8 8 2 2 5 6 7 5    0
-kernel         10             0            none           5 0 0 0 0 0 0 0    0
-enable         2              0            0 to 5         2 0 0 0 0 0 0 0    0
-core_reset     38             0            0 to 3         8 8 1 0 1 1 2 2    1
-blind          2              0            0 to 3         1 0 0 0 0 0 0 0    0
-apb_reset      3              0            0 to 3         2 0 0 0 0 0 0 0    0
-framing        0              0            0 to 4         0 0 0 0 0 0 0 0    0
-toggle_full    47             0            0 to 3         8 8 8 8 8 8 8 8    5
-flood          57             0            0 to 3         8 8 0 1 2 1 1 2    0
-=============  =============  ===========  =============  =================  =============
+=============  =============  =============  =================  =============
+workload       27             0 to 3         3 3 0 1 0 0 0 1    0
+gaps           14             0 to 3         3 2 0 1 0 0 0 0    0
+dense          96             none           8 8 2 2 3 5 6 5    0
+kernel         8              none           4 0 0 0 0 0 0 0    0
+enable         2              0 to 5         2 0 0 0 0 0 0 0    0
+core_reset     45             0 to 3         8 8 1 0 0 1 2 0    1
+blind          2              0 to 3         1 0 0 0 0 0 0 0    0
+apb_reset      3              0 to 3         1 0 0 0 1 0 0 0    0
+framing        0              0 to 4         0 0 0 0 0 0 0 0    0
+toggle_full    48             0 to 3         8 8 8 8 8 8 8 8    5
+flood          57             0 to 3         8 8 1 1 3 1 1 1    0
+=============  =============  =============  =================  =============
 
 Over all cases every one of the 96 slots has an applied decode, and every
 entry of every toggle table is taken at least once. The dense case alone
-covers 95 slots with every tag value from 0 to 7.
+covers all 96 slots with every tag value from 0 to 7.

@@ -37,8 +37,10 @@ The macro, the clock gate and the synchronizer are used only through the
 wrappers ``scd_sram_1r1w``, ``scd_clock_gate`` and ``scd_sync``.
 
 The parameter ``NUM_PATTERNS`` (N) sets the number of Chase test patterns.
-It is 8 in this design, and values from 4 to 16 are accepted. Throughput
-does not depend on it.
+It is 4 in this design, and values from 4 to 16 are accepted. Throughput
+does not depend on it. The planned value was 8, and trial synthesis at 4
+and 8 put both well above the planned 50,000 cells, so 4 is used and the
+planned size is corrected (section 7).
 
 2. Code structure
 =================
@@ -175,7 +177,7 @@ slot is written invalid.
 3.3 Chase latency and schedule
 ------------------------------
 
-The Chase engine has a fixed latency L = 12 cycles. Cycle numbers in this
+The Chase engine has a fixed latency L = 14 cycles. Cycle numbers in this
 specification count ``core_clk`` cycles. A beat is accepted in its accept
 cycle A0, the cycle in which it stands in the input registers, one cycle
 after the rising edge that sampled ``llr_in_data``. For codeword (B, r), T
@@ -276,8 +278,8 @@ the one sampled at the third rising edge.
 The hard engine decodes one window slot per accepted beat with one kernel.
 In the accept cycle A0 of beat k of block B, it starts a visit of codeword
 
-* n - 7 for odd k, where n = 16B + (k-1)/2 (the first pass), and
-* n - 23 for even k, where n = 16B + k/2 (the second pass).
+* n - 8 for odd k, where n = 16B + (k-1)/2 (the first pass), and
+* n - 25 for even k, where n = 16B + k/2 (the second pass).
 
 A visit of a negative index does nothing. The slot is read in cycle V =
 A0 + 1, and the decode applies or is skipped in cycle A = V + 5. The first
@@ -300,7 +302,7 @@ The visit schedule guarantees two further rules, which are therefore not
 checked in the apply cycle. First, every flipped bit lies in a block Y with
 Y >= 0 (written since the core reset) and Y >= Bref - 6, where Bref is the
 block of the latest beat accepted in or before cycle A, so a flip never
-reaches a block whose output has begun. A visit reaches back at most 23
+reaches a block whose output has begun. A visit reaches back at most 25
 codewords, and the apply cycle comes at most three codewords later, so
 Bref is at most X+2, while the diagonal part reaches back to X-4, and only
 blocks from the fifth after a reset or a discarded beat are decoded.
@@ -308,7 +310,7 @@ Second, no flipped bit of the row part (p >= 128) has its crossing
 codeword in flight in cycle A. That crossing codeword is n+15 or later.
 At a first pass it has not been read by cycle A, and at a second pass
 n+15 and n+16 have completed their handover by cycle V, while n+29 is read
-no sooner than eight cycles after cycle A. The reference model stops with
+no sooner than four cycles after cycle A. The reference model stops with
 an error if either rule is ever broken.
 
 A flipped position p maps to a stored bit as the table in section 2.1
@@ -391,7 +393,7 @@ write       diagonal write, sign bits of the diagonal word        T + L
 A read of a block slot that has not been written since the last core reset
 returns zero. A row of block B-1 is written at T + L - 1 after its own read
 and read again by block B no sooner than 30 cycles after that read, which
-leaves 19 cycles of margin at L = 12. The Chase pass of block B writes
+leaves 17 cycles of margin at L = 14. The Chase pass of block B writes
 diagonal flips into blocks B-1 to B-4, which nothing reads again until
 output, and no address is read and written in the same cycle.
 

@@ -9,7 +9,7 @@ import gf256
 POSITIONS     = 256
 PARITY_BIT    = 255
 INFO_BITS     = 239
-NUM_PATTERNS  = 8
+NUM_PATTERNS  = 4
 
 # -----------------------------------------------------------------------------
 # Generator polynomial

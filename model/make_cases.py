@@ -340,8 +340,9 @@ def _late_update(case, block, row):
     and j2 (tile column 0) and one relay error in tile column 1. The Chase
     pass of (block+1, row-1) corrects the relay error, so the second pass of
     (block, row) flips j1 and j2. Codeword (block+1, row) holds j1, j2 and an
-    error of its own and also fails, so the two crossing updates land on it
-    around its first-pass read one beat later.
+    error of its own and also fails. Its first pass comes one beat before the
+    second pass of (block, row), so the two crossing updates land after that
+    first pass, and its own second pass flips the remaining error.
     """
     newer = block + 1
     case.claim(block, row, "target")
@@ -370,6 +371,8 @@ def _late_update(case, block, row):
                 lambda result, c=relay_column: result.flips == (c,))
     case.expect(newer, row, "Chase fails", lambda result: not result.success)
     case.expect_decode(block, row, 2, ())
+    case.expect_decode(newer, row, 1, (2,))
+    case.expect_decode(newer, row, 2, ())
 
 
 def _sweep(case, first, count, shift):
@@ -395,7 +398,7 @@ def _sweep(case, first, count, shift):
     # A target right before another gets one bit, because the crossing update
     # of a second bit would be due in the apply cycle of its neighbour. A
     # tile column is left out while five of its entries are still pending,
-    # from the second pass (n + 23) to the read of the crossing codeword.
+    # from the second pass (n + 25) to the read of the crossing codeword.
     pending = {tile: [] for tile in range(2, 8)}
     shapes = (1, 2, 2, 1, 2)
     targets = [staircase.BLOCK_ROWS * b + r for b, rows in plan.items() for r in rows]
@@ -437,26 +440,23 @@ def case_dense():
     noisy = case.new_blocks(34)
     case.link_label += ", after 38 crafted blocks without noise"
 
-    # A gap of 6 idle cycles inside row (6, 10) makes the second crossing update
-    # of (5, 3) land in the read cycle of the first pass of (6, 3), which is
-    # then skipped by condition 3. With 8 idle cycles inside rows (6, 1) and
-    # (8, 12) both updates land before the read, and the first passes of
-    # (5, 10) and (8, 5) apply.
+    # Without a gap the first crossing update of (5, 3) lands two cycles after
+    # the apply cycle of the first pass of (6, 3). Idle cycles after rows
+    # (6, 2) and (8, 13), between the first pass of the newer codeword and
+    # the second pass of the older one, push the updates of (4, 10) and
+    # (7, 5) further out.
     _late_update(case, 5, 3)
-    case.expect_decode(6, 3, 1, (3,))
     _late_update(case, 4, 10)
-    case.expect_decode(5, 10, 1, ())
     _late_update(case, 7, 5)
-    case.expect_decode(8, 5, 1, ())
 
     # Hard decodes over the whole window in blocks 10 to 33
     _sweep(case, 10, 24, 3)
 
     case.start()
     case.stream(clean[:6])
-    case.block(clean[6], gap_after={2: 8, 20: 6})
+    case.block(clean[6], gap_after={5: 8})
     case.stream(clean[7:8])
-    case.block(clean[8], gap_after={24: 8})
+    case.block(clean[8], gap_after={27: 6})
     case.stream(clean[9:])
     case.stream(noisy, gap=random_gaps(case.random, 0.4, 1, 2))
     return case
@@ -469,7 +469,7 @@ def _crossing_chain(case, block, row, raw_blocks):
     Both codewords carry a relayed pair in tile column 1, and (block, row) also
     the bit j, which (block+1, row) reads in its diagonal part. The hard
     crossing update of j is the only change that clears (block+1, row), and it
-    lands while row+4 of that bank has not yet been handed over.
+    lands between the handovers of rows row+4 and row+5 of that bank.
     """
     newer = block + 1
     case.claim(block, row, "target")
@@ -545,7 +545,7 @@ def case_toggle_full():
     # Five entries of SRAM 4 are pending when the core reset comes after block
     # 17. Their words are in block slot 0, which after the reset is read first
     # by the diagonals of block 3, a block that is not decoded.
-    for row in range(0, 10, 2):
+    for row in (0, 2, 4, 5, 6):
         case.relayed_target(16, row, 0, (12,))
 
     # After the reset, blocks 4 and 5 (restart[4:6]) carry two crossing chains
@@ -560,11 +560,17 @@ def case_toggle_full():
         case.relayed_target(restart[7], row, 0, (6, 7), raw_blocks=restart[:4],
                             applies=False)
 
+    # The second pass of (8, 5) applies two cycles after beat 0 of block 10
+    # is accepted, so four idle cycles before that beat keep its entry ahead
+    # of the first output read of block 3.
+    case.start()
+    case.stream(blocks[:10])
+    case.idle(4)
+    case.stream(blocks[10:])
+
     # The entry address registers load in every reset cycle. After five
     # cycles the apply stage holds a word of block slot 0 as well, so an entry
     # that kept its valid bit through the reset would still be read.
-    case.start()
-    case.stream(blocks)
     case.idle(12)
     case.reset(5)
     case.idle(4)
@@ -605,6 +611,13 @@ def _weight_six(case, low, high):
         return sorted(columns + [p - 128 for p in flips])
 
 
+def _metric_tie(result):
+    """Patterns 1 and 2 reach two codewords at equal metric, and 1 wins."""
+    rival = result.patterns[2]
+    return result.success and result.winner == 1 and \
+        rival.metric == result.metric and rival.final != result.flips
+
+
 def case_kernel():
     case = Case("kernel", 1004, "every kernel table row, LRP and metric ties")
     case.clean(4, 7)
@@ -642,17 +655,29 @@ def case_kernel():
                     lambda result, c=columns: result.success
                     and result.flips == tuple(128 + x for x in c))
 
-    # LRP tie: four weak bits of equal magnitude, the error on the lowest or the
-    # highest of them, so only the lowest three become least reliable
-    weak = (70, 84, 99, 113)
-    for row, error_column in ((1, weak[0]), (3, weak[3])):
-        for column in weak:
-            case.weaken(4, row, column, 2)
-        case.flip(4, row, error_column, 2)
-        for column in (75, 118):
-            case.flip(4, row, column, 3)
+    # LRP tie: one weak bit more than there are LRPs, all of equal magnitude,
+    # with the error on the lowest or the highest of them. The two further
+    # errors are drawn again until no pattern miscorrects, because a wrong
+    # flip in row 3 would reach the diagonal of the kernel row in (5, 2).
+    depth = bch.pattern_depth(bch.NUM_PATTERNS)
+    weak = (70, 84, 99, 113)[:depth + 1]
+    others = [column for column in range(64, 128) if column not in weak]
+    for row, error_column in ((1, weak[0]), (3, weak[-1])):
+        while True:
+            saved = case.attempt()
+            columns = sorted(case.random.sample(others, 2))
+            for column in weak:
+                case.weaken(4, row, column, 2)
+            case.flip(4, row, error_column, 2)
+            for column in columns:
+                case.flip(4, row, column, 3)
+            result = case.chase(4, row)
+            errors = tuple(sorted(128 + c for c in (error_column, *columns)))
+            if not result.success or result.flips == errors:
+                break
+            case.received = saved
         case.expect(4, row, "LRP tie on magnitude 2",
-                    lambda result: result.lrp == tuple(128 + c for c in weak[:3]))
+                    lambda result: result.lrp == tuple(128 + c for c in weak[:depth]))
 
     # Metric tie: patterns 1 and 2 reach two codewords at equal metric
     row = 6
@@ -666,17 +691,10 @@ def case_kernel():
         case.weaken(4, row, fourth, 1)
         for column in (fifth, sixth):
             case.weaken(4, row, column, 5)
-        case.weaken(4, row, max(c for c in range(64, 128) if c not in columns), 1)
-        result = case.chase(4, row)
-        if result.success and result.winner == 1 and any(
-                p.metric == result.metric and p.final != result.flips
-                for p in result.patterns):
+        if _metric_tie(case.chase(4, row)):
             break
         case.received = saved
-    case.expect(4, row, "metric tie, lower pattern wins",
-                lambda result: result.winner == 1 and any(
-                    p.metric == result.metric and p.final != result.flips
-                    for p in result.patterns))
+    case.expect(4, row, "metric tie, lower pattern wins", _metric_tie)
 
     for (block, row), (label, check) in case.crafted.items():
         if not check(case.chase(block, row)):
@@ -715,7 +733,7 @@ def case_enable():
             if row % 2 == 0:
                 case.flip(block, row, 16 + case.random.randrange(16), 7)
 
-    # Chains from block 21 into bank 4, whose rows 4 to 7 and 12 to 15 still
+    # Chains from block 21 into bank 4, whose rows from 7 and from 13 on still
     # hold the disabled block 16 when the hard crossing updates come
     for row in (2, 8):
         _crossing_chain(case, 21, row, raw_blocks=())

@@ -17,7 +17,7 @@ from staircase import BLOCK_ROWS, ROW_COLUMNS, TILE_COLUMNS, TILE_WIDTH
 # Design constants
 # -----------------------------------------------------------------------------
 
-LATENCY          = 12
+LATENCY          = 14
 BEATS_PER_BLOCK  = 32
 WINDOW_SLOTS     = 96
 TAG_BLOCKS       = 8
@@ -28,8 +28,8 @@ ELIGIBLE_BLOCKS  = 4
 OUTPUT_BLOCKS    = 7
 OUTPUT_LATENCY   = 4
 BLIND_EDGES      = 2
-FIRST_PASS       = 7
-SECOND_PASS      = 23
+FIRST_PASS       = 8
+SECOND_PASS      = 25
 VISIT_READ       = 1
 VISIT_APPLY      = 5
 FLIP_AGE         = 6
@@ -954,7 +954,8 @@ def selftest():
         llrs[p] = channel.make_llr(word >> p & 1, 2)
     result = bch.chase(llrs)
     check(result.success and result.flips == (40, 150, 201), "Chase three-error pattern")
-    check(result.lrp == (40, 12, 99), "least-reliable order")
+    depth = bch.pattern_depth(bch.NUM_PATTERNS)
+    check(result.lrp == (40, 12, 99)[:depth], "least-reliable order")
 
     # Decoder on a clean stream gives the data back
     lines, sent, received = _stream_lines(12, 21)

@@ -1,5 +1,5 @@
 // ============================================================================
-// scd_bd_kernel.sv   two-stage bounded-distance kernel
+// scd_bd_kernel.sv   three-stage bounded-distance kernel
 // ============================================================================
 
 module scd_bd_kernel (
@@ -45,6 +45,18 @@ module scd_bd_kernel (
 
   localparam logic [255:0][7:0] LOG_TABLE = build_log_table();
 
+  // Minus one and minus three times the logarithm, both mod 255 in 0..254
+  function automatic logic [255:0][15:0] build_s1_table();
+    logic [255:0][15:0] table_value;
+    for (int value = 0; value < 256; value++) begin
+      table_value[value] = {8'((3 * (255 - int'(LOG_TABLE[value]))) % 255),
+                            8'((255 - int'(LOG_TABLE[value])) % 255)};
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][15:0] S1_TABLE = build_s1_table();
+
   // Quadratic roots, indexed by d = log(S3 / S1^3), with d = 255 standing
   // for S3 = 0. An entry holds {solvable, low, high}, where low and high
   // are 254 - log(y) for the two roots of y^2 + y = alpha^d + 1, ordered so
@@ -77,79 +89,132 @@ module scd_bd_kernel (
 
   localparam logic [255:0][16:0] ROOT_TABLE = build_root_table();
 
-  // Sum mod 255 of two values in 0..255 that are not both 255, reduced to
+  // --------------------------------------------------------------------------
+  // Table access and arithmetic
+  // --------------------------------------------------------------------------
+
+  // Table reads from two 16-way predecodes. Each entry bit of an upper half
+  // is an OR of lower predecode lines, selected by the upper predecode line.
+  function automatic logic [31:0] predecode(input logic [7:0] index);
+    logic [31:0] select;
+    for (int value = 0; value < 16; value++) begin
+      select[16 + value] = (index[7:4] == 4'(value));
+      select[value] = (index[3:0] == 4'(value));
+    end
+    return select;
+  endfunction
+
+  function automatic logic [15:0] read_s1(input logic [31:0] select);
+    logic [15:0] result;
+    result = '0;
+    for (int upper = 0; upper < 16; upper++) begin
+      logic [15:0] entry;
+      entry = '0;
+      for (int lower = 0; lower < 16; lower++) begin
+        entry = entry | ({16{select[lower]}} & S1_TABLE[16 * upper + lower]);
+      end
+      result = result | ({16{select[16 + upper]}} & entry);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] read_log(input logic [31:0] select);
+    logic [7:0] result;
+    result = '0;
+    for (int upper = 0; upper < 16; upper++) begin
+      logic [7:0] entry;
+      entry = '0;
+      for (int lower = 0; lower < 16; lower++) begin
+        entry = entry | ({8{select[lower]}} & LOG_TABLE[16 * upper + lower]);
+      end
+      result = result | ({8{select[16 + upper]}} & entry);
+    end
+    return result;
+  endfunction
+
+  // The root table is read as a select by the upper index half among
+  // functions of the lower half, which maps to fewer levels behind the
+  // adder. Entry 255 is reached only through the S3 = 0 override.
+  function automatic logic [16:0] read_root(input logic [7:0] index, input logic s3_zero);
+    logic [16:0] result;
+    result = s3_zero ? ROOT_TABLE[255] : 17'd0;
+    for (int upper = 0; upper < 16; upper++) begin
+      if (index[7:4] == 4'(upper) && !s3_zero) begin
+        result = result | ROOT_TABLE[16 * upper + int'(index[3:0])];
+      end
+    end
+    return result;
+  endfunction
+
+  // Sums mod 255 of two values in 0..255 that are not both 255, reduced to
   // 0..254, with the end-around carry in bit 8. The carry is set when the
-  // plain sum reaches 255.
-  function automatic logic [8:0] add_mod255(input logic [7:0] left, input logic [7:0] right);
-    logic [7:0] generate_bit;
-    logic [7:0] propagate_bit;
-    logic [7:0] generate_span;
-    logic [7:0] propagate_span;
+  // plain sum reaches 255. The Kogge-Stone prefix runs in steps, so that
+  // its first steps can sit in front of a register.
+  function automatic logic [15:0] prefix_step(input logic [7:0] generate_span, input logic [7:0] propagate_span,
+                                              input int distance);
     logic [7:0] generate_next;
     logic [7:0] propagate_next;
+    generate_next = generate_span;
+    propagate_next = propagate_span;
+    for (int bit_index = distance; bit_index < 8; bit_index++) begin
+      generate_next[bit_index] = generate_span[bit_index] | (propagate_span[bit_index] & generate_span[bit_index - distance]);
+      propagate_next[bit_index] = propagate_span[bit_index] & propagate_span[bit_index - distance];
+    end
+    return {generate_next, propagate_next};
+  endfunction
+
+  function automatic logic [8:0] finish_mod255(input logic [7:0] generate_span, input logic [7:0] propagate_span,
+                                               input logic [7:0] propagate_bit);
     logic       end_carry;
     logic [7:0] carry;
-    generate_bit = left & right;
-    propagate_bit = left ^ right;
-    generate_span = generate_bit;
-    propagate_span = propagate_bit;
-    for (int distance = 1; distance < 8; distance = distance * 2) begin
-      generate_next = generate_span;
-      propagate_next = propagate_span;
-      for (int bit_index = distance; bit_index < 8; bit_index++) begin
-        generate_next[bit_index] = generate_span[bit_index] | (propagate_span[bit_index] & generate_span[bit_index - distance]);
-        propagate_next[bit_index] = propagate_span[bit_index] & propagate_span[bit_index - distance];
-      end
-      generate_span = generate_next;
-      propagate_span = propagate_next;
-    end
     end_carry = generate_span[7] | propagate_span[7];
     carry = {generate_span[6:0] | (propagate_span[6:0] & {7{end_carry}}), end_carry};
     return {end_carry, propagate_bit ^ carry};
   endfunction
 
+  function automatic logic [8:0] add_mod255(input logic [7:0] generate_bit, input logic [7:0] propagate_bit);
+    logic [15:0] span;
+    span = {generate_bit, propagate_bit};
+    for (int distance = 1; distance < 8; distance = distance * 2) begin
+      span = prefix_step(span[15:8], span[7:0], distance);
+    end
+    return finish_mod255(span[15:8], span[7:0], propagate_bit);
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Stage 1: logarithms and root index
+  // Stage 1: logarithms
   // --------------------------------------------------------------------------
 
-  logic [7:0] syndrome_s1;
-  logic [7:0] syndrome_s3;
-  logic       syndrome_parity;
-  logic       s1_zero;
-  logic       s3_zero;
-  logic [7:0] log_s1;
-  logic [7:0] log_s3;
-  logic [7:0] negative_log_s1;
-  logic [7:0] negative_log_s1_doubled;
-  logic [7:0] partial_sum;
-  logic [7:0] partial_carry;
-  // The end-around carry of the index sum has no use here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] index_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]  s1_select;
+  logic [31:0]  s3_select;
+  logic [15:0]  s1_entry;
+  logic [7:0]   log_s3;
+  logic [7:0]   negative_log_s1;
+  logic [7:0]   negative_log_s1_tripled;
+  logic [15:0]  index_span;
 
-  assign syndrome_s1 = in_syndrome[7:0];
-  assign syndrome_s3 = in_syndrome[15:8];
-  assign syndrome_parity = in_syndrome[16];
-  assign s1_zero = (syndrome_s1 == 8'h00);
-  assign s3_zero = (syndrome_s3 == 8'h00);
+  assign s1_select = predecode(in_syndrome[7:0]);
+  assign s3_select = predecode(in_syndrome[15:8]);
 
-  assign log_s1 = LOG_TABLE[syndrome_s1];
-  assign log_s3 = LOG_TABLE[syndrome_s3];
+  assign s1_entry = read_s1(s1_select);
+  assign negative_log_s1 = s1_entry[7:0];
+  assign negative_log_s1_tripled = s1_entry[15:8];
+  assign log_s3 = read_log(s3_select);
 
-  // d = log(S3) - 3 log(S1) mod 255. Negation mod 255 is the complement and
-  // doubling is a rotation, so one carry-save layer with a rotated carry
-  // and one end-around adder form d.
-  assign negative_log_s1 = ~log_s1;
-  assign negative_log_s1_doubled = {negative_log_s1[6:0], negative_log_s1[7]};
-  assign partial_sum = log_s3 ^ negative_log_s1 ^ negative_log_s1_doubled;
-  assign partial_carry = (log_s3 & negative_log_s1) | (log_s3 & negative_log_s1_doubled) | (negative_log_s1 & negative_log_s1_doubled);
-  assign index_sum = add_mod255(partial_sum, {partial_carry[6:0], partial_carry[7]});
+  // First prefix steps of d = log(S3) - 3 log(S1)
+  always_comb begin
+    index_span = {log_s3 & negative_log_s1_tripled, log_s3 ^ negative_log_s1_tripled};
+    for (int distance = 1; distance < 4; distance = distance * 2) begin
+      index_span = prefix_step(index_span[15:8], index_span[7:0], distance);
+    end
+  end
 
   logic       stage1_clock;
   logic       kstage1_valid;
   logic [7:0] kstage1_negative_log_s1;
-  logic [7:0] kstage1_root_index;
+  logic [7:0] kstage1_index_generate;
+  logic [7:0] kstage1_index_propagate;
+  logic [7:0] kstage1_index_half_sum;
   logic       kstage1_s1_zero;
   logic       kstage1_s3_zero;
   logic       kstage1_parity;
@@ -171,65 +236,43 @@ module scd_bd_kernel (
 
   always_ff @(posedge stage1_clock) begin
     kstage1_negative_log_s1 <= negative_log_s1;
-    kstage1_root_index <= index_sum[7:0];
-    kstage1_s1_zero <= s1_zero;
-    kstage1_s3_zero <= s3_zero;
-    kstage1_parity <= syndrome_parity;
+    kstage1_index_generate <= index_span[15:8];
+    kstage1_index_propagate <= index_span[7:0];
+    kstage1_index_half_sum <= log_s3 ^ negative_log_s1_tripled;
+    kstage1_s1_zero <= s1_select[16] & s1_select[0];
+    kstage1_s3_zero <= s3_select[16] & s3_select[0];
+    kstage1_parity <= in_syndrome[16];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: roots, positions and result
+  // Stage 2: root index and roots
   // --------------------------------------------------------------------------
 
-  logic [7:0]  root_index;
-  logic [16:0] root_entry;
-  logic        solvable;
-  logic [8:0]  low_sum;
-  logic [8:0]  high_sum;
-  logic        swap;
-  logic        single;
-  logic        success;
-  logic [1:0]  count;
-  logic [7:0]  position_a;
-  logic [7:0]  position_b;
-
-  // The S3 = 0 override waits for this stage to shorten the first.
-  assign root_index = kstage1_s3_zero ? 8'd255 : kstage1_root_index;
-  assign root_entry = ROOT_TABLE[root_index];
-  assign solvable = root_entry[16];
-  assign low_sum = add_mod255(root_entry[15:8], kstage1_negative_log_s1);
-  assign high_sum = add_mod255(root_entry[7:0], kstage1_negative_log_s1);
-  assign single = (root_index == 8'd0);
-
-  // A root field below log(S1) wraps past zero. Only the low field can wrap
-  // alone, and then the two positions swap.
-  assign swap = high_sum[8] & ~low_sum[8];
+  // The end-around carry of the index sum has no use here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]   index_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]  index_prefix;
+  logic [16:0]  root_entry;
 
   always_comb begin
-    success = 1'b0;
-    count = 2'd0;
-    position_a = swap ? high_sum[7:0] : low_sum[7:0];
-    position_b = swap ? low_sum[7:0] : high_sum[7:0];
-    if (kstage1_s1_zero) begin
-      success = kstage1_s3_zero;
-      count = {1'b0, kstage1_parity & kstage1_s3_zero};
-      position_a = 8'd255;
-    end else if (single) begin
-      success = 1'b1;
-      count = kstage1_parity ? 2'd1 : 2'd2;
-      position_b = 8'd255;
-    end else if (solvable & ~kstage1_parity) begin
-      success = 1'b1;
-      count = 2'd2;
-    end
+    index_prefix = {kstage1_index_generate, kstage1_index_propagate};
+    index_prefix = prefix_step(index_prefix[15:8], index_prefix[7:0], 4);
   end
+
+  assign index_sum = finish_mod255(index_prefix[15:8], index_prefix[7:0], kstage1_index_half_sum);
+  assign root_entry = read_root(index_sum[7:0], kstage1_s3_zero);
 
   logic       stage2_clock;
   logic       kstage2_valid;
-  logic       kstage2_success;
-  logic [1:0] kstage2_count;
-  logic [7:0] kstage2_position_a;
-  logic [7:0] kstage2_position_b;
+  logic [7:0] kstage2_negative_log_s1;
+  logic [7:0] kstage2_root_low;
+  logic [7:0] kstage2_root_high;
+  logic       kstage2_solvable;
+  logic       kstage2_single;
+  logic       kstage2_s1_zero;
+  logic       kstage2_s3_zero;
+  logic       kstage2_parity;
 
   scd_clock_gate u_gate_stage2 (
     .clk         (clk),
@@ -247,16 +290,95 @@ module scd_bd_kernel (
   end
 
   always_ff @(posedge stage2_clock) begin
-    kstage2_success <= success;
-    kstage2_count <= count;
-    kstage2_position_a <= position_a;
-    kstage2_position_b <= position_b;
+    kstage2_negative_log_s1 <= kstage1_negative_log_s1;
+    kstage2_root_low <= root_entry[15:8];
+    kstage2_root_high <= root_entry[7:0];
+    kstage2_solvable <= root_entry[16];
+    kstage2_single <= (index_sum[7:0] == 8'h00) & ~kstage1_s3_zero;
+    kstage2_s1_zero <= kstage1_s1_zero;
+    kstage2_s3_zero <= kstage1_s3_zero;
+    kstage2_parity <= kstage1_parity;
   end
 
-  assign out_valid = kstage2_valid;
-  assign out_success = kstage2_success;
-  assign out_count = kstage2_count;
-  assign out_position_a = kstage2_position_a;
-  assign out_position_b = kstage2_position_b;
+  // --------------------------------------------------------------------------
+  // Stage 3: positions and result
+  // --------------------------------------------------------------------------
+
+  logic [8:0] low_sum;
+  logic [8:0] high_sum;
+  logic [7:0] low_generate;
+  logic [7:0] low_propagate;
+  logic [7:0] high_generate;
+  logic [7:0] high_propagate;
+  logic       swap;
+  logic       success;
+  logic [1:0] count;
+  logic [7:0] position_a;
+  logic [7:0] position_b;
+
+  assign low_generate = kstage2_root_low & kstage2_negative_log_s1;
+  assign low_propagate = kstage2_root_low ^ kstage2_negative_log_s1;
+  assign high_generate = kstage2_root_high & kstage2_negative_log_s1;
+  assign high_propagate = kstage2_root_high ^ kstage2_negative_log_s1;
+  assign low_sum = add_mod255(low_generate, low_propagate);
+  assign high_sum = add_mod255(high_generate, high_propagate);
+
+  // A root field below log(S1) wraps past zero. Only the low field can wrap
+  // alone, and then the two positions swap.
+  assign swap = high_sum[8] & ~low_sum[8];
+
+  always_comb begin
+    success = 1'b0;
+    count = 2'd0;
+    position_a = swap ? high_sum[7:0] : low_sum[7:0];
+    position_b = swap ? low_sum[7:0] : high_sum[7:0];
+    if (kstage2_s1_zero) begin
+      success = kstage2_s3_zero;
+      count = {1'b0, kstage2_parity & kstage2_s3_zero};
+      position_a = 8'd255;
+    end else if (kstage2_single) begin
+      success = 1'b1;
+      count = kstage2_parity ? 2'd1 : 2'd2;
+      position_b = 8'd255;
+    end else if (kstage2_solvable & ~kstage2_parity) begin
+      success = 1'b1;
+      count = 2'd2;
+    end
+  end
+
+  logic       stage3_clock;
+  logic       kstage3_valid;
+  logic       kstage3_success;
+  logic [1:0] kstage3_count;
+  logic [7:0] kstage3_position_a;
+  logic [7:0] kstage3_position_b;
+
+  scd_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (kstage2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kstage3_valid <= 1'b0;
+    end else begin
+      kstage3_valid <= kstage2_valid;
+    end
+  end
+
+  always_ff @(posedge stage3_clock) begin
+    kstage3_success <= success;
+    kstage3_count <= count;
+    kstage3_position_a <= position_a;
+    kstage3_position_b <= position_b;
+  end
+
+  assign out_valid = kstage3_valid;
+  assign out_success = kstage3_success;
+  assign out_count = kstage3_count;
+  assign out_position_a = kstage3_position_a;
+  assign out_position_b = kstage3_position_b;
 
 endmodule

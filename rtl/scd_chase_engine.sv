@@ -3,7 +3,7 @@
 // ============================================================================
 
 module scd_chase_engine #(
-  parameter int NUM_PATTERNS = 8
+  parameter int NUM_PATTERNS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,11 +41,12 @@ module scd_chase_engine #(
   localparam int METRIC_WIDTH     = $clog2((LRP_COUNT + 2) * 7 + 1);
   localparam int WEIGHT_WIDTH     = $clog2(LRP_COUNT * 7 + 1);
 
-  // Tree levels whose lists are registered at the end of stages 1 and 2
-  localparam int STAGE1_LEVEL     = 4;
-  localparam int STAGE2_LEVEL     = 7;
+  // Tree levels whose lists are registered at the end of stages 1 and 2.
+  // Stage 2 also registers the order bits of the next level.
+  localparam int STAGE1_LEVEL     = 3;
+  localparam int STAGE2_LEVEL     = 5;
 
-  // Kernels served by one copy of the stage 5 magnitudes, two lookups each
+  // Kernels served by one copy of the stage 7 magnitudes, two lookups each
   localparam int GROUP_SIZE       = 4;
   localparam int MAGNITUDE_COPIES = (NUM_PATTERNS + GROUP_SIZE - 1) / GROUP_SIZE;
 
@@ -81,6 +82,57 @@ module scd_chase_engine #(
 
   localparam logic [255:0][16:0] COLUMN_TABLE = build_column_table();
 
+  // Table reads are a decode and an OR of the entries, so that synthesis
+  // builds no ROM that it could retime across a stage register. Each
+  // entry bit of an upper half is an OR of lower predecode lines, selected
+  // by the upper predecode line.
+  function automatic logic [31:0] predecode(input logic [7:0] position);
+    logic [31:0] select;
+    for (int value = 0; value < 16; value++) begin
+      select[16 + value] = (position[7:4] == 4'(value));
+      select[value] = (position[3:0] == 4'(value));
+    end
+    return select;
+  endfunction
+
+  function automatic logic [15:0] read_column(input logic [31:0] select);
+    logic [15:0] upper;
+    logic [15:0] lower;
+    logic [15:0] result;
+    upper = select[31:16];
+    lower = select[15:0];
+    result = '0;
+    for (int half = 0; half < 16; half++) begin
+      logic [15:0] entry;
+      entry = '0;
+      for (int low = 0; low < 16; low++) begin
+        entry = entry | ({16{lower[low]}} & COLUMN_TABLE[16 * half + low][15:0]);
+      end
+      result = result | ({16{upper[half]}} & entry);
+    end
+    return result;
+  endfunction
+
+  // Column of the crossing codeword for a diagonal position, zero for a
+  // row position
+  function automatic logic [16:0] read_cross(input logic [23:0] select);
+    logic [7:0]  upper;
+    logic [15:0] lower;
+    logic [16:0] result;
+    upper = select[23:16];
+    lower = select[15:0];
+    result = '0;
+    for (int half = 0; half < 8; half++) begin
+      logic [16:0] entry;
+      entry = '0;
+      for (int low = 0; low < 16; low++) begin
+        entry = entry | ({17{lower[low]}} & COLUMN_TABLE[128 + 16 * half + low]);
+      end
+      result = result | ({17{upper[half]}} & entry);
+    end
+    return result;
+  endfunction
+
   // Syndrome bit b is the parity of the signs at the positions whose column
   // has bit b set.
   function automatic logic [16:0][255:0] build_syndrome_masks();
@@ -95,21 +147,37 @@ module scd_chase_engine #(
 
   localparam logic [16:0][255:0] SYNDROME_MASK = build_syndrome_masks();
 
-  // Crossing delta bit b of tile column c is the parity of the flipped
-  // lanes j whose crossing column, that of position 128+16c+j, has bit b.
-  function automatic logic [7:0][16:0][15:0] build_cross_masks();
-    logic [7:0][16:0][15:0] mask;
-    for (int column = 0; column < 8; column++) begin
-      for (int syndrome_bit = 0; syndrome_bit < 17; syndrome_bit++) begin
-        for (int lane = 0; lane < 16; lane++) begin
-          mask[column][syndrome_bit][lane] = COLUMN_TABLE[128 + 16 * column + lane][syndrome_bit];
-        end
-      end
+  // --------------------------------------------------------------------------
+  // Position decode
+  // --------------------------------------------------------------------------
+
+  // One-hot select of a position from two 16-way predecodes. The enable
+  // rides on the upper predecode.
+  function automatic logic [255:0] position_select(input logic [7:0] position, input logic enable);
+    logic [15:0]  upper;
+    logic [15:0]  lower;
+    logic [255:0] select;
+    for (int index = 0; index < 16; index++) begin
+      upper[index] = enable && (position[7:4] == 4'(index));
+      lower[index] = (position[3:0] == 4'(index));
     end
-    return mask;
+    for (int entry = 0; entry < 256; entry++) begin
+      select[entry] = upper[entry / 16] & lower[entry % 16];
+    end
+    return select;
   endfunction
 
-  localparam logic [7:0][16:0][15:0] CROSS_MASK = build_cross_masks();
+  // An AND-OR select, which takes about half the cells of a 256:1 mux tree
+  function automatic logic [2:0] lookup_magnitude(input logic [255:0][2:0] magnitude, input logic [7:0] position);
+    logic [255:0] select;
+    logic [2:0]   value;
+    select = position_select(position, 1'b1);
+    value = '0;
+    for (int entry = 0; entry < 256; entry++) begin
+      value = value | ({3{select[entry]}} & magnitude[entry]);
+    end
+    return value;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Stage 1: syndrome and the first tree levels
@@ -137,7 +205,7 @@ module scd_chase_engine #(
   end
 
   // Tree of sorted lists: level l holds one list per group of 2^l positions,
-  // min(LRP_COUNT, 2^l) entries long.
+  // min(LRP_COUNT, 2^l) entries long, with l-bit positions within the group.
   function automatic int list_length(input int level);
     return ((1 << level) < LRP_COUNT) ? (1 << level) : LRP_COUNT;
   endfunction
@@ -146,48 +214,80 @@ module scd_chase_engine #(
   localparam int STAGE1_LENGTH = list_length(STAGE1_LEVEL);
   localparam int STAGE2_NODES  = 256 >> STAGE2_LEVEL;
   localparam int STAGE2_LENGTH = list_length(STAGE2_LEVEL);
+  localparam int ORDER_NODES   = STAGE2_NODES / 2;
 
-  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0] stage1_lrp_magnitude;
-  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][7:0] stage1_lrp_position;
-  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0] stage2_lrp_magnitude;
-  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][7:0] stage2_lrp_position;
+  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0]              stage1_lrp_magnitude;
+  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][STAGE1_LEVEL-1:0] stage1_lrp_position;
+  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0]              stage2_lrp_magnitude;
+  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LEVEL-1:0] stage2_lrp_position;
+  logic [ORDER_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LENGTH-1:0] stage2_lrp_order;
 
-  for (genvar level = 0; level <= 8; level++) begin : gen_level
+  for (genvar level = 1; level <= 8; level++) begin : gen_level
     localparam int NODES  = 256 >> level;
     localparam int LENGTH = list_length(level);
 
-    logic [NODES-1:0][LENGTH-1:0][2:0] magnitude;
-    logic [NODES-1:0][LENGTH-1:0][7:0] position;
+    logic [NODES-1:0][LENGTH-1:0][2:0]       magnitude;
+    logic [NODES-1:0][LENGTH-1:0][level-1:0] position;
 
-    if (level == 0) begin : gen_leaf
+    if (level == 1) begin : gen_pair
+      // Pairs of positions in order, the left first on a tie
       always_comb begin
-        for (int leaf = 0; leaf < 256; leaf++) begin
-          magnitude[leaf][0] = received_magnitude[leaf];
-          position[leaf][0] = 8'(leaf);
+        for (int node = 0; node < NODES; node++) begin
+          if (received_magnitude[2 * node] <= received_magnitude[2 * node + 1]) begin
+            magnitude[node] = {received_magnitude[2 * node + 1], received_magnitude[2 * node]};
+            position[node] = 2'b10;
+          end else begin
+            magnitude[node] = {received_magnitude[2 * node], received_magnitude[2 * node + 1]};
+            position[node] = 2'b01;
+          end
         end
       end
     end else begin : gen_merge
       localparam int INPUT_LENGTH = list_length(level - 1);
 
-      logic [2*NODES-1:0][INPUT_LENGTH-1:0][2:0] source_magnitude;
-      logic [2*NODES-1:0][INPUT_LENGTH-1:0][7:0] source_position;
+      logic [2*NODES-1:0][INPUT_LENGTH-1:0][2:0]            source_magnitude;
+      logic [2*NODES-1:0][INPUT_LENGTH-1:0][level-2:0]      source_position;
+      logic [NODES-1:0][INPUT_LENGTH-1:0][INPUT_LENGTH-1:0] order;
+      logic [NODES-1:0][INPUT_LENGTH-1:0][INPUT_LENGTH-1:0] source_order;
+      logic [2*NODES-1:0][INPUT_LENGTH-1:0][2:0]            compare_magnitude;
 
+      // The order after stage 2 is compared ahead of the register.
       if (level - 1 == STAGE1_LEVEL) begin : gen_from_stage1
         assign source_magnitude = stage1_lrp_magnitude;
         assign source_position = stage1_lrp_position;
+        assign compare_magnitude = stage1_lrp_magnitude;
+        assign source_order = order;
       end else if (level - 1 == STAGE2_LEVEL) begin : gen_from_stage2
         assign source_magnitude = stage2_lrp_magnitude;
         assign source_position = stage2_lrp_position;
+        assign compare_magnitude = gen_level[level-1].magnitude;
+        assign source_order = stage2_lrp_order;
       end else begin : gen_direct
         assign source_magnitude = gen_level[level-1].magnitude;
         assign source_position = gen_level[level-1].position;
+        assign compare_magnitude = gen_level[level-1].magnitude;
+        assign source_order = order;
+      end
+
+      // Left entry i comes before right entry j when its magnitude is not
+      // larger.
+      always_comb begin
+        for (int node = 0; node < NODES; node++) begin
+          for (int left = 0; left < INPUT_LENGTH; left++) begin
+            for (int right = 0; right < INPUT_LENGTH; right++) begin
+              order[node][left][right] = (compare_magnitude[2 * node][left] <= compare_magnitude[2 * node + 1][right]);
+            end
+          end
+        end
       end
 
       for (genvar node = 0; node < NODES; node++) begin : gen_node
         scd_lrp_merge #(
           .INPUT_LENGTH  (INPUT_LENGTH),
-          .OUTPUT_LENGTH (LENGTH)
+          .OUTPUT_LENGTH (LENGTH),
+          .INPUT_WIDTH   (level - 1)
         ) u_merge (
+          .left_first       (source_order[node]),
           .left_magnitude   (source_magnitude[2*node]),
           .left_position    (source_position[2*node]),
           .right_magnitude  (source_magnitude[2*node+1]),
@@ -279,36 +379,12 @@ module scd_chase_engine #(
     stage2_syndrome <= stage1_syndrome;
     stage2_lrp_magnitude <= gen_level[STAGE2_LEVEL].magnitude;
     stage2_lrp_position <= gen_level[STAGE2_LEVEL].position;
+    stage2_lrp_order <= gen_level[STAGE2_LEVEL+1].gen_merge.order;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: last tree level and pattern syndromes
+  // Stage 3: selection of the next level and the last tree levels
   // --------------------------------------------------------------------------
-
-  logic [LRP_COUNT-1:0][2:0]     lrp_magnitude;
-  logic [LRP_COUNT-1:0][7:0]     lrp_position;
-  logic [LRP_COUNT-1:0][16:0]    lrp_column;
-  logic [NUM_PATTERNS-1:0][16:0] pattern_syndrome;
-
-  assign lrp_magnitude = gen_level[8].magnitude[0];
-  assign lrp_position = gen_level[8].position[0];
-
-  always_comb begin
-    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-      lrp_column[lrp] = COLUMN_TABLE[lrp_position[lrp]];
-    end
-  end
-
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      pattern_syndrome[pattern] = stage2_syndrome;
-      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-        if (pattern[lrp]) begin
-          pattern_syndrome[pattern] = pattern_syndrome[pattern] ^ lrp_column[lrp];
-        end
-      end
-    end
-  end
 
   logic                          stage3_clock;
   logic                          stage3_valid;
@@ -322,7 +398,6 @@ module scd_chase_engine #(
   logic [16:0]                   stage3_syndrome;
   logic [LRP_COUNT-1:0][2:0]     stage3_lrp_magnitude;
   logic [LRP_COUNT-1:0][7:0]     stage3_lrp_position;
-  logic [NUM_PATTERNS-1:0][16:0] stage3_pattern_syndrome;
 
   scd_clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -348,51 +423,52 @@ module scd_chase_engine #(
     stage3_sign <= stage2_sign;
     stage3_magnitude <= stage2_magnitude;
     stage3_syndrome <= stage2_syndrome;
-    stage3_lrp_magnitude <= lrp_magnitude;
-    stage3_lrp_position <= lrp_position;
-    stage3_pattern_syndrome <= pattern_syndrome;
+    stage3_lrp_magnitude <= gen_level[8].magnitude[0];
+    stage3_lrp_position <= gen_level[8].position[0];
   end
 
   // --------------------------------------------------------------------------
-  // Stages 4 and 5: kernels
+  // Stage 4: pattern syndromes and weights
   // --------------------------------------------------------------------------
 
-  logic [NUM_PATTERNS-1:0]      kernel_valid;
-  logic [NUM_PATTERNS-1:0]      kernel_success;
-  logic [NUM_PATTERNS-1:0][1:0] kernel_count;
-  logic [NUM_PATTERNS-1:0][7:0] kernel_position_a;
-  logic [NUM_PATTERNS-1:0][7:0] kernel_position_b;
+  logic [LRP_COUNT-1:0][31:0]                lrp_select;
+  logic [LRP_COUNT-1:0][16:0]                lrp_column;
+  logic [NUM_PATTERNS-1:0][16:0]             pattern_syndrome;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] pattern_weight;
 
-  // The kernel registers kstage1 and kstage2 are the stage 4 and stage 5
-  // registers. A block that is not decoded leaves them unloaded, and its
-  // kernel_valid stays low.
-  for (genvar pattern = 0; pattern < NUM_PATTERNS; pattern++) begin : gen_pattern
-    scd_bd_kernel u_kernel (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (stage3_valid & stage3_decode),
-      .in_syndrome    (stage3_pattern_syndrome[pattern]),
-      .out_valid      (kernel_valid[pattern]),
-      .out_success    (kernel_success[pattern]),
-      .out_count      (kernel_count[pattern]),
-      .out_position_a (kernel_position_a[pattern]),
-      .out_position_b (kernel_position_b[pattern])
-    );
+  always_comb begin
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      lrp_select[lrp] = predecode(stage3_lrp_position[lrp]);
+      lrp_column[lrp] = {1'b1, read_column(lrp_select[lrp])};
+    end
   end
 
-  logic                      stage4_clock;
-  logic                      stage4_valid;
-  logic                      stage4_decode;
-  logic [2:0]                stage4_block;
-  logic [2:0]                stage4_bank;
-  logic [3:0]                stage4_row;
-  logic [7:0]                stage4_toggled;
-  logic [255:0]              stage4_sign;
-  logic [255:0][2:0]         stage4_magnitude;
-  logic [16:0]               stage4_syndrome;
-  logic [LRP_COUNT-1:0][2:0] stage4_lrp_magnitude;
-  logic [LRP_COUNT-1:0][7:0] stage4_lrp_position;
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      pattern_syndrome[pattern] = stage3_syndrome;
+      pattern_weight[pattern] = '0;
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        if (pattern[lrp]) begin
+          pattern_syndrome[pattern] = pattern_syndrome[pattern] ^ lrp_column[lrp];
+          pattern_weight[pattern] = pattern_weight[pattern] + WEIGHT_WIDTH'(stage3_lrp_magnitude[lrp]);
+        end
+      end
+    end
+  end
+
+  logic                                      stage4_clock;
+  logic                                      stage4_valid;
+  logic                                      stage4_decode;
+  logic [2:0]                                stage4_block;
+  logic [2:0]                                stage4_bank;
+  logic [3:0]                                stage4_row;
+  logic [7:0]                                stage4_toggled;
+  logic [255:0]                              stage4_sign;
+  logic [255:0][2:0]                         stage4_magnitude;
+  logic [16:0]                               stage4_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                 stage4_lrp_position;
+  logic [NUM_PATTERNS-1:0][16:0]             stage4_pattern_syndrome;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage4_weight;
 
   scd_clock_gate u_gate_stage4 (
     .clk         (clk),
@@ -418,25 +494,51 @@ module scd_chase_engine #(
     stage4_sign <= stage3_sign;
     stage4_magnitude <= stage3_magnitude;
     stage4_syndrome <= stage3_syndrome;
-    stage4_lrp_magnitude <= stage3_lrp_magnitude;
     stage4_lrp_position <= stage3_lrp_position;
+    stage4_pattern_syndrome <= pattern_syndrome;
+    stage4_weight <= pattern_weight;
   end
 
-  logic                      stage5_clock;
-  logic                      stage5_valid;
-  logic                      stage5_decode;
-  logic [2:0]                stage5_block;
-  logic [2:0]                stage5_bank;
-  logic [3:0]                stage5_row;
-  logic [7:0]                stage5_toggled;
-  logic [255:0]              stage5_sign;
-  logic [16:0]               stage5_syndrome;
-  logic [LRP_COUNT-1:0][2:0] stage5_lrp_magnitude;
-  logic [LRP_COUNT-1:0][7:0] stage5_lrp_position;
+  // --------------------------------------------------------------------------
+  // Stages 5 to 7: kernels
+  // --------------------------------------------------------------------------
 
-  // One copy of the magnitudes for every group of kernels keeps each bit
-  // within 16 loads. Keep the copies apart, or synthesis merges them.
-  (* keep *) logic [255:0][2:0] stage5_magnitude_copy [MAGNITUDE_COPIES];
+  logic [NUM_PATTERNS-1:0]      kernel_valid;
+  logic [NUM_PATTERNS-1:0]      kernel_success;
+  logic [NUM_PATTERNS-1:0][1:0] kernel_count;
+  logic [NUM_PATTERNS-1:0][7:0] kernel_position_a;
+  logic [NUM_PATTERNS-1:0][7:0] kernel_position_b;
+
+  // The kernel registers kstage1 to kstage3 are the stage 5 to 7
+  // registers. A block that is not decoded leaves them unloaded, and its
+  // kernel_valid stays low.
+  for (genvar pattern = 0; pattern < NUM_PATTERNS; pattern++) begin : gen_pattern
+    scd_bd_kernel u_kernel (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .in_valid       (stage4_valid & stage4_decode),
+      .in_syndrome    (stage4_pattern_syndrome[pattern]),
+      .out_valid      (kernel_valid[pattern]),
+      .out_success    (kernel_success[pattern]),
+      .out_count      (kernel_count[pattern]),
+      .out_position_a (kernel_position_a[pattern]),
+      .out_position_b (kernel_position_b[pattern])
+    );
+  end
+
+  logic                                      stage5_clock;
+  logic                                      stage5_valid;
+  logic                                      stage5_decode;
+  logic [2:0]                                stage5_block;
+  logic [2:0]                                stage5_bank;
+  logic [3:0]                                stage5_row;
+  logic [7:0]                                stage5_toggled;
+  logic [255:0]                              stage5_sign;
+  logic [255:0][2:0]                         stage5_magnitude;
+  logic [16:0]                               stage5_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                 stage5_lrp_position;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage5_weight;
 
   scd_clock_gate u_gate_stage5 (
     .clk         (clk),
@@ -460,57 +562,10 @@ module scd_chase_engine #(
     stage5_row <= stage4_row;
     stage5_toggled <= stage4_toggled;
     stage5_sign <= stage4_sign;
+    stage5_magnitude <= stage4_magnitude;
     stage5_syndrome <= stage4_syndrome;
-    stage5_lrp_magnitude <= stage4_lrp_magnitude;
     stage5_lrp_position <= stage4_lrp_position;
-    for (int copy = 0; copy < MAGNITUDE_COPIES; copy++) begin
-      stage5_magnitude_copy[copy] <= stage4_magnitude;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 6: magnitudes at the kernel flips
-  // --------------------------------------------------------------------------
-
-  logic [NUM_PATTERNS-1:0]                   pattern_success;
-  logic [NUM_PATTERNS-1:0]                   has_flip_a;
-  logic [NUM_PATTERNS-1:0]                   has_flip_b;
-  logic [NUM_PATTERNS-1:0][2:0]              flip_magnitude_a;
-  logic [NUM_PATTERNS-1:0][2:0]              flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                   cancel_a;
-  logic [NUM_PATTERNS-1:0]                   cancel_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    lrp_include;
-  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] pattern_weight;
-
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      pattern_success[pattern] = kernel_valid[pattern] & kernel_success[pattern];
-      has_flip_a[pattern] = (kernel_count[pattern] != 2'd0);
-      has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
-      flip_magnitude_a[pattern] = stage5_magnitude_copy[pattern / GROUP_SIZE][kernel_position_a[pattern]];
-      flip_magnitude_b[pattern] = stage5_magnitude_copy[pattern / GROUP_SIZE][kernel_position_b[pattern]];
-    end
-  end
-
-  // A kernel flip on a position of the pattern cancels both.
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      cancel_a[pattern] = 1'b0;
-      cancel_b[pattern] = 1'b0;
-      pattern_weight[pattern] = '0;
-      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-        logic match_a;
-        logic match_b;
-        match_a = pattern[lrp] && has_flip_a[pattern] && (kernel_position_a[pattern] == stage5_lrp_position[lrp]);
-        match_b = pattern[lrp] && has_flip_b[pattern] && (kernel_position_b[pattern] == stage5_lrp_position[lrp]);
-        cancel_a[pattern] = cancel_a[pattern] | match_a;
-        cancel_b[pattern] = cancel_b[pattern] | match_b;
-        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
-        if (pattern[lrp]) begin
-          pattern_weight[pattern] = pattern_weight[pattern] + WEIGHT_WIDTH'(stage5_lrp_magnitude[lrp]);
-        end
-      end
-    end
+    stage5_weight <= stage4_weight;
   end
 
   logic                                      stage6_clock;
@@ -521,19 +576,9 @@ module scd_chase_engine #(
   logic [3:0]                                stage6_row;
   logic [7:0]                                stage6_toggled;
   logic [255:0]                              stage6_sign;
-  logic [127:0][2:0]                         stage6_row_magnitude;
+  logic [255:0][2:0]                         stage6_magnitude;
   logic [16:0]                               stage6_syndrome;
   logic [LRP_COUNT-1:0][7:0]                 stage6_lrp_position;
-  logic [NUM_PATTERNS-1:0]                   stage6_success;
-  logic [NUM_PATTERNS-1:0]                   stage6_has_flip_a;
-  logic [NUM_PATTERNS-1:0]                   stage6_has_flip_b;
-  logic [NUM_PATTERNS-1:0]                   stage6_cancel_a;
-  logic [NUM_PATTERNS-1:0]                   stage6_cancel_b;
-  logic [NUM_PATTERNS-1:0][2:0]              stage6_flip_magnitude_a;
-  logic [NUM_PATTERNS-1:0][2:0]              stage6_flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0][7:0]              stage6_position_a;
-  logic [NUM_PATTERNS-1:0][7:0]              stage6_position_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    stage6_lrp_include;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage6_weight;
 
   scd_clock_gate u_gate_stage6 (
@@ -558,101 +603,24 @@ module scd_chase_engine #(
     stage6_row <= stage5_row;
     stage6_toggled <= stage5_toggled;
     stage6_sign <= stage5_sign;
-    stage6_row_magnitude <= stage5_magnitude_copy[0][255:128];
+    stage6_magnitude <= stage5_magnitude;
     stage6_syndrome <= stage5_syndrome;
     stage6_lrp_position <= stage5_lrp_position;
-    stage6_success <= pattern_success;
-    stage6_has_flip_a <= has_flip_a;
-    stage6_has_flip_b <= has_flip_b;
-    stage6_cancel_a <= cancel_a;
-    stage6_cancel_b <= cancel_b;
-    stage6_flip_magnitude_a <= flip_magnitude_a;
-    stage6_flip_magnitude_b <= flip_magnitude_b;
-    stage6_position_a <= kernel_position_a;
-    stage6_position_b <= kernel_position_b;
-    stage6_lrp_include <= lrp_include;
-    stage6_weight <= pattern_weight;
+    stage6_weight <= stage5_weight;
   end
 
-  // --------------------------------------------------------------------------
-  // Stage 7: metrics and selection
-  // --------------------------------------------------------------------------
-
-  logic [NUM_PATTERNS-1:0][METRIC_WIDTH-1:0] metric;
-  logic [NUM_PATTERNS-1:0]                   winner;
-  logic                                      any_success;
-  logic                                      selected_keep_a;
-  logic                                      selected_keep_b;
-  logic [7:0]                                selected_position_a;
-  logic [7:0]                                selected_position_b;
-  logic [LRP_COUNT-1:0]                      selected_lrp_include;
-
-  // The metric adds the kernel flips off the pattern and takes back the
-  // pattern positions that a kernel flip cancels.
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      logic [METRIC_WIDTH-1:0] term_a;
-      logic [METRIC_WIDTH-1:0] term_b;
-      term_a = '0;
-      term_b = '0;
-      if (stage6_has_flip_a[pattern]) begin
-        term_a = stage6_cancel_a[pattern] ? -METRIC_WIDTH'(stage6_flip_magnitude_a[pattern]) : METRIC_WIDTH'(stage6_flip_magnitude_a[pattern]);
-      end
-      if (stage6_has_flip_b[pattern]) begin
-        term_b = stage6_cancel_b[pattern] ? -METRIC_WIDTH'(stage6_flip_magnitude_b[pattern]) : METRIC_WIDTH'(stage6_flip_magnitude_b[pattern]);
-      end
-      metric[pattern] = METRIC_WIDTH'(stage6_weight[pattern]) + term_a + term_b;
-    end
-  end
-
-  // Least metric wins, and a lower pattern wins a tie.
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      winner[pattern] = stage6_success[pattern];
-      for (int other = 0; other < NUM_PATTERNS; other++) begin
-        if (other < pattern) begin
-          winner[pattern] = winner[pattern] & ~(stage6_success[other] & (metric[other] <= metric[pattern]));
-        end
-        if (other > pattern) begin
-          winner[pattern] = winner[pattern] & ~(stage6_success[other] & (metric[other] < metric[pattern]));
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    any_success = |stage6_success;
-    selected_keep_a = 1'b0;
-    selected_keep_b = 1'b0;
-    selected_position_a = '0;
-    selected_position_b = '0;
-    selected_lrp_include = '0;
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      selected_keep_a = selected_keep_a | (winner[pattern] & stage6_has_flip_a[pattern] & ~stage6_cancel_a[pattern]);
-      selected_keep_b = selected_keep_b | (winner[pattern] & stage6_has_flip_b[pattern] & ~stage6_cancel_b[pattern]);
-      selected_position_a = selected_position_a | ({8{winner[pattern]}} & stage6_position_a[pattern]);
-      selected_position_b = selected_position_b | ({8{winner[pattern]}} & stage6_position_b[pattern]);
-      selected_lrp_include = selected_lrp_include | ({LRP_COUNT{winner[pattern]}} & stage6_lrp_include[pattern]);
-    end
-  end
-
-  logic                      stage7_clock;
-  logic                      stage7_valid;
-  logic                      stage7_decode;
-  logic [2:0]                stage7_block;
-  logic [2:0]                stage7_bank;
-  logic [3:0]                stage7_row;
-  logic [7:0]                stage7_toggled;
-  logic [255:0]              stage7_sign;
-  logic [127:0][2:0]         stage7_row_magnitude;
-  logic [16:0]               stage7_syndrome;
-  logic [LRP_COUNT-1:0][7:0] stage7_lrp_position;
-  logic                      stage7_success;
-  logic                      stage7_keep_a;
-  logic                      stage7_keep_b;
-  logic [7:0]                stage7_position_a;
-  logic [7:0]                stage7_position_b;
-  logic [LRP_COUNT-1:0]      stage7_lrp_include;
+  logic                                      stage7_clock;
+  logic                                      stage7_valid;
+  logic                                      stage7_decode;
+  logic [2:0]                                stage7_block;
+  logic [2:0]                                stage7_bank;
+  logic [3:0]                                stage7_row;
+  logic [7:0]                                stage7_toggled;
+  logic [255:0]                              stage7_sign;
+  logic [16:0]                               stage7_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                 stage7_lrp_position;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage7_weight;
+  logic [MAGNITUDE_COPIES-1:0][255:0][2:0]   magnitude_copy;
 
   scd_clock_gate u_gate_stage7 (
     .clk         (clk),
@@ -676,76 +644,100 @@ module scd_chase_engine #(
     stage7_row <= stage6_row;
     stage7_toggled <= stage6_toggled;
     stage7_sign <= stage6_sign;
-    stage7_row_magnitude <= stage6_row_magnitude;
     stage7_syndrome <= stage6_syndrome;
     stage7_lrp_position <= stage6_lrp_position;
-    stage7_success <= any_success;
-    stage7_keep_a <= selected_keep_a;
-    stage7_keep_b <= selected_keep_b;
-    stage7_position_a <= selected_position_a;
-    stage7_position_b <= selected_position_b;
-    stage7_lrp_include <= selected_lrp_include;
+    stage7_weight <= stage6_weight;
+  end
+
+  // One copy of the magnitudes for every group of kernels keeps each bit
+  // within 16 loads. Every copy has its own clock gate, which also keeps
+  // synthesis from merging the copies (a keep attribute does not).
+  for (genvar copy = 0; copy < MAGNITUDE_COPIES; copy++) begin : gen_copy
+    logic              copy_clock;
+    logic [255:0][2:0] stage7_magnitude;
+
+    scd_clock_gate u_gate_copy (
+      .clk         (clk),
+      .enable      (stage6_valid | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+      stage7_magnitude <= stage6_magnitude;
+    end
+
+    assign magnitude_copy[copy] = stage7_magnitude;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: flip mask, write-back and handover
+  // Stage 8: magnitudes at the kernel flips
   // --------------------------------------------------------------------------
 
-  logic [255:0]       flip_mask;
-  logic [255:0]       corrected_sign;
-  logic [511:0]       corrected_row_llr;
-  logic [7:0]         diag_write;
-  logic [7:0][16:0]   cross_delta;
-  logic [2:0]         flip_count;
+  logic [NUM_PATTERNS-1:0]                pattern_success;
+  logic [NUM_PATTERNS-1:0]                has_flip_a;
+  logic [NUM_PATTERNS-1:0]                has_flip_b;
+  logic [NUM_PATTERNS-1:0][2:0]           flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][2:0]           flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0]                cancel_a;
+  logic [NUM_PATTERNS-1:0]                cancel_b;
+  logic [NUM_PATTERNS-1:0]                keep_a;
+  logic [NUM_PATTERNS-1:0]                keep_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0] lrp_include;
 
+  // Each pattern gets its own block, because the synthesis front end unrolls
+  // at most 4000 loop iterations in one block.
+  for (genvar pattern = 0; pattern < NUM_PATTERNS; pattern++) begin : gen_lookup
+    always_comb begin
+      pattern_success[pattern] = kernel_valid[pattern] & kernel_success[pattern];
+      has_flip_a[pattern] = (kernel_count[pattern] != 2'd0);
+      has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
+      flip_magnitude_a[pattern] = lookup_magnitude(magnitude_copy[pattern / GROUP_SIZE], kernel_position_a[pattern]);
+      flip_magnitude_b[pattern] = lookup_magnitude(magnitude_copy[pattern / GROUP_SIZE], kernel_position_b[pattern]);
+    end
+  end
+
+  // A kernel flip on a position of the pattern cancels both.
   always_comb begin
-    for (int position = 0; position < 256; position++) begin
-      flip_mask[position] = (stage7_keep_a && stage7_position_a == 8'(position))
-                          || (stage7_keep_b && stage7_position_b == 8'(position));
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      cancel_a[pattern] = 1'b0;
+      cancel_b[pattern] = 1'b0;
       for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-        flip_mask[position] = flip_mask[position] || (stage7_lrp_include[lrp] && stage7_lrp_position[lrp] == 8'(position));
+        logic match_a;
+        logic match_b;
+        match_a = pattern[lrp] && has_flip_a[pattern] && (kernel_position_a[pattern] == stage7_lrp_position[lrp]);
+        match_b = pattern[lrp] && has_flip_b[pattern] && (kernel_position_b[pattern] == stage7_lrp_position[lrp]);
+        cancel_a[pattern] = cancel_a[pattern] | match_a;
+        cancel_b[pattern] = cancel_b[pattern] | match_b;
+        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
       end
+      keep_a[pattern] = has_flip_a[pattern] & ~cancel_a[pattern];
+      keep_b[pattern] = has_flip_b[pattern] & ~cancel_b[pattern];
     end
   end
 
-  assign corrected_sign = stage7_sign ^ flip_mask;
-
-  always_comb begin
-    for (int column = 0; column < 128; column++) begin
-      corrected_row_llr[4 * column + 3] = corrected_sign[128 + column];
-      corrected_row_llr[4 * column +: 3] = stage7_row_magnitude[column];
-    end
-  end
-
-  always_comb begin
-    for (int column = 0; column < 8; column++) begin
-      diag_write[column] = (|flip_mask[16 * column +: 16]) | stage7_toggled[column];
-      for (int syndrome_bit = 0; syndrome_bit < 17; syndrome_bit++) begin
-        cross_delta[column][syndrome_bit] = ^(flip_mask[16 * column +: 16] & CROSS_MASK[column][syndrome_bit]);
-      end
-    end
-  end
-
-  always_comb begin
-    flip_count = 3'(stage7_keep_a) + 3'(stage7_keep_b);
-    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-      flip_count = flip_count + 3'(stage7_lrp_include[lrp]);
-    end
-  end
-
-  logic              stage8_clock;
-  logic              stage8_valid;
-  logic              stage8_decode;
-  logic [2:0]        stage8_block;
-  logic [2:0]        stage8_bank;
-  logic [3:0]        stage8_row;
-  logic [511:0]      stage8_row_llr;
-  logic [127:0]      stage8_diag_sign;
-  logic [7:0]        stage8_diag_write;
-  logic              stage8_success;
-  logic [16:0]       stage8_syndrome;
-  logic [2:0]        stage8_flip_count;
-  logic [7:0][16:0]  stage8_cross_delta;
+  logic                                      stage8_clock;
+  logic                                      stage8_valid;
+  logic                                      stage8_decode;
+  logic [2:0]                                stage8_block;
+  logic [2:0]                                stage8_bank;
+  logic [3:0]                                stage8_row;
+  logic [7:0]                                stage8_toggled;
+  logic [255:0]                              stage8_sign;
+  logic [127:0][2:0]                         stage8_row_magnitude;
+  logic [16:0]                               stage8_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                 stage8_lrp_position;
+  logic [NUM_PATTERNS-1:0]                   stage8_success;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage8_weight;
+  logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0]                   stage8_cancel_a;
+  logic [NUM_PATTERNS-1:0]                   stage8_cancel_b;
+  logic [NUM_PATTERNS-1:0]                   stage8_keep_a;
+  logic [NUM_PATTERNS-1:0]                   stage8_keep_b;
+  logic [NUM_PATTERNS-1:0][7:0]              stage8_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]              stage8_position_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    stage8_lrp_include;
 
   scd_clock_gate u_gate_stage8 (
     .clk         (clk),
@@ -767,26 +759,284 @@ module scd_chase_engine #(
     stage8_block <= stage7_block;
     stage8_bank <= stage7_bank;
     stage8_row <= stage7_row;
-    stage8_row_llr <= corrected_row_llr;
-    stage8_diag_sign <= corrected_sign[127:0];
-    stage8_diag_write <= diag_write;
-    stage8_success <= stage7_success;
-    stage8_syndrome <= stage7_success ? 17'd0 : stage7_syndrome;
-    stage8_flip_count <= flip_count;
-    stage8_cross_delta <= cross_delta;
+    stage8_toggled <= stage7_toggled;
+    stage8_sign <= stage7_sign;
+    stage8_row_magnitude <= magnitude_copy[0][255:128];
+    stage8_syndrome <= stage7_syndrome;
+    stage8_lrp_position <= stage7_lrp_position;
+    stage8_success <= pattern_success;
+    stage8_weight <= stage7_weight;
+    stage8_flip_magnitude_a <= flip_magnitude_a;
+    stage8_flip_magnitude_b <= flip_magnitude_b;
+    stage8_cancel_a <= cancel_a;
+    stage8_cancel_b <= cancel_b;
+    stage8_keep_a <= keep_a;
+    stage8_keep_b <= keep_b;
+    stage8_position_a <= kernel_position_a;
+    stage8_position_b <= kernel_position_b;
+    stage8_lrp_include <= lrp_include;
   end
 
-  assign wb_valid = stage8_valid;
-  assign wb_block = stage8_block;
-  assign wb_bank = stage8_bank;
-  assign wb_row = stage8_row;
-  assign wb_row_llr = stage8_row_llr;
-  assign wb_diag_sign = stage8_diag_sign;
-  assign wb_diag_write = stage8_diag_write;
-  assign ho_decode = stage8_decode;
-  assign ho_success = stage8_success;
-  assign ho_syndrome = stage8_syndrome;
-  assign ho_flip_count = stage8_flip_count;
-  assign ho_cross_delta = stage8_cross_delta;
+  // --------------------------------------------------------------------------
+  // Stage 9: metrics and winner
+  // --------------------------------------------------------------------------
+
+  logic [NUM_PATTERNS-1:0][METRIC_WIDTH-1:0] metric;
+  logic [NUM_PATTERNS-1:0]                   winner;
+
+  // The metric adds the kernel flips off the pattern and takes back the
+  // pattern positions that a kernel flip cancels.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      logic [METRIC_WIDTH-1:0] term_a;
+      logic [METRIC_WIDTH-1:0] term_b;
+      term_a = '0;
+      term_b = '0;
+      if (stage8_keep_a[pattern]) begin
+        term_a = METRIC_WIDTH'(stage8_flip_magnitude_a[pattern]);
+      end
+      if (stage8_cancel_a[pattern]) begin
+        term_a = -METRIC_WIDTH'(stage8_flip_magnitude_a[pattern]);
+      end
+      if (stage8_keep_b[pattern]) begin
+        term_b = METRIC_WIDTH'(stage8_flip_magnitude_b[pattern]);
+      end
+      if (stage8_cancel_b[pattern]) begin
+        term_b = -METRIC_WIDTH'(stage8_flip_magnitude_b[pattern]);
+      end
+      metric[pattern] = METRIC_WIDTH'(stage8_weight[pattern]) + term_a + term_b;
+    end
+  end
+
+  // Least metric wins, and a lower pattern wins a tie.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      winner[pattern] = stage8_success[pattern];
+      for (int other = 0; other < NUM_PATTERNS; other++) begin
+        if (other < pattern) begin
+          winner[pattern] = winner[pattern] & ~(stage8_success[other] & (metric[other] <= metric[pattern]));
+        end
+        if (other > pattern) begin
+          winner[pattern] = winner[pattern] & ~(stage8_success[other] & (metric[other] < metric[pattern]));
+        end
+      end
+    end
+  end
+
+  // Crossing columns of the candidate flips
+  logic [NUM_PATTERNS-1:0][23:0] cross_select_a;
+  logic [NUM_PATTERNS-1:0][23:0] cross_select_b;
+  logic [LRP_COUNT-1:0][23:0]    lrp_cross_select;
+  logic [NUM_PATTERNS-1:0][16:0] cross_a;
+  logic [NUM_PATTERNS-1:0][16:0] cross_b;
+  logic [LRP_COUNT-1:0][16:0]    lrp_cross;
+
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      cross_select_a[pattern] = 24'(predecode(stage8_position_a[pattern]));
+      cross_select_b[pattern] = 24'(predecode(stage8_position_b[pattern]));
+      cross_a[pattern] = read_cross(cross_select_a[pattern]);
+      cross_b[pattern] = read_cross(cross_select_b[pattern]);
+    end
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      lrp_cross_select[lrp] = 24'(predecode(stage8_lrp_position[lrp]));
+      lrp_cross[lrp] = read_cross(lrp_cross_select[lrp]);
+    end
+  end
+
+  logic                                   stage9_clock;
+  logic                                   stage9_valid;
+  logic                                   stage9_decode;
+  logic [2:0]                             stage9_block;
+  logic [2:0]                             stage9_bank;
+  logic [3:0]                             stage9_row;
+  logic [7:0]                             stage9_toggled;
+  logic [255:0]                           stage9_sign;
+  logic [127:0][2:0]                      stage9_row_magnitude;
+  logic [16:0]                            stage9_syndrome;
+  logic [LRP_COUNT-1:0][7:0]              stage9_lrp_position;
+  logic [NUM_PATTERNS-1:0]                stage9_winner;
+  logic [NUM_PATTERNS-1:0]                stage9_keep_a;
+  logic [NUM_PATTERNS-1:0]                stage9_keep_b;
+  logic [NUM_PATTERNS-1:0][7:0]           stage9_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]           stage9_position_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0] stage9_lrp_include;
+  logic [NUM_PATTERNS-1:0][16:0]          stage9_cross_a;
+  logic [NUM_PATTERNS-1:0][16:0]          stage9_cross_b;
+  logic [LRP_COUNT-1:0][16:0]             stage9_lrp_cross;
+
+  scd_clock_gate u_gate_stage9 (
+    .clk         (clk),
+    .enable      (stage8_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage9_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage9_valid <= 1'b0;
+    end else begin
+      stage9_valid <= stage8_valid;
+    end
+  end
+
+  always_ff @(posedge stage9_clock) begin
+    stage9_decode <= stage8_decode;
+    stage9_block <= stage8_block;
+    stage9_bank <= stage8_bank;
+    stage9_row <= stage8_row;
+    stage9_toggled <= stage8_toggled;
+    stage9_sign <= stage8_sign;
+    stage9_row_magnitude <= stage8_row_magnitude;
+    stage9_syndrome <= stage8_syndrome;
+    stage9_lrp_position <= stage8_lrp_position;
+    stage9_winner <= winner;
+    stage9_keep_a <= stage8_keep_a;
+    stage9_keep_b <= stage8_keep_b;
+    stage9_position_a <= stage8_position_a;
+    stage9_position_b <= stage8_position_b;
+    stage9_lrp_include <= stage8_lrp_include;
+    stage9_cross_a <= cross_a;
+    stage9_cross_b <= cross_b;
+    stage9_lrp_cross <= lrp_cross;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 10: flip set, write-back and handover
+  // --------------------------------------------------------------------------
+
+  logic                 success;
+  logic                 selected_keep_a;
+  logic                 selected_keep_b;
+  logic [7:0]           selected_position_a;
+  logic [7:0]           selected_position_b;
+  logic [LRP_COUNT-1:0] selected_lrp_include;
+  logic [16:0]          selected_cross_a;
+  logic [16:0]          selected_cross_b;
+
+  always_comb begin
+    success = |stage9_winner;
+    selected_keep_a = 1'b0;
+    selected_keep_b = 1'b0;
+    selected_position_a = '0;
+    selected_position_b = '0;
+    selected_lrp_include = '0;
+    selected_cross_a = '0;
+    selected_cross_b = '0;
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      selected_keep_a = selected_keep_a | (stage9_winner[pattern] & stage9_keep_a[pattern]);
+      selected_keep_b = selected_keep_b | (stage9_winner[pattern] & stage9_keep_b[pattern]);
+      selected_position_a = selected_position_a | ({8{stage9_winner[pattern]}} & stage9_position_a[pattern]);
+      selected_position_b = selected_position_b | ({8{stage9_winner[pattern]}} & stage9_position_b[pattern]);
+      selected_lrp_include = selected_lrp_include | ({LRP_COUNT{stage9_winner[pattern]}} & stage9_lrp_include[pattern]);
+      selected_cross_a = selected_cross_a | ({17{stage9_winner[pattern]}} & stage9_cross_a[pattern]);
+      selected_cross_b = selected_cross_b | ({17{stage9_winner[pattern]}} & stage9_cross_b[pattern]);
+    end
+  end
+
+  logic [255:0]       flip_mask;
+  logic [255:0]       corrected_sign;
+  logic [511:0]       corrected_row_llr;
+  logic [7:0]         diag_write;
+  logic [7:0][16:0]   cross_delta;
+  logic [2:0]         flip_count;
+
+  always_comb begin
+    flip_mask = position_select(selected_position_a, selected_keep_a);
+    flip_mask = flip_mask | position_select(selected_position_b, selected_keep_b);
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      flip_mask = flip_mask | position_select(stage9_lrp_position[lrp], selected_lrp_include[lrp]);
+    end
+  end
+
+  assign corrected_sign = stage9_sign ^ flip_mask;
+
+  always_comb begin
+    for (int column = 0; column < 128; column++) begin
+      corrected_row_llr[4 * column + 3] = corrected_sign[128 + column];
+      corrected_row_llr[4 * column +: 3] = stage9_row_magnitude[column];
+    end
+  end
+
+  // Each flip lands in the tile column given by its position bits 7:4.
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      logic hit_a;
+      logic hit_b;
+      hit_a = selected_keep_a && (selected_position_a[7:4] == 4'(column));
+      hit_b = selected_keep_b && (selected_position_b[7:4] == 4'(column));
+      diag_write[column] = stage9_toggled[column] | hit_a | hit_b;
+      cross_delta[column] = ({17{hit_a}} & selected_cross_a) ^ ({17{hit_b}} & selected_cross_b);
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        logic hit_lrp;
+        hit_lrp = selected_lrp_include[lrp] && (stage9_lrp_position[lrp][7:4] == 4'(column));
+        diag_write[column] = diag_write[column] | hit_lrp;
+        cross_delta[column] = cross_delta[column] ^ ({17{hit_lrp}} & stage9_lrp_cross[lrp]);
+      end
+    end
+  end
+
+  always_comb begin
+    flip_count = 3'(selected_keep_a) + 3'(selected_keep_b);
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      flip_count = flip_count + 3'(selected_lrp_include[lrp]);
+    end
+  end
+
+  logic              stage10_clock;
+  logic              stage10_valid;
+  logic              stage10_decode;
+  logic [2:0]        stage10_block;
+  logic [2:0]        stage10_bank;
+  logic [3:0]        stage10_row;
+  logic [511:0]      stage10_row_llr;
+  logic [127:0]      stage10_diag_sign;
+  logic [7:0]        stage10_diag_write;
+  logic              stage10_success;
+  logic [16:0]       stage10_syndrome;
+  logic [2:0]        stage10_flip_count;
+  logic [7:0][16:0]  stage10_cross_delta;
+
+  scd_clock_gate u_gate_stage10 (
+    .clk         (clk),
+    .enable      (stage9_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage10_valid <= 1'b0;
+    end else begin
+      stage10_valid <= stage9_valid;
+    end
+  end
+
+  always_ff @(posedge stage10_clock) begin
+    stage10_decode <= stage9_decode;
+    stage10_block <= stage9_block;
+    stage10_bank <= stage9_bank;
+    stage10_row <= stage9_row;
+    stage10_row_llr <= corrected_row_llr;
+    stage10_diag_sign <= corrected_sign[127:0];
+    stage10_diag_write <= diag_write;
+    stage10_success <= success;
+    stage10_syndrome <= success ? 17'd0 : stage9_syndrome;
+    stage10_flip_count <= flip_count;
+    stage10_cross_delta <= cross_delta;
+  end
+
+  assign wb_valid = stage10_valid;
+  assign wb_block = stage10_block;
+  assign wb_bank = stage10_bank;
+  assign wb_row = stage10_row;
+  assign wb_row_llr = stage10_row_llr;
+  assign wb_diag_sign = stage10_diag_sign;
+  assign wb_diag_write = stage10_diag_write;
+  assign ho_decode = stage10_decode;
+  assign ho_success = stage10_success;
+  assign ho_syndrome = stage10_syndrome;
+  assign ho_flip_count = stage10_flip_count;
+  assign ho_cross_delta = stage10_cross_delta;
 
 endmodule

@@ -9,13 +9,13 @@ module scd_flip_mapper (
   input  logic [3:0] slot_row,
   input  logic [2:0] slot_tag,
   output logic [6:0] word_address,
-  output logic [2:0] block_offset,
   output logic [2:0] cross_bank,
   output logic [3:0] cross_row,
   output logic [2:0] cross_tag
 );
 
   logic [2:0] pair;
+  logic [2:0] block_offset;
   logic [3:0] diagonal_row;
   logic [3:0] bank_up;
   logic [3:0] bank_down;

@@ -59,12 +59,8 @@ module scd_hard_engine (
   // --------------------------------------------------------------------------
 
   logic [3:0] beat_row;
-  logic       odd_accept;
-  logic       new_block;
 
-  assign beat_row   = beat_index[4:1];
-  assign odd_accept = beat_accept & beat_index[0];
-  assign new_block  = beat_accept & (beat_index == 5'd0);
+  assign beat_row = beat_index[4:1];
 
   // --------------------------------------------------------------------------
   // Handover
@@ -232,35 +228,30 @@ module scd_hard_engine (
   // Visit sequencer (cycle A0)
   // --------------------------------------------------------------------------
 
-  // Odd beat 2r+1 visits n-7 and even beat 2r visits n-23, so the visit is
-  // zero to two blocks back, at row r-7.
-  logic       row_wrap;
+  // Beat k of row r visits codeword n - FIRST_PASS (odd k) or n - SECOND_PASS
+  // (even k), with n = 16B + r.
+  localparam logic [4:0] FIRST_PASS  = 5'd8;
+  localparam logic [4:0] SECOND_PASS = 5'd25;
+
+  logic [4:0] visit_distance;
   logic [1:0] blocks_back;
   logic       visit_start;
   logic [2:0] start_bank;
   logic [2:0] start_tag;
   logic [3:0] start_row;
-  logic [3:0] start_history;
-  logic [2:0] start_reach;
 
-  assign row_wrap      = (beat_row < 4'd7);
-  assign blocks_back   = {1'b0, ~beat_index[0]} + {1'b0, row_wrap};
-  assign visit_start   = beat_accept & (beat_history >= {2'b00, blocks_back});
-  assign start_bank    = (beat_bank >= {1'b0, blocks_back}) ? beat_bank - {1'b0, blocks_back}
-                                                            : beat_bank + 3'd6 - {1'b0, blocks_back};
-  assign start_tag     = beat_block - {1'b0, blocks_back};
-  assign start_row     = beat_row - 4'd7;
-  assign start_history = beat_history - {2'b00, blocks_back};
-
-  // Blocks written since reset before the visited one, up to the four that
-  // a diagonal reaches
-  assign start_reach = (start_history > 4'd4) ? 3'd4 : start_history[2:0];
+  assign visit_distance = beat_index[0] ? FIRST_PASS : SECOND_PASS;
+  assign blocks_back    = {1'b0, visit_distance[4]} + {1'b0, (beat_row < visit_distance[3:0])};
+  assign visit_start    = beat_accept & (beat_history >= {2'b00, blocks_back});
+  assign start_bank     = (beat_bank >= {1'b0, blocks_back}) ? beat_bank - {1'b0, blocks_back}
+                                                             : beat_bank + 3'd6 - {1'b0, blocks_back};
+  assign start_tag      = beat_block - {1'b0, blocks_back};
+  assign start_row      = beat_row - visit_distance[3:0];
 
   logic       visit_valid;
   logic [2:0] visit_bank;
   logic [3:0] visit_row;
   logic [2:0] visit_tag;
-  logic [2:0] visit_reach;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,7 +274,6 @@ module scd_hard_engine (
     visit_bank  <= start_bank;
     visit_row   <= start_row;
     visit_tag   <= start_tag;
-    visit_reach <= start_reach;
   end
 
   assign check_bank[0] = visit_bank;
@@ -304,7 +294,6 @@ module scd_hard_engine (
   logic [2:0]  read_bank;
   logic [3:0]  read_row;
   logic [2:0]  read_tag;
-  logic [2:0]  read_reach;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -330,14 +319,13 @@ module scd_hard_engine (
     read_bank       <= visit_bank;
     read_row        <= visit_row;
     read_tag        <= visit_tag;
-    read_reach      <= visit_reach;
   end
 
   assign check_bank[1] = read_bank;
   assign check_row[1]  = read_row;
 
   // --------------------------------------------------------------------------
-  // Hard kernel (cycles V+1 and V+2)
+  // Hard kernel (cycles V+1 to V+3)
   // --------------------------------------------------------------------------
 
   logic       kernel_start;
@@ -369,25 +357,30 @@ module scd_hard_engine (
   logic [2:0] solve1_bank;
   logic [3:0] solve1_row;
   logic [2:0] solve1_tag;
-  logic [2:0] solve1_reach;
   logic       solve2_valid;
   logic [2:0] solve2_bank;
   logic [3:0] solve2_row;
   logic [2:0] solve2_tag;
-  logic [2:0] solve2_reach;
+  logic       solve3_valid;
+  logic [2:0] solve3_bank;
+  logic [3:0] solve3_row;
+  logic [2:0] solve3_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       solve1_valid <= 1'b0;
       solve2_valid <= 1'b0;
+      solve3_valid <= 1'b0;
     end else begin
       solve1_valid <= kernel_start & ~check_written[1];
       solve2_valid <= solve1_valid & ~check_written[2];
+      solve3_valid <= solve2_valid & ~check_written[3];
     end
   end
 
   logic solve1_clk;
   logic solve2_clk;
+  logic solve3_clk;
 
   scd_clock_gate u_solve1_gate (
     .clk         (clk),
@@ -403,76 +396,48 @@ module scd_hard_engine (
     .gated_clk   (solve2_clk)
   );
 
+  scd_clock_gate u_solve3_gate (
+    .clk         (clk),
+    .enable      (solve2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (solve3_clk)
+  );
+
   always_ff @(posedge solve1_clk) begin
     solve1_bank  <= read_bank;
     solve1_row   <= read_row;
     solve1_tag   <= read_tag;
-    solve1_reach <= read_reach;
   end
 
   always_ff @(posedge solve2_clk) begin
     solve2_bank  <= solve1_bank;
     solve2_row   <= solve1_row;
     solve2_tag   <= solve1_tag;
-    solve2_reach <= solve1_reach;
+  end
+
+  always_ff @(posedge solve3_clk) begin
+    solve3_bank  <= solve2_bank;
+    solve3_row   <= solve2_row;
+    solve3_tag   <= solve2_tag;
   end
 
   assign check_bank[2] = solve1_bank;
   assign check_row[2]  = solve1_row;
   assign check_bank[3] = solve2_bank;
   assign check_row[3]  = solve2_row;
+  assign check_bank[4] = solve3_bank;
+  assign check_row[4]  = solve3_row;
 
   // --------------------------------------------------------------------------
-  // Kernel result (cycle V+3)
+  // Flip mapping and table search (cycle V+4)
   // --------------------------------------------------------------------------
 
-  logic       flip_valid;
-  logic [2:0] flip_bank;
-  logic [3:0] flip_row;
-  logic [2:0] flip_tag;
-  logic [2:0] flip_reach;
-  logic       flip_two;
-  logic [7:0] flip_position_a;
-  logic [7:0] flip_position_b;
+  logic found;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flip_valid <= 1'b0;
-    end else begin
-      flip_valid <= solve2_valid & ~check_written[3] & kernel_success & (kernel_count != 2'd0);
-    end
-  end
-
-  logic flip_clk;
-
-  scd_clock_gate u_flip_gate (
-    .clk         (clk),
-    .enable      (solve2_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (flip_clk)
-  );
-
-  always_ff @(posedge flip_clk) begin
-    flip_bank       <= solve2_bank;
-    flip_row        <= solve2_row;
-    flip_tag        <= solve2_tag;
-    flip_reach      <= solve2_reach;
-    flip_two        <= kernel_count[1];
-    flip_position_a <= kernel_position_a;
-    flip_position_b <= kernel_position_b;
-  end
-
-  assign check_bank[4] = flip_bank;
-  assign check_row[4]  = flip_row;
-
-  // --------------------------------------------------------------------------
-  // Flip checks (cycle V+4)
-  // --------------------------------------------------------------------------
+  assign found = solve3_valid & kernel_success & (kernel_count != 2'd0);
 
   logic [6:0] address_a;
   logic [6:0] address_b;
-  logic [2:0] offset_a;
-  logic [2:0] offset_b;
   logic [2:0] cross_bank_a;
   logic [2:0] cross_bank_b;
   logic [3:0] cross_row_a;
@@ -481,76 +446,28 @@ module scd_hard_engine (
   logic [2:0] cross_tag_b;
 
   scd_flip_mapper u_map_a (
-    .row_part     (flip_position_a[7]),
-    .column       (flip_position_a[6:4]),
-    .slot_bank    (flip_bank),
-    .slot_row     (flip_row),
-    .slot_tag     (flip_tag),
+    .row_part     (kernel_position_a[7]),
+    .column       (kernel_position_a[6:4]),
+    .slot_bank    (solve3_bank),
+    .slot_row     (solve3_row),
+    .slot_tag     (solve3_tag),
     .word_address (address_a),
-    .block_offset (offset_a),
     .cross_bank   (cross_bank_a),
     .cross_row    (cross_row_a),
     .cross_tag    (cross_tag_a)
   );
 
   scd_flip_mapper u_map_b (
-    .row_part     (flip_position_b[7]),
-    .column       (flip_position_b[6:4]),
-    .slot_bank    (flip_bank),
-    .slot_row     (flip_row),
-    .slot_tag     (flip_tag),
+    .row_part     (kernel_position_b[7]),
+    .column       (kernel_position_b[6:4]),
+    .slot_bank    (solve3_bank),
+    .slot_row     (solve3_row),
+    .slot_tag     (solve3_tag),
     .word_address (address_b),
-    .block_offset (offset_b),
     .cross_bank   (cross_bank_b),
     .cross_row    (cross_row_b),
     .cross_tag    (cross_tag_b)
   );
-
-  // Block age. The age test is finished in the apply cycle, where a beat 0
-  // accepted in that cycle moves the reference block on by one.
-  logic [2:0] latest_block;
-  logic [2:0] block_now;
-  logic [2:0] block_age;
-  logic [2:0] oldest_offset;
-  logic [3:0] span;
-  logic       reach_ok;
-  logic       age_ok_stay;
-  logic       age_ok_next;
-
-  assign block_now     = beat_accept ? beat_block : latest_block;
-  assign block_age     = block_now - flip_tag;
-  assign oldest_offset = (flip_two && offset_b > offset_a) ? offset_b : offset_a;
-  assign span          = {1'b0, oldest_offset} + {1'b0, block_age};
-  assign reach_ok      = (flip_reach >= oldest_offset);
-  assign age_ok_stay   = reach_ok & (span <= 4'd6);
-  assign age_ok_next   = reach_ok & (span <= 4'd5);
-
-  // Crossing codewords in flight in the apply cycle: the live reads of this
-  // cycle that are still in flight then, and a read that starts now.
-  logic [13:0] read_history;
-  logic [2:0]  read_count;
-  logic [6:0]  latest_read;
-  logic [2:0]  live_count;
-  logic [6:0]  cross_index_a;
-  logic [6:0]  cross_index_b;
-  logic [6:0]  distance_a;
-  logic [6:0]  distance_b;
-  logic        busy_a;
-  logic        busy_b;
-  logic        flight_conflict;
-
-  assign live_count    = read_count - {2'b00, read_history[13]};
-  assign cross_index_a = {cross_tag_a, cross_row_a};
-  assign cross_index_b = {cross_tag_b, cross_row_b};
-  assign distance_a    = latest_read - cross_index_a;
-  assign distance_b    = latest_read - cross_index_b;
-
-  assign busy_a = flip_position_a[7]
-                & ((distance_a < {4'd0, live_count}) | (odd_accept & ({beat_block, beat_row} == cross_index_a)));
-  assign busy_b = flip_position_b[7]
-                & ((distance_b < {4'd0, live_count}) | (odd_accept & ({beat_block, beat_row} == cross_index_b)));
-
-  assign flight_conflict = busy_a | (flip_two & busy_b);
 
   // Toggle table search
   logic [7:0] search_match_a;
@@ -561,9 +478,6 @@ module scd_hard_engine (
   logic [2:0] apply_bank;
   logic [3:0] apply_row;
   logic       apply_two;
-  logic       apply_age_ok_stay;
-  logic       apply_age_ok_next;
-  logic       apply_flight_conflict;
   logic [7:0] apply_position_a;
   logic [7:0] apply_position_b;
   logic [6:0] apply_address_a;
@@ -581,7 +495,7 @@ module scd_hard_engine (
     if (!rst_n) begin
       apply_valid <= 1'b0;
     end else begin
-      apply_valid <= flip_valid & ~check_written[4];
+      apply_valid <= found & ~check_written[4];
     end
   end
 
@@ -589,30 +503,27 @@ module scd_hard_engine (
 
   scd_clock_gate u_apply_gate (
     .clk         (clk),
-    .enable      (flip_valid | ~rst_n),
+    .enable      (found | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (apply_clk)
   );
 
   always_ff @(posedge apply_clk) begin
-    apply_bank            <= flip_bank;
-    apply_row             <= flip_row;
-    apply_two             <= flip_two;
-    apply_age_ok_stay     <= age_ok_stay;
-    apply_age_ok_next     <= age_ok_next;
-    apply_flight_conflict <= flight_conflict;
-    apply_position_a      <= flip_position_a;
-    apply_position_b      <= flip_position_b;
-    apply_address_a       <= address_a;
-    apply_address_b       <= address_b;
-    apply_match_a         <= search_match_a;
-    apply_match_b         <= search_match_b;
-    apply_cross_bank_a    <= cross_bank_a;
-    apply_cross_bank_b    <= cross_bank_b;
-    apply_cross_row_a     <= cross_row_a;
-    apply_cross_row_b     <= cross_row_b;
-    apply_cross_tag_a     <= cross_tag_a;
-    apply_cross_tag_b     <= cross_tag_b;
+    apply_bank         <= solve3_bank;
+    apply_row          <= solve3_row;
+    apply_two          <= kernel_count[1];
+    apply_position_a   <= kernel_position_a;
+    apply_position_b   <= kernel_position_b;
+    apply_address_a    <= address_a;
+    apply_address_b    <= address_b;
+    apply_match_a      <= search_match_a;
+    apply_match_b      <= search_match_b;
+    apply_cross_bank_a <= cross_bank_a;
+    apply_cross_bank_b <= cross_bank_b;
+    apply_cross_row_a  <= cross_row_a;
+    apply_cross_row_b  <= cross_row_b;
+    apply_cross_tag_a  <= cross_tag_a;
+    apply_cross_tag_b  <= cross_tag_b;
   end
 
   assign check_bank[5] = apply_bank;
@@ -622,16 +533,14 @@ module scd_hard_engine (
   // Apply (cycle A)
   // --------------------------------------------------------------------------
 
-  logic age_ok;
   logic same_word;
   logic insert_ready;
   logic apply;
 
-  assign age_ok    = new_block ? apply_age_ok_next : apply_age_ok_stay;
+  // The block age and in-flight rules are kept by the visit schedule, so
+  // they are not checked here.
   assign same_word = apply_two & (apply_position_a[7:4] == apply_position_b[7:4]);
-
-  assign apply = apply_valid & ~check_written[5] & ~queue_valid & age_ok
-               & ~apply_flight_conflict & insert_ready;
+  assign apply     = apply_valid & ~check_written[5] & ~queue_valid & insert_ready;
 
   assign hard_apply      = apply;
   assign hard_flip_count = {apply_two, ~apply_two};
@@ -676,47 +585,6 @@ module scd_hard_engine (
     back_row      <= apply_cross_row_b;
     back_tag      <= apply_cross_tag_b;
     back_position <= apply_position_b;
-  end
-
-  // --------------------------------------------------------------------------
-  // Reads in flight and latest block
-  // --------------------------------------------------------------------------
-
-  // Bit k of the history is an odd beat accepted k+1 cycles ago, whose
-  // codeword is in flight in this cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_history <= '0;
-      read_count   <= '0;
-    end else begin
-      read_history <= {read_history[12:0], odd_accept};
-      read_count   <= live_count + {2'b00, odd_accept};
-    end
-  end
-
-  logic latest_read_clk;
-  logic latest_block_clk;
-
-  scd_clock_gate u_latest_read_gate (
-    .clk         (clk),
-    .enable      (odd_accept | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (latest_read_clk)
-  );
-
-  scd_clock_gate u_latest_block_gate (
-    .clk         (clk),
-    .enable      (beat_accept | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (latest_block_clk)
-  );
-
-  always_ff @(posedge latest_read_clk) begin
-    latest_read <= {beat_block, beat_row};
-  end
-
-  always_ff @(posedge latest_block_clk) begin
-    latest_block <= beat_block;
   end
 
   // --------------------------------------------------------------------------
@@ -767,9 +635,9 @@ module scd_hard_engine (
     .lookup_address   (lookup_address),
     .lookup_mask      (lookup_mask),
     .lookup_hit       (lookup_hit),
-    .search_column_a  (flip_position_a[6:4]),
+    .search_column_a  (kernel_position_a[6:4]),
     .search_address_a (address_a),
-    .search_column_b  (flip_position_b[6:4]),
+    .search_column_b  (kernel_position_b[6:4]),
     .search_address_b (address_b),
     .search_match_a   (search_match_a),
     .search_match_b   (search_match_b),

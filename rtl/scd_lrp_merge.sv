@@ -3,34 +3,29 @@
 // ============================================================================
 
 module scd_lrp_merge #(
-  parameter int INPUT_LENGTH  = 3,
-  parameter int OUTPUT_LENGTH = 3
+  parameter int INPUT_LENGTH  = 2,
+  parameter int OUTPUT_LENGTH = 2,
+  parameter int INPUT_WIDTH   = 1
 ) (
-  input  logic [INPUT_LENGTH-1:0][2:0]  left_magnitude,
-  input  logic [INPUT_LENGTH-1:0][7:0]  left_position,
-  input  logic [INPUT_LENGTH-1:0][2:0]  right_magnitude,
-  input  logic [INPUT_LENGTH-1:0][7:0]  right_position,
-  output logic [OUTPUT_LENGTH-1:0][2:0] merged_magnitude,
-  output logic [OUTPUT_LENGTH-1:0][7:0] merged_position
+  input  logic [INPUT_LENGTH-1:0][INPUT_LENGTH-1:0] left_first,
+  input  logic [INPUT_LENGTH-1:0][2:0]              left_magnitude,
+  input  logic [INPUT_LENGTH-1:0][INPUT_WIDTH-1:0]  left_position,
+  input  logic [INPUT_LENGTH-1:0][2:0]              right_magnitude,
+  input  logic [INPUT_LENGTH-1:0][INPUT_WIDTH-1:0]  right_position,
+  output logic [OUTPUT_LENGTH-1:0][2:0]             merged_magnitude,
+  output logic [OUTPUT_LENGTH-1:0][INPUT_WIDTH:0]   merged_position
 );
 
-  // Both lists are sorted and every left position is below every right
-  // one, so only magnitudes are compared and a tie puts the left entry
-  // first. An entry past the end of a list counts as infinite.
+  // Positions are local to the group, and the merge adds the side as the
+  // new top bit. Both lists are sorted and every left position is below
+  // every right one, so only magnitudes are compared and a tie puts the
+  // left entry first. Bit j of left_first[i] tells whether left entry i
+  // comes before right entry j. An entry past the end of a list counts as
+  // infinite.
 
   // --------------------------------------------------------------------------
-  // Pairwise order
+  // Order
   // --------------------------------------------------------------------------
-
-  logic [INPUT_LENGTH-1:0][INPUT_LENGTH-1:0] left_first;
-
-  always_comb begin
-    for (int left = 0; left < INPUT_LENGTH; left++) begin
-      for (int right = 0; right < INPUT_LENGTH; right++) begin
-        left_first[left][right] = (left_magnitude[left] <= right_magnitude[right]);
-      end
-    end
-  end
 
   function automatic logic comes_first(
     input logic [INPUT_LENGTH-1:0][INPUT_LENGTH-1:0] order,
@@ -73,11 +68,11 @@ module scd_lrp_merge #(
           take_left = comes_first(left_first, taken, entry - taken);
           if (taken < INPUT_LENGTH) begin
             merged_magnitude[entry] = merged_magnitude[entry] | ({3{selected & take_left}} & left_magnitude[taken]);
-            merged_position[entry] = merged_position[entry] | ({8{selected & take_left}} & left_position[taken]);
+            merged_position[entry] = merged_position[entry] | ({(INPUT_WIDTH + 1){selected & take_left}} & {1'b0, left_position[taken]});
           end
           if (entry - taken < INPUT_LENGTH) begin
             merged_magnitude[entry] = merged_magnitude[entry] | ({3{selected & ~take_left}} & right_magnitude[entry - taken]);
-            merged_position[entry] = merged_position[entry] | ({8{selected & ~take_left}} & right_position[entry - taken]);
+            merged_position[entry] = merged_position[entry] | ({(INPUT_WIDTH + 1){selected & ~take_left}} & {1'b1, right_position[entry - taken]});
           end
         end
       end

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module scd_top #(
-  parameter int NUM_PATTERNS = 8
+  parameter int NUM_PATTERNS = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
