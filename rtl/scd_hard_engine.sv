@@ -55,14 +55,6 @@ module scd_hard_engine (
   localparam logic [255:0][16:0] COLUMN_TABLE = build_column_table();
 
   // --------------------------------------------------------------------------
-  // Beat fields
-  // --------------------------------------------------------------------------
-
-  logic [3:0] beat_row;
-
-  assign beat_row = beat_index[4:1];
-
-  // --------------------------------------------------------------------------
   // Handover
   // --------------------------------------------------------------------------
 
@@ -77,6 +69,7 @@ module scd_hard_engine (
   logic         handover_decode;
   logic [16:0]  handover_syndrome;
   logic [135:0] handover_delta;
+  logic [7:0]   handover_flipped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,135 +97,26 @@ module scd_hard_engine (
     handover_decode   <= ho_decode;
     handover_syndrome <= ho_syndrome;
     handover_delta    <= ho_cross_delta;
-  end
-
-  // --------------------------------------------------------------------------
-  // Chase crossing ports
-  // --------------------------------------------------------------------------
-
-  // Port b carries the update into bank b. Its target block lies one to four
-  // blocks behind the handed-over codeword, two tile columns per block.
-  logic             port_load;
-  logic [5:0]       port_next_applied;
-  logic [5:0][3:0]  port_next_row;
-  logic [5:0][16:0] port_next_delta;
-  logic [5:0]       probe_valid;
-  logic [5:0][2:0]  probe_tag;
-
-  assign port_load = handover_even | handover_odd;
-
-  for (genvar b = 0; b < 6; b++) begin : gen_port
-    logic [3:0] bank_distance;
-    logic [2:0] blocks_back;
-    logic [1:0] pair;
-    logic [2:0] column;
-    logic [2:0] target_tag;
-    logic       in_reach;
-
-    assign bank_distance = {1'b0, handover_bank} + 4'(6 - b);
-    assign blocks_back   = (bank_distance >= 4'd6) ? 3'(bank_distance - 4'd6) : bank_distance[2:0];
-    assign in_reach    = (blocks_back != 3'd0) & (blocks_back <= 3'd4);
-    assign pair        = 2'(blocks_back - 3'd1);
-    assign column      = {pair, handover_odd};
-    assign target_tag  = handover_block - blocks_back;
-
-    assign port_next_row[b]   = handover_row + {1'b0, column};
-    assign port_next_delta[b] = handover_delta[17*column +: 17];
-
-    // Only a rebuild changes a slot's valid bit or tag, and none lands on
-    // these targets before the update does, so the apply rule is judged a
-    // cycle early.
-    assign port_next_applied[b] = port_load & in_reach & (|port_next_delta[b])
-                                & probe_valid[b] & (probe_tag[b] == target_tag);
-  end
-
-  logic [5:0]       port_applied;
-  logic [5:0][3:0]  port_row;
-  logic [5:0][16:0] port_delta;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_applied <= '0;
-    end else begin
-      port_applied <= port_next_applied;
+    for (int c = 0; c < 8; c++) begin
+      handover_flipped[c] <= |ho_cross_delta[17*c +: 17];
     end
-  end
-
-  logic port_clk;
-
-  scd_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_row   <= port_next_row;
-    port_delta <= port_next_delta;
-  end
-
-  // --------------------------------------------------------------------------
-  // Hard crossing queue
-  // --------------------------------------------------------------------------
-
-  // The front entry is due in the current cycle, the back entry a cycle
-  // later. An entry holds the flipped position of the decode.
-  logic       queue_valid;
-  logic       queue_back_valid;
-  logic [2:0] queue_bank;
-  logic [3:0] queue_row;
-  logic [2:0] queue_tag;
-  logic [7:0] queue_position;
-  logic [2:0] back_bank;
-  logic [3:0] back_row;
-  logic [2:0] back_tag;
-  logic [7:0] back_position;
-
-  logic [16:0] cross_delta;
-  logic        cross_applied;
-
-  assign cross_delta = COLUMN_TABLE[{~queue_position[7], queue_position[6:0]}];
-
-  // --------------------------------------------------------------------------
-  // Window writes against the decodes in flight
-  // --------------------------------------------------------------------------
-
-  // Checks 0 to 5 watch the slots of the decodes in cycles V to A. Hard own
-  // updates are not checked because decodes in flight never share a slot.
-  logic [5:0][2:0] check_bank;
-  logic [5:0][3:0] check_row;
-  logic [5:0]      check_written;
-
-  for (genvar k = 0; k < 6; k++) begin : gen_check
-    logic rebuild_hit;
-    logic cross_hit;
-    logic chase_hit;
-
-    assign rebuild_hit = handover_odd & (handover_bank == check_bank[k]) & (handover_row == check_row[k]);
-    assign cross_hit   = cross_applied & (queue_bank == check_bank[k]) & (queue_row == check_row[k]);
-
-    always_comb begin
-      chase_hit = 1'b0;
-      for (int b = 0; b < 6; b++) begin
-        if (check_bank[k] == 3'(b)) begin
-          chase_hit = port_applied[b] & (port_row[b] == check_row[k]);
-        end
-      end
-    end
-
-    assign check_written[k] = rebuild_hit | chase_hit | cross_hit;
   end
 
   // --------------------------------------------------------------------------
   // Visit sequencer (cycle A0)
   // --------------------------------------------------------------------------
 
+  // Window writes that cancel each stage, checked further down
+  logic [5:0][2:0] check_bank;
+  logic [5:0][3:0] check_row;
+  logic [5:0]      check_written;
+
   // Beat k of row r visits codeword n - FIRST_PASS (odd k) or n - SECOND_PASS
   // (even k), with n = 16B + r.
   localparam logic [4:0] FIRST_PASS  = 5'd8;
   localparam logic [4:0] SECOND_PASS = 5'd25;
 
+  logic [3:0] beat_row;
   logic [4:0] visit_distance;
   logic [1:0] blocks_back;
   logic       visit_start;
@@ -240,6 +124,7 @@ module scd_hard_engine (
   logic [2:0] start_tag;
   logic [3:0] start_row;
 
+  assign beat_row       = beat_index[4:1];
   assign visit_distance = beat_index[0] ? FIRST_PASS : SECOND_PASS;
   assign blocks_back    = {1'b0, visit_distance[4]} + {1'b0, (beat_row < visit_distance[3:0])};
   assign visit_start    = beat_accept & (beat_history >= {2'b00, blocks_back});
@@ -271,9 +156,9 @@ module scd_hard_engine (
   );
 
   always_ff @(posedge visit_clk) begin
-    visit_bank  <= start_bank;
-    visit_row   <= start_row;
-    visit_tag   <= start_tag;
+    visit_bank <= start_bank;
+    visit_row  <= start_row;
+    visit_tag  <= start_tag;
   end
 
   assign check_bank[0] = visit_bank;
@@ -404,21 +289,21 @@ module scd_hard_engine (
   );
 
   always_ff @(posedge solve1_clk) begin
-    solve1_bank  <= read_bank;
-    solve1_row   <= read_row;
-    solve1_tag   <= read_tag;
+    solve1_bank <= read_bank;
+    solve1_row  <= read_row;
+    solve1_tag  <= read_tag;
   end
 
   always_ff @(posedge solve2_clk) begin
-    solve2_bank  <= solve1_bank;
-    solve2_row   <= solve1_row;
-    solve2_tag   <= solve1_tag;
+    solve2_bank <= solve1_bank;
+    solve2_row  <= solve1_row;
+    solve2_tag  <= solve1_tag;
   end
 
   always_ff @(posedge solve3_clk) begin
-    solve3_bank  <= solve2_bank;
-    solve3_row   <= solve2_row;
-    solve3_tag   <= solve2_tag;
+    solve3_bank <= solve2_bank;
+    solve3_row  <= solve2_row;
+    solve3_tag  <= solve2_tag;
   end
 
   assign check_bank[2] = solve1_bank;
@@ -530,28 +415,62 @@ module scd_hard_engine (
   assign check_row[5]  = apply_row;
 
   // --------------------------------------------------------------------------
-  // Apply (cycle A)
+  // Hard crossing queue
   // --------------------------------------------------------------------------
 
-  logic same_word;
-  logic insert_ready;
-  logic apply;
+  // The front entry is due in the current cycle, the back entry a cycle
+  // later. An applied decode always finds the queue empty.
+  logic        apply;
+  logic        queue_valid;
+  logic        queue_back_valid;
+  logic [2:0]  queue_bank;
+  logic [3:0]  queue_row;
+  logic [16:0] queue_delta;
+  logic        queue_target_ok;
+  logic [2:0]  back_bank;
+  logic [3:0]  back_row;
+  logic [2:0]  back_tag;
+  logic [7:0]  back_position;
+  logic        cross_applied;
 
-  // The block age and in-flight rules are kept by the visit schedule, so
-  // they are not checked here.
-  assign same_word = apply_two & (apply_position_a[7:4] == apply_position_b[7:4]);
-  assign apply     = apply_valid & ~check_written[5] & ~queue_valid & insert_ready;
+  // Next front entry: the back entry, or the lower flip of a decode applied
+  // in this cycle
+  logic        next_valid;
+  logic [2:0]  next_bank;
+  logic [3:0]  next_row;
+  logic [2:0]  next_tag;
+  logic [7:0]  next_position;
+  logic [16:0] next_delta;
 
-  assign hard_apply      = apply;
-  assign hard_flip_count = {apply_two, ~apply_two};
+  assign next_valid    = apply | queue_back_valid;
+  assign next_bank     = queue_back_valid ? back_bank : apply_cross_bank_a;
+  assign next_row      = queue_back_valid ? back_row : apply_cross_row_a;
+  assign next_tag      = queue_back_valid ? back_tag : apply_cross_tag_a;
+  assign next_position = queue_back_valid ? back_position : apply_position_a;
+  assign next_delta    = COLUMN_TABLE[{~next_position[7], next_position[6:0]}];
 
-  // Queue of crossing updates. An applied decode always finds it empty.
+  // The target's valid bit and tag are judged a cycle early, with the
+  // rebuild that lands at the end of this cycle folded in.
+  logic       target_valid;
+  logic [2:0] target_tag;
+  logic       target_rebuilt;
+  logic       next_target_ok;
+
+  assign target_rebuilt = handover_odd & (handover_bank == next_bank) & (handover_row == next_row);
+  assign next_target_ok = target_rebuilt ? (handover_decode & (handover_block == next_tag))
+                                         : (target_valid & (target_tag == next_tag));
+
+  // A rebuild of the target slot in the cycle the update is due overrides it
+  // in the slot's data path and cancels any decode of the slot by itself, so
+  // the update needs no check against it.
+  assign cross_applied = queue_valid & queue_target_ok;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid      <= 1'b0;
       queue_back_valid <= 1'b0;
     end else begin
-      queue_valid      <= apply | queue_back_valid;
+      queue_valid      <= next_valid;
       queue_back_valid <= apply & apply_two;
     end
   end
@@ -561,7 +480,7 @@ module scd_hard_engine (
 
   scd_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (apply | queue_back_valid | ~rst_n),
+    .enable      (next_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -574,10 +493,10 @@ module scd_hard_engine (
   );
 
   always_ff @(posedge queue_clk) begin
-    queue_bank     <= queue_back_valid ? back_bank : apply_cross_bank_a;
-    queue_row      <= queue_back_valid ? back_row : apply_cross_row_a;
-    queue_tag      <= queue_back_valid ? back_tag : apply_cross_tag_a;
-    queue_position <= queue_back_valid ? back_position : apply_position_a;
+    queue_bank      <= next_bank;
+    queue_row       <= next_row;
+    queue_delta     <= next_delta;
+    queue_target_ok <= next_target_ok;
   end
 
   always_ff @(posedge back_clk) begin
@@ -585,6 +504,113 @@ module scd_hard_engine (
     back_row      <= apply_cross_row_b;
     back_tag      <= apply_cross_tag_b;
     back_position <= apply_position_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // Apply (cycle A)
+  // --------------------------------------------------------------------------
+
+  logic same_word;
+  logic insert_ready;
+
+  // The block age and in-flight rules are kept by the visit schedule, so
+  // they are not checked here.
+  assign same_word = apply_two & (apply_position_a[7:4] == apply_position_b[7:4]);
+  assign apply     = apply_valid & ~check_written[5] & ~queue_valid & insert_ready;
+
+  assign hard_apply      = apply;
+  assign hard_flip_count = {apply_two, ~apply_two};
+
+  // --------------------------------------------------------------------------
+  // Chase crossing ports
+  // --------------------------------------------------------------------------
+
+  // Port b carries the update into bank b. Its target block lies one to four
+  // blocks behind the handed-over codeword, two tile columns per block.
+  logic             port_load;
+  logic [5:0]       port_next_applied;
+  logic [5:0][3:0]  port_next_row;
+  logic [5:0][16:0] port_next_delta;
+  logic [5:0]       probe_valid;
+  logic [5:0][2:0]  probe_tag;
+
+  assign port_load = handover_even | handover_odd;
+
+  for (genvar b = 0; b < 6; b++) begin : gen_port
+    logic [3:0] bank_distance;
+    logic [2:0] target_back;
+    logic [1:0] pair;
+    logic [2:0] column;
+    logic [2:0] port_tag;
+    logic       in_reach;
+
+    assign bank_distance = {1'b0, handover_bank} + 4'(6 - b);
+    assign target_back   = (bank_distance >= 4'd6) ? 3'(bank_distance - 4'd6) : bank_distance[2:0];
+    assign in_reach      = (target_back != 3'd0) & (target_back <= 3'd4);
+    assign pair          = 2'(target_back - 3'd1);
+    assign column        = {pair, handover_odd};
+    assign port_tag      = handover_block - target_back;
+
+    assign port_next_row[b]   = handover_row + {1'b0, column};
+    assign port_next_delta[b] = handover_delta[17*column +: 17];
+
+    // Only a rebuild changes a slot's valid bit or tag, and none lands on
+    // these targets before the update does, so the apply rule is judged a
+    // cycle early.
+    assign port_next_applied[b] = port_load & in_reach & handover_flipped[column]
+                                & probe_valid[b] & (probe_tag[b] == port_tag);
+  end
+
+  logic [5:0]       port_applied;
+  logic [5:0][3:0]  port_row;
+  logic [5:0][16:0] port_delta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_applied <= '0;
+    end else begin
+      port_applied <= port_next_applied;
+    end
+  end
+
+  logic port_clk;
+
+  scd_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_row   <= port_next_row;
+    port_delta <= port_next_delta;
+  end
+
+  // --------------------------------------------------------------------------
+  // Window writes against the decodes in flight
+  // --------------------------------------------------------------------------
+
+  // Checks 0 to 5 watch the slots of the decodes in cycles V to A. Hard own
+  // updates are not checked because decodes in flight never share a slot.
+  for (genvar k = 0; k < 6; k++) begin : gen_check
+    logic rebuild_hit;
+    logic cross_hit;
+    logic chase_hit;
+
+    assign rebuild_hit = handover_odd & (handover_bank == check_bank[k]) & (handover_row == check_row[k]);
+    assign cross_hit   = cross_applied & (queue_bank == check_bank[k]) & (queue_row == check_row[k]);
+
+    always_comb begin
+      chase_hit = 1'b0;
+      for (int b = 0; b < 6; b++) begin
+        if (check_bank[k] == 3'(b)) begin
+          chase_hit = port_applied[b] & (port_row[b] == check_row[k]);
+        end
+      end
+    end
+
+    assign check_written[k] = rebuild_hit | chase_hit | cross_hit;
   end
 
   // --------------------------------------------------------------------------
@@ -607,12 +633,10 @@ module scd_hard_engine (
     .own_enable       (apply),
     .own_bank         (apply_bank),
     .own_row          (apply_row),
-    .cross_request    (queue_valid),
+    .cross_enable     (cross_applied),
     .cross_bank       (queue_bank),
     .cross_row        (queue_row),
-    .cross_tag        (queue_tag),
-    .cross_delta      (cross_delta),
-    .cross_applied    (cross_applied),
+    .cross_delta      (queue_delta),
     .read_bank        (visit_bank),
     .read_row         (visit_row),
     .read_syndrome    (window_syndrome),
@@ -620,7 +644,11 @@ module scd_hard_engine (
     .read_tag         (window_tag),
     .probe_row        (port_next_row),
     .probe_valid      (probe_valid),
-    .probe_tag        (probe_tag)
+    .probe_tag        (probe_tag),
+    .target_bank      (next_bank),
+    .target_row       (next_row),
+    .target_valid     (target_valid),
+    .target_tag       (target_tag)
   );
 
   // --------------------------------------------------------------------------

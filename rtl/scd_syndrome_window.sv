@@ -22,12 +22,10 @@ module scd_syndrome_window (
   input  logic [2:0]       own_bank,
   input  logic [3:0]       own_row,
 
-  input  logic             cross_request,
+  input  logic             cross_enable,
   input  logic [2:0]       cross_bank,
   input  logic [3:0]       cross_row,
-  input  logic [2:0]       cross_tag,
   input  logic [16:0]      cross_delta,
-  output logic             cross_applied,
 
   input  logic [2:0]       read_bank,
   input  logic [3:0]       read_row,
@@ -37,7 +35,12 @@ module scd_syndrome_window (
 
   input  logic [5:0][3:0]  probe_row,
   output logic [5:0]       probe_valid,
-  output logic [5:0][2:0]  probe_tag
+  output logic [5:0][2:0]  probe_tag,
+
+  input  logic [2:0]       target_bank,
+  input  logic [3:0]       target_row,
+  output logic             target_valid,
+  output logic [2:0]       target_tag
 );
 
   // --------------------------------------------------------------------------
@@ -49,39 +52,27 @@ module scd_syndrome_window (
   logic [5:0][15:0][2:0]  all_tag;
 
   // --------------------------------------------------------------------------
-  // Hard crossing apply rule
-  // --------------------------------------------------------------------------
-
-  logic [5:0] cross_bank_valid;
-  logic [5:0] cross_bank_tag_match;
-  logic [5:0] cross_bank_select;
-  logic       cross_target_ok;
-  logic       cross_meets_rebuild;
-
-  for (genvar b = 0; b < 6; b++) begin : gen_cross_probe
-    assign cross_bank_select[b]    = (cross_bank == 3'(b));
-    assign cross_bank_valid[b]     = all_valid[b][cross_row];
-    assign cross_bank_tag_match[b] = (all_tag[b][cross_row] == cross_tag);
-  end
-
-  assign cross_target_ok     = |(cross_bank_select & cross_bank_valid & cross_bank_tag_match);
-  assign cross_meets_rebuild = rebuild_enable & (rebuild_bank == cross_bank) & (rebuild_row == cross_row);
-  assign cross_applied       = cross_request & cross_target_ok & ~cross_meets_rebuild;
-
-  // --------------------------------------------------------------------------
-  // Visit read and Chase target probes
+  // Visit read and slot state probes
   // --------------------------------------------------------------------------
 
   logic [5:0][16:0] bank_read_syndrome;
   logic [5:0]       bank_read_valid;
   logic [5:0][2:0]  bank_read_tag;
-  logic [5:0]       read_bank_select;
+  logic [5:0]       bank_target_valid;
+  logic [5:0][2:0]  bank_target_tag;
 
   for (genvar b = 0; b < 6; b++) begin : gen_read
-    assign read_bank_select[b]   = (read_bank == 3'(b));
-    assign bank_read_syndrome[b] = all_syndrome[b][read_row] & {17{read_bank_select[b]}};
-    assign bank_read_valid[b]    = all_valid[b][read_row] & read_bank_select[b];
-    assign bank_read_tag[b]      = all_tag[b][read_row] & {3{read_bank_select[b]}};
+    logic read_select;
+    logic target_select;
+
+    assign read_select           = (read_bank == 3'(b));
+    assign bank_read_syndrome[b] = all_syndrome[b][read_row] & {17{read_select}};
+    assign bank_read_valid[b]    = all_valid[b][read_row] & read_select;
+    assign bank_read_tag[b]      = all_tag[b][read_row] & {3{read_select}};
+
+    assign target_select        = (target_bank == 3'(b));
+    assign bank_target_valid[b] = all_valid[b][target_row] & target_select;
+    assign bank_target_tag[b]   = all_tag[b][target_row] & {3{target_select}};
 
     assign probe_valid[b] = all_valid[b][probe_row[b]];
     assign probe_tag[b]   = all_tag[b][probe_row[b]];
@@ -91,10 +82,14 @@ module scd_syndrome_window (
     read_syndrome = '0;
     read_valid    = 1'b0;
     read_tag      = '0;
+    target_valid  = 1'b0;
+    target_tag    = '0;
     for (int b = 0; b < 6; b++) begin
       read_syndrome = read_syndrome | bank_read_syndrome[b];
       read_valid    = read_valid | bank_read_valid[b];
       read_tag      = read_tag | bank_read_tag[b];
+      target_valid  = target_valid | bank_target_valid[b];
+      target_tag    = target_tag | bank_target_tag[b];
     end
   end
 
@@ -113,8 +108,8 @@ module scd_syndrome_window (
     logic [16:0] chase_merged;
 
     assign rebuild_in_bank = rebuild_enable & (rebuild_bank == 3'(b));
-    assign own_in_bank     = own_enable & (own_bank == 3'(b));
-    assign cross_in_bank   = cross_applied & (cross_bank == 3'(b));
+    assign own_in_bank     = (own_bank == 3'(b));
+    assign cross_in_bank   = cross_enable & (cross_bank == 3'(b));
 
     // A hard and a Chase crossing update to one slot are folded into the
     // Chase delta here, so that every slot selects at most one delta.
@@ -124,9 +119,11 @@ module scd_syndrome_window (
 
     for (genvar r = 0; r < 16; r++) begin : gen_row
 
-      // Slot write selects
+      // Slot write selects. The own update only opens the clock gate: a
+      // decode that meets another write in its slot is never applied, so
+      // the data path needs no apply decision.
       logic        rebuild_here;
-      logic        own_here;
+      logic        own_slot;
       logic        chase_here;
       logic        cross_here;
       logic        keep;
@@ -136,10 +133,10 @@ module scd_syndrome_window (
       logic [2:0]  tag;
 
       assign rebuild_here = rebuild_in_bank & (rebuild_row == 4'(r));
-      assign own_here     = own_in_bank & (own_row == 4'(r));
+      assign own_slot     = own_in_bank & (own_row == 4'(r));
       assign chase_here   = chase_enable[b] & (chase_row[b] == 4'(r));
       assign cross_here   = cross_alone & (cross_row == 4'(r));
-      assign keep         = ~rebuild_here & ~own_here;
+      assign keep         = ~rebuild_here & ~(own_slot & ~chase_here & ~cross_here);
       assign delta        = (chase_merged & {17{chase_here}}) | (cross_delta & {17{cross_here}});
 
       // Syndrome
@@ -147,7 +144,7 @@ module scd_syndrome_window (
 
       scd_clock_gate u_syndrome_gate (
         .clk         (clk),
-        .enable      (rebuild_here | own_here | chase_here | cross_here | ~rst_n),
+        .enable      (rebuild_here | (own_enable & own_slot) | chase_here | cross_here | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (syndrome_clk)
       );

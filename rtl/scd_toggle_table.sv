@@ -103,8 +103,8 @@ module scd_toggle_table (
     end
   end
 
-  // Entries that take each flip
-  // Two flips to one word that has no entry share the entry of the first.
+  // Entries that take each flip. Two flips to one word without an entry
+  // share the entry of the first.
   logic [7:0] place_a;
   logic [7:0] place_b;
   logic       b_shares_a;
@@ -129,41 +129,43 @@ module scd_toggle_table (
 
   for (genvar c = 0; c < 8; c++) begin : gen_column
 
-    logic [6:0]  read_address;
-    logic [7:0]  read_hit;
-    logic [7:0]  insert_a_here;
-    logic [7:0]  insert_b_here;
+    logic [6:0]       read_address;
+    logic [7:0]       read_hit;
+    logic [7:0]       target_a;
+    logic [7:0]       target_b;
     logic [7:0][15:0] hit_mask;
 
-    assign read_address  = lookup_address[7*c+6:7*c];
-    assign insert_a_here = place_a & {8{insert_enable & (insert_column_a == 3'(c))}};
-    assign insert_b_here = (place_b & {8{insert_enable & b_separate & (insert_column_b == 3'(c))}})
-                         | (insert_a_here & {8{b_shares_a}});
+    // Entries that would take each flip. The insert enable, the apply
+    // decision, reaches only the clock gates and the valid bits.
+    assign read_address = lookup_address[7*c+6:7*c];
+    assign target_a     = place_a & {8{insert_column_a == 3'(c)}};
+    assign target_b     = (place_b & {8{b_separate & (insert_column_b == 3'(c))}})
+                        | (target_a & {8{b_shares_a}});
 
     for (genvar e = 0; e < 8; e++) begin : gen_entry
 
       logic        valid;
       logic [6:0]  address;
       logic [15:0] mask;
+      logic        takes;
+      logic        land;
       logic        allocate;
-      logic        land_a;
-      logic        land_b;
       logic [15:0] lanes;
 
       assign read_hit[e] = lookup_valid & valid & (address == read_address);
       assign hit_mask[e] = mask & {16{read_hit[e]}};
 
-      assign land_a   = insert_a_here[e];
-      assign land_b   = insert_b_here[e];
-      assign allocate = (land_a | land_b) & ~valid;
-      assign lanes    = (lane_bit_a & {16{land_a}}) | (lane_bit_b & {16{land_b}});
+      assign takes    = target_a[e] | target_b[e];
+      assign land     = insert_enable & takes;
+      assign allocate = takes & ~valid;
+      assign lanes    = (lane_bit_a & {16{target_a[e]}}) | (lane_bit_b & {16{target_b[e]}});
 
       // Valid
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           valid <= 1'b0;
         end else begin
-          valid <= land_a | land_b | (valid & ~read_hit[e]);
+          valid <= land | (valid & ~read_hit[e]);
         end
       end
 
@@ -172,28 +174,29 @@ module scd_toggle_table (
 
       scd_clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (allocate | ~rst_n),
+        .enable      ((insert_enable & allocate) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
       );
 
       always_ff @(posedge address_clk) begin
-        address <= land_a ? insert_address_a : insert_address_b;
+        address <= target_a[e] ? insert_address_a : insert_address_b;
       end
 
-      // Toggle mask. An entry that a read frees in the cycle a flip lands
-      // restarts from the new lanes, because the read took the old mask.
+      // Toggle mask. A read never frees an entry in the cycle a flip lands
+      // on it, because the visit schedule keeps flips away from the words
+      // being read.
       logic mask_clk;
 
       scd_clock_gate u_mask_gate (
         .clk         (clk),
-        .enable      (land_a | land_b | ~rst_n),
+        .enable      (land | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (mask_clk)
       );
 
       always_ff @(posedge mask_clk) begin
-        mask <= ((allocate | read_hit[e]) ? 16'd0 : mask) ^ lanes;
+        mask <= (allocate ? 16'd0 : mask) ^ lanes;
       end
 
       assign entry_valid[c][e]   = valid;
