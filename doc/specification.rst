@@ -425,3 +425,123 @@ is asserted, so every synchronous reset sees a clock edge.
 
 Clock gating uses the ICG cell with its test enable on ``scan_en``. In the
 shift mode every scan flop shifts through one of 16 chains at 10 ns.
+
+7. Size and area
+================
+
+The planned size was about 50,000 placed cells with eight patterns. Trial
+synthesis of the complete RTL (run record Trial synthesis at four and eight
+patterns, section 5) gave the counts in the following table, both well
+above the plan, so the design uses four patterns and its planned size is
+corrected to about 100,000 synthesized cells. Scan, the clock tree and
+repair add to that at placement (section 8 and the placement run records).
+
+=========================  ==========  ==========
+Figure                     N = 4       N = 8
+=========================  ==========  ==========
+Cells                      101,510     137,220
+Flip-flops                 18,483      20,403
+Area with macros (um2)     15,609      19,672
+=========================  ==========  ==========
+
+ASAP7's scan flip-flops have only an inverted output, so about one
+inverter stands beside every flip-flop, and about 12,000 of the cells are
+such inverters. The largest units are the Chase engine (about 60% of the
+cells at N = 4: the least-reliable-position search, four kernels, the
+kernel-flip magnitude lookups and the ten-stage carry of signs and
+magnitudes), and the hard engine (the 96-slot window with its four write
+sources per bit and the 64-entry toggle table). The four patterns decode no
+worse than eight on the reference model's cases (Moundridge-SCD reference
+model, section 8).
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The die is exactly 1.6 times as tall as it is wide. Its width follows from
+the scan-inserted synthesis at 54% starting utilization: 15,609 um2 of
+cells and macros, plus 0.0729 um2 for each of the 18,483 flip-flops that
+become scan flip-flops, need a core of about 31,400 um2. With a core margin
+of 2.16 um (eight rows) on every side this gives the outline in the
+following table.
+
+==================  ====================
+Figure              Value
+==================  ====================
+Die                 143.640 x 229.824 um
+Core                139.320 x 225.504 um
+Core area           31,417 um2
+==================  ====================
+
+8.2 Placement of units and macros
+---------------------------------
+
+Data flows from west to east. The LLR input registers stand at the west
+edge and the output registers at the east edge, and the Chase engine fills
+the middle. The register files of tile columns 0 to 3 form a row along the
+north edge of the core, turned R90, and those of columns 4 to 7 a row along
+the south edge, turned R270, so that every pin edge faces the engine. The
+four macros of a row fill all but 4.9 um of the core's width and stand
+1.63 um apart. A channel of 6.48 um along every pin edge is kept free of
+logic during global placement for the escape and hold buffers of the 146
+pins of each macro. The hard engine and the toggle table sit east of
+centre, between the Chase engine and the output reader, and the APB
+registers and synchronizers use the south band.
+
+8.3 Pins
+--------
+
+The pins are placed by interface, as the following table gives.
+
+==========================================  ======  =======
+Ports                                       Edge    Layer
+==========================================  ======  =======
+``llr_in_*``                                west    M4
+``dec_out_*``                               east    M4
+``apb_*``, ``scan_*``, resets, clocks       south   M5
+==========================================  ======  =======
+
+The core clock enters at the middle of the south edge.
+
+8.4 Power grid
+--------------
+
+The grid runs from M1 and M2 rails on every row through M5 and M6 straps
+to M7 straps, which are the block's supply pins. M8 and M9 are left to the
+chip's grid. The turned register files' M4 rails run north to south,
+parallel to M5, so the M6 straps meet them through stacked vias. The straps
+are given in the following table.
+
+======  ========  ==========  =========
+Layer   Width     Pitch       Direction
+======  ========  ==========  =========
+M1, M2  0.018 um  0.540 um    rails
+M5      0.120 um  5.400 um    vertical
+M6      0.288 um  5.400 um    horizontal
+M7      0.544 um  10.800 um   vertical
+======  ========  ==========  =========
+
+The IR check feeds each net where the chip's M8 straps cross its M7
+straps. The integration notes assume M8 straps every 10.8 um alternating
+between VDD and VSS, so each net is fed every 21.6 um along every M7 strap
+of its own.
+
+9. Timing budget
+================
+
+The LLR inputs arrive 612 ps after the clock, which leaves 329 ps inside
+the block after 28 ps of uncertainty, so every input goes straight into a
+flip-flop beside its pin. The outputs must leave 424 ps before the next
+edge, which leaves 517 ps, so every output comes straight from a flip-flop
+beside its pin. The register file's read takes 218 ps in its typical view,
+and the slow corner carries 10% on top of the 5% OCV, so a read is
+captured in the cycle after its address with only the toggle merge in
+front of the capture register, and every macro input comes straight from a
+flip-flop beside the macro. The ten Chase stages are filled to within 20%
+of the period of the slowest, and their registers carry the stage number in
+their names (``stage<k>_`` in the engine, ``kstage<j>_`` in the kernels at
+stages 5 to 7), so that the stage report can group paths by stage. Every
+register that feeds the kernels is subject to the fanout limit of 16 loads.
+At most 32% of the cells are SLVT.

@@ -1,0 +1,113 @@
+# ==============================================================================
+# Makefile    Moundridge-SCD build targets
+# ==============================================================================
+
+.DEFAULT_GOAL := place
+
+NUM_PATTERNS ?= 4
+NUM_CORES    ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+
+# ------------------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------------------
+
+# Each stage saves its database under build/flow/results/asap7/scd/nN, one
+# folder for each pattern count.
+FLOW_WORK    = $(CURDIR)/build/flow
+FLOW_VARIANT = n$(NUM_PATTERNS)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/scd/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and the scan flops stay free for resizing.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_PATTERNS=$(NUM_PATTERNS) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS="$(DONT_USE)"
+
+# Continuous integration places without the timing-driven and routability
+# passes, which take most of global placement's time and judge nothing that
+# the checks after it read.
+ifeq ($(CI_PLACE),1)
+ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+endif
+
+.PHONY: synth floorplan global-place place cts route gds check-place check-floorplan \
+        floorplan-fault chase-report
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# The check after global placement stops the stage on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+global-place:
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place
+
+place: global-place
+	$(ORFS) place
+
+check-place:
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl \
+	        RUN_LOG_NAME_STEM=3_3_check_place_$$mode .SHELLFLAGS="-o pipefail -c" || exit 1; \
+	done
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan .SHELLFLAGS="-o pipefail -c"
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
+# A placed copy with one register file turned outwards and one LLR pin on the
+# north edge, which check-floorplan must reject.
+floorplan-fault:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/turn_macro.tcl \
+	    RUN_LOG_NAME_STEM=fault_floorplan .SHELLFLAGS="-o pipefail -c"
+
+# Chase engine worst path per stage and the loads of the registers feeding
+# the kernels, on the placed database unless SCD_DB names another.
+SCD_DB         ?= $(FLOW_RESULTS)/3_place.odb
+SCD_REPORT_DIR ?= $(CURDIR)/build/reports/$(FLOW_VARIANT)
+
+chase-report:
+	mkdir -p $(SCD_REPORT_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/chase_stages.tcl \
+	    RUN_LOG_NAME_STEM=chase_stages SCD_DB=$(SCD_DB) SCD_REPORT_DIR=$(SCD_REPORT_DIR) \
+	    .SHELLFLAGS="-o pipefail -c"
+
+# ------------------------------------------------------------------------------
+# Model, vectors and checks
+# ------------------------------------------------------------------------------
+
+.PHONY: model cases bench test
+
+model:
+	python3 model/scd_model.py --selftest
+
+cases:
+	python3 model/make_cases.py
+
+bench:
+	signoff run signoff/scd.toml --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
+
+# The checks of every landing: model, vectors, bench and mutants, the flow
+# through global placement with its checks, and signoff --early.
+test:
+	NUM_CORES=$(NUM_CORES) scripts/ci_test.sh

@@ -1,0 +1,110 @@
+# ==============================================================================
+# config.mk    ORFS settings for the flat block scd
+# ==============================================================================
+
+SCD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export SCD_ROOT
+export SCD_FLOW                = $(SCD_ROOT)/flow
+export SCD_SDC                 = $(SCD_ROOT)/constraints/scd.sdc
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM                = asap7
+export DESIGN_NAME             = scd_top
+export DESIGN_NICKNAME         = scd
+export NUM_PATTERNS           ?= 8
+export VERILOG_FILES          ?= $(sort $(wildcard $(SCD_ROOT)/rtl/*.sv))
+export VERILOG_TOP_PARAMS      = NUM_PATTERNS $(NUM_PATTERNS)
+export SDC_FILE                = $(SCD_SDC)
+
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The register file has no layout, so the GDS merge must accept its empty cell.
+export GDS_ALLOW_EMPTY         = fake.*
+
+# ------------------------------------------------------------------------------
+# Corners and threshold voltages
+# ------------------------------------------------------------------------------
+
+# The first flavour named gives the flops and the clock buffers.
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE   = $(SCD_FLOW)/rc.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export ABC_CLOCK_PERIOD_IN_PS  = 941
+
+# The Chase engine's table and pattern loops unroll past slang's default
+# limit of 4000 iterations.
+export SYNTH_SLANG_ARGS        = --unroll-limit=100000
+
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow logic
+# at this clock, so adders are left to the Liberty-driven ABC run.
+export ADDER_MAP_FILE         :=
+export SYNTH_ARGS              = -noabc
+
+# The kernels' field tables (256 entries of up to 17 bits) are constant and
+# map to logic, so they pass the check on inferred memory size.
+export SYNTH_MEMORY_MAX_BITS   = 8192
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die width from the scan-inserted synthesis at 54% utilisation (15,609 um2
+# of cells and macros at four patterns, plus 0.0729 um2 for each of the
+# 18,483 scan flops). The height is exactly 1.6 times the width, and the core
+# margin is eight rows.
+export DIE_WIDTH              ?= 143.640
+export DIE_HEIGHT              = $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) * 1.6 }')
+export CORE_MARGIN_UM          = 2.160
+export DIE_AREA                = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA               = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+                                 $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN_UM), $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }')
+
+export FOOTPRINT_TCL           = $(SCD_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL      = $(SCD_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL     = $(SCD_FLOW)/macros.tcl
+export TAPCELL_TCL             = $(SCD_FLOW)/tapcell.tcl
+export PDN_TCL                 = $(SCD_FLOW)/pdn.tcl
+
+# The four turned register files of a band fill all but 4.9 um of the core's
+# width, so they stand 1.63 um apart, and the halo beside them is half that.
+export MACRO_ROWS_HALO_X       = 0.810
+export MACRO_ROWS_HALO_Y       = 1.080
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.62
+export POST_GLOBAL_PLACE_TCL   = $(SCD_FLOW)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL             = $(SCD_FLOW)/clock.tcl
+export POST_CTS_TCL            = $(SCD_FLOW)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HOLD_SLACK_MARGIN       = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER       = M2
+export MIN_CLK_ROUTING_LAYER   = M5
+export MAX_ROUTING_LAYER       = M7

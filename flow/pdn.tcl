@@ -1,0 +1,46 @@
+# ==============================================================================
+# pdn.tcl    Block grid from M1 rails to M7 supply pins
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# M7 straps are the block's supply pins. The chip's M8 straps cross them, and
+# M8 and M9 stay free for the chip's grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.800 -offset 2.700 \
+    -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen puts V6 cuts 34 nm apart, and the kit's deck wants 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ------------------------------------------------------------------------------
+# Register files
+# ------------------------------------------------------------------------------
+
+# Each macro's M4 rails run north to south once it is turned R90 or R270,
+# parallel to M5, so the core's M6 straps meet them through stacked vias.
+define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+    -halo {1.080 1.080 1.080 1.080} -grid_over_boundary
+
+add_pdn_connect -grid sram -layers {M4 M6}

@@ -1,0 +1,387 @@
+# ==============================================================================
+# scd.toml    Sign-off configuration of the flat block scd
+# ==============================================================================
+
+include = "signoff/scd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/scd/n4/1_2_yosys.v"
+odb   = "build/flow/results/asap7/scd/n4/6_final.odb"
+gds   = "build/flow/results/asap7/scd/n4/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/scd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scd.sdc"]
+
+# ------------------------------------------------------------------------------
+# Register files
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement; functional mode holds scan_en low"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "core reset, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+reason = "APB reset, asserted asynchronously and released through u_apb_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_enable", "u_regs.core_request"]
+reason = "enable bit and counter request, from the APB domain into u_enable_sync and u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_ack", "u_core_reset_sync.q"]
+reason = "counter acknowledge and the core's reset state, from the core domain into u_ack_sync and u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_word"]
+reason = "32-bit counter word, held in the core until the APB side has seen the acknowledge through u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_select", "u_regs.request_write", "u_regs.request_clear"]
+reason = "request fields, held in the APB domain until the core has seen the request through u_request_sync"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The chip feeds the block where its M8 straps cross the block's M7 supply
+# pins. The M8 straps alternate VDD and VSS every 10.8 um, so each net has one
+# every 21.6 um. The points below are written by scripts/power_sources.tcl
+# from the floorplan database.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M7", 5.884, 5.400],
+    ["M7", 5.884, 27.000],
+    ["M7", 5.884, 48.600],
+    ["M7", 5.884, 70.200],
+    ["M7", 5.884, 91.800],
+    ["M7", 5.884, 113.400],
+    ["M7", 5.884, 135.000],
+    ["M7", 5.884, 156.600],
+    ["M7", 5.884, 178.200],
+    ["M7", 5.884, 199.800],
+    ["M7", 5.884, 221.400],
+    ["M7", 16.684, 5.400],
+    ["M7", 16.684, 27.000],
+    ["M7", 16.684, 48.600],
+    ["M7", 16.684, 70.200],
+    ["M7", 16.684, 91.800],
+    ["M7", 16.684, 113.400],
+    ["M7", 16.684, 135.000],
+    ["M7", 16.684, 156.600],
+    ["M7", 16.684, 178.200],
+    ["M7", 16.684, 199.800],
+    ["M7", 16.684, 221.400],
+    ["M7", 27.484, 5.400],
+    ["M7", 27.484, 27.000],
+    ["M7", 27.484, 48.600],
+    ["M7", 27.484, 70.200],
+    ["M7", 27.484, 91.800],
+    ["M7", 27.484, 113.400],
+    ["M7", 27.484, 135.000],
+    ["M7", 27.484, 156.600],
+    ["M7", 27.484, 178.200],
+    ["M7", 27.484, 199.800],
+    ["M7", 27.484, 221.400],
+    ["M7", 38.284, 5.400],
+    ["M7", 38.284, 27.000],
+    ["M7", 38.284, 48.600],
+    ["M7", 38.284, 70.200],
+    ["M7", 38.284, 91.800],
+    ["M7", 38.284, 113.400],
+    ["M7", 38.284, 135.000],
+    ["M7", 38.284, 156.600],
+    ["M7", 38.284, 178.200],
+    ["M7", 38.284, 199.800],
+    ["M7", 38.284, 221.400],
+    ["M7", 49.084, 5.400],
+    ["M7", 49.084, 27.000],
+    ["M7", 49.084, 48.600],
+    ["M7", 49.084, 70.200],
+    ["M7", 49.084, 91.800],
+    ["M7", 49.084, 113.400],
+    ["M7", 49.084, 135.000],
+    ["M7", 49.084, 156.600],
+    ["M7", 49.084, 178.200],
+    ["M7", 49.084, 199.800],
+    ["M7", 49.084, 221.400],
+    ["M7", 59.884, 5.400],
+    ["M7", 59.884, 27.000],
+    ["M7", 59.884, 48.600],
+    ["M7", 59.884, 70.200],
+    ["M7", 59.884, 91.800],
+    ["M7", 59.884, 113.400],
+    ["M7", 59.884, 135.000],
+    ["M7", 59.884, 156.600],
+    ["M7", 59.884, 178.200],
+    ["M7", 59.884, 199.800],
+    ["M7", 59.884, 221.400],
+    ["M7", 70.684, 5.400],
+    ["M7", 70.684, 27.000],
+    ["M7", 70.684, 48.600],
+    ["M7", 70.684, 70.200],
+    ["M7", 70.684, 91.800],
+    ["M7", 70.684, 113.400],
+    ["M7", 70.684, 135.000],
+    ["M7", 70.684, 156.600],
+    ["M7", 70.684, 178.200],
+    ["M7", 70.684, 199.800],
+    ["M7", 70.684, 221.400],
+    ["M7", 81.484, 5.400],
+    ["M7", 81.484, 27.000],
+    ["M7", 81.484, 48.600],
+    ["M7", 81.484, 70.200],
+    ["M7", 81.484, 91.800],
+    ["M7", 81.484, 113.400],
+    ["M7", 81.484, 135.000],
+    ["M7", 81.484, 156.600],
+    ["M7", 81.484, 178.200],
+    ["M7", 81.484, 199.800],
+    ["M7", 81.484, 221.400],
+    ["M7", 92.284, 5.400],
+    ["M7", 92.284, 27.000],
+    ["M7", 92.284, 48.600],
+    ["M7", 92.284, 70.200],
+    ["M7", 92.284, 91.800],
+    ["M7", 92.284, 113.400],
+    ["M7", 92.284, 135.000],
+    ["M7", 92.284, 156.600],
+    ["M7", 92.284, 178.200],
+    ["M7", 92.284, 199.800],
+    ["M7", 92.284, 221.400],
+    ["M7", 103.084, 5.400],
+    ["M7", 103.084, 27.000],
+    ["M7", 103.084, 48.600],
+    ["M7", 103.084, 70.200],
+    ["M7", 103.084, 91.800],
+    ["M7", 103.084, 113.400],
+    ["M7", 103.084, 135.000],
+    ["M7", 103.084, 156.600],
+    ["M7", 103.084, 178.200],
+    ["M7", 103.084, 199.800],
+    ["M7", 103.084, 221.400],
+    ["M7", 113.884, 5.400],
+    ["M7", 113.884, 27.000],
+    ["M7", 113.884, 48.600],
+    ["M7", 113.884, 70.200],
+    ["M7", 113.884, 91.800],
+    ["M7", 113.884, 113.400],
+    ["M7", 113.884, 135.000],
+    ["M7", 113.884, 156.600],
+    ["M7", 113.884, 178.200],
+    ["M7", 113.884, 199.800],
+    ["M7", 113.884, 221.400],
+    ["M7", 124.684, 5.400],
+    ["M7", 124.684, 27.000],
+    ["M7", 124.684, 48.600],
+    ["M7", 124.684, 70.200],
+    ["M7", 124.684, 91.800],
+    ["M7", 124.684, 113.400],
+    ["M7", 124.684, 135.000],
+    ["M7", 124.684, 156.600],
+    ["M7", 124.684, 178.200],
+    ["M7", 124.684, 199.800],
+    ["M7", 124.684, 221.400],
+    ["M7", 135.484, 5.400],
+    ["M7", 135.484, 27.000],
+    ["M7", 135.484, 48.600],
+    ["M7", 135.484, 70.200],
+    ["M7", 135.484, 91.800],
+    ["M7", 135.484, 113.400],
+    ["M7", 135.484, 135.000],
+    ["M7", 135.484, 156.600],
+    ["M7", 135.484, 178.200],
+    ["M7", 135.484, 199.800],
+    ["M7", 135.484, 221.400],
+]
+sources.VSS = [
+    ["M7", 4.860, 16.200],
+    ["M7", 4.860, 37.800],
+    ["M7", 4.860, 59.400],
+    ["M7", 4.860, 81.000],
+    ["M7", 4.860, 102.600],
+    ["M7", 4.860, 124.200],
+    ["M7", 4.860, 145.800],
+    ["M7", 4.860, 167.400],
+    ["M7", 4.860, 189.000],
+    ["M7", 4.860, 210.600],
+    ["M7", 4.860, 232.200],
+    ["M7", 15.660, 16.200],
+    ["M7", 15.660, 37.800],
+    ["M7", 15.660, 59.400],
+    ["M7", 15.660, 81.000],
+    ["M7", 15.660, 102.600],
+    ["M7", 15.660, 124.200],
+    ["M7", 15.660, 145.800],
+    ["M7", 15.660, 167.400],
+    ["M7", 15.660, 189.000],
+    ["M7", 15.660, 210.600],
+    ["M7", 15.660, 232.200],
+    ["M7", 26.460, 16.200],
+    ["M7", 26.460, 37.800],
+    ["M7", 26.460, 59.400],
+    ["M7", 26.460, 81.000],
+    ["M7", 26.460, 102.600],
+    ["M7", 26.460, 124.200],
+    ["M7", 26.460, 145.800],
+    ["M7", 26.460, 167.400],
+    ["M7", 26.460, 189.000],
+    ["M7", 26.460, 210.600],
+    ["M7", 26.460, 232.200],
+    ["M7", 37.260, 16.200],
+    ["M7", 37.260, 37.800],
+    ["M7", 37.260, 59.400],
+    ["M7", 37.260, 81.000],
+    ["M7", 37.260, 102.600],
+    ["M7", 37.260, 124.200],
+    ["M7", 37.260, 145.800],
+    ["M7", 37.260, 167.400],
+    ["M7", 37.260, 189.000],
+    ["M7", 37.260, 210.600],
+    ["M7", 37.260, 232.200],
+    ["M7", 48.060, 16.200],
+    ["M7", 48.060, 37.800],
+    ["M7", 48.060, 59.400],
+    ["M7", 48.060, 81.000],
+    ["M7", 48.060, 102.600],
+    ["M7", 48.060, 124.200],
+    ["M7", 48.060, 145.800],
+    ["M7", 48.060, 167.400],
+    ["M7", 48.060, 189.000],
+    ["M7", 48.060, 210.600],
+    ["M7", 48.060, 232.200],
+    ["M7", 58.860, 16.200],
+    ["M7", 58.860, 37.800],
+    ["M7", 58.860, 59.400],
+    ["M7", 58.860, 81.000],
+    ["M7", 58.860, 102.600],
+    ["M7", 58.860, 124.200],
+    ["M7", 58.860, 145.800],
+    ["M7", 58.860, 167.400],
+    ["M7", 58.860, 189.000],
+    ["M7", 58.860, 210.600],
+    ["M7", 58.860, 232.200],
+    ["M7", 69.660, 16.200],
+    ["M7", 69.660, 37.800],
+    ["M7", 69.660, 59.400],
+    ["M7", 69.660, 81.000],
+    ["M7", 69.660, 102.600],
+    ["M7", 69.660, 124.200],
+    ["M7", 69.660, 145.800],
+    ["M7", 69.660, 167.400],
+    ["M7", 69.660, 189.000],
+    ["M7", 69.660, 210.600],
+    ["M7", 69.660, 232.200],
+    ["M7", 80.460, 16.200],
+    ["M7", 80.460, 37.800],
+    ["M7", 80.460, 59.400],
+    ["M7", 80.460, 81.000],
+    ["M7", 80.460, 102.600],
+    ["M7", 80.460, 124.200],
+    ["M7", 80.460, 145.800],
+    ["M7", 80.460, 167.400],
+    ["M7", 80.460, 189.000],
+    ["M7", 80.460, 210.600],
+    ["M7", 80.460, 232.200],
+    ["M7", 91.260, 16.200],
+    ["M7", 91.260, 37.800],
+    ["M7", 91.260, 59.400],
+    ["M7", 91.260, 81.000],
+    ["M7", 91.260, 102.600],
+    ["M7", 91.260, 124.200],
+    ["M7", 91.260, 145.800],
+    ["M7", 91.260, 167.400],
+    ["M7", 91.260, 189.000],
+    ["M7", 91.260, 210.600],
+    ["M7", 91.260, 232.200],
+    ["M7", 102.060, 16.200],
+    ["M7", 102.060, 37.800],
+    ["M7", 102.060, 59.400],
+    ["M7", 102.060, 81.000],
+    ["M7", 102.060, 102.600],
+    ["M7", 102.060, 124.200],
+    ["M7", 102.060, 145.800],
+    ["M7", 102.060, 167.400],
+    ["M7", 102.060, 189.000],
+    ["M7", 102.060, 210.600],
+    ["M7", 102.060, 232.200],
+    ["M7", 112.860, 16.200],
+    ["M7", 112.860, 37.800],
+    ["M7", 112.860, 59.400],
+    ["M7", 112.860, 81.000],
+    ["M7", 112.860, 102.600],
+    ["M7", 112.860, 124.200],
+    ["M7", 112.860, 145.800],
+    ["M7", 112.860, 167.400],
+    ["M7", 112.860, 189.000],
+    ["M7", 112.860, 210.600],
+    ["M7", 112.860, 232.200],
+    ["M7", 123.660, 16.200],
+    ["M7", 123.660, 37.800],
+    ["M7", 123.660, 59.400],
+    ["M7", 123.660, 81.000],
+    ["M7", 123.660, 102.600],
+    ["M7", 123.660, 124.200],
+    ["M7", 123.660, 145.800],
+    ["M7", 123.660, 167.400],
+    ["M7", 123.660, 189.000],
+    ["M7", 123.660, 210.600],
+    ["M7", 123.660, 232.200],
+    ["M7", 134.460, 16.200],
+    ["M7", 134.460, 37.800],
+    ["M7", 134.460, 59.400],
+    ["M7", 134.460, 81.000],
+    ["M7", 134.460, 102.600],
+    ["M7", 134.460, 124.200],
+    ["M7", 134.460, 145.800],
+    ["M7", 134.460, 167.400],
+    ["M7", 134.460, 189.000],
+    ["M7", 134.460, 210.600],
+    ["M7", 134.460, 232.200],
+    ["M7", 145.260, 16.200],
+    ["M7", 145.260, 37.800],
+    ["M7", 145.260, 59.400],
+    ["M7", 145.260, 81.000],
+    ["M7", 145.260, 102.600],
+    ["M7", 145.260, 124.200],
+    ["M7", 145.260, 145.800],
+    ["M7", 145.260, 167.400],
+    ["M7", 145.260, 189.000],
+    ["M7", 145.260, 210.600],
+    ["M7", 145.260, 232.200],
+]
