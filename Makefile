@@ -38,7 +38,7 @@ ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
 .PHONY: synth floorplan global-place place cts route gds check-place check-floorplan \
-        floorplan-fault chase-report
+        floorplan-fault chase-report place-figures
 
 synth:
 	$(ORFS) synth
@@ -85,6 +85,11 @@ floorplan-fault:
 # the kernels, on the placed database unless SCD_DB names another.
 SCD_DB         ?= $(FLOW_RESULTS)/3_place.odb
 SCD_REPORT_DIR ?= $(CURDIR)/build/reports/$(FLOW_VARIANT)
+
+# Placed cells, SLVT share (limit 32%) and slack by clock and corner.
+place-figures:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_figures.tcl \
+	    RUN_LOG_NAME_STEM=place_figures SCD_DB=$(SCD_DB) .SHELLFLAGS="-o pipefail -c"
 
 chase-report:
 	mkdir -p $(SCD_REPORT_DIR)

@@ -78,3 +78,14 @@ decode that reaches its apply cycle while a crossing update is due is
 skipped instead (section 3.6, condition 4). This keeps one hard update a
 cycle and a fixed visit order, at the cost of a skipped pass after each
 applied decode with crossing updates. The model counts these skips.
+
+Three later changes alter the architecture and have not yet had an
+independent review of their own. The Chase latency grew from 12 to 14
+cycles, with a three-cycle kernel, because the first engine's stages were
+far over the period. The visits moved to n-8 and n-25 to keep the
+schedule's guarantees at that latency. The number of test patterns is 4
+instead of the planned 8, because trial synthesis put both counts well
+above the planned size. The reference model then showed that the first
+pass at n-8 can never apply, since nothing changes a codeword's syndrome
+between its handover and that visit, so each codeword gets one useful hard
+pass and not the two that the plan intended. This stays open.

@@ -31,15 +31,15 @@ The outline before and after is compared in the following table. The
 utilisation is that of ``check_floorplan.tcl`` on the floorplan after the scan
 swap and tap insertion.
 
-========================  ================  ==================
-Figure                    First estimate    Derived
-========================  ================  ==================
-Die (um)                  121 x 194         148.200 x 237.120
-Core area (um2)           22,700            33,481
-Cells, taps, macros (um2) 12,250            18,150
-Utilisation               54%               54.2%
-SRAM band depth (um)      -                 8.36 + 6.48
-========================  ================  ==================
+==========================  ================  ==================
+Figure                      First estimate    Derived
+==========================  ================  ==================
+Die (um)                    121 x 194         148.200 x 237.120
+Core area (um2)             22,700            33,481
+Cells, taps, macros (um2)   12,250            18,150
+Utilisation                 54%               54.2%
+SRAM band depth (um)        -                 8.36 + 6.48
+==========================  ================  ==================
 
 The flow's own report agrees:
 
@@ -63,3 +63,27 @@ The outline follows the eight-pattern netlist. A smaller pattern count, or RTL
 that changes the cell area by more than a few percent, moves the utilisation
 out of the 52% to 56% that ``check_floorplan.tcl`` accepts, and the outline is
 derived again.
+
+5. Re-derived at four patterns
+------------------------------
+
+With four patterns the design is smaller, so the outline was derived again
+from the synthesis of commit e511de3 (run folder ``build/run-n4``). The
+cells and macros take 15,802 um2, and the scan swap of 18,497 flip-flops
+adds 1,348 um2, so 54% needs a core of about 31,400 um2, and the die is
+143.640 um by 229.824 um. The four turned register files of a band then
+fill all but 4.9 um of the 139.32 um core width, so they stand 1.63 um
+apart, and the rows' halo beside them is 0.81 um (``MACRO_ROWS_HALO_X``).
+The flow reports:
+
+.. code-block:: text
+
+   [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 143.640 229.824 ) um
+   [INFO IFP-0101] Core BBox: (  2.160  2.160 ) ( 141.480 227.610 ) um
+   [INFO IFP-0102] Core area:                        31409.694 um^2
+   Design area 17302 um^2 55% utilization.
+
+The 55% is read after the scan swap, taps and end caps, which the 54%
+target counts as well. The IR check's feed points in ``signoff/scd.toml``
+were written for the eight-pattern die and are not yet regenerated for this
+one (``scripts/power_sources.tcl``).

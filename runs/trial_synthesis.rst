@@ -49,7 +49,7 @@ Other logic cells          51,411      73,422
 Cell area (um2)            11,675.7    14,594.4
 Macro area (um2)           2,201.5     2,201.5
 SLVT share                 21.7%       19.3%
-Synthesis time             9 min      13 min
+Synthesis time             9 min       13 min
 =========================  ==========  ==========
 
 Both counts lie well above the planned 50,000 placed cells, and scan, the
@@ -63,3 +63,28 @@ registers hold most of the flops.
 The two runs read the RTL while it was still changing, about 40 minutes
 apart. Both counts are to be repeated on one committed RTL before the pattern
 count is fixed.
+
+5. Repeat on one committed RTL
+------------------------------
+
+Both counts were repeated on commit b904823, the RTL with the ten-stage
+Chase engine, with the same flow settings (``make synth`` at
+``NUM_PATTERNS`` 4 and 8, work folders ``build/run-n4`` and
+``build/run-n8``). The results are given in the following table.
+
+=========================  ==========  ==========
+Figure                     N = 4       N = 8
+=========================  ==========  ==========
+Cells                      101,510     137,220
+Flops                      18,483      20,403
+Area with macros (um2)     15,609.5    19,671.8
+Synthesis time             10.5 min    15.3 min
+=========================  ==========  ==========
+
+The ten-stage engine added about 2,800 flip-flops of carried signs and
+magnitudes and a third more engine logic than the first version. Four
+patterns stay the nearest to the planned 50,000 cells, so the design uses
+four, and the specification (section 7) corrects the planned size. The next
+commit, e511de3, which changed only the hard engine, synthesised to 102,375
+cells, 18,497 flops and 15,801.6 um2 at four patterns, with 8,913 buffers
+and 16.7% of the cells SLVT.

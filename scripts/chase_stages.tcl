@@ -35,8 +35,8 @@ set failures   0
 # ------------------------------------------------------------------------------
 
 # Chase registers are named stage<k>_*; the kernels' kstage1 and kstage2
-# registers sit in stages 4 and 5.
-set kernel_first_stage 4
+# registers sit in stages 5 to 7.
+set kernel_first_stage 5
 set stage_pattern  {^u_chase\.stage([0-9]+)_}
 set kernel_pattern {^u_chase\.gen_pattern\\?\[[0-9]+\\?\]\.u_kernel\.kstage([0-9]+)_}
 

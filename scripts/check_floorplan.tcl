@@ -108,7 +108,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set m4_pitch   [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
 set m4_offset  [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
 set band_depth [expr {round(36.0 * [$block getDbUnitsPerMicron])}]
-set halo       [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+set halo_x     [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+set halo_y     [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
 
 set macros {}
 foreach inst [scd_register_files] {
@@ -201,13 +202,13 @@ foreach inst [scd_register_files] {
     set clear 1
     foreach row [$block getRows] {
         set area [$row getBBox]
-        if {[$area xMin] < [$box xMax] + $halo && [$area xMax] > [$box xMin] - $halo &&
-            [$area yMin] < [$box yMax] + $halo && [$area yMax] > [$box yMin] - $halo} {
+        if {[$area xMin] < [$box xMax] + $halo_x && [$area xMax] > [$box xMin] - $halo_x &&
+            [$area yMin] < [$box yMax] + $halo_y && [$area yMax] > [$box yMin] - $halo_y} {
             set clear 0
         }
     }
     if {$clear} {
-        pass "column $column keeps rows [microns $halo] um away"
+        pass "column $column keeps rows [microns $halo_x] um away across and [microns $halo_y] um upright"
     } else {
         fail "column $column ($name) has rows inside its keep-out"
     }

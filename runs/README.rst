@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. README.rst   table of the flow runs of scd
+.. ===========================================================================
+
+=======================
+Moundridge-SCD runs
+=======================
+
+Every run that decided something is listed in the following table, with a
+record beside it. Timing is setup at the slow corner and hold at the fast
+corner, in ps, read with the committed constraints unless the record says
+otherwise. A dash marks a figure that the stage reached does not have.
+
+================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
+Run               Commit      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area   Record
+================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
+trial-synth-1     (note 1)    synthesis         -         -        -          -         -      11,676 um2  ``trial_synthesis.rst``
+                                                                                                (N = 4)
+outline-n8        (note 1)    detailed place    (note 2)  -        -          -         -      -           ``outline.rst``
+trial-synth-2     b904823     synthesis         -         -        -          -         -      13,408 um2  ``trial_synthesis.rst``
+                                                                                                (N = 4)
+placement-n4      e511de3     detailed place    +22.3     0        -7.8       -         -      14,760 um2  ``placement_n4.rst``
+ci-b78f766        b78f766     global place      -         -        -          -         -      -           (note 3)
+================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
+
+Notes:
+
+1. The RTL was still being written while these runs read it, so they
+   belong to no single commit; trial-synth-2 repeats the counts on one.
+2. The flow's own reports of that run read a false blanket bound on the
+   APB clock (``placement_n4.rst`` section 4 gives the cause), and its
+   timing was not read again with the committed constraints.
+3. ``make test`` on a clean clone of b78f766, outside the working tree:
+   model, vectors, bench, mutants, flow through global placement, its
+   checks, the floorplan rules with their fault, and ``signoff run
+   --early`` all passed (``ci: 7 passed, 0 failed``, 29 min 56 s).
+
+Cell area is the standard-cell area without the register files (2,201.5
+um2 for the eight). No run has reached the clock tree, global routing or
+DRC yet.
