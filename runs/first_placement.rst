@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. first_placement.rst   first placement at eight patterns
+.. ===========================================================================
+
 First placement at eight patterns
 =================================
 

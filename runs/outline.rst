@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. outline.rst   outline from the scan-inserted synthesis
+.. ===========================================================================
+
 Outline and SRAM rows from the first scan-inserted synthesis
 ============================================================
 

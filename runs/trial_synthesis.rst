@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. trial_synthesis.rst   trial synthesis at four and eight patterns
+.. ===========================================================================
+
 Trial synthesis at four and eight patterns
 ==========================================
 
