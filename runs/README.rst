@@ -21,6 +21,7 @@ trial-synth-2     b904823     synthesis         -         -        -          - 
                                                                                                 (N = 4)
 placement-n4      e511de3     detailed place    +22.3     0        -7.8       -         -      14,760 um2  ``placement_n4.rst``
 ci-b78f766        b78f766     global place      -         -        -          -         -      -           (note 3)
+ci-3d4813c        3d4813c     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -30,10 +31,11 @@ Notes:
 2. The flow's own reports of that run read a false blanket bound on the
    APB clock (``placement_n4.rst`` section 4 gives the cause), and its
    timing was not read again with the committed constraints.
-3. ``make test`` on a clean clone of b78f766, outside the working tree:
-   model, vectors, bench, mutants, flow through global placement, its
-   checks, the floorplan rules with their fault, and ``signoff run
-   --early`` all passed (``ci: 7 passed, 0 failed``, 29 min 56 s).
+3. ``make test`` on a clean clone, outside the working tree, with an
+   empty home folder: model, vectors, bench, mutants, flow through global
+   placement, its checks, the floorplan rules with their fault, and
+   ``signoff run --early`` all passed (``ci: 7 passed, 0 failed``), in
+   29 min 56 s on b78f766 and 30 min 56 s on 3d4813c.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight). No run has reached the clock tree, global routing or
