@@ -8,27 +8,31 @@ source $::env(SCD_FLOW)/setup.tcl
 # Register file clock pins
 # ------------------------------------------------------------------------------
 
-# The leaf nets below a clock net, followed through the tree's buffers and not
-# through clock gates, which start trees of their own.
+# The register leaves below a clock net: nets of the tree, followed through
+# its buffers, that clock flops directly. The builder's separate tree for the
+# clock gates and its delay nets clock no flop, and are passed over because
+# they run ahead of the flops.
 proc scd_leaf_nets {net} {
     set leaves {}
-    set below 0
+    set clocks_flops 0
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} {
             continue
         }
         set inst [$term getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend leaves {*}[scd_leaf_nets [$output getNet]]
-                    set below 1
                 }
             }
+        } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+            set clocks_flops 1
         }
     }
-    if {!$below} {
-        return [list $net]
+    if {$clocks_flops} {
+        lappend leaves $net
     }
     return $leaves
 }

@@ -2,8 +2,9 @@
 # pins.tcl    Block pins by interface and die edge
 # ==============================================================================
 
-# Pins are placed FIXED, because the flow's I/O placement step still runs
-# (it no longer sees this script's variable) and moves every pin that is not.
+# Pins are placed FIXED. The flow clears FOOTPRINT_TCL after the floorplan
+# stage, so its I/O placement step still runs, and it moves every pin that is
+# not fixed.
 
 proc scd_place_edge {edge ports start end} {
     set block [ord::get_db_block]
