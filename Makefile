@@ -101,7 +101,7 @@ chase-report:
 # Model, vectors and checks
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases bench test
+.PHONY: model cases bench test signoff
 
 model:
 	python3 model/scd_model.py --selftest
@@ -116,3 +116,8 @@ bench:
 # through global placement with its checks, and signoff --early.
 test:
 	NUM_CORES=$(NUM_CORES) scripts/ci_test.sh
+
+# From a clean checkout to GDS, then every sign-off check in both modes and
+# the project's own checks on the final database (scripts/signoff_all.sh).
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh

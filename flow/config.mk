@@ -96,6 +96,15 @@ export POST_GLOBAL_PLACE_TCL   = $(SCD_FLOW)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# With insertion delay on, the builder puts the clock gates on a tree of their
+# own and balances it against the ungated flops with delay chains, which
+# spread the flops' latency over 357 ps in the first tree. Here the gates
+# are clustered with the flops as ordinary sinks, and the gated subtrees are
+# kept to similar depths.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list {$(CTS_BUF_LIST)} \
+                                 -no_insertion_delay -balance_levels
 export PRE_CTS_TCL             = $(SCD_FLOW)/clock.tcl
 export POST_CTS_TCL            = $(SCD_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1

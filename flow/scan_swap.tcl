@@ -53,3 +53,37 @@ puts "scan_swap.tcl: $swapped flops swapped to scan flops, $remaining plain flop
 if {$remaining} {
     error "scan_swap.tcl: $remaining flops have no scan twin"
 }
+
+# ------------------------------------------------------------------------------
+# Constraints on the swapped flops
+# ------------------------------------------------------------------------------
+
+# The crossing bounds name the data pins of flops that were just replaced.
+# With those pins gone, each bound had kept only its launching clock and
+# bounded every path of that clock to one core period (the flow's reports
+# then read -3.5 ns at the clock tree). The clock-only leftovers are removed
+# and the constraints read again on the scan netlist.
+foreach clock {apb_clk core_clk} {
+    unset_path_exceptions -from [get_clocks $clock]
+}
+read_sdc $::env(SCD_SDC)
+# No clock-wide bound may be left without its endpoints: the written
+# constraints are searched for a maximum delay or false path from a clock
+# that names no -to list. (The reset ports' bounds have no -to by design.)
+set written [file join $::env(RESULTS_DIR) scan_swap_check.sdc]
+write_sdc $written
+set handle [open $written]
+set text [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set blanket 0
+foreach line [split $text "\n"] {
+    if {[regexp {^set_(max_delay|false_path)\M.*-from\s+\[get_clocks} $line]
+        && ![regexp {\s-to\s} $line]} {
+        puts "scan_swap.tcl: bound without endpoints: $line"
+        incr blanket
+    }
+}
+if {$blanket} {
+    error "scan_swap.tcl: $blanket bounds lost their endpoints"
+}
+puts "scan_swap.tcl: constraints read again on the scan netlist"

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff_all.sh    make signoff: the flow to GDS, sign-off in every mode, and
+#                   the project's own checks on the final database
+# ==============================================================================
+# Every step runs even when an earlier one fails, so that each miss is known;
+# a step that cannot run (missing tool, file or target) fails. The summary
+# goes to build/signoff/summary.txt.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+cores=${NUM_CORES:-8}
+out=build/signoff
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+results=build/flow/results/asap7/scd/n4
+final=$PWD/$results/6_final.odb
+
+record() {
+    echo "$*" | tee -a "$summary"
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        record "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        record "FAIL  $name  ($((SECONDS - start)) s, log $out/$name.log)"
+        tail -n 25 "$out/$name.log"
+    fi
+}
+
+record "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+
+# ------------------------------------------------------------------------------
+# Flow to GDS; global placement stops on its constraint, macro and supply check
+# ------------------------------------------------------------------------------
+
+step flow_place make --no-print-directory place NUM_CORES="$cores"
+step flow_gds make --no-print-directory gds NUM_CORES="$cores"
+
+# ------------------------------------------------------------------------------
+# Sign-off: every check, in func and shift, at SS and FF, extracted parasitics
+# ------------------------------------------------------------------------------
+
+signoff_verdict() {
+    signoff run signoff/scd.toml -j "$jobs" --out "$out/full" > "$out/full.out" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL|OPEN)  |^SIGNOFF" "$out/full.out"
+    return $status
+}
+step signoff signoff_verdict
+
+# ------------------------------------------------------------------------------
+# The project's own checks
+# ------------------------------------------------------------------------------
+
+step floorplan_rules make --no-print-directory check-floorplan NUM_CORES="$cores" SCD_CHECK_ODB="$final"
+step place_figures make --no-print-directory place-figures NUM_CORES="$cores" SCD_DB="$final"
+step chase_stages make --no-print-directory chase-report NUM_CORES="$cores" SCD_DB="$final"
+step scan_flush make --no-print-directory scan-flush NUM_CORES="$cores" SCD_DB="$final"
+step reset_sim make --no-print-directory reset-sim
+step hard_window make --no-print-directory hard-window
+step coverage make --no-print-directory coverage
+
+echo "--- summary ($summary)"
+cat "$summary"
+! grep -q "^FAIL" "$summary"
