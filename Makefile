@@ -38,7 +38,7 @@ ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
 .PHONY: synth floorplan global-place place cts route gds check-place check-floorplan \
-        floorplan-fault chase-report place-figures
+        floorplan-fault bounds-fault chase-report place-figures
 
 synth:
 	$(ORFS) synth
@@ -81,6 +81,15 @@ floorplan-fault:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/turn_macro.tcl \
 	    RUN_LOG_NAME_STEM=fault_floorplan .SHELLFLAGS="-o pipefail -c"
 
+# Every plain flop replaced without reading the constraints again, which the
+# scan swap's bound check must reject.
+bounds-fault:
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/stale_bounds.tcl \
+	    RUN_LOG_NAME_STEM=fault_bounds SCD_FAULT_SOURCE=$(FLOW_RESULTS)/1_synth.odb \
+	    .SHELLFLAGS="-o pipefail -c"; then \
+	    echo "bounds-fault: stale constraints passed the check"; exit 1; fi
+	grep -q "bounds lost their endpoints" $(FLOW_WORK)/logs/asap7/scd/$(FLOW_VARIANT)/fault_bounds.log
+
 # Chase engine worst path per stage and the loads of the registers feeding
 # the kernels, on the placed database unless SCD_DB names another.
 SCD_DB         ?= $(FLOW_RESULTS)/3_place.odb
@@ -121,3 +130,9 @@ test:
 # the project's own checks on the final database (scripts/signoff_all.sh).
 signoff:
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
+
+# ------------------------------------------------------------------------------
+# Own checks, one fragment each
+# ------------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))

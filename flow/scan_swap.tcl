@@ -67,23 +67,5 @@ foreach clock {apb_clk core_clk} {
     unset_path_exceptions -from [get_clocks $clock]
 }
 read_sdc $::env(SCD_SDC)
-# No clock-wide bound may be left without its endpoints: the written
-# constraints are searched for a maximum delay or false path from a clock
-# that names no -to list. (The reset ports' bounds have no -to by design.)
-set written [file join $::env(RESULTS_DIR) scan_swap_check.sdc]
-write_sdc $written
-set handle [open $written]
-set text [string map [list "\\\n" " "] [read $handle]]
-close $handle
-set blanket 0
-foreach line [split $text "\n"] {
-    if {[regexp {^set_(max_delay|false_path)\M.*-from\s+\[get_clocks} $line]
-        && ![regexp {\s-to\s} $line]} {
-        puts "scan_swap.tcl: bound without endpoints: $line"
-        incr blanket
-    }
-}
-if {$blanket} {
-    error "scan_swap.tcl: $blanket bounds lost their endpoints"
-}
+scd_check_clock_bounds [file join $::env(RESULTS_DIR) scan_swap_check.sdc]
 puts "scan_swap.tcl: constraints read again on the scan netlist"

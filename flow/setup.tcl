@@ -50,3 +50,24 @@ proc scd_register_files {} {
     }
     return $found
 }
+
+# No clock-wide bound may be left without its endpoints: the written
+# constraints are searched for a maximum delay or false path from a clock
+# that names no -to list. The reset ports' bounds have no -to by design.
+proc scd_check_clock_bounds {written} {
+    write_sdc $written
+    set handle [open $written]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set blanket 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^set_(max_delay|false_path)\M.*-from\s+\[get_clocks} $line]
+            && ![regexp {\s-to\s} $line]} {
+            puts "scd_check_clock_bounds: bound without endpoints: $line"
+            incr blanket
+        }
+    }
+    if {$blanket} {
+        error "scd_check_clock_bounds: $blanket bounds lost their endpoints"
+    }
+}

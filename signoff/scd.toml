@@ -240,7 +240,6 @@ sources.VSS = [
     ["M7", 4.860, 167.400],
     ["M7", 4.860, 189.000],
     ["M7", 4.860, 210.600],
-    ["M7", 4.860, 232.200],
     ["M7", 15.660, 16.200],
     ["M7", 15.660, 37.800],
     ["M7", 15.660, 59.400],
@@ -251,7 +250,6 @@ sources.VSS = [
     ["M7", 15.660, 167.400],
     ["M7", 15.660, 189.000],
     ["M7", 15.660, 210.600],
-    ["M7", 15.660, 232.200],
     ["M7", 26.460, 16.200],
     ["M7", 26.460, 37.800],
     ["M7", 26.460, 59.400],
@@ -262,7 +260,6 @@ sources.VSS = [
     ["M7", 26.460, 167.400],
     ["M7", 26.460, 189.000],
     ["M7", 26.460, 210.600],
-    ["M7", 26.460, 232.200],
     ["M7", 37.260, 16.200],
     ["M7", 37.260, 37.800],
     ["M7", 37.260, 59.400],
@@ -273,7 +270,6 @@ sources.VSS = [
     ["M7", 37.260, 167.400],
     ["M7", 37.260, 189.000],
     ["M7", 37.260, 210.600],
-    ["M7", 37.260, 232.200],
     ["M7", 48.060, 16.200],
     ["M7", 48.060, 37.800],
     ["M7", 48.060, 59.400],
@@ -284,7 +280,6 @@ sources.VSS = [
     ["M7", 48.060, 167.400],
     ["M7", 48.060, 189.000],
     ["M7", 48.060, 210.600],
-    ["M7", 48.060, 232.200],
     ["M7", 58.860, 16.200],
     ["M7", 58.860, 37.800],
     ["M7", 58.860, 59.400],
@@ -295,7 +290,6 @@ sources.VSS = [
     ["M7", 58.860, 167.400],
     ["M7", 58.860, 189.000],
     ["M7", 58.860, 210.600],
-    ["M7", 58.860, 232.200],
     ["M7", 69.660, 16.200],
     ["M7", 69.660, 37.800],
     ["M7", 69.660, 59.400],
@@ -306,7 +300,6 @@ sources.VSS = [
     ["M7", 69.660, 167.400],
     ["M7", 69.660, 189.000],
     ["M7", 69.660, 210.600],
-    ["M7", 69.660, 232.200],
     ["M7", 80.460, 16.200],
     ["M7", 80.460, 37.800],
     ["M7", 80.460, 59.400],
@@ -317,7 +310,6 @@ sources.VSS = [
     ["M7", 80.460, 167.400],
     ["M7", 80.460, 189.000],
     ["M7", 80.460, 210.600],
-    ["M7", 80.460, 232.200],
     ["M7", 91.260, 16.200],
     ["M7", 91.260, 37.800],
     ["M7", 91.260, 59.400],
@@ -328,7 +320,6 @@ sources.VSS = [
     ["M7", 91.260, 167.400],
     ["M7", 91.260, 189.000],
     ["M7", 91.260, 210.600],
-    ["M7", 91.260, 232.200],
     ["M7", 102.060, 16.200],
     ["M7", 102.060, 37.800],
     ["M7", 102.060, 59.400],
@@ -339,7 +330,6 @@ sources.VSS = [
     ["M7", 102.060, 167.400],
     ["M7", 102.060, 189.000],
     ["M7", 102.060, 210.600],
-    ["M7", 102.060, 232.200],
     ["M7", 112.860, 16.200],
     ["M7", 112.860, 37.800],
     ["M7", 112.860, 59.400],
@@ -350,7 +340,6 @@ sources.VSS = [
     ["M7", 112.860, 167.400],
     ["M7", 112.860, 189.000],
     ["M7", 112.860, 210.600],
-    ["M7", 112.860, 232.200],
     ["M7", 123.660, 16.200],
     ["M7", 123.660, 37.800],
     ["M7", 123.660, 59.400],
@@ -361,7 +350,6 @@ sources.VSS = [
     ["M7", 123.660, 167.400],
     ["M7", 123.660, 189.000],
     ["M7", 123.660, 210.600],
-    ["M7", 123.660, 232.200],
     ["M7", 134.460, 16.200],
     ["M7", 134.460, 37.800],
     ["M7", 134.460, 59.400],
@@ -372,16 +360,4 @@ sources.VSS = [
     ["M7", 134.460, 167.400],
     ["M7", 134.460, 189.000],
     ["M7", 134.460, 210.600],
-    ["M7", 134.460, 232.200],
-    ["M7", 145.260, 16.200],
-    ["M7", 145.260, 37.800],
-    ["M7", 145.260, 59.400],
-    ["M7", 145.260, 81.000],
-    ["M7", 145.260, 102.600],
-    ["M7", 145.260, 124.200],
-    ["M7", 145.260, 145.800],
-    ["M7", 145.260, 167.400],
-    ["M7", 145.260, 189.000],
-    ["M7", 145.260, 210.600],
-    ["M7", 145.260, 232.200],
 ]
