@@ -81,8 +81,16 @@ foreach entry $::scd_detached_clocks {
 # ------------------------------------------------------------------------------
 
 # Port budgets count from the registers' mean clock arrival, which exists only
-# now, so the constraints are read again before timing repair.
+# now, so the constraints are read again on the built tree, and once more
+# after the delay chains have moved that mean.
 set ::clock_tree_built 1
+read_sdc $::env(SCD_SDC)
+
+# ------------------------------------------------------------------------------
+# Latency levelling
+# ------------------------------------------------------------------------------
+
+source $::env(SCD_FLOW)/clock_balance.tcl
 read_sdc $::env(SCD_SDC)
 estimate_parasitics -placement
 

@@ -108,7 +108,10 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL             = $(SCD_FLOW)/clock.tcl
 export POST_CTS_TCL            = $(SCD_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
-export HOLD_SLACK_MARGIN       = 15
+# Hold repair aims 5 ps past the constraints' own 8 ps of hold uncertainty.
+# At 15 ps, 8,200 functional endpoints (mostly stage-to-stage copies of the
+# Chase magnitudes, median slack +5.7 ps at FF) asked for a buffer each.
+export HOLD_SLACK_MARGIN       = 5
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -90,48 +90,66 @@ foreach inst [$block getInsts] {
 # Chain order
 # ------------------------------------------------------------------------------
 
-# Chains 0 to 14 take vertical strips of the core domain with equal flop
-# counts, west to east. Each chain runs north along the west half of its strip
-# and back south along the east half, so both ends lie near the south edge.
-# Chain 15 takes the APB domain in the same way.
-proc scd_strip_order {flops} {
-    set keyed {}
+# Flops that share a clock net (one clock gate's output, or the ungated
+# clock) hang on one subtree after the clock tree, while neighbours on two
+# subtrees can see 200 ps of skew, which every shift path between them must
+# cover in hold buffers. Each chain therefore takes whole clock groups as far
+# as possible: groups are ordered west to east by their centre and cut into
+# chains of equal length, and inside a chain each group is walked north and
+# south in turn by location.
+proc scd_group_order {flops} {
+    set groups [dict create]
     foreach inst $flops {
-        lassign [scd_centre $inst] x y
-        lappend keyed [list $x $y $inst]
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set up   [lsort -integer -increasing -index 1 [lrange $keyed 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $keyed $half end]]
+    set keyed {}
+    dict for {net members} $groups {
+        set sum 0
+        foreach inst $members {
+            incr sum [lindex [scd_centre $inst] 0]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $net]
+    }
     set order {}
-    foreach entry [concat $up $down] {
-        lappend order [lindex $entry 2]
+    set north 1
+    foreach entry [lsort -integer -index 0 $keyed] {
+        set placed {}
+        foreach inst [dict get $groups [lindex $entry 1]] {
+            lassign [scd_centre $inst] x y
+            lappend placed [list $y $x $inst]
+        }
+        set direction [expr {$north ? "-increasing" : "-decreasing"}]
+        foreach item [lsort -integer $direction -index 0 $placed] {
+            lappend order [lindex $item 2]
+        }
+        set north [expr {!$north}]
     }
     return $order
 }
 
-set keyed {}
-foreach inst $core_flops {
-    lappend keyed [list [lindex [scd_centre $inst] 0] $inst]
-}
-set keyed [lsort -integer -index 0 $keyed]
-set core_count [llength $keyed]
+set core_order [scd_group_order $core_flops]
+set core_count [llength $core_order]
 set chains {}
 for {set chain 0} {$chain < 15} {incr chain} {
     set first [expr {$chain * $core_count / 15}]
     set last  [expr {($chain + 1) * $core_count / 15 - 1}]
-    set strip {}
-    foreach entry [lrange $keyed $first $last] {
-        lappend strip [lindex $entry 1]
-    }
-    lappend chains [scd_strip_order $strip]
+    lappend chains [lrange $core_order $first $last]
 }
-lappend chains [scd_strip_order $apb_flops]
+lappend chains [scd_group_order $apb_flops]
 
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
+
+# The first pass, after global placement, adds the port buffers. The pass
+# before the clock tree finds them and stitches the chains again in the same
+# order rule on the legal placement.
+set restitch [expr {[$block findInst "scan_port_buffer_scan_in\[0\]"] ne "NULL"}]
+if {$restitch} {
+    foreach inst [concat $core_flops $apb_flops] {
+        [$inst findITerm SI] disconnect
+    }
+}
 
 set chain 0
 foreach order $chains {
@@ -139,31 +157,57 @@ foreach order $chains {
         error "scan_stitch.tcl: chain $chain is empty"
     }
 
-    set in_buffer [scd_port_buffer "scan_in\[$chain\]" $buffer_master]
-    [$in_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    [$in_buffer findITerm Y] connect $previous
+    if {$restitch} {
+        set in_buffer [$block findInst "scan_port_buffer_scan_in\[$chain\]"]
+        set previous [[$in_buffer findITerm Y] getNet]
+    } else {
+        set in_buffer [scd_port_buffer "scan_in\[$chain\]" $buffer_master]
+        [$in_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$in_buffer findITerm Y] connect $previous
+    }
 
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [scd_pin_net $inst QN]
     }
 
-    # The RTL ties scan_out low. The port moves to a net of its own, driven
-    # through a buffer by the chain, and a tie cell left without loads goes.
-    set out_term [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net  [$out_term getNet]
-    set out_net  [odb::dbNet_create $block "scan_out_buffered_$chain"]
-    $out_term connect $out_net
-    set out_buffer [scd_port_buffer "scan_out\[$chain\]" $buffer_master]
-    [$out_buffer findITerm A] connect $previous
-    [$out_buffer findITerm Y] connect $out_net
-    if {$tie_net ne "NULL"} {
-        scd_drop_unloaded $tie_net
+    if {$restitch} {
+        set out_buffer [$block findInst "scan_port_buffer_scan_out\[$chain\]"]
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $previous
+    } else {
+        # The RTL ties scan_out low. The port moves to a net of its own,
+        # driven through a buffer by the chain, and a tie cell left without
+        # loads goes.
+        set out_term [$block findBTerm "scan_out\[$chain\]"]
+        set tie_net  [$out_term getNet]
+        set out_net  [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        $out_term connect $out_net
+        set out_buffer [scd_port_buffer "scan_out\[$chain\]" $buffer_master]
+        [$out_buffer findITerm A] connect $previous
+        [$out_buffer findITerm Y] connect $out_net
+        if {$tie_net ne "NULL"} {
+            scd_drop_unloaded $tie_net
+        }
     }
 
     puts "scan_stitch.tcl: chain $chain has [llength $order] flops"
     incr chain
+}
+
+# Nets that only a chain loaded before the second pass now drive nothing.
+if {$restitch} {
+    set dropped 0
+    foreach inst [concat $core_flops $apb_flops] {
+        set net [[$inst findITerm QN] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            [$inst findITerm QN] disconnect
+            odb::dbNet_destroy $net
+            incr dropped
+        }
+    }
+    puts "scan_stitch.tcl: chains stitched again, $dropped unloaded flop outputs freed"
 }
 
 # Port buffers, and the repair buffers of global placement, join the supplies.

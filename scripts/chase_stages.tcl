@@ -12,6 +12,13 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SCD_DB)
 source $::env(LAYER_PARASITICS_FILE)
+
+# Clocks are propagated once the core clock port drives tree buffers.
+foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set ::clock_tree_built 1
+    }
+}
 read_sdc $::env(SCD_SDC)
 
 if {[llength [[ord::get_db_block] getRows]] == 0} {
