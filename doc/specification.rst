@@ -283,9 +283,10 @@ In the accept cycle A0 of beat k of block B, it starts a visit of codeword
 
 A visit of a negative index does nothing. The slot is read in cycle V =
 A0 + 1, and the decode applies or is skipped in cycle A = V + 5. The first
-pass comes right after the handover, and the second after the crossing
-codewords of tile columns 0 and 1 have been handed over and before those of
-tile columns 2 and 3 are read, when input arrives without gaps.
+pass comes right after the handover. When input arrives without gaps, the
+second comes after codewords n+15 and n+16 have been handed over and
+before n+29 is read. For a codeword of row 0 the crossing codeword of tile
+column 1 is n+31, which is read only after the second pass has applied.
 
 A decode of codeword (X, r), read from slot s in cycle V, is applied in
 cycle A only if all of the following hold:

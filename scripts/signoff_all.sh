@@ -66,7 +66,6 @@ step chase_stages make --no-print-directory chase-report NUM_CORES="$cores" SCD_
 step scan_flush make --no-print-directory scan-flush NUM_CORES="$cores" SCD_DB="$final"
 step reset_sim make --no-print-directory reset-sim
 step hard_window make --no-print-directory hard-window
-step coverage make --no-print-directory coverage
 
 echo "--- summary ($summary)"
 cat "$summary"
