@@ -8,11 +8,11 @@ module scd_bd_kernel (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [16:0] in_syndrome,
-  output logic        out_valid,
-  output logic        out_success,
-  output logic [1:0]  out_count,
-  output logic [7:0]  out_position_a,
-  output logic [7:0]  out_position_b
+  output logic        kstage3_valid,
+  output logic        kstage3_success,
+  output logic [1:0]  kstage3_count,
+  output logic [7:0]  kstage3_position_a,
+  output logic [7:0]  kstage3_position_b
 );
 
   // --------------------------------------------------------------------------
@@ -346,12 +346,7 @@ module scd_bd_kernel (
     end
   end
 
-  logic       stage3_clock;
-  logic       kstage3_valid;
-  logic       kstage3_success;
-  logic [1:0] kstage3_count;
-  logic [7:0] kstage3_position_a;
-  logic [7:0] kstage3_position_b;
+  logic stage3_clock;
 
   scd_clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -374,11 +369,5 @@ module scd_bd_kernel (
     kstage3_position_a <= position_a;
     kstage3_position_b <= position_b;
   end
-
-  assign out_valid = kstage3_valid;
-  assign out_success = kstage3_success;
-  assign out_count = kstage3_count;
-  assign out_position_a = kstage3_position_a;
-  assign out_position_b = kstage3_position_b;
 
 endmodule

@@ -18,19 +18,19 @@ module scd_chase_engine #(
   input  logic [511:0] diag_llr,
   input  logic [7:0]   diag_toggled,
 
-  output logic         wb_valid,
-  output logic [2:0]   wb_block,
-  output logic [2:0]   wb_bank,
-  output logic [3:0]   wb_row,
-  output logic [511:0] wb_row_llr,
-  output logic [127:0] wb_diag_sign,
-  output logic [7:0]   wb_diag_write,
+  output logic         stage10_valid,
+  output logic [2:0]   stage10_block,
+  output logic [2:0]   stage10_bank,
+  output logic [3:0]   stage10_row,
+  output logic [511:0] stage10_row_llr,
+  output logic [127:0] stage10_diag_sign,
+  output logic [7:0]   stage10_diag_write,
 
-  output logic         ho_decode,
-  output logic         ho_success,
-  output logic [16:0]  ho_syndrome,
-  output logic [2:0]   ho_flip_count,
-  output logic [135:0] ho_cross_delta
+  output logic         stage10_decode,
+  output logic         stage10_success,
+  output logic [16:0]  stage10_syndrome,
+  output logic [2:0]   stage10_flip_count,
+  output logic [135:0] stage10_cross_delta
 );
 
   // --------------------------------------------------------------------------
@@ -216,11 +216,14 @@ module scd_chase_engine #(
   localparam int STAGE2_LENGTH = list_length(STAGE2_LEVEL);
   localparam int ORDER_NODES   = STAGE2_NODES / 2;
 
-  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0]              stage1_lrp_magnitude;
-  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][STAGE1_LEVEL-1:0] stage1_lrp_position;
-  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0]              stage2_lrp_magnitude;
-  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LEVEL-1:0] stage2_lrp_position;
-  logic [ORDER_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LENGTH-1:0] stage2_lrp_order;
+  // The tree reads these registers through generate-block aliases, whose
+  // names synthesis would otherwise give the flip-flops. The keep attribute
+  // holds the stage names for the stage report.
+  (* keep *) logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0]              stage1_lrp_magnitude;
+  (* keep *) logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][STAGE1_LEVEL-1:0] stage1_lrp_position;
+  (* keep *) logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0]              stage2_lrp_magnitude;
+  (* keep *) logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LEVEL-1:0] stage2_lrp_position;
+  (* keep *) logic [ORDER_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LENGTH-1:0] stage2_lrp_order;
 
   for (genvar level = 1; level <= 8; level++) begin : gen_level
     localparam int NODES  = 256 >> level;
@@ -514,16 +517,16 @@ module scd_chase_engine #(
   // kernel_valid stays low.
   for (genvar pattern = 0; pattern < NUM_PATTERNS; pattern++) begin : gen_pattern
     scd_bd_kernel u_kernel (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (stage4_valid & stage4_decode),
-      .in_syndrome    (stage4_pattern_syndrome[pattern]),
-      .out_valid      (kernel_valid[pattern]),
-      .out_success    (kernel_success[pattern]),
-      .out_count      (kernel_count[pattern]),
-      .out_position_a (kernel_position_a[pattern]),
-      .out_position_b (kernel_position_b[pattern])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .in_valid           (stage4_valid & stage4_decode),
+      .in_syndrome        (stage4_pattern_syndrome[pattern]),
+      .kstage3_valid      (kernel_valid[pattern]),
+      .kstage3_success    (kernel_success[pattern]),
+      .kstage3_count      (kernel_count[pattern]),
+      .kstage3_position_a (kernel_position_a[pattern]),
+      .kstage3_position_b (kernel_position_b[pattern])
     );
   end
 
@@ -620,7 +623,7 @@ module scd_chase_engine #(
   logic [16:0]                               stage7_syndrome;
   logic [LRP_COUNT-1:0][7:0]                 stage7_lrp_position;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage7_weight;
-  logic [MAGNITUDE_COPIES-1:0][255:0][2:0]   magnitude_copy;
+  logic [MAGNITUDE_COPIES-1:0][255:0][2:0]   stage7_magnitude_copy;
 
   scd_clock_gate u_gate_stage7 (
     .clk         (clk),
@@ -653,8 +656,7 @@ module scd_chase_engine #(
   // within 16 loads. Every copy has its own clock gate, which also keeps
   // synthesis from merging the copies (a keep attribute does not).
   for (genvar copy = 0; copy < MAGNITUDE_COPIES; copy++) begin : gen_copy
-    logic              copy_clock;
-    logic [255:0][2:0] stage7_magnitude;
+    logic copy_clock;
 
     scd_clock_gate u_gate_copy (
       .clk         (clk),
@@ -664,10 +666,8 @@ module scd_chase_engine #(
     );
 
     always_ff @(posedge copy_clock) begin
-      stage7_magnitude <= stage6_magnitude;
+      stage7_magnitude_copy[copy] <= stage6_magnitude;
     end
-
-    assign magnitude_copy[copy] = stage7_magnitude;
   end
 
   // --------------------------------------------------------------------------
@@ -692,8 +692,8 @@ module scd_chase_engine #(
       pattern_success[pattern] = kernel_valid[pattern] & kernel_success[pattern];
       has_flip_a[pattern] = (kernel_count[pattern] != 2'd0);
       has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
-      flip_magnitude_a[pattern] = lookup_magnitude(magnitude_copy[pattern / GROUP_SIZE], kernel_position_a[pattern]);
-      flip_magnitude_b[pattern] = lookup_magnitude(magnitude_copy[pattern / GROUP_SIZE], kernel_position_b[pattern]);
+      flip_magnitude_a[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_position_a[pattern]);
+      flip_magnitude_b[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_position_b[pattern]);
     end
   end
 
@@ -761,7 +761,7 @@ module scd_chase_engine #(
     stage8_row <= stage7_row;
     stage8_toggled <= stage7_toggled;
     stage8_sign <= stage7_sign;
-    stage8_row_magnitude <= magnitude_copy[0][255:128];
+    stage8_row_magnitude <= stage7_magnitude_copy[0][255:128];
     stage8_syndrome <= stage7_syndrome;
     stage8_lrp_position <= stage7_lrp_position;
     stage8_success <= pattern_success;
@@ -852,7 +852,8 @@ module scd_chase_engine #(
   logic [3:0]                             stage9_row;
   logic [7:0]                             stage9_toggled;
   logic [255:0]                           stage9_sign;
-  logic [127:0][2:0]                      stage9_row_magnitude;
+  // Kept, so that the flip-flops take this name and not the write-back's
+  (* keep *) logic [127:0][2:0]           stage9_row_magnitude;
   logic [16:0]                            stage9_syndrome;
   logic [LRP_COUNT-1:0][7:0]              stage9_lrp_position;
   logic [NUM_PATTERNS-1:0]                stage9_winner;
@@ -983,19 +984,8 @@ module scd_chase_engine #(
     end
   end
 
-  logic              stage10_clock;
-  logic              stage10_valid;
-  logic              stage10_decode;
-  logic [2:0]        stage10_block;
-  logic [2:0]        stage10_bank;
-  logic [3:0]        stage10_row;
-  logic [511:0]      stage10_row_llr;
-  logic [127:0]      stage10_diag_sign;
-  logic [7:0]        stage10_diag_write;
-  logic              stage10_success;
-  logic [16:0]       stage10_syndrome;
-  logic [2:0]        stage10_flip_count;
-  logic [7:0][16:0]  stage10_cross_delta;
+  // The outputs are the stage 10 registers.
+  logic stage10_clock;
 
   scd_clock_gate u_gate_stage10 (
     .clk         (clk),
@@ -1025,18 +1015,5 @@ module scd_chase_engine #(
     stage10_flip_count <= flip_count;
     stage10_cross_delta <= cross_delta;
   end
-
-  assign wb_valid = stage10_valid;
-  assign wb_block = stage10_block;
-  assign wb_bank = stage10_bank;
-  assign wb_row = stage10_row;
-  assign wb_row_llr = stage10_row_llr;
-  assign wb_diag_sign = stage10_diag_sign;
-  assign wb_diag_write = stage10_diag_write;
-  assign ho_decode = stage10_decode;
-  assign ho_success = stage10_success;
-  assign ho_syndrome = stage10_syndrome;
-  assign ho_flip_count = stage10_flip_count;
-  assign ho_cross_delta = stage10_cross_delta;
 
 endmodule

@@ -225,16 +225,16 @@ module scd_hard_engine (
   // the cancellations by window writes.
   /* verilator lint_off PINCONNECTEMPTY */
   scd_bd_kernel u_kernel (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (kernel_start),
-    .in_syndrome    (read_syndrome),
-    .out_valid      (),
-    .out_success    (kernel_success),
-    .out_count      (kernel_count),
-    .out_position_a (kernel_position_a),
-    .out_position_b (kernel_position_b)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .in_valid           (kernel_start),
+    .in_syndrome        (read_syndrome),
+    .kstage3_valid      (),
+    .kstage3_success    (kernel_success),
+    .kstage3_count      (kernel_count),
+    .kstage3_position_a (kernel_position_a),
+    .kstage3_position_b (kernel_position_b)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -34,8 +34,8 @@ set failures   0
 # Stage registers
 # ------------------------------------------------------------------------------
 
-# Chase registers are named stage<k>_*; the kernels' kstage1 and kstage2
-# registers sit in stages 5 to 7.
+# Chase registers are named stage<k>_*, and the kernels' kstage1 to kstage3
+# registers are those of stages 5 to 7.
 set kernel_first_stage 5
 set stage_pattern  {^u_chase\.stage([0-9]+)_}
 set kernel_pattern {^u_chase\.gen_pattern\\?\[[0-9]+\\?\]\.u_kernel\.kstage([0-9]+)_}
