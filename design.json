@@ -6,6 +6,7 @@
     "rtl/scd_sram_1r1w.sv",
     "rtl/scd_row_assembler.sv",
     "rtl/scd_tile_store.sv",
+    "rtl/scd_select_decode.sv",
     "rtl/scd_bd_kernel.sv",
     "rtl/scd_lrp_merge.sv",
     "rtl/scd_chase_engine.sv",

@@ -7,7 +7,9 @@ module scd_bd_kernel (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
-  input  logic [16:0] in_syndrome,
+  input  logic [31:0] in_s1_select,
+  input  logic [31:0] in_s3_select,
+  input  logic        in_parity,
   output logic        kstage3_valid,
   output logic        kstage3_success,
   output logic [1:0]  kstage3_count,
@@ -93,41 +95,21 @@ module scd_bd_kernel (
   // Table access and arithmetic
   // --------------------------------------------------------------------------
 
-  // Table reads from two 16-way predecodes. Each entry bit of an upper half
-  // is an OR of lower predecode lines, selected by the upper predecode line.
-  function automatic logic [31:0] predecode(input logic [7:0] index);
-    logic [31:0] select;
-    for (int value = 0; value < 16; value++) begin
-      select[16 + value] = (index[7:4] == 4'(value));
-      select[value] = (index[3:0] == 4'(value));
-    end
-    return select;
-  endfunction
-
-  function automatic logic [15:0] read_s1(input logic [31:0] select);
+  // A table read is an OR of the entries under a one-hot select.
+  function automatic logic [15:0] read_s1(input logic [255:0] select);
     logic [15:0] result;
     result = '0;
-    for (int upper = 0; upper < 16; upper++) begin
-      logic [15:0] entry;
-      entry = '0;
-      for (int lower = 0; lower < 16; lower++) begin
-        entry = entry | ({16{select[lower]}} & S1_TABLE[16 * upper + lower]);
-      end
-      result = result | ({16{select[16 + upper]}} & entry);
+    for (int entry = 0; entry < 256; entry++) begin
+      result = result | ({16{select[entry]}} & S1_TABLE[entry]);
     end
     return result;
   endfunction
 
-  function automatic logic [7:0] read_log(input logic [31:0] select);
+  function automatic logic [7:0] read_log(input logic [255:0] select);
     logic [7:0] result;
     result = '0;
-    for (int upper = 0; upper < 16; upper++) begin
-      logic [7:0] entry;
-      entry = '0;
-      for (int lower = 0; lower < 16; lower++) begin
-        entry = entry | ({8{select[lower]}} & LOG_TABLE[16 * upper + lower]);
-      end
-      result = result | ({8{select[16 + upper]}} & entry);
+    for (int entry = 0; entry < 256; entry++) begin
+      result = result | ({8{select[entry]}} & LOG_TABLE[entry]);
     end
     return result;
   endfunction
@@ -185,16 +167,25 @@ module scd_bd_kernel (
   // Stage 1: logarithms
   // --------------------------------------------------------------------------
 
-  logic [31:0]  s1_select;
-  logic [31:0]  s3_select;
+  logic [255:0] s1_select;
+  logic [255:0] s3_select;
   logic [15:0]  s1_entry;
   logic [7:0]   log_s3;
   logic [7:0]   negative_log_s1;
   logic [7:0]   negative_log_s1_tripled;
   logic [15:0]  index_span;
 
-  assign s1_select = predecode(in_syndrome[7:0]);
-  assign s3_select = predecode(in_syndrome[15:8]);
+  scd_select_decode u_s1_decode (
+    .upper  (in_s1_select[31:16]),
+    .lower  (in_s1_select[15:0]),
+    .select (s1_select)
+  );
+
+  scd_select_decode u_s3_decode (
+    .upper  (in_s3_select[31:16]),
+    .lower  (in_s3_select[15:0]),
+    .select (s3_select)
+  );
 
   assign s1_entry = read_s1(s1_select);
   assign negative_log_s1 = s1_entry[7:0];
@@ -239,9 +230,9 @@ module scd_bd_kernel (
     kstage1_index_generate <= index_span[15:8];
     kstage1_index_propagate <= index_span[7:0];
     kstage1_index_half_sum <= log_s3 ^ negative_log_s1_tripled;
-    kstage1_s1_zero <= s1_select[16] & s1_select[0];
-    kstage1_s3_zero <= s3_select[16] & s3_select[0];
-    kstage1_parity <= in_syndrome[16];
+    kstage1_s1_zero <= s1_select[0];
+    kstage1_s3_zero <= s3_select[0];
+    kstage1_parity <= in_parity;
   end
 
   // --------------------------------------------------------------------------

@@ -82,10 +82,10 @@ module scd_chase_engine #(
 
   localparam logic [255:0][16:0] COLUMN_TABLE = build_column_table();
 
-  // Table reads are a decode and an OR of the entries, so that synthesis
-  // builds no ROM that it could retime across a stage register. Each
-  // entry bit of an upper half is an OR of lower predecode lines, selected
-  // by the upper predecode line.
+  // Table reads are an OR of the entries under a one-hot select, so that
+  // synthesis builds no ROM that it could retime across a stage register.
+  // The select comes from two 16-way predecodes of the position, upper half
+  // in bits 31:16.
   function automatic logic [31:0] predecode(input logic [7:0] position);
     logic [31:0] select;
     for (int value = 0; value < 16; value++) begin
@@ -95,26 +95,18 @@ module scd_chase_engine #(
     return select;
   endfunction
 
-  function automatic logic [15:0] read_column(input logic [31:0] select);
-    logic [15:0] upper;
-    logic [15:0] lower;
+  function automatic logic [15:0] read_column(input logic [255:0] select);
     logic [15:0] result;
-    upper = select[31:16];
-    lower = select[15:0];
     result = '0;
-    for (int half = 0; half < 16; half++) begin
-      logic [15:0] entry;
-      entry = '0;
-      for (int low = 0; low < 16; low++) begin
-        entry = entry | ({16{lower[low]}} & COLUMN_TABLE[16 * half + low][15:0]);
-      end
-      result = result | ({16{upper[half]}} & entry);
+    for (int position = 0; position < 256; position++) begin
+      result = result | ({16{select[position]}} & COLUMN_TABLE[position][15:0]);
     end
     return result;
   endfunction
 
   // Column of the crossing codeword for a diagonal position, zero for a
-  // row position
+  // row position. The kernel flips are read from their predecode lines,
+  // in which each entry bit of an upper half is an OR of lower lines.
   function automatic logic [16:0] read_cross(input logic [23:0] select);
     logic [7:0]  upper;
     logic [15:0] lower;
@@ -129,6 +121,15 @@ module scd_chase_engine #(
         entry = entry | ({17{lower[low]}} & COLUMN_TABLE[128 + 16 * half + low]);
       end
       result = result | ({17{upper[half]}} & entry);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [16:0] read_cross_decoded(input logic [127:0] select);
+    logic [16:0] result;
+    result = '0;
+    for (int position = 0; position < 128; position++) begin
+      result = result | ({17{select[position]}} & COLUMN_TABLE[128 + position]);
     end
     return result;
   endfunction
@@ -401,6 +402,7 @@ module scd_chase_engine #(
   logic [16:0]                   stage3_syndrome;
   logic [LRP_COUNT-1:0][2:0]     stage3_lrp_magnitude;
   logic [LRP_COUNT-1:0][7:0]     stage3_lrp_position;
+  logic [LRP_COUNT-1:0][31:0]    stage3_lrp_position_select;
 
   scd_clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -428,22 +430,32 @@ module scd_chase_engine #(
     stage3_syndrome <= stage2_syndrome;
     stage3_lrp_magnitude <= gen_level[8].magnitude[0];
     stage3_lrp_position <= gen_level[8].position[0];
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      stage3_lrp_position_select[lrp] <= predecode(gen_level[8].position[0][lrp]);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Stage 4: pattern syndromes and weights
   // --------------------------------------------------------------------------
 
-  logic [LRP_COUNT-1:0][31:0]                lrp_select;
+  // The least-reliable positions and the pattern syndromes are registered
+  // as predecode lines, and every line drives one row or column of a table
+  // decode, to keep the registers within 16 loads.
+
+  logic [LRP_COUNT-1:0][255:0]               lrp_select;
   logic [LRP_COUNT-1:0][16:0]                lrp_column;
   logic [NUM_PATTERNS-1:0][16:0]             pattern_syndrome;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] pattern_weight;
 
-  always_comb begin
-    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-      lrp_select[lrp] = predecode(stage3_lrp_position[lrp]);
-      lrp_column[lrp] = {1'b1, read_column(lrp_select[lrp])};
-    end
+  for (genvar lrp = 0; lrp < LRP_COUNT; lrp++) begin : gen_column
+    scd_select_decode u_decode (
+      .upper  (stage3_lrp_position_select[lrp][31:16]),
+      .lower  (stage3_lrp_position_select[lrp][15:0]),
+      .select (lrp_select[lrp])
+    );
+
+    assign lrp_column[lrp] = {1'b1, read_column(lrp_select[lrp])};
   end
 
   always_comb begin
@@ -470,7 +482,9 @@ module scd_chase_engine #(
   logic [255:0][2:0]                         stage4_magnitude;
   logic [16:0]                               stage4_syndrome;
   logic [LRP_COUNT-1:0][7:0]                 stage4_lrp_position;
-  logic [NUM_PATTERNS-1:0][16:0]             stage4_pattern_syndrome;
+  logic [NUM_PATTERNS-1:0][31:0]             stage4_pattern_s1_select;
+  logic [NUM_PATTERNS-1:0][31:0]             stage4_pattern_s3_select;
+  logic [NUM_PATTERNS-1:0]                   stage4_pattern_parity;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage4_weight;
 
   scd_clock_gate u_gate_stage4 (
@@ -498,7 +512,11 @@ module scd_chase_engine #(
     stage4_magnitude <= stage3_magnitude;
     stage4_syndrome <= stage3_syndrome;
     stage4_lrp_position <= stage3_lrp_position;
-    stage4_pattern_syndrome <= pattern_syndrome;
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      stage4_pattern_s1_select[pattern] <= predecode(pattern_syndrome[pattern][7:0]);
+      stage4_pattern_s3_select[pattern] <= predecode(pattern_syndrome[pattern][15:8]);
+      stage4_pattern_parity[pattern] <= pattern_syndrome[pattern][16];
+    end
     stage4_weight <= pattern_weight;
   end
 
@@ -521,7 +539,9 @@ module scd_chase_engine #(
       .rst_n              (rst_n),
       .scan_en            (scan_en),
       .in_valid           (stage4_valid & stage4_decode),
-      .in_syndrome        (stage4_pattern_syndrome[pattern]),
+      .in_s1_select       (stage4_pattern_s1_select[pattern]),
+      .in_s3_select       (stage4_pattern_s3_select[pattern]),
+      .in_parity          (stage4_pattern_parity[pattern]),
       .kstage3_valid      (kernel_valid[pattern]),
       .kstage3_success    (kernel_success[pattern]),
       .kstage3_count      (kernel_count[pattern]),
@@ -727,6 +747,7 @@ module scd_chase_engine #(
   logic [127:0][2:0]                         stage8_row_magnitude;
   logic [16:0]                               stage8_syndrome;
   logic [LRP_COUNT-1:0][7:0]                 stage8_lrp_position;
+  logic [LRP_COUNT-1:0][23:0]                stage8_lrp_position_select;
   logic [NUM_PATTERNS-1:0]                   stage8_success;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage8_weight;
   logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_a;
@@ -764,6 +785,9 @@ module scd_chase_engine #(
     stage8_row_magnitude <= stage7_magnitude_copy[0][255:128];
     stage8_syndrome <= stage7_syndrome;
     stage8_lrp_position <= stage7_lrp_position;
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      stage8_lrp_position_select[lrp] <= 24'(predecode(stage7_lrp_position[lrp]));
+    end
     stage8_success <= pattern_success;
     stage8_weight <= stage7_weight;
     stage8_flip_magnitude_a <= flip_magnitude_a;
@@ -823,10 +847,11 @@ module scd_chase_engine #(
     end
   end
 
-  // Crossing columns of the candidate flips
+  // Crossing columns of the candidate flips. The least-reliable positions
+  // come predecoded, upper lines 0 to 7 for the diagonal part.
   logic [NUM_PATTERNS-1:0][23:0] cross_select_a;
   logic [NUM_PATTERNS-1:0][23:0] cross_select_b;
-  logic [LRP_COUNT-1:0][23:0]    lrp_cross_select;
+  logic [LRP_COUNT-1:0][127:0]   lrp_cross_select;
   logic [NUM_PATTERNS-1:0][16:0] cross_a;
   logic [NUM_PATTERNS-1:0][16:0] cross_b;
   logic [LRP_COUNT-1:0][16:0]    lrp_cross;
@@ -838,10 +863,18 @@ module scd_chase_engine #(
       cross_a[pattern] = read_cross(cross_select_a[pattern]);
       cross_b[pattern] = read_cross(cross_select_b[pattern]);
     end
-    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-      lrp_cross_select[lrp] = 24'(predecode(stage8_lrp_position[lrp]));
-      lrp_cross[lrp] = read_cross(lrp_cross_select[lrp]);
-    end
+  end
+
+  for (genvar lrp = 0; lrp < LRP_COUNT; lrp++) begin : gen_cross
+    scd_select_decode #(
+      .ROWS (8)
+    ) u_decode (
+      .upper  (stage8_lrp_position_select[lrp][23:16]),
+      .lower  (stage8_lrp_position_select[lrp][15:0]),
+      .select (lrp_cross_select[lrp])
+    );
+
+    assign lrp_cross[lrp] = read_cross_decoded(lrp_cross_select[lrp]);
   end
 
   logic                                   stage9_clock;

@@ -221,6 +221,16 @@ module scd_hard_engine (
 
   assign kernel_start = read_valid & read_slot_valid & (read_slot_tag == read_tag);
 
+  // The kernel takes each syndrome byte as two 16-way predecodes.
+  function automatic logic [31:0] predecode(input logic [7:0] index);
+    logic [31:0] select;
+    for (int value = 0; value < 16; value++) begin
+      select[16 + value] = (index[7:4] == 4'(value));
+      select[value] = (index[3:0] == 4'(value));
+    end
+    return select;
+  endfunction
+
   // The kernel's own valid is left open: the stage valids below also carry
   // the cancellations by window writes.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -229,7 +239,9 @@ module scd_hard_engine (
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .in_valid           (kernel_start),
-    .in_syndrome        (read_syndrome),
+    .in_s1_select       (predecode(read_syndrome[7:0])),
+    .in_s3_select       (predecode(read_syndrome[15:8])),
+    .in_parity          (read_syndrome[16]),
     .kstage3_valid      (),
     .kstage3_success    (kernel_success),
     .kstage3_count      (kernel_count),
