@@ -44,7 +44,7 @@ module scd_chase_engine #(
   // Tree levels whose lists are registered at the end of stages 1 and 2.
   // Stage 2 also registers the order bits of the next level.
   localparam int STAGE1_LEVEL     = 3;
-  localparam int STAGE2_LEVEL     = 5;
+  localparam int STAGE2_LEVEL     = 6;
 
   // Kernels served by one copy of the stage 7 magnitudes, two lookups each
   localparam int GROUP_SIZE       = 4;
