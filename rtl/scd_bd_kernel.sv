@@ -14,7 +14,9 @@ module scd_bd_kernel (
   output logic        kstage3_success,
   output logic [1:0]  kstage3_count,
   output logic [7:0]  kstage3_position_a,
-  output logic [7:0]  kstage3_position_b
+  output logic [7:0]  kstage3_position_b,
+  output logic [31:0] kstage3_select_a,
+  output logic [31:0] kstage3_select_b
 );
 
   // --------------------------------------------------------------------------
@@ -192,12 +194,10 @@ module scd_bd_kernel (
   assign negative_log_s1_tripled = s1_entry[15:8];
   assign log_s3 = read_log(s3_select);
 
-  // First prefix steps of d = log(S3) - 3 log(S1)
+  // First prefix step of d = log(S3) - 3 log(S1)
   always_comb begin
     index_span = {log_s3 & negative_log_s1_tripled, log_s3 ^ negative_log_s1_tripled};
-    for (int distance = 1; distance < 4; distance = distance * 2) begin
-      index_span = prefix_step(index_span[15:8], index_span[7:0], distance);
-    end
+    index_span = prefix_step(index_span[15:8], index_span[7:0], 1);
   end
 
   logic       stage1_clock;
@@ -248,7 +248,9 @@ module scd_bd_kernel (
 
   always_comb begin
     index_prefix = {kstage1_index_generate, kstage1_index_propagate};
-    index_prefix = prefix_step(index_prefix[15:8], index_prefix[7:0], 4);
+    for (int distance = 2; distance < 8; distance = distance * 2) begin
+      index_prefix = prefix_step(index_prefix[15:8], index_prefix[7:0], distance);
+    end
   end
 
   assign index_sum = finish_mod255(index_prefix[15:8], index_prefix[7:0], kstage1_index_half_sum);
@@ -337,6 +339,17 @@ module scd_bd_kernel (
     end
   end
 
+  // Positions as two 16-way predecodes each, upper half in bits 31:16, for
+  // the lookups behind the kernel
+  function automatic logic [31:0] predecode(input logic [7:0] position);
+    logic [31:0] select;
+    for (int value = 0; value < 16; value++) begin
+      select[16 + value] = (position[7:4] == 4'(value));
+      select[value] = (position[3:0] == 4'(value));
+    end
+    return select;
+  endfunction
+
   logic stage3_clock;
 
   scd_clock_gate u_gate_stage3 (
@@ -359,6 +372,8 @@ module scd_bd_kernel (
     kstage3_count <= count;
     kstage3_position_a <= position_a;
     kstage3_position_b <= position_b;
+    kstage3_select_a <= predecode(position_a);
+    kstage3_select_b <= predecode(position_b);
   end
 
 endmodule

@@ -50,6 +50,10 @@ module scd_chase_engine #(
   localparam int GROUP_SIZE       = 4;
   localparam int MAGNITUDE_COPIES = (NUM_PATTERNS + GROUP_SIZE - 1) / GROUP_SIZE;
 
+  // A lookup ends stage 8 as an OR of each quarter of the entries, and
+  // stage 9 ORs the quarters.
+  localparam int LOOKUP_PARTS     = 4;
+
   // --------------------------------------------------------------------------
   // Field tables
   // --------------------------------------------------------------------------
@@ -168,14 +172,16 @@ module scd_chase_engine #(
     return select;
   endfunction
 
-  // An AND-OR select, which takes about half the cells of a 256:1 mux tree
-  function automatic logic [2:0] lookup_magnitude(input logic [255:0][2:0] magnitude, input logic [7:0] position);
-    logic [255:0] select;
-    logic [2:0]   value;
-    select = position_select(position, 1'b1);
+  // An AND-OR select from the predecoded position, which takes about half
+  // the cells of a 256:1 mux tree
+  function automatic logic [LOOKUP_PARTS-1:0][2:0] lookup_magnitude(input logic [255:0][2:0] magnitude,
+                                                                   input logic [31:0]         select);
+    logic [LOOKUP_PARTS-1:0][2:0] value;
     value = '0;
     for (int entry = 0; entry < 256; entry++) begin
-      value = value | ({3{select[entry]}} & magnitude[entry]);
+      logic hit;
+      hit = select[16 + entry / 16] & select[entry % 16];
+      value[entry * LOOKUP_PARTS / 256] = value[entry * LOOKUP_PARTS / 256] | ({3{hit}} & magnitude[entry]);
     end
     return value;
   endfunction
@@ -524,11 +530,13 @@ module scd_chase_engine #(
   // Stages 5 to 7: kernels
   // --------------------------------------------------------------------------
 
-  logic [NUM_PATTERNS-1:0]      kernel_valid;
-  logic [NUM_PATTERNS-1:0]      kernel_success;
-  logic [NUM_PATTERNS-1:0][1:0] kernel_count;
-  logic [NUM_PATTERNS-1:0][7:0] kernel_position_a;
-  logic [NUM_PATTERNS-1:0][7:0] kernel_position_b;
+  logic [NUM_PATTERNS-1:0]       kernel_valid;
+  logic [NUM_PATTERNS-1:0]       kernel_success;
+  logic [NUM_PATTERNS-1:0][1:0]  kernel_count;
+  logic [NUM_PATTERNS-1:0][7:0]  kernel_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]  kernel_position_b;
+  logic [NUM_PATTERNS-1:0][31:0] kernel_select_a;
+  logic [NUM_PATTERNS-1:0][31:0] kernel_select_b;
 
   // The kernel registers kstage1 to kstage3 are the stage 5 to 7
   // registers. A block that is not decoded leaves them unloaded, and its
@@ -546,7 +554,9 @@ module scd_chase_engine #(
       .kstage3_success    (kernel_success[pattern]),
       .kstage3_count      (kernel_count[pattern]),
       .kstage3_position_a (kernel_position_a[pattern]),
-      .kstage3_position_b (kernel_position_b[pattern])
+      .kstage3_position_b (kernel_position_b[pattern]),
+      .kstage3_select_a   (kernel_select_a[pattern]),
+      .kstage3_select_b   (kernel_select_b[pattern])
     );
   end
 
@@ -694,16 +704,16 @@ module scd_chase_engine #(
   // Stage 8: magnitudes at the kernel flips
   // --------------------------------------------------------------------------
 
-  logic [NUM_PATTERNS-1:0]                pattern_success;
-  logic [NUM_PATTERNS-1:0]                has_flip_a;
-  logic [NUM_PATTERNS-1:0]                has_flip_b;
-  logic [NUM_PATTERNS-1:0][2:0]           flip_magnitude_a;
-  logic [NUM_PATTERNS-1:0][2:0]           flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                cancel_a;
-  logic [NUM_PATTERNS-1:0]                cancel_b;
-  logic [NUM_PATTERNS-1:0]                keep_a;
-  logic [NUM_PATTERNS-1:0]                keep_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0] lrp_include;
+  logic [NUM_PATTERNS-1:0]                        pattern_success;
+  logic [NUM_PATTERNS-1:0]                        has_flip_a;
+  logic [NUM_PATTERNS-1:0]                        has_flip_b;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0]                        cancel_a;
+  logic [NUM_PATTERNS-1:0]                        cancel_b;
+  logic [NUM_PATTERNS-1:0]                        keep_a;
+  logic [NUM_PATTERNS-1:0]                        keep_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]         lrp_include;
 
   // Each pattern gets its own block, because the synthesis front end unrolls
   // at most 4000 loop iterations in one block.
@@ -712,8 +722,8 @@ module scd_chase_engine #(
       pattern_success[pattern] = kernel_valid[pattern] & kernel_success[pattern];
       has_flip_a[pattern] = (kernel_count[pattern] != 2'd0);
       has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
-      flip_magnitude_a[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_position_a[pattern]);
-      flip_magnitude_b[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_position_b[pattern]);
+      flip_magnitude_a[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_select_a[pattern]);
+      flip_magnitude_b[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_select_b[pattern]);
     end
   end
 
@@ -736,29 +746,29 @@ module scd_chase_engine #(
     end
   end
 
-  logic                                      stage8_clock;
-  logic                                      stage8_valid;
-  logic                                      stage8_decode;
-  logic [2:0]                                stage8_block;
-  logic [2:0]                                stage8_bank;
-  logic [3:0]                                stage8_row;
-  logic [7:0]                                stage8_toggled;
-  logic [255:0]                              stage8_sign;
-  logic [127:0][2:0]                         stage8_row_magnitude;
-  logic [16:0]                               stage8_syndrome;
-  logic [LRP_COUNT-1:0][7:0]                 stage8_lrp_position;
-  logic [LRP_COUNT-1:0][23:0]                stage8_lrp_position_select;
-  logic [NUM_PATTERNS-1:0]                   stage8_success;
-  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage8_weight;
-  logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_a;
-  logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                   stage8_cancel_a;
-  logic [NUM_PATTERNS-1:0]                   stage8_cancel_b;
-  logic [NUM_PATTERNS-1:0]                   stage8_keep_a;
-  logic [NUM_PATTERNS-1:0]                   stage8_keep_b;
-  logic [NUM_PATTERNS-1:0][7:0]              stage8_position_a;
-  logic [NUM_PATTERNS-1:0][7:0]              stage8_position_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    stage8_lrp_include;
+  logic                                           stage8_clock;
+  logic                                           stage8_valid;
+  logic                                           stage8_decode;
+  logic [2:0]                                     stage8_block;
+  logic [2:0]                                     stage8_bank;
+  logic [3:0]                                     stage8_row;
+  logic [7:0]                                     stage8_toggled;
+  logic [255:0]                                   stage8_sign;
+  logic [127:0][2:0]                              stage8_row_magnitude;
+  logic [16:0]                                    stage8_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                      stage8_lrp_position;
+  logic [LRP_COUNT-1:0][23:0]                     stage8_lrp_position_select;
+  logic [NUM_PATTERNS-1:0]                        stage8_success;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0]      stage8_weight;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] stage8_flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] stage8_flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0]                        stage8_cancel_a;
+  logic [NUM_PATTERNS-1:0]                        stage8_cancel_b;
+  logic [NUM_PATTERNS-1:0]                        stage8_keep_a;
+  logic [NUM_PATTERNS-1:0]                        stage8_keep_b;
+  logic [NUM_PATTERNS-1:0][7:0]                   stage8_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]                   stage8_position_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]         stage8_lrp_include;
 
   scd_clock_gate u_gate_stage8 (
     .clk         (clk),
@@ -805,8 +815,21 @@ module scd_chase_engine #(
   // Stage 9: metrics and winner
   // --------------------------------------------------------------------------
 
+  logic [NUM_PATTERNS-1:0][2:0]              magnitude_a;
+  logic [NUM_PATTERNS-1:0][2:0]              magnitude_b;
   logic [NUM_PATTERNS-1:0][METRIC_WIDTH-1:0] metric;
   logic [NUM_PATTERNS-1:0]                   winner;
+
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      magnitude_a[pattern] = '0;
+      magnitude_b[pattern] = '0;
+      for (int part = 0; part < LOOKUP_PARTS; part++) begin
+        magnitude_a[pattern] = magnitude_a[pattern] | stage8_flip_magnitude_a[pattern][part];
+        magnitude_b[pattern] = magnitude_b[pattern] | stage8_flip_magnitude_b[pattern][part];
+      end
+    end
+  end
 
   // The metric adds the kernel flips off the pattern and takes back the
   // pattern positions that a kernel flip cancels.
@@ -817,16 +840,16 @@ module scd_chase_engine #(
       term_a = '0;
       term_b = '0;
       if (stage8_keep_a[pattern]) begin
-        term_a = METRIC_WIDTH'(stage8_flip_magnitude_a[pattern]);
+        term_a = METRIC_WIDTH'(magnitude_a[pattern]);
       end
       if (stage8_cancel_a[pattern]) begin
-        term_a = -METRIC_WIDTH'(stage8_flip_magnitude_a[pattern]);
+        term_a = -METRIC_WIDTH'(magnitude_a[pattern]);
       end
       if (stage8_keep_b[pattern]) begin
-        term_b = METRIC_WIDTH'(stage8_flip_magnitude_b[pattern]);
+        term_b = METRIC_WIDTH'(magnitude_b[pattern]);
       end
       if (stage8_cancel_b[pattern]) begin
-        term_b = -METRIC_WIDTH'(stage8_flip_magnitude_b[pattern]);
+        term_b = -METRIC_WIDTH'(magnitude_b[pattern]);
       end
       metric[pattern] = METRIC_WIDTH'(stage8_weight[pattern]) + term_a + term_b;
     end

@@ -232,7 +232,8 @@ module scd_hard_engine (
   endfunction
 
   // The kernel's own valid is left open: the stage valids below also carry
-  // the cancellations by window writes.
+  // the cancellations by window writes. The predecoded positions are not
+  // used here.
   /* verilator lint_off PINCONNECTEMPTY */
   scd_bd_kernel u_kernel (
     .clk                (clk),
@@ -246,7 +247,9 @@ module scd_hard_engine (
     .kstage3_success    (kernel_success),
     .kstage3_count      (kernel_count),
     .kstage3_position_a (kernel_position_a),
-    .kstage3_position_b (kernel_position_b)
+    .kstage3_position_b (kernel_position_b),
+    .kstage3_select_a   (),
+    .kstage3_select_b   ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
