@@ -245,6 +245,10 @@ module scd_bd_kernel (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  index_prefix;
   logic [16:0]  root_entry;
+  logic [7:0]   low_generate;
+  logic [7:0]   low_propagate;
+  logic [7:0]   high_generate;
+  logic [7:0]   high_propagate;
 
   always_comb begin
     index_prefix = {kstage1_index_generate, kstage1_index_propagate};
@@ -256,11 +260,18 @@ module scd_bd_kernel (
   assign index_sum = finish_mod255(index_prefix[15:8], index_prefix[7:0], kstage1_index_half_sum);
   assign root_entry = read_root(index_sum[7:0], kstage1_s3_zero);
 
+  // Bit terms of the position sums, root field plus -log(S1)
+  assign low_generate = root_entry[15:8] & kstage1_negative_log_s1;
+  assign low_propagate = root_entry[15:8] ^ kstage1_negative_log_s1;
+  assign high_generate = root_entry[7:0] & kstage1_negative_log_s1;
+  assign high_propagate = root_entry[7:0] ^ kstage1_negative_log_s1;
+
   logic       stage2_clock;
   logic       kstage2_valid;
-  logic [7:0] kstage2_negative_log_s1;
-  logic [7:0] kstage2_root_low;
-  logic [7:0] kstage2_root_high;
+  logic [7:0] kstage2_low_generate;
+  logic [7:0] kstage2_low_propagate;
+  logic [7:0] kstage2_high_generate;
+  logic [7:0] kstage2_high_propagate;
   logic       kstage2_solvable;
   logic       kstage2_single;
   logic       kstage2_s1_zero;
@@ -283,9 +294,10 @@ module scd_bd_kernel (
   end
 
   always_ff @(posedge stage2_clock) begin
-    kstage2_negative_log_s1 <= kstage1_negative_log_s1;
-    kstage2_root_low <= root_entry[15:8];
-    kstage2_root_high <= root_entry[7:0];
+    kstage2_low_generate <= low_generate;
+    kstage2_low_propagate <= low_propagate;
+    kstage2_high_generate <= high_generate;
+    kstage2_high_propagate <= high_propagate;
     kstage2_solvable <= root_entry[16];
     kstage2_single <= (index_sum[7:0] == 8'h00) & ~kstage1_s3_zero;
     kstage2_s1_zero <= kstage1_s1_zero;
@@ -299,22 +311,14 @@ module scd_bd_kernel (
 
   logic [8:0] low_sum;
   logic [8:0] high_sum;
-  logic [7:0] low_generate;
-  logic [7:0] low_propagate;
-  logic [7:0] high_generate;
-  logic [7:0] high_propagate;
   logic       swap;
   logic       success;
   logic [1:0] count;
   logic [7:0] position_a;
   logic [7:0] position_b;
 
-  assign low_generate = kstage2_root_low & kstage2_negative_log_s1;
-  assign low_propagate = kstage2_root_low ^ kstage2_negative_log_s1;
-  assign high_generate = kstage2_root_high & kstage2_negative_log_s1;
-  assign high_propagate = kstage2_root_high ^ kstage2_negative_log_s1;
-  assign low_sum = add_mod255(low_generate, low_propagate);
-  assign high_sum = add_mod255(high_generate, high_propagate);
+  assign low_sum = add_mod255(kstage2_low_generate, kstage2_low_propagate);
+  assign high_sum = add_mod255(kstage2_high_generate, kstage2_high_propagate);
 
   // A root field below log(S1) wraps past zero. Only the low field can wrap
   // alone, and then the two positions swap.

@@ -709,11 +709,6 @@ module scd_chase_engine #(
   logic [NUM_PATTERNS-1:0]                        has_flip_b;
   logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] flip_magnitude_a;
   logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                        cancel_a;
-  logic [NUM_PATTERNS-1:0]                        cancel_b;
-  logic [NUM_PATTERNS-1:0]                        keep_a;
-  logic [NUM_PATTERNS-1:0]                        keep_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]         lrp_include;
 
   // Each pattern gets its own block, because the synthesis front end unrolls
   // at most 4000 loop iterations in one block.
@@ -724,25 +719,6 @@ module scd_chase_engine #(
       has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
       flip_magnitude_a[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_select_a[pattern]);
       flip_magnitude_b[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_select_b[pattern]);
-    end
-  end
-
-  // A kernel flip on a position of the pattern cancels both.
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      cancel_a[pattern] = 1'b0;
-      cancel_b[pattern] = 1'b0;
-      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-        logic match_a;
-        logic match_b;
-        match_a = pattern[lrp] && has_flip_a[pattern] && (kernel_position_a[pattern] == stage7_lrp_position[lrp]);
-        match_b = pattern[lrp] && has_flip_b[pattern] && (kernel_position_b[pattern] == stage7_lrp_position[lrp]);
-        cancel_a[pattern] = cancel_a[pattern] | match_a;
-        cancel_b[pattern] = cancel_b[pattern] | match_b;
-        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
-      end
-      keep_a[pattern] = has_flip_a[pattern] & ~cancel_a[pattern];
-      keep_b[pattern] = has_flip_b[pattern] & ~cancel_b[pattern];
     end
   end
 
@@ -762,13 +738,10 @@ module scd_chase_engine #(
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0]      stage8_weight;
   logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] stage8_flip_magnitude_a;
   logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] stage8_flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                        stage8_cancel_a;
-  logic [NUM_PATTERNS-1:0]                        stage8_cancel_b;
-  logic [NUM_PATTERNS-1:0]                        stage8_keep_a;
-  logic [NUM_PATTERNS-1:0]                        stage8_keep_b;
+  logic [NUM_PATTERNS-1:0]                        stage8_has_flip_a;
+  logic [NUM_PATTERNS-1:0]                        stage8_has_flip_b;
   logic [NUM_PATTERNS-1:0][7:0]                   stage8_position_a;
   logic [NUM_PATTERNS-1:0][7:0]                   stage8_position_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]         stage8_lrp_include;
 
   scd_clock_gate u_gate_stage8 (
     .clk         (clk),
@@ -802,13 +775,10 @@ module scd_chase_engine #(
     stage8_weight <= stage7_weight;
     stage8_flip_magnitude_a <= flip_magnitude_a;
     stage8_flip_magnitude_b <= flip_magnitude_b;
-    stage8_cancel_a <= cancel_a;
-    stage8_cancel_b <= cancel_b;
-    stage8_keep_a <= keep_a;
-    stage8_keep_b <= keep_b;
+    stage8_has_flip_a <= has_flip_a;
+    stage8_has_flip_b <= has_flip_b;
     stage8_position_a <= kernel_position_a;
     stage8_position_b <= kernel_position_b;
-    stage8_lrp_include <= lrp_include;
   end
 
   // --------------------------------------------------------------------------
@@ -817,6 +787,11 @@ module scd_chase_engine #(
 
   logic [NUM_PATTERNS-1:0][2:0]              magnitude_a;
   logic [NUM_PATTERNS-1:0][2:0]              magnitude_b;
+  logic [NUM_PATTERNS-1:0]                   cancel_a;
+  logic [NUM_PATTERNS-1:0]                   cancel_b;
+  logic [NUM_PATTERNS-1:0]                   keep_a;
+  logic [NUM_PATTERNS-1:0]                   keep_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    lrp_include;
   logic [NUM_PATTERNS-1:0][METRIC_WIDTH-1:0] metric;
   logic [NUM_PATTERNS-1:0]                   winner;
 
@@ -831,6 +806,25 @@ module scd_chase_engine #(
     end
   end
 
+  // A kernel flip on a position of the pattern cancels both.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      cancel_a[pattern] = 1'b0;
+      cancel_b[pattern] = 1'b0;
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        logic match_a;
+        logic match_b;
+        match_a = pattern[lrp] && stage8_has_flip_a[pattern] && (stage8_position_a[pattern] == stage8_lrp_position[lrp]);
+        match_b = pattern[lrp] && stage8_has_flip_b[pattern] && (stage8_position_b[pattern] == stage8_lrp_position[lrp]);
+        cancel_a[pattern] = cancel_a[pattern] | match_a;
+        cancel_b[pattern] = cancel_b[pattern] | match_b;
+        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
+      end
+      keep_a[pattern] = stage8_has_flip_a[pattern] & ~cancel_a[pattern];
+      keep_b[pattern] = stage8_has_flip_b[pattern] & ~cancel_b[pattern];
+    end
+  end
+
   // The metric adds the kernel flips off the pattern and takes back the
   // pattern positions that a kernel flip cancels.
   always_comb begin
@@ -839,16 +833,16 @@ module scd_chase_engine #(
       logic [METRIC_WIDTH-1:0] term_b;
       term_a = '0;
       term_b = '0;
-      if (stage8_keep_a[pattern]) begin
+      if (keep_a[pattern]) begin
         term_a = METRIC_WIDTH'(magnitude_a[pattern]);
       end
-      if (stage8_cancel_a[pattern]) begin
+      if (cancel_a[pattern]) begin
         term_a = -METRIC_WIDTH'(magnitude_a[pattern]);
       end
-      if (stage8_keep_b[pattern]) begin
+      if (keep_b[pattern]) begin
         term_b = METRIC_WIDTH'(magnitude_b[pattern]);
       end
-      if (stage8_cancel_b[pattern]) begin
+      if (cancel_b[pattern]) begin
         term_b = -METRIC_WIDTH'(magnitude_b[pattern]);
       end
       metric[pattern] = METRIC_WIDTH'(stage8_weight[pattern]) + term_a + term_b;
@@ -948,11 +942,11 @@ module scd_chase_engine #(
     stage9_syndrome <= stage8_syndrome;
     stage9_lrp_position <= stage8_lrp_position;
     stage9_winner <= winner;
-    stage9_keep_a <= stage8_keep_a;
-    stage9_keep_b <= stage8_keep_b;
+    stage9_keep_a <= keep_a;
+    stage9_keep_b <= keep_b;
     stage9_position_a <= stage8_position_a;
     stage9_position_b <= stage8_position_b;
-    stage9_lrp_include <= stage8_lrp_include;
+    stage9_lrp_include <= lrp_include;
     stage9_cross_a <= cross_a;
     stage9_cross_b <= cross_b;
     stage9_lrp_cross <= lrp_cross;
