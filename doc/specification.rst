@@ -33,8 +33,9 @@ e      ``scd_output_reader``   output beats of the oldest block
 f      ``scd_apb_regs``        enable, counters, status, clock crossings
 =====  ======================  ==============================================
 
-The macro, the clock gate and the synchronizer are used only through the
-wrappers ``scd_sram_1r1w``, ``scd_clock_gate`` and ``scd_sync``.
+The macro, the clock gate, the synchronizer and the AND gates of the
+table decodes are used only through the wrappers ``scd_sram_1r1w``,
+``scd_clock_gate``, ``scd_sync`` and ``scd_select_decode``.
 
 The parameter ``NUM_PATTERNS`` (N) sets the number of Chase test patterns.
 It is 4 in this design, and values from 4 to 16 are accepted. Throughput
@@ -539,9 +540,36 @@ beside its pin. The register file's read takes 218 ps in its typical view,
 and the slow corner carries 10% on top of the 5% OCV, so a read is
 captured in the cycle after its address with only the toggle merge in
 front of the capture register, and every macro input comes straight from a
-flip-flop beside the macro. The ten Chase stages are filled to within 20%
-of the period of the slowest, and their registers carry the stage number in
-their names (``stage<k>_`` in the engine, ``kstage<j>_`` in the kernels at
-stages 5 to 7), so that the stage report can group paths by stage. Every
-register that feeds the kernels is subject to the fanout limit of 16 loads.
-At most 32% of the cells are SLVT.
+flip-flop beside the macro. At most 32% of the cells are SLVT.
+
+The ten Chase stages are filled to within 20% of the period of the
+slowest, and their registers carry the stage number in their names
+(``stage<k>_`` in the engine, ``kstage<j>_`` in the kernels at stages 5 to
+7), so that the stage report can group paths by stage. The engine's
+outputs are its stage 10 registers. The logic in front of each stage's
+registers is given in the following table.
+
+=====  ====================================================================
+Stage  Logic in front of the stage registers
+=====  ====================================================================
+1      syndrome, least-reliable-position tree levels 1 to 3
+2      tree levels 4 to 6, order bits of level 7
+3      tree levels 7 and 8, predecode of the least-reliable positions
+4      position columns, pattern syndromes and weights, predecode of the
+       pattern syndromes
+5      kernel stage 1: S1 and S3 table reads, first prefix step of the
+       root index
+6      kernel stage 2: root index, root table read, bit terms of the
+       position sums
+7      kernel stage 3: position sums, result, predecode of the positions
+8      magnitudes at the kernel flips as ORs of four quarters of the
+       entries, predecode of the least-reliable positions
+9      cancellations, metrics, winner, crossing columns
+10     flip set, corrected signs, diagonal writes, crossing deltas
+=====  ====================================================================
+
+Every register that feeds the kernels is subject to the fanout limit of 16
+loads. The least-reliable positions at stages 3 and 8 and the pattern
+syndromes at stage 4 are therefore registered as two 16-way predecodes of
+each byte, and every predecode line drives one row or one column of the
+AND gates that decode a table entry.

@@ -22,6 +22,11 @@ trial-synth-2     b904823     synthesis         -         -        -          - 
 placement-n4      e511de3     detailed place    +22.3     0        -7.8       -         -      14,760 um2  ``placement_n4.rst``
 ci-b78f766        b78f766     global place      -         -        -          -         -      -           (note 3)
 ci-3d4813c        3d4813c     global place      -         -        -          -         -      -           (note 3)
+chase-base        e649db3     global place      -111.3    -7,001   -8.4       -         -      14,983 um2  ``chase_stages_n4.rst``
+                              (note 4)
+chase-a           01a4d6f     global place      -182.0    -22,827  -6.2       -         -      14,591 um2  ``chase_stages_n4.rst``
+chase-b           5cee811     global place      -142.9    -3,296   -6.9       -         -      14,608 um2  ``chase_stages_n4.rst``
+chase-c           ed14e76     global place      -125.7    -7,505   -6.4       -         -      14,672 um2  ``chase_stages_n4.rst``
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -36,6 +41,9 @@ Notes:
    placement, its checks, the floorplan rules with their fault, and
    ``signoff run --early`` all passed (``ci: 7 passed, 0 failed``), in
    29 min 56 s on b78f766 and 30 min 56 s on 3d4813c.
+4. ``make global-place CI_PLACE=1``, without the timing-driven and
+   routability passes, so without repair. The worst paths of these runs lie
+   outside the Chase engine.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight). No run has reached the clock tree, global routing or
