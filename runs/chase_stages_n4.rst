@@ -88,8 +88,11 @@ Kernel feeders over 16 loads      79 of 186    0 of 1,714   0 of 1,714   0 of 1,
 Highest feeder loads              178          14           14           16
 ================================  ===========  ===========  ===========  ===========
 
-The stage report of chase-c is given below. Every stage lies within 141.3
-ps of the worst, 47 ps inside the band.
+The stage report of chase-c is given below, and both reports of chase-c
+are copied in ``reports/chase_n4_chase_stages.rpt`` and
+``reports/chase_n4_kernel_fanout.rpt``. Every stage lies within 141.3 ps
+of the worst, 47 ps inside the band. The report failed on chase-base (86
+misses) and on chase-a (3 misses) and passed on chase-b and chase-c.
 
 .. code-block:: text
 
@@ -183,7 +186,12 @@ Number  Draw      Change
 ======  ========  =====================================================
 
 The draw of 01a4d6f held a survivor in the stage 8 lookup's position
-select, whose expression the later commits replaced. Coverage and
-gate-level simulation were not run, and neither were timing-driven
-placement, detailed placement, the clock tree or routing on these
-databases.
+select, whose expression the later commits replaced.
+
+On the chase-c database the placement check passed in both modes, the
+floorplan and scan check held every rule with all 19,101 scan flops on a
+chain, and ``signoff run --early`` passed ``placement``, ``exceptions``,
+``constrained`` and ``sdc``. The floorplan check's fault case was not run
+again. Coverage and gate-level simulation were not run, and neither were
+timing-driven placement, detailed placement, the clock tree or routing on
+these databases.
