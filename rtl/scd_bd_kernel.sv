@@ -7,12 +7,16 @@ module scd_bd_kernel (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
-  input  logic [16:0] in_syndrome,
-  output logic        out_valid,
-  output logic        out_success,
-  output logic [1:0]  out_count,
-  output logic [7:0]  out_position_a,
-  output logic [7:0]  out_position_b
+  input  logic [31:0] in_s1_select,
+  input  logic [31:0] in_s3_select,
+  input  logic        in_parity,
+  output logic        kstage3_valid,
+  output logic        kstage3_success,
+  output logic [1:0]  kstage3_count,
+  output logic [7:0]  kstage3_position_a,
+  output logic [7:0]  kstage3_position_b,
+  output logic [31:0] kstage3_select_a,
+  output logic [31:0] kstage3_select_b
 );
 
   // --------------------------------------------------------------------------
@@ -93,41 +97,21 @@ module scd_bd_kernel (
   // Table access and arithmetic
   // --------------------------------------------------------------------------
 
-  // Table reads from two 16-way predecodes. Each entry bit of an upper half
-  // is an OR of lower predecode lines, selected by the upper predecode line.
-  function automatic logic [31:0] predecode(input logic [7:0] index);
-    logic [31:0] select;
-    for (int value = 0; value < 16; value++) begin
-      select[16 + value] = (index[7:4] == 4'(value));
-      select[value] = (index[3:0] == 4'(value));
-    end
-    return select;
-  endfunction
-
-  function automatic logic [15:0] read_s1(input logic [31:0] select);
+  // A table read is an OR of the entries under a one-hot select.
+  function automatic logic [15:0] read_s1(input logic [255:0] select);
     logic [15:0] result;
     result = '0;
-    for (int upper = 0; upper < 16; upper++) begin
-      logic [15:0] entry;
-      entry = '0;
-      for (int lower = 0; lower < 16; lower++) begin
-        entry = entry | ({16{select[lower]}} & S1_TABLE[16 * upper + lower]);
-      end
-      result = result | ({16{select[16 + upper]}} & entry);
+    for (int entry = 0; entry < 256; entry++) begin
+      result = result | ({16{select[entry]}} & S1_TABLE[entry]);
     end
     return result;
   endfunction
 
-  function automatic logic [7:0] read_log(input logic [31:0] select);
+  function automatic logic [7:0] read_log(input logic [255:0] select);
     logic [7:0] result;
     result = '0;
-    for (int upper = 0; upper < 16; upper++) begin
-      logic [7:0] entry;
-      entry = '0;
-      for (int lower = 0; lower < 16; lower++) begin
-        entry = entry | ({8{select[lower]}} & LOG_TABLE[16 * upper + lower]);
-      end
-      result = result | ({8{select[16 + upper]}} & entry);
+    for (int entry = 0; entry < 256; entry++) begin
+      result = result | ({8{select[entry]}} & LOG_TABLE[entry]);
     end
     return result;
   endfunction
@@ -185,28 +169,35 @@ module scd_bd_kernel (
   // Stage 1: logarithms
   // --------------------------------------------------------------------------
 
-  logic [31:0]  s1_select;
-  logic [31:0]  s3_select;
+  logic [255:0] s1_select;
+  logic [255:0] s3_select;
   logic [15:0]  s1_entry;
   logic [7:0]   log_s3;
   logic [7:0]   negative_log_s1;
   logic [7:0]   negative_log_s1_tripled;
   logic [15:0]  index_span;
 
-  assign s1_select = predecode(in_syndrome[7:0]);
-  assign s3_select = predecode(in_syndrome[15:8]);
+  scd_select_decode u_s1_decode (
+    .upper  (in_s1_select[31:16]),
+    .lower  (in_s1_select[15:0]),
+    .select (s1_select)
+  );
+
+  scd_select_decode u_s3_decode (
+    .upper  (in_s3_select[31:16]),
+    .lower  (in_s3_select[15:0]),
+    .select (s3_select)
+  );
 
   assign s1_entry = read_s1(s1_select);
   assign negative_log_s1 = s1_entry[7:0];
   assign negative_log_s1_tripled = s1_entry[15:8];
   assign log_s3 = read_log(s3_select);
 
-  // First prefix steps of d = log(S3) - 3 log(S1)
+  // First prefix step of d = log(S3) - 3 log(S1)
   always_comb begin
     index_span = {log_s3 & negative_log_s1_tripled, log_s3 ^ negative_log_s1_tripled};
-    for (int distance = 1; distance < 4; distance = distance * 2) begin
-      index_span = prefix_step(index_span[15:8], index_span[7:0], distance);
-    end
+    index_span = prefix_step(index_span[15:8], index_span[7:0], 1);
   end
 
   logic       stage1_clock;
@@ -239,9 +230,9 @@ module scd_bd_kernel (
     kstage1_index_generate <= index_span[15:8];
     kstage1_index_propagate <= index_span[7:0];
     kstage1_index_half_sum <= log_s3 ^ negative_log_s1_tripled;
-    kstage1_s1_zero <= s1_select[16] & s1_select[0];
-    kstage1_s3_zero <= s3_select[16] & s3_select[0];
-    kstage1_parity <= in_syndrome[16];
+    kstage1_s1_zero <= s1_select[0];
+    kstage1_s3_zero <= s3_select[0];
+    kstage1_parity <= in_parity;
   end
 
   // --------------------------------------------------------------------------
@@ -254,20 +245,33 @@ module scd_bd_kernel (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  index_prefix;
   logic [16:0]  root_entry;
+  logic [7:0]   low_generate;
+  logic [7:0]   low_propagate;
+  logic [7:0]   high_generate;
+  logic [7:0]   high_propagate;
 
   always_comb begin
     index_prefix = {kstage1_index_generate, kstage1_index_propagate};
-    index_prefix = prefix_step(index_prefix[15:8], index_prefix[7:0], 4);
+    for (int distance = 2; distance < 8; distance = distance * 2) begin
+      index_prefix = prefix_step(index_prefix[15:8], index_prefix[7:0], distance);
+    end
   end
 
   assign index_sum = finish_mod255(index_prefix[15:8], index_prefix[7:0], kstage1_index_half_sum);
   assign root_entry = read_root(index_sum[7:0], kstage1_s3_zero);
 
+  // Bit terms of the position sums, root field plus -log(S1)
+  assign low_generate = root_entry[15:8] & kstage1_negative_log_s1;
+  assign low_propagate = root_entry[15:8] ^ kstage1_negative_log_s1;
+  assign high_generate = root_entry[7:0] & kstage1_negative_log_s1;
+  assign high_propagate = root_entry[7:0] ^ kstage1_negative_log_s1;
+
   logic       stage2_clock;
   logic       kstage2_valid;
-  logic [7:0] kstage2_negative_log_s1;
-  logic [7:0] kstage2_root_low;
-  logic [7:0] kstage2_root_high;
+  logic [7:0] kstage2_low_generate;
+  logic [7:0] kstage2_low_propagate;
+  logic [7:0] kstage2_high_generate;
+  logic [7:0] kstage2_high_propagate;
   logic       kstage2_solvable;
   logic       kstage2_single;
   logic       kstage2_s1_zero;
@@ -290,9 +294,10 @@ module scd_bd_kernel (
   end
 
   always_ff @(posedge stage2_clock) begin
-    kstage2_negative_log_s1 <= kstage1_negative_log_s1;
-    kstage2_root_low <= root_entry[15:8];
-    kstage2_root_high <= root_entry[7:0];
+    kstage2_low_generate <= low_generate;
+    kstage2_low_propagate <= low_propagate;
+    kstage2_high_generate <= high_generate;
+    kstage2_high_propagate <= high_propagate;
     kstage2_solvable <= root_entry[16];
     kstage2_single <= (index_sum[7:0] == 8'h00) & ~kstage1_s3_zero;
     kstage2_s1_zero <= kstage1_s1_zero;
@@ -306,22 +311,14 @@ module scd_bd_kernel (
 
   logic [8:0] low_sum;
   logic [8:0] high_sum;
-  logic [7:0] low_generate;
-  logic [7:0] low_propagate;
-  logic [7:0] high_generate;
-  logic [7:0] high_propagate;
   logic       swap;
   logic       success;
   logic [1:0] count;
   logic [7:0] position_a;
   logic [7:0] position_b;
 
-  assign low_generate = kstage2_root_low & kstage2_negative_log_s1;
-  assign low_propagate = kstage2_root_low ^ kstage2_negative_log_s1;
-  assign high_generate = kstage2_root_high & kstage2_negative_log_s1;
-  assign high_propagate = kstage2_root_high ^ kstage2_negative_log_s1;
-  assign low_sum = add_mod255(low_generate, low_propagate);
-  assign high_sum = add_mod255(high_generate, high_propagate);
+  assign low_sum = add_mod255(kstage2_low_generate, kstage2_low_propagate);
+  assign high_sum = add_mod255(kstage2_high_generate, kstage2_high_propagate);
 
   // A root field below log(S1) wraps past zero. Only the low field can wrap
   // alone, and then the two positions swap.
@@ -346,12 +343,18 @@ module scd_bd_kernel (
     end
   end
 
-  logic       stage3_clock;
-  logic       kstage3_valid;
-  logic       kstage3_success;
-  logic [1:0] kstage3_count;
-  logic [7:0] kstage3_position_a;
-  logic [7:0] kstage3_position_b;
+  // Positions as two 16-way predecodes each, upper half in bits 31:16, for
+  // the lookups behind the kernel
+  function automatic logic [31:0] predecode(input logic [7:0] position);
+    logic [31:0] select;
+    for (int value = 0; value < 16; value++) begin
+      select[16 + value] = (position[7:4] == 4'(value));
+      select[value] = (position[3:0] == 4'(value));
+    end
+    return select;
+  endfunction
+
+  logic stage3_clock;
 
   scd_clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -373,12 +376,8 @@ module scd_bd_kernel (
     kstage3_count <= count;
     kstage3_position_a <= position_a;
     kstage3_position_b <= position_b;
+    kstage3_select_a <= predecode(position_a);
+    kstage3_select_b <= predecode(position_b);
   end
-
-  assign out_valid = kstage3_valid;
-  assign out_success = kstage3_success;
-  assign out_count = kstage3_count;
-  assign out_position_a = kstage3_position_a;
-  assign out_position_b = kstage3_position_b;
 
 endmodule

@@ -18,19 +18,19 @@ module scd_chase_engine #(
   input  logic [511:0] diag_llr,
   input  logic [7:0]   diag_toggled,
 
-  output logic         wb_valid,
-  output logic [2:0]   wb_block,
-  output logic [2:0]   wb_bank,
-  output logic [3:0]   wb_row,
-  output logic [511:0] wb_row_llr,
-  output logic [127:0] wb_diag_sign,
-  output logic [7:0]   wb_diag_write,
+  output logic         stage10_valid,
+  output logic [2:0]   stage10_block,
+  output logic [2:0]   stage10_bank,
+  output logic [3:0]   stage10_row,
+  output logic [511:0] stage10_row_llr,
+  output logic [127:0] stage10_diag_sign,
+  output logic [7:0]   stage10_diag_write,
 
-  output logic         ho_decode,
-  output logic         ho_success,
-  output logic [16:0]  ho_syndrome,
-  output logic [2:0]   ho_flip_count,
-  output logic [135:0] ho_cross_delta
+  output logic         stage10_decode,
+  output logic         stage10_success,
+  output logic [16:0]  stage10_syndrome,
+  output logic [2:0]   stage10_flip_count,
+  output logic [135:0] stage10_cross_delta
 );
 
   // --------------------------------------------------------------------------
@@ -44,11 +44,15 @@ module scd_chase_engine #(
   // Tree levels whose lists are registered at the end of stages 1 and 2.
   // Stage 2 also registers the order bits of the next level.
   localparam int STAGE1_LEVEL     = 3;
-  localparam int STAGE2_LEVEL     = 5;
+  localparam int STAGE2_LEVEL     = 6;
 
   // Kernels served by one copy of the stage 7 magnitudes, two lookups each
   localparam int GROUP_SIZE       = 4;
   localparam int MAGNITUDE_COPIES = (NUM_PATTERNS + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  // A lookup ends stage 8 as an OR of each quarter of the entries, and
+  // stage 9 ORs the quarters.
+  localparam int LOOKUP_PARTS     = 4;
 
   // --------------------------------------------------------------------------
   // Field tables
@@ -82,10 +86,10 @@ module scd_chase_engine #(
 
   localparam logic [255:0][16:0] COLUMN_TABLE = build_column_table();
 
-  // Table reads are a decode and an OR of the entries, so that synthesis
-  // builds no ROM that it could retime across a stage register. Each
-  // entry bit of an upper half is an OR of lower predecode lines, selected
-  // by the upper predecode line.
+  // Table reads are an OR of the entries under a one-hot select, so that
+  // synthesis builds no ROM that it could retime across a stage register.
+  // The select comes from two 16-way predecodes of the position, upper half
+  // in bits 31:16.
   function automatic logic [31:0] predecode(input logic [7:0] position);
     logic [31:0] select;
     for (int value = 0; value < 16; value++) begin
@@ -95,26 +99,18 @@ module scd_chase_engine #(
     return select;
   endfunction
 
-  function automatic logic [15:0] read_column(input logic [31:0] select);
-    logic [15:0] upper;
-    logic [15:0] lower;
+  function automatic logic [15:0] read_column(input logic [255:0] select);
     logic [15:0] result;
-    upper = select[31:16];
-    lower = select[15:0];
     result = '0;
-    for (int half = 0; half < 16; half++) begin
-      logic [15:0] entry;
-      entry = '0;
-      for (int low = 0; low < 16; low++) begin
-        entry = entry | ({16{lower[low]}} & COLUMN_TABLE[16 * half + low][15:0]);
-      end
-      result = result | ({16{upper[half]}} & entry);
+    for (int position = 0; position < 256; position++) begin
+      result = result | ({16{select[position]}} & COLUMN_TABLE[position][15:0]);
     end
     return result;
   endfunction
 
   // Column of the crossing codeword for a diagonal position, zero for a
-  // row position
+  // row position. The kernel flips are read from their predecode lines,
+  // in which each entry bit of an upper half is an OR of lower lines.
   function automatic logic [16:0] read_cross(input logic [23:0] select);
     logic [7:0]  upper;
     logic [15:0] lower;
@@ -129,6 +125,15 @@ module scd_chase_engine #(
         entry = entry | ({17{lower[low]}} & COLUMN_TABLE[128 + 16 * half + low]);
       end
       result = result | ({17{upper[half]}} & entry);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [16:0] read_cross_decoded(input logic [127:0] select);
+    logic [16:0] result;
+    result = '0;
+    for (int position = 0; position < 128; position++) begin
+      result = result | ({17{select[position]}} & COLUMN_TABLE[128 + position]);
     end
     return result;
   endfunction
@@ -167,14 +172,16 @@ module scd_chase_engine #(
     return select;
   endfunction
 
-  // An AND-OR select, which takes about half the cells of a 256:1 mux tree
-  function automatic logic [2:0] lookup_magnitude(input logic [255:0][2:0] magnitude, input logic [7:0] position);
-    logic [255:0] select;
-    logic [2:0]   value;
-    select = position_select(position, 1'b1);
+  // An AND-OR select from the predecoded position, which takes about half
+  // the cells of a 256:1 mux tree
+  function automatic logic [LOOKUP_PARTS-1:0][2:0] lookup_magnitude(input logic [255:0][2:0] magnitude,
+                                                                   input logic [31:0]         select);
+    logic [LOOKUP_PARTS-1:0][2:0] value;
     value = '0;
     for (int entry = 0; entry < 256; entry++) begin
-      value = value | ({3{select[entry]}} & magnitude[entry]);
+      logic hit;
+      hit = select[16 + entry / 16] & select[entry % 16];
+      value[entry * LOOKUP_PARTS / 256] = value[entry * LOOKUP_PARTS / 256] | ({3{hit}} & magnitude[entry]);
     end
     return value;
   endfunction
@@ -216,11 +223,14 @@ module scd_chase_engine #(
   localparam int STAGE2_LENGTH = list_length(STAGE2_LEVEL);
   localparam int ORDER_NODES   = STAGE2_NODES / 2;
 
-  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0]              stage1_lrp_magnitude;
-  logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][STAGE1_LEVEL-1:0] stage1_lrp_position;
-  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0]              stage2_lrp_magnitude;
-  logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LEVEL-1:0] stage2_lrp_position;
-  logic [ORDER_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LENGTH-1:0] stage2_lrp_order;
+  // The tree reads these registers through generate-block aliases, whose
+  // names synthesis would otherwise give the flip-flops. The keep attribute
+  // holds the stage names for the stage report.
+  (* keep *) logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][2:0]              stage1_lrp_magnitude;
+  (* keep *) logic [STAGE1_NODES-1:0][STAGE1_LENGTH-1:0][STAGE1_LEVEL-1:0] stage1_lrp_position;
+  (* keep *) logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][2:0]              stage2_lrp_magnitude;
+  (* keep *) logic [STAGE2_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LEVEL-1:0] stage2_lrp_position;
+  (* keep *) logic [ORDER_NODES-1:0][STAGE2_LENGTH-1:0][STAGE2_LENGTH-1:0] stage2_lrp_order;
 
   for (genvar level = 1; level <= 8; level++) begin : gen_level
     localparam int NODES  = 256 >> level;
@@ -398,6 +408,7 @@ module scd_chase_engine #(
   logic [16:0]                   stage3_syndrome;
   logic [LRP_COUNT-1:0][2:0]     stage3_lrp_magnitude;
   logic [LRP_COUNT-1:0][7:0]     stage3_lrp_position;
+  logic [LRP_COUNT-1:0][31:0]    stage3_lrp_position_select;
 
   scd_clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -425,22 +436,32 @@ module scd_chase_engine #(
     stage3_syndrome <= stage2_syndrome;
     stage3_lrp_magnitude <= gen_level[8].magnitude[0];
     stage3_lrp_position <= gen_level[8].position[0];
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      stage3_lrp_position_select[lrp] <= predecode(gen_level[8].position[0][lrp]);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Stage 4: pattern syndromes and weights
   // --------------------------------------------------------------------------
 
-  logic [LRP_COUNT-1:0][31:0]                lrp_select;
+  // The least-reliable positions and the pattern syndromes are registered
+  // as predecode lines, and every line drives one row or column of a table
+  // decode, to keep the registers within 16 loads.
+
+  logic [LRP_COUNT-1:0][255:0]               lrp_select;
   logic [LRP_COUNT-1:0][16:0]                lrp_column;
   logic [NUM_PATTERNS-1:0][16:0]             pattern_syndrome;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] pattern_weight;
 
-  always_comb begin
-    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-      lrp_select[lrp] = predecode(stage3_lrp_position[lrp]);
-      lrp_column[lrp] = {1'b1, read_column(lrp_select[lrp])};
-    end
+  for (genvar lrp = 0; lrp < LRP_COUNT; lrp++) begin : gen_column
+    scd_select_decode u_decode (
+      .upper  (stage3_lrp_position_select[lrp][31:16]),
+      .lower  (stage3_lrp_position_select[lrp][15:0]),
+      .select (lrp_select[lrp])
+    );
+
+    assign lrp_column[lrp] = {1'b1, read_column(lrp_select[lrp])};
   end
 
   always_comb begin
@@ -467,7 +488,9 @@ module scd_chase_engine #(
   logic [255:0][2:0]                         stage4_magnitude;
   logic [16:0]                               stage4_syndrome;
   logic [LRP_COUNT-1:0][7:0]                 stage4_lrp_position;
-  logic [NUM_PATTERNS-1:0][16:0]             stage4_pattern_syndrome;
+  logic [NUM_PATTERNS-1:0][31:0]             stage4_pattern_s1_select;
+  logic [NUM_PATTERNS-1:0][31:0]             stage4_pattern_s3_select;
+  logic [NUM_PATTERNS-1:0]                   stage4_pattern_parity;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage4_weight;
 
   scd_clock_gate u_gate_stage4 (
@@ -495,7 +518,11 @@ module scd_chase_engine #(
     stage4_magnitude <= stage3_magnitude;
     stage4_syndrome <= stage3_syndrome;
     stage4_lrp_position <= stage3_lrp_position;
-    stage4_pattern_syndrome <= pattern_syndrome;
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      stage4_pattern_s1_select[pattern] <= predecode(pattern_syndrome[pattern][7:0]);
+      stage4_pattern_s3_select[pattern] <= predecode(pattern_syndrome[pattern][15:8]);
+      stage4_pattern_parity[pattern] <= pattern_syndrome[pattern][16];
+    end
     stage4_weight <= pattern_weight;
   end
 
@@ -503,27 +530,33 @@ module scd_chase_engine #(
   // Stages 5 to 7: kernels
   // --------------------------------------------------------------------------
 
-  logic [NUM_PATTERNS-1:0]      kernel_valid;
-  logic [NUM_PATTERNS-1:0]      kernel_success;
-  logic [NUM_PATTERNS-1:0][1:0] kernel_count;
-  logic [NUM_PATTERNS-1:0][7:0] kernel_position_a;
-  logic [NUM_PATTERNS-1:0][7:0] kernel_position_b;
+  logic [NUM_PATTERNS-1:0]       kernel_valid;
+  logic [NUM_PATTERNS-1:0]       kernel_success;
+  logic [NUM_PATTERNS-1:0][1:0]  kernel_count;
+  logic [NUM_PATTERNS-1:0][7:0]  kernel_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]  kernel_position_b;
+  logic [NUM_PATTERNS-1:0][31:0] kernel_select_a;
+  logic [NUM_PATTERNS-1:0][31:0] kernel_select_b;
 
   // The kernel registers kstage1 to kstage3 are the stage 5 to 7
   // registers. A block that is not decoded leaves them unloaded, and its
   // kernel_valid stays low.
   for (genvar pattern = 0; pattern < NUM_PATTERNS; pattern++) begin : gen_pattern
     scd_bd_kernel u_kernel (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .in_valid       (stage4_valid & stage4_decode),
-      .in_syndrome    (stage4_pattern_syndrome[pattern]),
-      .out_valid      (kernel_valid[pattern]),
-      .out_success    (kernel_success[pattern]),
-      .out_count      (kernel_count[pattern]),
-      .out_position_a (kernel_position_a[pattern]),
-      .out_position_b (kernel_position_b[pattern])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .in_valid           (stage4_valid & stage4_decode),
+      .in_s1_select       (stage4_pattern_s1_select[pattern]),
+      .in_s3_select       (stage4_pattern_s3_select[pattern]),
+      .in_parity          (stage4_pattern_parity[pattern]),
+      .kstage3_valid      (kernel_valid[pattern]),
+      .kstage3_success    (kernel_success[pattern]),
+      .kstage3_count      (kernel_count[pattern]),
+      .kstage3_position_a (kernel_position_a[pattern]),
+      .kstage3_position_b (kernel_position_b[pattern]),
+      .kstage3_select_a   (kernel_select_a[pattern]),
+      .kstage3_select_b   (kernel_select_b[pattern])
     );
   end
 
@@ -620,7 +653,7 @@ module scd_chase_engine #(
   logic [16:0]                               stage7_syndrome;
   logic [LRP_COUNT-1:0][7:0]                 stage7_lrp_position;
   logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage7_weight;
-  logic [MAGNITUDE_COPIES-1:0][255:0][2:0]   magnitude_copy;
+  logic [MAGNITUDE_COPIES-1:0][255:0][2:0]   stage7_magnitude_copy;
 
   scd_clock_gate u_gate_stage7 (
     .clk         (clk),
@@ -653,8 +686,7 @@ module scd_chase_engine #(
   // within 16 loads. Every copy has its own clock gate, which also keeps
   // synthesis from merging the copies (a keep attribute does not).
   for (genvar copy = 0; copy < MAGNITUDE_COPIES; copy++) begin : gen_copy
-    logic              copy_clock;
-    logic [255:0][2:0] stage7_magnitude;
+    logic copy_clock;
 
     scd_clock_gate u_gate_copy (
       .clk         (clk),
@@ -664,26 +696,19 @@ module scd_chase_engine #(
     );
 
     always_ff @(posedge copy_clock) begin
-      stage7_magnitude <= stage6_magnitude;
+      stage7_magnitude_copy[copy] <= stage6_magnitude;
     end
-
-    assign magnitude_copy[copy] = stage7_magnitude;
   end
 
   // --------------------------------------------------------------------------
   // Stage 8: magnitudes at the kernel flips
   // --------------------------------------------------------------------------
 
-  logic [NUM_PATTERNS-1:0]                pattern_success;
-  logic [NUM_PATTERNS-1:0]                has_flip_a;
-  logic [NUM_PATTERNS-1:0]                has_flip_b;
-  logic [NUM_PATTERNS-1:0][2:0]           flip_magnitude_a;
-  logic [NUM_PATTERNS-1:0][2:0]           flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                cancel_a;
-  logic [NUM_PATTERNS-1:0]                cancel_b;
-  logic [NUM_PATTERNS-1:0]                keep_a;
-  logic [NUM_PATTERNS-1:0]                keep_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0] lrp_include;
+  logic [NUM_PATTERNS-1:0]                        pattern_success;
+  logic [NUM_PATTERNS-1:0]                        has_flip_a;
+  logic [NUM_PATTERNS-1:0]                        has_flip_b;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] flip_magnitude_b;
 
   // Each pattern gets its own block, because the synthesis front end unrolls
   // at most 4000 loop iterations in one block.
@@ -692,52 +717,31 @@ module scd_chase_engine #(
       pattern_success[pattern] = kernel_valid[pattern] & kernel_success[pattern];
       has_flip_a[pattern] = (kernel_count[pattern] != 2'd0);
       has_flip_b[pattern] = (kernel_count[pattern] == 2'd2);
-      flip_magnitude_a[pattern] = lookup_magnitude(magnitude_copy[pattern / GROUP_SIZE], kernel_position_a[pattern]);
-      flip_magnitude_b[pattern] = lookup_magnitude(magnitude_copy[pattern / GROUP_SIZE], kernel_position_b[pattern]);
+      flip_magnitude_a[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_select_a[pattern]);
+      flip_magnitude_b[pattern] = lookup_magnitude(stage7_magnitude_copy[pattern / GROUP_SIZE], kernel_select_b[pattern]);
     end
   end
 
-  // A kernel flip on a position of the pattern cancels both.
-  always_comb begin
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      cancel_a[pattern] = 1'b0;
-      cancel_b[pattern] = 1'b0;
-      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-        logic match_a;
-        logic match_b;
-        match_a = pattern[lrp] && has_flip_a[pattern] && (kernel_position_a[pattern] == stage7_lrp_position[lrp]);
-        match_b = pattern[lrp] && has_flip_b[pattern] && (kernel_position_b[pattern] == stage7_lrp_position[lrp]);
-        cancel_a[pattern] = cancel_a[pattern] | match_a;
-        cancel_b[pattern] = cancel_b[pattern] | match_b;
-        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
-      end
-      keep_a[pattern] = has_flip_a[pattern] & ~cancel_a[pattern];
-      keep_b[pattern] = has_flip_b[pattern] & ~cancel_b[pattern];
-    end
-  end
-
-  logic                                      stage8_clock;
-  logic                                      stage8_valid;
-  logic                                      stage8_decode;
-  logic [2:0]                                stage8_block;
-  logic [2:0]                                stage8_bank;
-  logic [3:0]                                stage8_row;
-  logic [7:0]                                stage8_toggled;
-  logic [255:0]                              stage8_sign;
-  logic [127:0][2:0]                         stage8_row_magnitude;
-  logic [16:0]                               stage8_syndrome;
-  logic [LRP_COUNT-1:0][7:0]                 stage8_lrp_position;
-  logic [NUM_PATTERNS-1:0]                   stage8_success;
-  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0] stage8_weight;
-  logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_a;
-  logic [NUM_PATTERNS-1:0][2:0]              stage8_flip_magnitude_b;
-  logic [NUM_PATTERNS-1:0]                   stage8_cancel_a;
-  logic [NUM_PATTERNS-1:0]                   stage8_cancel_b;
-  logic [NUM_PATTERNS-1:0]                   stage8_keep_a;
-  logic [NUM_PATTERNS-1:0]                   stage8_keep_b;
-  logic [NUM_PATTERNS-1:0][7:0]              stage8_position_a;
-  logic [NUM_PATTERNS-1:0][7:0]              stage8_position_b;
-  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    stage8_lrp_include;
+  logic                                           stage8_clock;
+  logic                                           stage8_valid;
+  logic                                           stage8_decode;
+  logic [2:0]                                     stage8_block;
+  logic [2:0]                                     stage8_bank;
+  logic [3:0]                                     stage8_row;
+  logic [7:0]                                     stage8_toggled;
+  logic [255:0]                                   stage8_sign;
+  logic [127:0][2:0]                              stage8_row_magnitude;
+  logic [16:0]                                    stage8_syndrome;
+  logic [LRP_COUNT-1:0][7:0]                      stage8_lrp_position;
+  logic [LRP_COUNT-1:0][23:0]                     stage8_lrp_position_select;
+  logic [NUM_PATTERNS-1:0]                        stage8_success;
+  logic [NUM_PATTERNS-1:0][WEIGHT_WIDTH-1:0]      stage8_weight;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] stage8_flip_magnitude_a;
+  logic [NUM_PATTERNS-1:0][LOOKUP_PARTS-1:0][2:0] stage8_flip_magnitude_b;
+  logic [NUM_PATTERNS-1:0]                        stage8_has_flip_a;
+  logic [NUM_PATTERNS-1:0]                        stage8_has_flip_b;
+  logic [NUM_PATTERNS-1:0][7:0]                   stage8_position_a;
+  logic [NUM_PATTERNS-1:0][7:0]                   stage8_position_b;
 
   scd_clock_gate u_gate_stage8 (
     .clk         (clk),
@@ -761,28 +765,65 @@ module scd_chase_engine #(
     stage8_row <= stage7_row;
     stage8_toggled <= stage7_toggled;
     stage8_sign <= stage7_sign;
-    stage8_row_magnitude <= magnitude_copy[0][255:128];
+    stage8_row_magnitude <= stage7_magnitude_copy[0][255:128];
     stage8_syndrome <= stage7_syndrome;
     stage8_lrp_position <= stage7_lrp_position;
+    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+      stage8_lrp_position_select[lrp] <= 24'(predecode(stage7_lrp_position[lrp]));
+    end
     stage8_success <= pattern_success;
     stage8_weight <= stage7_weight;
     stage8_flip_magnitude_a <= flip_magnitude_a;
     stage8_flip_magnitude_b <= flip_magnitude_b;
-    stage8_cancel_a <= cancel_a;
-    stage8_cancel_b <= cancel_b;
-    stage8_keep_a <= keep_a;
-    stage8_keep_b <= keep_b;
+    stage8_has_flip_a <= has_flip_a;
+    stage8_has_flip_b <= has_flip_b;
     stage8_position_a <= kernel_position_a;
     stage8_position_b <= kernel_position_b;
-    stage8_lrp_include <= lrp_include;
   end
 
   // --------------------------------------------------------------------------
   // Stage 9: metrics and winner
   // --------------------------------------------------------------------------
 
+  logic [NUM_PATTERNS-1:0][2:0]              magnitude_a;
+  logic [NUM_PATTERNS-1:0][2:0]              magnitude_b;
+  logic [NUM_PATTERNS-1:0]                   cancel_a;
+  logic [NUM_PATTERNS-1:0]                   cancel_b;
+  logic [NUM_PATTERNS-1:0]                   keep_a;
+  logic [NUM_PATTERNS-1:0]                   keep_b;
+  logic [NUM_PATTERNS-1:0][LRP_COUNT-1:0]    lrp_include;
   logic [NUM_PATTERNS-1:0][METRIC_WIDTH-1:0] metric;
   logic [NUM_PATTERNS-1:0]                   winner;
+
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      magnitude_a[pattern] = '0;
+      magnitude_b[pattern] = '0;
+      for (int part = 0; part < LOOKUP_PARTS; part++) begin
+        magnitude_a[pattern] = magnitude_a[pattern] | stage8_flip_magnitude_a[pattern][part];
+        magnitude_b[pattern] = magnitude_b[pattern] | stage8_flip_magnitude_b[pattern][part];
+      end
+    end
+  end
+
+  // A kernel flip on a position of the pattern cancels both.
+  always_comb begin
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      cancel_a[pattern] = 1'b0;
+      cancel_b[pattern] = 1'b0;
+      for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
+        logic match_a;
+        logic match_b;
+        match_a = pattern[lrp] && stage8_has_flip_a[pattern] && (stage8_position_a[pattern] == stage8_lrp_position[lrp]);
+        match_b = pattern[lrp] && stage8_has_flip_b[pattern] && (stage8_position_b[pattern] == stage8_lrp_position[lrp]);
+        cancel_a[pattern] = cancel_a[pattern] | match_a;
+        cancel_b[pattern] = cancel_b[pattern] | match_b;
+        lrp_include[pattern][lrp] = pattern[lrp] && !match_a && !match_b;
+      end
+      keep_a[pattern] = stage8_has_flip_a[pattern] & ~cancel_a[pattern];
+      keep_b[pattern] = stage8_has_flip_b[pattern] & ~cancel_b[pattern];
+    end
+  end
 
   // The metric adds the kernel flips off the pattern and takes back the
   // pattern positions that a kernel flip cancels.
@@ -792,17 +833,17 @@ module scd_chase_engine #(
       logic [METRIC_WIDTH-1:0] term_b;
       term_a = '0;
       term_b = '0;
-      if (stage8_keep_a[pattern]) begin
-        term_a = METRIC_WIDTH'(stage8_flip_magnitude_a[pattern]);
+      if (keep_a[pattern]) begin
+        term_a = METRIC_WIDTH'(magnitude_a[pattern]);
       end
-      if (stage8_cancel_a[pattern]) begin
-        term_a = -METRIC_WIDTH'(stage8_flip_magnitude_a[pattern]);
+      if (cancel_a[pattern]) begin
+        term_a = -METRIC_WIDTH'(magnitude_a[pattern]);
       end
-      if (stage8_keep_b[pattern]) begin
-        term_b = METRIC_WIDTH'(stage8_flip_magnitude_b[pattern]);
+      if (keep_b[pattern]) begin
+        term_b = METRIC_WIDTH'(magnitude_b[pattern]);
       end
-      if (stage8_cancel_b[pattern]) begin
-        term_b = -METRIC_WIDTH'(stage8_flip_magnitude_b[pattern]);
+      if (cancel_b[pattern]) begin
+        term_b = -METRIC_WIDTH'(magnitude_b[pattern]);
       end
       metric[pattern] = METRIC_WIDTH'(stage8_weight[pattern]) + term_a + term_b;
     end
@@ -823,10 +864,11 @@ module scd_chase_engine #(
     end
   end
 
-  // Crossing columns of the candidate flips
+  // Crossing columns of the candidate flips. The least-reliable positions
+  // come predecoded, upper lines 0 to 7 for the diagonal part.
   logic [NUM_PATTERNS-1:0][23:0] cross_select_a;
   logic [NUM_PATTERNS-1:0][23:0] cross_select_b;
-  logic [LRP_COUNT-1:0][23:0]    lrp_cross_select;
+  logic [LRP_COUNT-1:0][127:0]   lrp_cross_select;
   logic [NUM_PATTERNS-1:0][16:0] cross_a;
   logic [NUM_PATTERNS-1:0][16:0] cross_b;
   logic [LRP_COUNT-1:0][16:0]    lrp_cross;
@@ -838,10 +880,18 @@ module scd_chase_engine #(
       cross_a[pattern] = read_cross(cross_select_a[pattern]);
       cross_b[pattern] = read_cross(cross_select_b[pattern]);
     end
-    for (int lrp = 0; lrp < LRP_COUNT; lrp++) begin
-      lrp_cross_select[lrp] = 24'(predecode(stage8_lrp_position[lrp]));
-      lrp_cross[lrp] = read_cross(lrp_cross_select[lrp]);
-    end
+  end
+
+  for (genvar lrp = 0; lrp < LRP_COUNT; lrp++) begin : gen_cross
+    scd_select_decode #(
+      .ROWS (8)
+    ) u_decode (
+      .upper  (stage8_lrp_position_select[lrp][23:16]),
+      .lower  (stage8_lrp_position_select[lrp][15:0]),
+      .select (lrp_cross_select[lrp])
+    );
+
+    assign lrp_cross[lrp] = read_cross_decoded(lrp_cross_select[lrp]);
   end
 
   logic                                   stage9_clock;
@@ -852,7 +902,8 @@ module scd_chase_engine #(
   logic [3:0]                             stage9_row;
   logic [7:0]                             stage9_toggled;
   logic [255:0]                           stage9_sign;
-  logic [127:0][2:0]                      stage9_row_magnitude;
+  // Kept, so that the flip-flops take this name and not the write-back's
+  (* keep *) logic [127:0][2:0]           stage9_row_magnitude;
   logic [16:0]                            stage9_syndrome;
   logic [LRP_COUNT-1:0][7:0]              stage9_lrp_position;
   logic [NUM_PATTERNS-1:0]                stage9_winner;
@@ -891,11 +942,11 @@ module scd_chase_engine #(
     stage9_syndrome <= stage8_syndrome;
     stage9_lrp_position <= stage8_lrp_position;
     stage9_winner <= winner;
-    stage9_keep_a <= stage8_keep_a;
-    stage9_keep_b <= stage8_keep_b;
+    stage9_keep_a <= keep_a;
+    stage9_keep_b <= keep_b;
     stage9_position_a <= stage8_position_a;
     stage9_position_b <= stage8_position_b;
-    stage9_lrp_include <= stage8_lrp_include;
+    stage9_lrp_include <= lrp_include;
     stage9_cross_a <= cross_a;
     stage9_cross_b <= cross_b;
     stage9_lrp_cross <= lrp_cross;
@@ -983,19 +1034,8 @@ module scd_chase_engine #(
     end
   end
 
-  logic              stage10_clock;
-  logic              stage10_valid;
-  logic              stage10_decode;
-  logic [2:0]        stage10_block;
-  logic [2:0]        stage10_bank;
-  logic [3:0]        stage10_row;
-  logic [511:0]      stage10_row_llr;
-  logic [127:0]      stage10_diag_sign;
-  logic [7:0]        stage10_diag_write;
-  logic              stage10_success;
-  logic [16:0]       stage10_syndrome;
-  logic [2:0]        stage10_flip_count;
-  logic [7:0][16:0]  stage10_cross_delta;
+  // The outputs are the stage 10 registers.
+  logic stage10_clock;
 
   scd_clock_gate u_gate_stage10 (
     .clk         (clk),
@@ -1025,18 +1065,5 @@ module scd_chase_engine #(
     stage10_flip_count <= flip_count;
     stage10_cross_delta <= cross_delta;
   end
-
-  assign wb_valid = stage10_valid;
-  assign wb_block = stage10_block;
-  assign wb_bank = stage10_bank;
-  assign wb_row = stage10_row;
-  assign wb_row_llr = stage10_row_llr;
-  assign wb_diag_sign = stage10_diag_sign;
-  assign wb_diag_write = stage10_diag_write;
-  assign ho_decode = stage10_decode;
-  assign ho_success = stage10_success;
-  assign ho_syndrome = stage10_syndrome;
-  assign ho_flip_count = stage10_flip_count;
-  assign ho_cross_delta = stage10_cross_delta;
 
 endmodule
