@@ -34,6 +34,7 @@ print(" ".join(os.path.join(sys.argv[1], os.path.basename(f)) for f in design["f
 start=$(date +%s)
 yosys -q -l "$work_dir/run/elaborate.log" -p "
     read_liberty -lib $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+    read_liberty -lib $kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
     read_verilog -lib $rtl_dir/fakeregfile_128x64.v
     read_slang --threads 1 --top scd_top $files
     opt_clean
@@ -45,7 +46,8 @@ echo "reset-x: elaborated in $(( $(date +%s) - start )) s"
 # Compile
 # ------------------------------------------------------------------------------
 
-# The kit's cell files carry the clock gate and the latch primitive it uses.
+# The kit's cell files carry the clock gate and the latch primitive it uses,
+# and the AND gates of the table selects.
 start=$(date +%s)
 iverilog -g2012 -s reset_x_tb -o "$work_dir/run/reset_x.vvp" \
     tb/reset_x_tb.sv \
@@ -53,6 +55,7 @@ iverilog -g2012 -s reset_x_tb -o "$work_dir/run/reset_x.vvp" \
     "$rtl_dir/fakeregfile_128x64.v" \
     "$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$kit/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+    "$kit/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     > "$work_dir/run/compile.log" 2>&1 \
     || { echo "reset-x: iverilog failed, see $work_dir/run/compile.log"; exit 2; }
 echo "reset-x: compiled in $(( $(date +%s) - start )) s"
