@@ -27,6 +27,9 @@ chase-base        e649db3     global place      -111.3    -7,001   -8.4       - 
 chase-a           01a4d6f     global place      -182.0    -22,827  -6.2       -         -      14,591 um2  ``chase_stages_n4.rst``
 chase-b           5cee811     global place      -142.9    -3,296   -6.9       -         -      14,608 um2  ``chase_stages_n4.rst``
 chase-c           ed14e76     global place      -125.7    -7,505   -6.4       -         -      14,672 um2  ``chase_stages_n4.rst``
+full-pass-1       6d9c988     clock tree        -3.8      -3.8     -5.3       -         -      16,326 um2  ``first_full_pass.rst``
+                  (note 5)    (global route
+                              stopped)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -45,6 +48,10 @@ Notes:
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
 
+5. ``make signoff`` on a clean clone of e649db3 (RTL of e511de3), with the
+   clock tree step run again with the flow of 6d9c988. Figures read by
+   ``make place-figures`` on ``4_cts.odb``; global routing stopped in pin
+   access (DRT-0073), so there is no overflow or DRC figure.
+
 Cell area is the standard-cell area without the register files (2,201.5
-um2 for the eight). No run has reached the clock tree, global routing or
-DRC yet.
+um2 for the eight). No run has reached detailed routing or DRC yet.

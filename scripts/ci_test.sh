@@ -65,11 +65,11 @@ function_pid=$!
 # Own simulation and schedule checks, beside the flow
 # ------------------------------------------------------------------------------
 
-# Four-state reset scenarios and the hard window's margins, each with the
-# faulty input that it must reject.
+# Register file pin access by orientation, four-state reset scenarios and
+# the hard window's margins, each with the faulty input that it must reject.
 own_checks() {
     local status=0
-    for target in reset-sim reset-sim-fault hard-window hard-window-fault; do
+    for target in macro-access reset-sim reset-sim-fault hard-window hard-window-fault; do
         if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
             echo "PASS  $target"
         else
