@@ -462,12 +462,14 @@ model, section 8).
 8.1 Outline
 -----------
 
-The die is exactly 1.6 times as tall as it is wide. Its width follows from
-the scan-inserted synthesis at 54% starting utilization: 15,609 um2 of
-cells and macros, plus 0.0729 um2 for each of the 18,483 flip-flops that
-become scan flip-flops, need a core of about 31,400 um2. With a core margin
-of 2.16 um (eight rows) on every side this gives the outline in the
-following table.
+The die is exactly 1.6 times as tall as it is wide. At 54% starting
+utilization the scan-inserted synthesis (15,453.0 um2 of cells and macros,
+plus 0.0729 um2 for each of the 19,115 flip-flops that become scan
+flip-flops) needs a core of 31,197 um2, or a die 143.15 um wide with a core
+margin of 2.16 um (eight rows) on every side. The rows of four register
+files need a core of at least 4 x 33.600 + 3 x 1.620 um, and on the
+macros' 0.432 um placement pitch that sets the width, so the starting
+utilization is 53.6%. The outline is given in the following table.
 
 ==================  ====================
 Figure              Value

@@ -62,10 +62,10 @@ export SYNTH_MEMORY_MAX_BITS   = 8192
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Die width from the scan-inserted synthesis at 54% utilisation (15,609 um2
-# of cells and macros at four patterns, plus 0.0729 um2 for each of the
-# 18,483 scan flops). The height is exactly 1.6 times the width, and the core
-# margin is eight rows.
+# At 54% starting utilisation the scan-inserted synthesis asks for a die
+# 143.15 um wide; the rows of four register files with two halos in every
+# gap, on the macros' 0.432 um pitch, set 143.640. The height is exactly 1.6
+# times the width, and the core margin is eight rows.
 export DIE_WIDTH              ?= 143.640
 export DIE_HEIGHT              = $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) * 1.6 }')
 export CORE_MARGIN_UM          = 2.160
