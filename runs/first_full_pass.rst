@@ -190,3 +190,14 @@ block in both modes, and the own checks on a final database were not run.
 The scan flush ran on this pass's placed database, before the chains were
 stitched again, and passed on all 16 chains (18,485 flops). This pass used the RTL before
 ed14e76, so its Chase stage figures do not describe the frozen RTL.
+
+7. Next
+-------
+
+The next pass starts from the frozen RTL with a floorplan whose register
+files stand unturned (R0 or MY), so that their pin edge runs north to
+south and faces the Chase engine from the side, with the power grid's
+macro connection moved from M4-to-M6 stacks to M4-to-M5 vias. The
+floorplan rules then require an orientation that ``make macro-access``
+reaches, and ``pin_access`` runs on the floorplan database before global
+placement. The clock levelling and chain order stay as in 6d9c988.
