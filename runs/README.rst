@@ -28,6 +28,7 @@ chase-a           01a4d6f     global place      -182.0    -22,827  -6.2       - 
 chase-b           5cee811     global place      -142.9    -3,296   -6.9       -         -      14,608 um2  ``chase_stages_n4.rst``
 chase-c           ed14e76     global place      -125.7    -7,505   -6.4       -         -      14,672 um2  ``chase_stages_n4.rst``
 ci-966d208        966d208     global place      -         -        -          -         -      -           (note 3)
+ci-123833e        123833e     global place      -         -        -          -         -      -           (note 3)
 full-pass-1       6d9c988     clock tree        -3.8      -3.8     -5.3       -         -      16,326 um2  ``first_full_pass.rst``
                   (note 5)    (global route
                               stopped)
@@ -47,7 +48,8 @@ Notes:
    29 min 56 s on b78f766 and 30 min 56 s on 3d4813c. On 966d208 the
    same with coverage, the scan flush, the reset scenarios, the hard-window
    check and the bound check, each with its fault, passed (``ci: 10
-   passed, 0 failed``) in 36 min 53 s.
+   passed, 0 failed``) in 36 min 53 s, and on 123833e, with the register
+   file's pin access by orientation added, in 35 min 59 s.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
