@@ -484,15 +484,36 @@ Core area           31,417 um2
 
 Data flows from west to east. The LLR input registers stand at the west
 edge and the output registers at the east edge, and the Chase engine fills
-the middle. The register files of tile columns 0 to 3 form a row along the
-north edge of the core, turned R90, and those of columns 4 to 7 a row along
-the south edge, turned R270, so that every pin edge faces the engine. The
-four macros of a row fill all but 4.9 um of the core's width and stand
-1.63 um apart. A channel of 6.48 um along every pin edge is kept free of
-logic during global placement for the escape and hold buffers of the 146
-pins of each macro. The hard engine and the toggle table sit east of
+the middle. The register files of tile columns 0 to 3 stand along the north
+edge of the core and those of columns 4 to 7 along the south edge, one in
+the middle of each quarter of the width, so that the eight read buses reach
+the engine over four separate paths in each band. The macros are not
+turned, because the router reaches no access point on the first read-data
+pin of a macro turned by 90 degrees, and a turn would also cross the
+memory's gates with those of the rows. The pins lie on the macro's west
+edge, so the two western macros of each band are mirrored (MY) and every
+pin edge faces the middle of the core. A channel of 6.48 um along every pin
+edge is kept free of logic during global placement for the escape and hold
+buffers of the 146 input pins of each macro. The LLR and output pins keep
+36 um clear of the north and south ends of the core, so that they face the
+logic between the bands. The hard engine and the toggle table sit east of
 centre, between the Chase engine and the output reader, and the APB
 registers and synchronizers use the south band.
+
+The macro corners are given in the following table, for a core from 2.160
+to 141.480 um across and from 2.160 to 227.664 um upright.
+
+=======  ========  ==========  ===========  ========
+Columns  x (um)    North y     South y      Orient
+=======  ========  ==========  ===========  ========
+0, 4     15.714    194.064     2.160        MY
+1, 5     50.274    194.064     2.160        MY
+2, 6     85.104    194.064     2.160        R0
+3, 7     120.096   194.064     2.160        R0
+=======  ========  ==========  ===========  ========
+
+Corners lie on the 0.054 um site grid with every pin on an M4 track, and
+rows stop 1.08 um short of every macro.
 
 8.3 Pins
 --------
@@ -514,9 +535,8 @@ The core clock enters at the middle of the south edge.
 
 The grid runs from M1 and M2 rails on every row through M5 and M6 straps
 to M7 straps, which are the block's supply pins. M8 and M9 are left to the
-chip's grid. The turned register files' M4 rails run north to south,
-parallel to M5, so the M6 straps meet them through stacked vias. The straps
-are given in the following table.
+chip's grid. The register files' M4 rails run east to west, so the M5
+straps cross them and meet them through V4 cuts. The straps are given in the following table.
 
 ======  ========  ==========  =========
 Layer   Width     Pitch       Direction

@@ -63,8 +63,7 @@ export SYNTH_MEMORY_MAX_BITS   = 8192
 # ------------------------------------------------------------------------------
 
 # At 54% starting utilisation the scan-inserted synthesis asks for a die
-# 143.15 um wide; the rows of four register files with two halos in every
-# gap, on the macros' 0.432 um pitch, set 143.640. The height is exactly 1.6
+# 143.15 um wide. The outline fixed at RTL freeze is 143.640 um wide. The height is exactly 1.6
 # times the width, and the core margin is eight rows.
 export DIE_WIDTH              ?= 143.640
 export DIE_HEIGHT              = $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) * 1.6 }')
@@ -79,9 +78,9 @@ export MACRO_PLACEMENT_TCL     = $(SCD_FLOW)/macros.tcl
 export TAPCELL_TCL             = $(SCD_FLOW)/tapcell.tcl
 export PDN_TCL                 = $(SCD_FLOW)/pdn.tcl
 
-# The four turned register files of a band fill all but 4.9 um of the core's
-# width, so they stand 1.63 um apart, and the halo beside them is half that.
-export MACRO_ROWS_HALO_X       = 0.810
+# Rows stop 1.08 um (20 sites, four rows) short of every register file, so
+# that no cell stands against a pin edge.
+export MACRO_ROWS_HALO_X       = 1.080
 export MACRO_ROWS_HALO_Y       = 1.080
 
 # ------------------------------------------------------------------------------

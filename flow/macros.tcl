@@ -16,19 +16,15 @@ set core_top    [expr {double([$core yMax]) / $dbu}]
 # Bands and orientation
 # ------------------------------------------------------------------------------
 
-# Columns 0 to 3 form a row along the north edge of the core and 4 to 7 along
-# the south edge, west to east. The pins sit on the macro's left edge, so the
-# north row is turned R90 (pins on the south edge) and the south row R270
-# (pins on the north edge), and every pin edge faces the engine.
-set macro_width  33.600
-set macro_height 8.360
-
-# The outer macros stand flush with the core's west and east edges and the
-# inner ones share the rest of the width evenly.
-set gap [expr {($core_right - $core_left - 4 * $macro_width) / 3}]
-if {$gap < 2 * $::env(MACRO_ROWS_HALO_X)} {
-    error "macros.tcl: the core is [expr {$core_right - $core_left}] um wide, too narrow for four macros in a row"
-}
+# Columns 0 to 3 stand along the north edge of the core and 4 to 7 along the
+# south edge, west to east, one in the middle of each quarter of the width.
+# The macros keep their rows parallel to the standard-cell rows, because the
+# router finds no access point on the first read-data pin of a macro turned
+# by 90 degrees. The pins sit on the macro's west edge, so the two western
+# macros of a band are mirrored (MY) and every pin edge faces the middle.
+set macro_width  8.360
+set macro_height 33.600
+set quarter [expr {($core_right - $core_left) / 4}]
 
 # A corner goes on the nearest point of a grid of the given pitch and offset.
 proc scd_snap {value pitch offset direction} {
@@ -41,41 +37,34 @@ proc scd_snap {value pitch offset direction} {
     return [format %.3f [expr {$steps * $pitch + $offset}]]
 }
 
-# Corners are chosen so that every pin lands on an M5 track across (0.048 um
-# pitch, 0.012 um offset) and an M4 track upright, with x on the 0.054 um
-# site grid too. For R90 the pin centres lie 33.54 - 0.144k um right of the
-# corner and 0.012 um above it; for R270 0.060 + 0.144k um right and
-# 8.348 um above.
-set north_x_offset 0.216
-set south_x_offset 0.000
-set x_pitch        0.432
-set north_y [scd_snap [expr {$core_top - $macro_height}] 0.048 0.000 down]
-set south_y [scd_snap $core_bottom 0.048 0.016 up]
+# Corners lie on the 0.054 um site grid, and every pin on an M4 track
+# (0.048 um pitch, 0.012 um offset). Pin centres stand 0.060 + 0.144k um
+# above the corner, so y is a multiple of 0.048. On the 0.432 um common
+# grid, an unturned macro's pin edge lies on an M5 track and a mirrored
+# macro's within 2 nm of one.
+set x_pitch   0.432
+set north_y   [scd_snap [expr {$core_top - $macro_height}] 0.048 0.000 down]
+set south_y   [scd_snap $core_bottom 0.048 0.000 up]
 
 set placed 0
 foreach inst [scd_register_files] {
     set column [scd_tile_column $inst]
     set slot   [expr {$column % 4}]
-    set target [expr {$core_left + $slot * ($macro_width + $gap)}]
-    if {$column < 4} {
-        set orient R90
-        set y $north_y
-        set offset $north_x_offset
-    } else {
-        set orient R270
-        set y $south_y
-        set offset $south_x_offset
-    }
+    set target [expr {$core_left + ($slot + 0.5) * $quarter - $macro_width / 2}]
     if {$slot < 2} {
-        set x [scd_snap $target $x_pitch $offset up]
+        set orient MY
+        set offset 0.162
     } else {
-        set x [scd_snap $target $x_pitch $offset down]
+        set orient R0
+        set offset 0.000
     }
-    if {$x + $macro_width > $core_right} {
-        set x [scd_snap [expr {$core_right - $macro_width}] $x_pitch $offset down]
+    if {$column < 4} {
+        set y $north_y
+    } else {
+        set y $south_y
     }
+    set x [scd_snap $target $x_pitch $offset up]
 
-    # The location is the corner of the turned macro, as in DEF.
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -96,13 +85,13 @@ if {$placed != 8} {
 set channel [expr {round(6.480 * $dbu)}]
 foreach inst [scd_register_files] {
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "R90"} {
-        set bottom [expr {[$box yMin] - $channel}]
-        set top    [$box yMin]
+    if {[$inst getOrient] eq "MY"} {
+        set left  [$box xMax]
+        set right [expr {[$box xMax] + $channel}]
     } else {
-        set bottom [$box yMax]
-        set top    [expr {[$box yMax] + $channel}]
+        set left  [expr {[$box xMin] - $channel}]
+        set right [$box xMin]
     }
-    set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+    set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
     $blockage setSoft
 }

@@ -38,9 +38,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Register files
 # ------------------------------------------------------------------------------
 
-# Each macro's M4 rails run north to south once it is turned R90 or R270,
-# parallel to M5, so the core's M6 straps meet them through stacked vias.
+# The macros' M4 rails run east to west, so the core's M5 straps cross them
+# and meet them through V4 cuts.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {1.080 1.080 1.080 1.080} -grid_over_boundary
 
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -65,9 +65,9 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 set middle      [expr {($core_left + $core_right) / 2}]
 
-# The SRAM rows and their pin channels take the first 16.2 um at the north
-# and south ends of the core, so the stream pins face the logic between them.
-set band 16.2
+# The register files take the first 33.6 um at the north and south ends of
+# the core, so the stream pins face the logic between them.
+set band 36.0
 
 # ------------------------------------------------------------------------------
 # West edge: LLR input

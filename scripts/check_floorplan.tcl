@@ -132,6 +132,14 @@ foreach inst [scd_register_files] {
         fail "column $column ($name) is not in the $band band"
     }
 
+    # Orientation: the router reaches every pin only with the macro's rows
+    # parallel to the standard-cell rows (make macro-access).
+    if {[$inst getOrient] in {R0 MY MX R180}} {
+        pass "column $column stands [$inst getOrient], rows parallel to the cell rows"
+    } else {
+        fail "column $column ($name) is turned [$inst getOrient], where the router reaches no pin"
+    }
+
     # Pin edge towards the core centre
     set edge [pin_edge $inst]
     switch $edge {

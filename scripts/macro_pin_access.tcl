@@ -1,10 +1,12 @@
 # ==============================================================================
-# macro_pin_access.tcl    Router pin access of one turned register file
+# macro_pin_access.tcl    Router pin access of one register file
 # ==============================================================================
 
 # Run in openroad with SCD_ORIENT naming the orientation. A lone register
 # file is placed in an empty block with every signal pin on a net of its
 # own, and the detailed router's pin access must find a point on each pin.
+# The corner has the same phase on the 0.432 um grid as in the floorplan, so
+# that the pins lie on their M4 tracks.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,8 +20,15 @@ $block setDieArea [odb::Rect x 0 0 60000 60000]
 
 set master [$db findMaster fakeregfile_128x64]
 set inst   [odb::dbInst_create $block $master u_regfile]
+set corners {
+    R0   {20304 10032}
+    MY   {20466 10032}
+    MX   {20304 10008}
+    R180 {20466 10008}
+    R90  {20520 10032}
+}
 $inst setOrient $::env(SCD_ORIENT)
-$inst setLocation 20000 10000
+$inst setLocation {*}[dict get $corners $::env(SCD_ORIENT)]
 $inst setPlacementStatus FIRM
 
 set pins 0
