@@ -466,10 +466,11 @@ The die is exactly 1.6 times as tall as it is wide. At 54% starting
 utilization the scan-inserted synthesis (15,453.0 um2 of cells and macros,
 plus 0.0729 um2 for each of the 19,115 flip-flops that become scan
 flip-flops) needs a core of 31,197 um2, or a die 143.15 um wide with a core
-margin of 2.16 um (eight rows) on every side. The rows of four register
-files need a core of at least 4 x 33.600 + 3 x 1.620 um, and on the
-macros' 0.432 um placement pitch that sets the width, so the starting
-utilization is 53.6%. The outline is given in the following table.
+margin of 2.16 um (eight rows) on every side. The outline was fixed at
+RTL freeze with a die 143.640 um wide, which an earlier floorplan with the
+register files in rows along the width needed. The cells and macros then
+fill 53.6% of the core, and 54.3% with the well taps and end caps. The
+outline is given in the following table.
 
 ==================  ====================
 Figure              Value
