@@ -37,7 +37,7 @@ ifeq ($(CI_PLACE),1)
 ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
-.PHONY: synth floorplan global-place place cts route gds check-place check-floorplan \
+.PHONY: synth floorplan global-place place cts route eco gds check-place check-floorplan \
         floorplan-fault bounds-fault chase-report place-figures
 
 synth:
@@ -72,7 +72,20 @@ cts:
 route:
 	$(ORFS) route
 
-gds:
+# Timing ECO on the routed block: 5_3_fillcell.odb in, 5_route.odb out, for
+# the finishing stage.
+ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO_DONE)
+
+$(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb $(CURDIR)/flow/eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    .SHELLFLAGS="-o pipefail -c"
+	touch $@
+
+gds: eco
 	$(ORFS) finish
 
 # A placed copy with one register file turned outwards and one LLR pin on the

@@ -1,0 +1,155 @@
+# ==============================================================================
+# eco.tcl    Timing ECO on the routed and filled block
+# ==============================================================================
+
+# Run through the flow's 'run' target. Reads 5_3_fillcell.odb, repairs setup
+# and hold against parasitics extracted from the routed wires, routes the
+# block again from its guides, and writes 5_route.odb for the finishing
+# stage. With nothing to repair, the database passes through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed wires, one reading for each corner
+# ------------------------------------------------------------------------------
+
+proc scd_read_spef {spef} {
+    if {[env_var_exists_and_non_empty CORNERS]} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+scd_read_spef $spef
+set_propagated_clock [all_clocks]
+
+proc scd_eco_slack {label} {
+    set setup [worst_slack -max]
+    set hold  [worst_slack -min]
+    puts [format "eco: %-7s setup %8.1f ps  hold %8.1f ps  setup TNS %10.1f ps" \
+        $label $setup $hold [total_negative_slack -max]]
+    return [list $setup $hold]
+}
+lassign [scd_eco_slack before] setup hold
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 3}]
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    puts "eco: nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Cells before the edits
+# ------------------------------------------------------------------------------
+
+# Every instance's master and location, to find new, resized and moved cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# On a routed block the resizer estimates the nets that it changes from
+# global routes and crashes in buffering and buffer removal, so setup is
+# repaired by sizing and threshold swaps alone. Hold buffers are inserted as
+# usual. Every other net keeps its extracted parasitics.
+remove_fillers
+global_route -start_incremental
+
+if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning -verbose
+}
+if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# Unchanged cells are locked while the new and resized ones are legalised.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+
+# The detailed router routes every net from its guide again, so every
+# signal wire is removed, and the guides of the changed nets are renewed.
+set edited 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    incr edited
+}
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "eco: $edited cells new, resized or moved, $removed nets to route again"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+scd_read_spef $spef
+scd_eco_slack after
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
