@@ -37,7 +37,7 @@ ifeq ($(CI_PLACE),1)
 ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
-.PHONY: synth floorplan global-place place cts route eco gds check-place check-floorplan \
+.PHONY: synth floorplan global-place place cts route eco gds layout-picture check-place check-floorplan \
         floorplan-fault bounds-fault chase-report place-figures
 
 synth:
@@ -87,6 +87,12 @@ $(ECO_DONE): $(FLOW_RESULTS)/5_3_fillcell.odb $(CURDIR)/flow/eco.tcl
 
 gds: eco
 	$(ORFS) finish
+
+# Picture of the routed layout from the final GDS.
+layout-picture:
+	mkdir -p $(SCD_REPORT_DIR)
+	klayout -zz -r $(CURDIR)/scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(SCD_REPORT_DIR)/layout.png
 
 # A placed copy with one register file turned outwards and one LLR pin on the
 # north edge, which check-floorplan must reject.
