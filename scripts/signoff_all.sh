@@ -38,11 +38,14 @@ step() {
 record "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # ------------------------------------------------------------------------------
-# Flow to GDS; global placement stops on its constraint, macro and supply check
+# Flow to GDS with the timing ECO, hand-off views and the layout picture;
+# global placement stops on its constraint, macro and supply check
 # ------------------------------------------------------------------------------
 
 step flow_place make --no-print-directory place NUM_CORES="$cores"
 step flow_gds make --no-print-directory gds NUM_CORES="$cores"
+step views make --no-print-directory views NUM_CORES="$cores"
+step layout_picture make --no-print-directory layout-picture
 
 # ------------------------------------------------------------------------------
 # Sign-off: every check, in func and shift, at SS and FF, extracted parasitics
