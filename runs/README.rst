@@ -32,6 +32,10 @@ ci-123833e        123833e     global place      -         -        -          - 
 full-pass-1       6d9c988     clock tree        -3.8      -3.8     -5.3       -         -      16,326 um2  ``first_full_pass.rst``
                   (note 5)    (global route
                               stopped)
+ci-a8a1665        a8a1665     global place      -         -        -          -         -      -           (note 3)
+full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       221       -      16,150 um2  ``second_full_pass.rst``
+                              (global route     (note 6)                      (note 6)
+                              overflowed)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -49,7 +53,8 @@ Notes:
    same with coverage, the scan flush, the reset scenarios, the hard-window
    check and the bound check, each with its fault, passed (``ci: 10
    passed, 0 failed``) in 36 min 53 s, and on 123833e, with the register
-   file's pin access by orientation added, in 35 min 59 s.
+   file's pin access by orientation added, in 35 min 59 s, and on a8a1665,
+   with the unturned floorplan and beside run full-pass-2, in 34 min 20 s.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
@@ -61,3 +66,8 @@ Notes:
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight). No run has reached detailed routing or DRC yet.
+6. ``make signoff`` on a clean clone of f4c6123, the frozen RTL with the
+   register files unturned. Timing read by ``make place-figures`` on
+   ``4_cts.odb``; TNS is not read there. The overflow is the lowest that
+   the router's congestion reports gave (round 1, pass 25); the run was
+   still routing when the session ended.
