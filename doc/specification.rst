@@ -486,16 +486,21 @@ Core area           31,417 um2
 Data flows from west to east. The LLR input registers stand at the west
 edge and the output registers at the east edge, and the Chase engine fills
 the middle. The register files of tile columns 0 to 3 stand along the north
-edge of the core and those of columns 4 to 7 along the south edge, one in
-the middle of each quarter of the width, so that the eight read buses reach
-the engine over four separate paths in each band. The macros are not
-turned, because the router reaches no access point on the first read-data
-pin of a macro turned by 90 degrees, and a turn would also cross the
-memory's gates with those of the rows. The pins lie on the macro's west
-edge, so the two western macros of each band are mirrored (MY) and every
-pin edge faces the middle of the core. A channel of 6.48 um along every pin
-edge is kept free of logic during global placement for the escape and hold
-buffers of the 146 input pins of each macro. The LLR and output pins keep
+edge of the core and those of columns 4 to 7 along the south edge. The
+first two of a band stand at its west end and the last two at its east end,
+so that the middle 77 um of each band is free for the Chase engine and no
+macro stands across the engine's east-west traffic. With one macro in the
+middle of each quarter, global routing overflowed on M6 over the second
+macro of each band, where only M6 runs east to west.
+
+The macros are not turned, because the router reaches no access point on
+the first read-data pin of a macro turned by 90 degrees, and a turn would
+also cross the memory's gates with those of the rows. The pins lie on the
+macro's west edge, so the western pair of each band is mirrored (MY) and
+every pin edge faces the middle of the core. A channel of 6.48 um along
+every pin edge is kept free of logic during global placement for the
+escape and hold buffers of the 146 input pins of each macro, and the next
+macro stands one row halo (1.08 um) beyond it. The LLR and output pins keep
 36 um clear of the north and south ends of the core, so that they face the
 logic between the bands. The hard engine and the toggle table sit east of
 centre, between the Chase engine and the output reader, and the APB
@@ -507,10 +512,10 @@ to 141.480 um across and from 2.160 to 227.664 um upright.
 =======  ========  ==========  ===========  ========
 Columns  x (um)    North y     South y      Orient
 =======  ========  ==========  ===========  ========
-0, 4     15.714    194.064     2.160        MY
-1, 5     50.274    194.064     2.160        MY
-2, 6     85.104    194.064     2.160        R0
-3, 7     120.096   194.064     2.160        R0
+0, 4     2.322     194.064     2.160        MY
+1, 5     18.306    194.064     2.160        MY
+2, 6     117.072   194.064     2.160        R0
+3, 7     133.056   194.064     2.160        R0
 =======  ========  ==========  ===========  ========
 
 Corners lie on the 0.054 um site grid with every pin on an M4 track, and

@@ -119,10 +119,26 @@ overflow but do not cause it.
 4. Fix
 ------
 
-The next floorplan stands the first two register files of each band at
-its west end and the last two at its east end, each pair one pin channel
-and one row halo apart, so that the middle 77 um of each band is free for
-the Chase engine and no macro stands across its east-west traffic.
+The floorplan now stands the first two register files of each band at its
+west end and the last two at its east end, each pair one pin channel and
+one row halo apart, so that the middle 77 um of each band is free for the
+Chase engine and no macro stands across its east-west traffic
+(specification, section 8.2). It was judged by global routing of the
+globally placed block with the same settings and five rounds of rip-up,
+against the same probe of run full-pass-2, as the following table gives.
+
+==========================  ==================  ==================
+Figure after five rounds    Quarters            Pairs at the ends
+                            (full-pass-2)       (fp-ends)
+==========================  ==================  ==================
+Overflow, M2 / M4 / M6      139 / 322 / 202     1 / 0 / 0
+Overflow, total             668                 1
+Wire length                 1,181,754 um        1,190,628 um
+Router time                 4 min 20 s          2 min 22 s
+==========================  ==================  ==================
+
+The one gcell left holds 23 wires against 22 tracks, beside the block's
+middle. The wire length grows by 0.8%.
 
 5. Not run
 ----------
