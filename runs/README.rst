@@ -36,6 +36,8 @@ ci-a8a1665        a8a1665     global place      -         -        -          - 
 full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       221       -      16,150 um2  ``second_full_pass.rst``
                               (global route     (note 6)                      (note 6)
                               overflowed)
+fp-ends           bf3240b     global place      -         -        -          1         -      -           ``second_full_pass.rst``
+                                                                                  (note 7)                           section 4
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -71,3 +73,6 @@ um2 for the eight). No run has reached detailed routing or DRC yet.
    ``4_cts.odb``; TNS is not read there. The overflow is the lowest that
    the router's congestion reports gave (round 1, pass 25); the run was
    still routing when the session ended.
+7. Global routing with five rounds of rip-up on ``3_3_place_gp.odb`` of the
+   floorplan with the register files in pairs at the ends of the bands,
+   against 668 for the same probe on the placement of full-pass-2.
