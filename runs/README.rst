@@ -71,8 +71,8 @@ um2 for the eight). No run has reached detailed routing or DRC yet.
 6. ``make signoff`` on a clean clone of f4c6123, the frozen RTL with the
    register files unturned. Timing read by ``make place-figures`` on
    ``4_cts.odb``; TNS is not read there. The overflow is the lowest that
-   the router's congestion reports gave (round 1, pass 25); the run was
-   still routing when the session ended.
+   the router's congestion reports gave in its first round; the run was
+   stopped in the third round of global routing.
 7. Global routing with five rounds of rip-up on ``3_3_place_gp.odb`` of the
    floorplan with the register files in pairs at the ends of the bands,
    against 668 for the same probe on the placement of full-pass-2.

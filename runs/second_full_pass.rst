@@ -15,8 +15,9 @@ register files unturned (one in the middle of each quarter of a band, the
 western two of a band mirrored). Synthesis, floorplan, placement and the
 clock tree ran as committed. Global routing passed pin access but did not
 clear its overflow in 30 rounds of rip-up, so no database past the clock
-tree exists. The run was still in global routing when the session ended,
-and ``signoff run`` was not run on a routed block.
+tree exists. The run was stopped in its third round of global routing,
+after 2 h 10 min there, once the floorplan change of section 4 had been
+judged, and ``signoff run`` was not run on a routed block.
 
 The stages and their times are given in the following table.
 
@@ -29,8 +30,8 @@ Global placement    48.2 min    both modes' checks clean
 Resize, detailed    15.2 min    155 buffers for 83 slew misses
 Clock tree          37.3 min    2,734 balance buffers, 6,439 hold buffers
 Pin access          11.2 min    4,364 pins, no DRT-0073
-Global route        over 60     overflow left after 30 rounds (section 3)
-                    min
+Global route        130 min     overflow left after 60 rounds (section 3),
+                                stopped
 ==================  ==========  ============================================
 
 2. Clock tree and timing
@@ -99,6 +100,7 @@ Round        Overflowed       Overflow        Where
 1, pass 25   199              221             x 50 to 58 um: 176
 2, pass 5    833              1,043           x 50 to 58 um: 1,028
 2, pass 15   446              513             x 50 to 58 um: 502
+2, pass 25   141              148             x 50 to 58 um: 128
 ===========  ===============  ==============  ================================
 
 Nearly all of it is horizontal, from x 50.16 to 57.57 um, which is the
