@@ -140,7 +140,19 @@ Router time                 4 min 20 s          2 min 22 s
 ==========================  ==================  ==================
 
 The one gcell left holds 23 wires against 22 tracks, beside the block's
-middle. The wire length grows by 0.8%.
+middle. The wire length grows by 0.8%. After detailed placement, with ideal
+clocks and placement parasitics (``make place-figures`` on ``3_place.odb``),
+the two floorplans read as the following table gives.
+
+==========================  ==================  ==================
+Figure after placement      Quarters            Pairs at the ends
+==========================  ==================  ==================
+Cells                       96,002              96,399
+Cell area                   14,559.3 um2        14,606.3 um2
+SLVT share                  10.1%               10.1%
+Setup WNS, SS               -24.3 ps            -19.9 ps
+Hold WNS, FF                -10.4 ps            -10.6 ps
+==========================  ==================  ==================
 
 5. Not run
 ----------
