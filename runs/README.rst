@@ -36,6 +36,7 @@ ci-a8a1665        a8a1665     global place      -         -        -          - 
 full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       221       -      16,150 um2  ``second_full_pass.rst``
                               (global route     (note 6)                      (note 6)
                               overflowed)
+ci-6897cc3        6897cc3     global place      -         -        -          -         -      -           (note 3)
 fp-ends           bf3240b     global place      -         -        -          1         -      -           ``second_full_pass.rst``
                                                                                   (note 7)                           section 4
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
@@ -56,7 +57,9 @@ Notes:
    check and the bound check, each with its fault, passed (``ci: 10
    passed, 0 failed``) in 36 min 53 s, and on 123833e, with the register
    file's pin access by orientation added, in 35 min 59 s, and on a8a1665,
-   with the unturned floorplan and beside run full-pass-2, in 34 min 20 s.
+   with the unturned floorplan and beside run full-pass-2, in 34 min 20 s,
+   and on 6897cc3, with the register files in pairs at the ends of the
+   bands, in 32 min 4 s (utilization 54.2% at the floorplan).
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
