@@ -37,7 +37,7 @@ full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       2
                               (global route     (note 6)                      (note 6)
                               overflowed)
 ci-6897cc3        6897cc3     global place      -         -        -          -         -      -           (note 3)
-fp-ends           bf3240b     global place      -         -        -          1         -      -           ``second_full_pass.rst``
+fp-ends           bf3240b     clock tree        -1.8      -         -10.5      1         -      16,303 um2  ``second_full_pass.rst``
                                                                                   (note 7)                           section 4
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
@@ -76,6 +76,9 @@ um2 for the eight). No run has reached detailed routing or DRC yet.
    ``4_cts.odb``; TNS is not read there. The overflow is the lowest that
    the router's congestion reports gave in its first round; the run was
    stopped in the third round of global routing.
-7. Global routing with five rounds of rip-up on ``3_3_place_gp.odb`` of the
-   floorplan with the register files in pairs at the ends of the bands,
-   against 668 for the same probe on the placement of full-pass-2.
+7. Flow of bf3240b in the working tree from the frozen synthesis. The
+   overflow is global routing with five rounds of rip-up on
+   ``3_3_place_gp.odb`` of the floorplan with the register files in pairs
+   at the ends of the bands, against 668 for the same probe on the
+   placement of full-pass-2. Timing read by ``make place-figures`` on
+   ``4_cts.odb``.

@@ -154,6 +154,35 @@ Setup WNS, SS               -24.3 ps            -19.9 ps
 Hold WNS, FF                -10.4 ps            -10.6 ps
 ==========================  ==================  ==================
 
+The clock tree of the new floorplan (run fp-ends, flow of bf3240b, built
+from its ``3_place.odb`` in the working tree) levelled the latency with
+2,691 buffers, took setup repair from -234.3 ps to +0.4 ps and then needed
+7,657 hold buffers, most of them on the register files' write data. The
+flow's own reading at its end was -1.76 ps of setup and -9.14 ps of hold.
+``make place-figures`` on its ``4_cts.odb`` read the figures in the
+following table.
+
+==========================  ==================  ==================
+Figure after the tree       full-pass-2         fp-ends
+==========================  ==================  ==================
+Cells                       109,863             111,541
+Cell area                   16,149.6 um2        16,303.0 um2
+SLVT share                  9.4%                9.3%
+Setup WNS, SS               -5.1 ps             -1.8 ps
+Hold WNS, SS                -6.2 ps             -17.2 ps
+Hold WNS, FF                -8.3 ps             -10.5 ps
+==========================  ==================  ==================
+
+The worst hold at SS in fp-ends is the input ``llr_in_sob`` into
+``u_assembler.in_sob``. Its minimum input delay counts from the registers'
+mean clock arrival as the constraints compute it when read again, which
+``place-figures`` does with both corners loaded, and there the reference
+register arrives at 434 ps against 513 ps at the capturing flop. Sign-off
+reads each corner alone, so this figure is to be checked there.
+
+.. image:: cts_n4_ends.png
+   :width: 300
+
 5. Not run
 ----------
 
