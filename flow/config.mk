@@ -116,6 +116,7 @@ export HOLD_SLACK_MARGIN       = 5
 # Routing
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL    = $(SCD_FLOW)/route.tcl
 export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M5
 export MAX_ROUTING_LAYER       = M7

@@ -37,8 +37,9 @@ full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       2
                               (global route     (note 6)                      (note 6)
                               overflowed)
 ci-6897cc3        6897cc3     global place      -         -        -          -         -      -           (note 3)
-fp-ends           bf3240b     clock tree        -1.8      -         -10.5      1         -      16,303 um2  ``second_full_pass.rst``
-                                                                                  (note 7)                           section 4
+fp-ends           bf3240b     global route      -1.8      -         -10.5      1, then   -      16,303 um2  ``second_full_pass.rst``
+                                                                                  0                                  sections 4
+                                                                                  (note 7)                           and 5
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -80,5 +81,6 @@ um2 for the eight). No run has reached detailed routing or DRC yet.
    overflow is global routing with five rounds of rip-up on
    ``3_3_place_gp.odb`` of the floorplan with the register files in pairs
    at the ends of the bands, against 668 for the same probe on the
-   placement of full-pass-2. Timing read by ``make place-figures`` on
-   ``4_cts.odb``.
+   placement of full-pass-2, then 0 after global routing of ``4_cts.odb``
+   with the clock nets' spacing rule taken off (``flow/route.tcl``).
+   Timing read by ``make place-figures`` on ``4_cts.odb``.

@@ -183,7 +183,34 @@ reads each corner alone, so this figure is to be checked there.
 .. image:: cts_n4_ends.png
    :width: 300
 
-5. Not run
+5. Global routing of the new floorplan
+--------------------------------------
+
+Global routing of fp-ends on its ``4_cts.odb``, with the flow of bf3240b,
+overflowed again after five rounds, but in a different way: 232 of the
+350 overflowed gcells were upper clock nets of the gated Chase stage trees
+(``clknet_1_1_0_u_chase.stage3_clock`` and the like), each counted at a
+usage of 200 against 19 tracks, which is how the router books a net whose
+double-spacing rule does not fit. The router takes that rule off one net
+per 30 rounds, as in full-pass-2, so the run was stopped after nine
+rounds. The tree builder's rule is now taken off every clock net ahead of
+global routing (``flow/route.tcl``), and the routing was run again from
+the same database, as the following table gives.
+
+==========================  ==================  ==================
+Figure                      With the rule       Without the rule
+==========================  ==================  ==================
+Overflow after five rounds  51,908 in 350       10 in 7 gcells
+                            gcells
+Overflow at the end         (stopped)           0, after 7 rounds
+Wire length                 -                   1,280,049 um
+Router time                 -                   7 min 5 s
+==========================  ==================  ==================
+
+The clock nets are then spaced as signal nets. Sign-off does not judge
+crosstalk, so the effect of the coupling on the clock is not measured.
+
+6. Not run
 ----------
 
 Detailed routing, antenna repair, fill, GDS, the timing ECO, the hand-off
