@@ -428,6 +428,16 @@ is asserted, so every synchronous reset sees a clock edge.
 Clock gating uses the ICG cell with its test enable on ``scan_en``. In the
 shift mode every scan flop shifts through one of 16 chains at 10 ns.
 
+The core clock tree takes the clock gates as ordinary sinks. Each gate's
+group of flops, and each leaf of ungated flops, is then brought to a mean
+latency of 510 ps at SS by a chain of buffers ahead of its gate or leaf,
+and the register files' clock pins hang on the nearest leaf of the register
+tree. A gate's enable therefore meets a clock that runs ahead of its flops
+by the latency of the gate's own subtree. Clock nets are routed at the
+default width and spacing, because the double-spacing rule of the upper
+nets of the gated Chase stage trees does not fit through the middle of the
+core.
+
 7. Size and area
 ================
 
