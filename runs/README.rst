@@ -37,6 +37,7 @@ full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       2
                               (global route     (note 6)                      (note 6)
                               overflowed)
 ci-6897cc3        6897cc3     global place      -         -        -          -         -      -           (note 3)
+ci-fb99bde        fb99bde     global place      -         -        -          -         -      -           (note 3)
 fp-ends           bf3240b     global route      -1.8      -         -10.5      1, then   -      16,303 um2  ``second_full_pass.rst``
                                                                                   0                                  sections 4
                                                                                   (note 7)                           and 5
@@ -60,7 +61,8 @@ Notes:
    file's pin access by orientation added, in 35 min 59 s, and on a8a1665,
    with the unturned floorplan and beside run full-pass-2, in 34 min 20 s,
    and on 6897cc3, with the register files in pairs at the ends of the
-   bands, in 32 min 4 s (utilization 54.2% at the floorplan).
+   bands, in 32 min 4 s (utilization 54.2% at the floorplan), and on
+   fb99bde, with the routing rules of ``flow/route.tcl``, in 28 min 41 s.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
