@@ -38,7 +38,7 @@ full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       2
                               overflowed)
 ci-6897cc3        6897cc3     global place      -         -        -          -         -      -           (note 3)
 ci-fb99bde        fb99bde     global place      -         -        -          -         -      -           (note 3)
-fp-ends           bf3240b     global route      -1.8      -         -10.5      1, then   -      16,303 um2  ``second_full_pass.rst``
+fp-ends           bf3240b     global route      +0.1      0         +4.0       1, then   -      -           ``second_full_pass.rst``
                                                                                   0                                  sections 4
                                                                                   (note 7)                           and 5
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
@@ -85,4 +85,7 @@ um2 for the eight). No run has reached detailed routing or DRC yet.
    at the ends of the bands, against 668 for the same probe on the
    placement of full-pass-2, then 0 after global routing of ``4_cts.odb``
    with the clock nets' spacing rule taken off (``flow/route.tcl``).
-   Timing read by ``make place-figures`` on ``4_cts.odb``.
+   Timing is the flow's own report at the end of global routing, with
+   both corners loaded and global-route parasitics; after the clock tree
+   ``make place-figures`` read -1.8 ps of setup and -10.5 ps of hold at FF
+   (``second_full_pass.rst``, section 4).

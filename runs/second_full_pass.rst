@@ -210,6 +210,27 @@ Router time                 -                   7 min 5 s
 The clock nets are then spaced as signal nets. Sign-off does not judge
 crosstalk, so the effect of the coupling on the clock is not measured.
 
+The global routing stage then repaired the block against global-route
+parasitics, with both corners loaded: 498 buffers for 280 slew misses,
+setup from -91.6 ps on 287 endpoints to +0.1 ps, and 489 more hold
+buffers, most of them on the register files' write data. Its report at the
+end of the stage gives the figures in the following table.
+
+==========================  ==================
+Figure after global route   fp-ends
+==========================  ==================
+Cells placed                113,953
+Setup WNS, TNS              +0.146 ps, 0
+Hold WNS                    +3.98 ps
+Slew limit misses           253 (worst -0.85)
+Antenna violations          0
+Wire length                 1,298,673 um
+Stage time                  62.5 min (pin
+                            access 11 min)
+==========================  ==================
+
+The 253 slew misses are left after hold repair and are not yet repaired.
+
 6. Not run
 ----------
 
