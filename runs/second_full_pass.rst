@@ -222,7 +222,7 @@ Figure after global route   fp-ends
 Cells placed                113,953
 Setup WNS, TNS              +0.146 ps, 0
 Hold WNS                    +3.98 ps
-Slew limit misses           253 (worst -0.85)
+Slew limit misses           253
 Antenna violations          0
 Wire length                 1,298,673 um
 Stage time                  62.5 min (pin
