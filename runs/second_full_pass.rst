@@ -231,6 +231,11 @@ Stage time                  62.5 min (pin
 
 The 253 slew misses are left after hold repair and are not yet repaired.
 
+Detailed routing of ``5_1_grt.odb`` was started with 12 threads and reached
+20% of its first iteration in 6 min with no violation counted, at 23 GB of
+memory, before the run was ended. A full detailed route of this block is
+still to be run, and its memory must be watched on a 47 GB machine.
+
 6. Not run
 ----------
 
