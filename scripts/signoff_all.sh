@@ -51,8 +51,15 @@ step layout_picture make --no-print-directory layout-picture
 # Sign-off: every check, in func and shift, at SS and FF, extracted parasitics
 # ------------------------------------------------------------------------------
 
+# Outside CI the run's main figures are written to runs/signoff.csv, which
+# the record check of later runs compares against; commit it with the run.
+record_flag=()
+if [ -z "${CI:-}" ]; then
+    record_flag=(--record)
+fi
+
 signoff_verdict() {
-    signoff run signoff/scd.toml -j "$jobs" --out "$out/full" > "$out/full.out" 2>&1
+    signoff run signoff/scd.toml -j "$jobs" --out "$out/full" "${record_flag[@]}" > "$out/full.out" 2>&1
     local status=$?
     grep -E "^(PASS|FAIL|OPEN)  |^SIGNOFF" "$out/full.out"
     return $status
