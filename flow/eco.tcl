@@ -102,8 +102,11 @@ foreach inst [$block getInsts] {
 # Nets to route again
 # ------------------------------------------------------------------------------
 
-# The detailed router routes every net from its guide again, so every
-# signal wire is removed, and the guides of the changed nets are renewed.
+# Only the nets of new, resized or moved cells lose their wires, so the
+# router keeps every other net as it stands. Should it stop on a pin
+# without an access point (DRT-1231) on an untouched net, every signal wire
+# is removed and the block is routed again from its guides.
+set edited_nets [dict create]
 set edited 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -114,23 +117,41 @@ foreach inst [$block getInsts] {
         }
     }
     incr edited
-}
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set edited_nets [$net getName] $net
+        }
     }
 }
+
+proc scd_destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+set removed [scd_destroy_wires [dict values $edited_nets]]
 puts "eco: $edited cells new, resized or moved, $removed nets to route again"
 
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco: detailed routing of the edited nets stopped ($message), routing every net again"
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend signal_nets $net
+        }
+    }
+    puts "eco: [scd_destroy_wires $signal_nets] nets to route again"
+    detailed_route {*}$route_args
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
