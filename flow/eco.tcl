@@ -15,6 +15,23 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Instance names
+# ------------------------------------------------------------------------------
+
+# The scan port buffers are named after their bit (scan_in[3]). A written and
+# read SPEF loses such an instance and both of its nets, so sign-off's power
+# and IR analysis stop on it: the brackets give way to an underscore.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "scan_port_buffer_*\\\]" $name]} {
+        $inst rename [string map {"\[" "_" "\]" ""} $name]
+        incr renamed
+    }
+}
+puts "eco: $renamed instances renamed"
+
+# ------------------------------------------------------------------------------
 # Parasitics of the routed wires, one reading for each corner
 # ------------------------------------------------------------------------------
 
