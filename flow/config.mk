@@ -87,7 +87,10 @@ export MACRO_ROWS_HALO_Y       = 1.080
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY           = 0.62
+# A target close to the starting utilization spreads the cells over the
+# whole core. At 0.62 the bins ranged from 0.23 to 0.78 at detailed placement,
+# and the hold buffers of the clock tree then pushed 88 bins over 0.80.
+export PLACE_DENSITY           = 0.57
 export POST_GLOBAL_PLACE_TCL   = $(SCD_FLOW)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------

@@ -95,8 +95,14 @@ foreach inst [$block getInsts] {
 # subtrees can see 200 ps of skew, which every shift path between them must
 # cover in hold buffers. Each chain therefore takes whole clock groups as far
 # as possible: groups are ordered west to east by their centre and cut into
-# chains of equal length, and inside a chain each group is walked north and
-# south in turn by location.
+# chains of equal length.
+#
+# A Chase stage's group spans the die, so a walk by height alone hops across
+# it between rows (2,682 shift nets over 50 um in run fp-ends, the slowest
+# slews of the block). Each group is cut into upright strips instead, walked
+# north and south in turn, with the strip width that balances the strips'
+# length against the hops across a strip, and every other group is walked
+# east to west.
 proc scd_group_order {flops} {
     set groups [dict create]
     foreach inst $flops {
@@ -110,19 +116,42 @@ proc scd_group_order {flops} {
         }
         lappend keyed [list [expr {$sum / [llength $members]}] $net]
     }
+
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set order {}
-    set north 1
+    set eastward 1
     foreach entry [lsort -integer -index 0 $keyed] {
-        set placed {}
-        foreach inst [dict get $groups [lindex $entry 1]] {
+        set members [dict get $groups [lindex $entry 1]]
+        set xs {}
+        set ys {}
+        foreach inst $members {
             lassign [scd_centre $inst] x y
-            lappend placed [list $y $x $inst]
+            lappend xs $x
+            lappend ys $y
         }
-        set direction [expr {$north ? "-increasing" : "-decreasing"}]
-        foreach item [lsort -integer $direction -index 0 $placed] {
-            lappend order [lindex $item 2]
+        set west  [tcl::mathfunc::min {*}$xs]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - $west + 1}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+        set strip [expr {sqrt(2.0 * $width * $height / [llength $members])}]
+        set strip [expr {max(2.0 * $dbu, min(40.0 * $dbu, $strip))}]
+
+        set strips [dict create]
+        foreach inst $members x $xs y $ys {
+            dict lappend strips [expr {int(($x - $west) / $strip)}] [list $y $x $inst]
         }
-        set north [expr {!$north}]
+        set columns [lsort -integer [dict keys $strips]]
+        if {!$eastward} {
+            set columns [lreverse $columns]
+        }
+        set north 1
+        foreach column $columns {
+            set direction [expr {$north ? "-increasing" : "-decreasing"}]
+            foreach item [lsort -integer $direction -index 0 [dict get $strips $column]] {
+                lappend order [lindex $item 2]
+            }
+            set north [expr {!$north}]
+        }
+        set eastward [expr {!$eastward}]
     }
     return $order
 }
