@@ -15,10 +15,10 @@ otherwise. A dash marks a figure that the stage reached does not have.
 Run               Commit      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area   Record
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 trial-synth-1     (note 1)    synthesis         -         -        -          -         -      11,676 um2  ``trial_synthesis.rst``
-                                                                                                (N = 4)
+                                                                                               (N = 4)
 outline-n8        (note 1)    detailed place    (note 2)  -        -          -         -      -           ``outline.rst``
 trial-synth-2     b904823     synthesis         -         -        -          -         -      13,408 um2  ``trial_synthesis.rst``
-                                                                                                (N = 4)
+                                                                                               (N = 4)
 placement-n4      e511de3     detailed place    +22.3     0        -7.8       -         -      14,760 um2  ``placement_n4.rst``
 ci-b78f766        b78f766     global place      -         -        -          -         -      -           (note 3)
 ci-3d4813c        3d4813c     global place      -         -        -          -         -      -           (note 3)
@@ -33,14 +33,21 @@ full-pass-1       6d9c988     clock tree        -3.8      -3.8     -5.3       - 
                   (note 5)    (global route
                               stopped)
 ci-a8a1665        a8a1665     global place      -         -        -          -         -      -           (note 3)
-full-pass-2       f4c6123     clock tree        -5.1      -         -8.3       221       -      16,150 um2  ``second_full_pass.rst``
+full-pass-2       f4c6123     clock tree        -5.1      -        -8.3       221       -      16,150 um2  ``second_full_pass.rst``
                               (global route     (note 6)                      (note 6)
                               overflowed)
 ci-6897cc3        6897cc3     global place      -         -        -          -         -      -           (note 3)
 ci-fb99bde        fb99bde     global place      -         -        -          -         -      -           (note 3)
-fp-ends           bf3240b     global route      +0.1      0         +4.0       1, then   -      -           ``second_full_pass.rst``
-                                                                                  0                                  sections 4
-                                                                                  (note 7)                           and 5
+fp-ends           bf3240b     global route      +0.1      0        +4.0       1, then   -      -           ``second_full_pass.rst``
+                                                                              0                            sections 4
+                                                                              (note 7)                     and 5
+full-pass-3       db84b17     global route      -0.2      -0.2     +3.3       0         -      16,686 um2  ``third_full_pass.rst``
+                              (detailed route   (note 8)
+                              stopped)
+fp-ends           bf3240b     GDS, signoff      -54.6     -3,269   -90.2      0         0      16,534 um2  ``third_full_pass.rst``
+(routed)          (note 7)    (no ECO)          (note 9)           (SS)                 (DRT)              sections 2 and 3
+density-57        5bb9c60     detailed place    +3.2      0        -10.2      -         -      17,018 um2  ``third_full_pass.rst``
+                  (note 10)                                                                                section 5
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -72,8 +79,6 @@ Notes:
    ``make place-figures`` on ``4_cts.odb``; global routing stopped in pin
    access (DRT-0073), so there is no overflow or DRC figure.
 
-Cell area is the standard-cell area without the register files (2,201.5
-um2 for the eight). No run has reached detailed routing or DRC yet.
 6. ``make signoff`` on a clean clone of f4c6123, the frozen RTL with the
    register files unturned. Timing read by ``make place-figures`` on
    ``4_cts.odb``; TNS is not read there. The overflow is the lowest that
@@ -89,3 +94,19 @@ um2 for the eight). No run has reached detailed routing or DRC yet.
    both corners loaded and global-route parasitics; after the clock tree
    ``make place-figures`` read -1.8 ps of setup and -10.5 ps of hold at FF
    (``second_full_pass.rst``, section 4).
+8. ``make signoff`` on a clean clone of db84b17 with ``NUM_CORES`` 8,
+   stopped as detailed routing began, since a second detailed route did
+   not fit beside that of fp-ends. Timing is the flow's own report at the
+   end of global routing (both corners loaded, global-route parasitics);
+   cell area is the standard-cell area there.
+9. ``signoff run`` on fp-ends' final database, without the timing ECO:
+   setup at SS in func mode, hold the worst of every corner and mode,
+   detailed-route violations at the router's last iteration. Verdict
+   SIGNOFF FAIL (structure, electrical, parasitics, slack, clocks, power,
+   ir, record).
+10. The floorplan and synthesis of fp-ends placed with ``PLACE_DENSITY``
+    0.57 (later committed in 5bb9c60) in a variant folder with 6 threads.
+    The flow's own figures at detailed placement; not taken further.
+
+Cell area is the standard-cell area without the register files (2,201.5
+um2 for the eight).

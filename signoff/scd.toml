@@ -5,10 +5,14 @@
 include = "signoff/scd.limits.toml"
 design  = "design.json"
 
+# The flow's variant folder; a trial database is judged with -D variant=NAME.
+[vars]
+variant = "n4"
+
 [files]
-synth = "build/flow/results/asap7/scd/n4/1_2_yosys.v"
-odb   = "build/flow/results/asap7/scd/n4/6_final.odb"
-gds   = "build/flow/results/asap7/scd/n4/6_final.gds"
+synth = "build/flow/results/asap7/scd/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/scd/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/scd/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
