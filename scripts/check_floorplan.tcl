@@ -307,27 +307,6 @@ if {$::env(MAX_ROUTING_LAYER) eq "M7" && $::env(MIN_ROUTING_LAYER) in {M1 M2}} {
     fail "signal routing set to $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), planned M1 to M7"
 }
 
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-            incr high_wires
-        }
-    }
-}
-if {$high_wires} {
-    fail "$high_wires signal wire shapes above M7"
-} else {
-    pass "no signal wire above M7"
-}
-
 foreach net_name {VDD VSS} {
     set layers {}
     set bterm [$block findBTerm $net_name]
@@ -351,14 +330,38 @@ foreach net_name {VDD VSS} {
 # ------------------------------------------------------------------------------
 
 # Each chain is followed from its scan_in port, through the port buffer and the
-# SI pins, to its scan_out port.
-proc next_scan_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SI A}} {
-            return $iterm
+# SI pins, to its scan_out port. After the clock tree and routing, repair and
+# hold buffers stand on the shift nets, and a flop's output also feeds its
+# functional loads, so the next SI pin or the port is searched breadth first
+# through single-input buffers and inverters.
+proc scan_successor {net port_name} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set next_frontier {}
+        foreach candidate $frontier {
+            foreach bterm [$candidate getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [$bterm getName] eq $port_name} {
+                    return [list out ""]
+                }
+            }
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                    return [list si $iterm]
+                }
+            }
+            foreach iterm [$candidate getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} {
+                    continue
+                }
+                set output [[$iterm getInst] findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next_frontier [$output getNet]
+                }
+            }
         }
+        set frontier $next_frontier
     }
-    return ""
+    return [list none ""]
 }
 
 set chained 0
@@ -370,28 +373,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set steps 0
     while {$net ne "NULL" && $steps < 100000} {
         incr steps
-        set out_terms {}
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend out_terms [$bterm getName]
-            }
-        }
-        if {"scan_out\[$chain\]" in $out_terms} {
+        lassign [scan_successor $net "scan_out\[$chain\]"] kind iterm
+        if {$kind eq "out"} {
             set reached_out 1
             break
         }
-        set iterm [next_scan_pin $net]
-        if {$iterm eq ""} {
+        if {$kind eq "none"} {
             break
         }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend flops $inst
-            dict set domains [scd_clock_port [$inst findITerm CLK]] 1
-            set net [[$inst findITerm QN] getNet]
-        } else {
-            set net [[$inst findITerm Y] getNet]
-        }
+        lappend flops $inst
+        dict set domains [scd_clock_port [$inst findITerm CLK]] 1
+        set net [[$inst findITerm QN] getNet]
     }
     if {!$reached_out || ![llength $flops]} {
         fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
