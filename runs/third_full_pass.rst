@@ -142,9 +142,14 @@ The causes found so far are these:
   which the interface ignores (Moundridge-SCD interface, section 2). They
   are listed under ``[[allow]]`` in 45122e6.
 
-The clock slew misses (22 clock pins at 186 ps at TT, worst the register
-file write enable's register) and the port skew misses have not yet been
-traced.
+* The clock slew misses (22 pins over 60 ps at TT, worst 186 ps) are the
+  register files' ``rclk`` and ``wclk`` pins and the write-enable
+  registers on the same nets. The macro clock pins are taken off before
+  the tree is built and hung on the nearest leaf afterwards, and no buffer
+  stands beside them.
+
+The port skew misses (54 of 355 port registers beyond 47.05 ps of the
+mean at SS) have not yet been traced.
 
 The project's own checks were then run on the same final database, with
 the results given in the following table.
