@@ -48,6 +48,7 @@ fp-ends           bf3240b     GDS, signoff      -54.6     -3,269   -90.2      0 
 (routed)          (note 7)    (no ECO)          (note 9)           (SS)                 (DRT)              sections 2 and 3
 density-57        5bb9c60     detailed place    +3.2      0        -10.2      -         -      17,018 um2  ``third_full_pass.rst``
                   (note 10)                                                                                section 5
+ci-5bb9c60        5bb9c60     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -69,7 +70,10 @@ Notes:
    with the unturned floorplan and beside run full-pass-2, in 34 min 20 s,
    and on 6897cc3, with the register files in pairs at the ends of the
    bands, in 32 min 4 s (utilization 54.2% at the floorplan), and on
-   fb99bde, with the routing rules of ``flow/route.tcl``, in 28 min 41 s.
+   fb99bde, with the routing rules of ``flow/route.tcl``, in 28 min 41 s,
+   and on 5bb9c60, with the strip order of the scan chains and a placement
+   density of 0.57, in 33 min 24 s beside run eco-1 (shift wiring 80,778
+   um at global placement, 253 shift nets over 50 um).
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
