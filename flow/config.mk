@@ -114,6 +114,12 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # At 15 ps, 8,200 functional endpoints (mostly stage-to-stage copies of the
 # Chase magnitudes, median slack +5.7 ps at FF) asked for a buffer each.
 export HOLD_SLACK_MARGIN       = 5
+# Setup repair after the tree and after global routing aims 30 ps past zero,
+# and slew repair keeps 20% below each limit. In run fp-ends the global
+# routing stage ended at +0.1 ps and 279 slew misses, and the routed block
+# read -54.6 ps and 1,514 slew misses at sign-off.
+export SETUP_SLACK_MARGIN      = 30
+export SLEW_MARGIN             = 20
 
 # ------------------------------------------------------------------------------
 # Routing
