@@ -48,6 +48,8 @@ fp-ends           bf3240b     GDS, signoff      -54.6     -3,269   -90.2      0 
 (routed)          (note 7)    (no ECO)          (note 9)           (SS)                 (DRT)              sections 2 and 3
 density-57        5bb9c60     detailed place    +3.2      0        -10.2      -         -      17,018 um2  ``third_full_pass.rst``
                   (note 10)                                                                                section 5
+eco-1             45122e6     ECO stage (ended  -54.6     -3,269   -8.4       -         -      -           ``third_full_pass.rst``
+                  (note 11)   by the kernel)    (before)           (before)                                section 4
 ci-5bb9c60        5bb9c60     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
@@ -111,6 +113,11 @@ Notes:
 10. The floorplan and synthesis of fp-ends placed with ``PLACE_DENSITY``
     0.57 (later committed in 5bb9c60) in a variant folder with 6 threads.
     The flow's own figures at detailed placement; not taken further.
+11. ``flow/eco.tcl`` on a copy of fp-ends' filled database, twice (6
+    threads beside the sign-off run, then 12 threads beside CI). Timing is
+    the ECO's own reading before its repair, both corners loaded; each
+    attempt's detailed route was ended by the kernel for memory (exit
+    137), so there is no figure after the ECO.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

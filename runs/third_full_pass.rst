@@ -180,18 +180,38 @@ placement parasitics, and read +10.6 ps of setup at SS where sign-off read
 -------------------
 
 Run eco-1 runs ``flow/eco.tcl`` on a copy of fp-ends' filled database in a
-variant folder. Its first attempt, with 6 threads beside the sign-off run,
-read setup -54.6 ps and hold -86.6 ps from its own extraction (both
-corners loaded, matching the flow's final report), repaired 243 setup
-endpoints by sizing and threshold swaps (122 cells) and inserted 369 hold
-buffers, with 361 hold endpoints found and some left within the margin
-(RSZ-0064). It then found no wire left on the nets of the 484 new, resized
-or moved cells, since the repair had already taken them off, so the
-detailed router routed those nets alone. Its first iteration was ended by
-the kernel (exit 137) at 22.8 GB, while the sign-off run's routing check
-held several 8 GB tiles, so no result of that attempt was kept. A second
-attempt, with 12 threads and the renaming of 45122e6, followed the
-sign-off run.
+variant folder. It was tried twice and neither attempt finished, as given
+in the following table.
+
+==========================  ====================  ====================
+Figure                      Attempt 1             Attempt 2
+==========================  ====================  ====================
+Flow files                  5b6c536               45122e6 (renaming)
+Threads                     6                     12
+Beside it                   sign-off run          CI run
+Setup before (own reading)  -54.6 ps              -54.6 ps
+Hold before (own reading)   -86.6 ps              -8.4 ps
+Setup endpoints repaired    243, 122 cells sized  243, 122 cells sized
+Hold buffers inserted       369                   357
+Cells new, resized, moved   484                   465
+End                         killed at 22.8 GB     killed at 44.1 GB,
+                                                  20% into iteration 0
+==========================  ====================  ====================
+
+Both readings load both corners and the ECO's own extraction. With the
+scan port buffers renamed, their 64 nets have parasitics, and the worst
+hold of the same routed block reads -8.4 ps instead of -86.6 ps. Most of
+sign-off's hold misses on fp-ends (-90.2 ps from ``scan_in[7]``) are
+therefore likely the nets without parasitics, which the next sign-off run
+on a renamed database has to confirm.
+
+The resizer had already taken the wires off the nets that it changed, so
+the router found only those nets open. Its first iteration nonetheless
+walks the whole die, and at 12 threads it took 44.1 GB after 6.4 min,
+more than the full route at 8 threads. The kernel ended both attempts
+(exit 137). The ECO stage therefore needs the machine to itself, with no
+more than 8 threads, and about as long as one iteration of the full
+route. The timing after the ECO is not known.
 
 5. Placement density
 --------------------
@@ -227,6 +247,7 @@ known.
 ----------
 
 Run full-pass-3's detailed routing, timing ECO, finishing stage, views and
-sign-off did not run. The timing ECO has not been run through the
-finishing stage and sign-off on any database. The own checks on a final
-database were not run on fp-ends.
+sign-off did not run. No timing ECO has finished on any database, so the
+timing after it, and sign-off of a renamed database, are not known.
+Density-57 and the strip order of the scan chains (5bb9c60) have not been
+taken past placement, and the repair margins of 5a4762c have not run.
