@@ -112,36 +112,41 @@ proc scd_balance_round {round} {
         lappend plans [list [list [$inst findITerm CLK]] $mean [$inst getLocation]]
     }
 
-    # Ungated flops and register files, by the leaf net that clocks them.
+    # Ungated flops and register files, by the leaf net that clocks them. Each
+    # register file gets a chain of its own, placed at its clock pins, because
+    # a chain's last buffer shared between the two register files at a band
+    # end and flops 30 um away gave those clock pins 186 ps of slew at TT.
     foreach net [$block getNets] {
         if {![string match clknet_*core_clk [$net getName]]
             && ![string match clock_balance_*_clk [$net getName]]} {
             continue
         }
-        set loads {}
-        set sum 0.0
-        set x 0
-        set y 0
+        set groups [dict create]
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} {
                 continue
             }
-            set master [[$term getInst] getMaster]
-            set name [$master getName]
+            set inst [$term getInst]
+            set name [[$inst getMaster] getName]
             if {[string match ICG* $name] || [[$term getMTerm] getName] ni {CLK rclk wclk}} {
                 continue
             }
-            lappend loads $term
-            set sum [expr {$sum + [scd_arrival $term]}]
-            lassign [[$term getInst] getLocation] lx ly
-            incr x $lx
-            incr y $ly
+            set key [expr {[[$inst getMaster] isBlock] ? [$inst getName] : "flops"}]
+            dict lappend groups $key $term
         }
-        if {![llength $loads]} {
-            continue
+        dict for {key loads} $groups {
+            set sum 0.0
+            set x 0
+            set y 0
+            foreach term $loads {
+                set sum [expr {$sum + [scd_arrival $term]}]
+                set box [$term getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set count [llength $loads]
+            lappend plans [list $loads [expr {$sum / $count}] [list [expr {$x / $count}] [expr {$y / $count}]]]
         }
-        set count [llength $loads]
-        lappend plans [list $loads [expr {$sum / $count}] [list [expr {$x / $count}] [expr {$y / $count}]]]
     }
 
     # A buffer's delay is taken as 30 ps, at the top of its range, so that a
