@@ -144,9 +144,13 @@ The causes found so far are these:
 
 * The clock slew misses (22 pins over 60 ps at TT, worst 186 ps) are the
   register files' ``rclk`` and ``wclk`` pins and the write-enable
-  registers on the same nets. The macro clock pins are taken off before
-  the tree is built and hung on the nearest leaf afterwards, and no buffer
-  stands beside them.
+  registers on the same nets. The latency levelling put one delay chain
+  on each leaf, so the chain's last buffer (BUFx12 at 115.0, 17.0 um)
+  drove both register files of the south-east band end and two flops 30
+  um to the north. Commit 0487798 gives each register file a chain of its
+  own at its clock pins. On fp-ends' clock-tree database, with the target
+  raised to force new chains, the two north-west register files each got
+  one of their own.
 
 The port skew misses (54 of 355 port registers beyond 47.05 ps of the
 mean at SS) have not yet been traced.
