@@ -51,6 +51,7 @@ density-57        5bb9c60     detailed place    +3.2      0        -10.2      - 
 eco-1             45122e6     ECO stage (ended  -54.6     -3,269   -8.4       -         -      -           ``third_full_pass.rst``
                   (note 11)   by the kernel)    (before)           (before)                                section 4
 ci-5bb9c60        5bb9c60     global place      -         -        -          -         -      -           (note 3)
+ci-4d16abd        4d16abd     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -75,7 +76,9 @@ Notes:
    fb99bde, with the routing rules of ``flow/route.tcl``, in 28 min 41 s,
    and on 5bb9c60, with the strip order of the scan chains and a placement
    density of 0.57, in 33 min 24 s beside run eco-1 (shift wiring 80,778
-   um at global placement, 253 shift nets over 50 um).
+   um at global placement, 253 shift nets over 50 um). On 4d16abd, with
+   the floorplan check's breadth-first chain trace, it passed in 31 min
+   19 s beside run pass-4.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
