@@ -52,6 +52,7 @@ eco-1             45122e6     ECO stage (ended  -54.6     -3,269   -8.4       - 
                   (note 11)   by the kernel)    (before)           (before)                                section 4
 ci-5bb9c60        5bb9c60     global place      -         -        -          -         -      -           (note 3)
 ci-4d16abd        4d16abd     global place      -         -        -          -         -      -           (note 3)
+ci-0af4146        0af4146     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -78,7 +79,8 @@ Notes:
    density of 0.57, in 33 min 24 s beside run eco-1 (shift wiring 80,778
    um at global placement, 253 shift nets over 50 um). On 4d16abd, with
    the floorplan check's breadth-first chain trace, it passed in 31 min
-   19 s beside run pass-4.
+   19 s beside run pass-4, and on 0af4146, with the repair margins of
+   5a4762c, in 31 min 46 s.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
