@@ -37,7 +37,7 @@ ifeq ($(CI_PLACE),1)
 ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
-.PHONY: synth floorplan global-place place cts route eco eco-fault gds views layout-picture check-place check-floorplan \
+.PHONY: power-sources-generate power-sources power-sources-update power-sources-fault grid-study synth floorplan global-place place cts route eco eco-fault gds views layout-picture check-place check-floorplan \
         floorplan-fault bounds-fault chase-report place-figures
 
 synth:
@@ -103,6 +103,43 @@ gds: eco
 eco-fault:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/eco_wire_drop.tcl RUN_LOG_NAME_STEM=fault_eco_wire \
 	    .SHELLFLAGS="-o pipefail -c"
+
+# The feed points of signoff/scd.toml are generated from the floorplan's M7
+# supply pins (scripts/power_sources.tcl); power-sources fails when they no
+# longer match, power-sources-update rewrites them, and power-sources-fault
+# shows the check failing on a point moved off its strap.
+power-sources-generate:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	    .SHELLFLAGS="-o pipefail -c"
+
+power-sources: power-sources-generate
+	python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml signoff/scd.toml
+
+power-sources-update: power-sources-generate
+	python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml signoff/scd.toml --write
+
+power-sources-fault:
+	mkdir -p $(CURDIR)/build/faults
+	sed '0,/\["M7", \([0-9.]*\), \([0-9.]*\)\]/s//["M7", 0.500, \2]/' signoff/scd.toml \
+	    > $(CURDIR)/build/faults/sources_moved.toml
+	! cmp -s signoff/scd.toml $(CURDIR)/build/faults/sources_moved.toml
+	! python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml \
+	    $(CURDIR)/build/faults/sources_moved.toml
+
+# Design study of a candidate grid (scripts/grid_study.tcl): the static drop
+# of STUDY_ODB with the power of a sign-off run, fed at the chip's M8
+# crossings. Not a sign-off check.
+STUDY_ODB      ?= $(FLOW_RESULTS)/5_1_grt.odb
+STUDY_POWER    ?= $(CURDIR)/build/signoff/scd/power/instances.tsv
+STUDY_PDN      ?=
+STUDY_MACRO_MW ?= 3.0
+STUDY_OUT      ?= $(CURDIR)/build/grid_study
+STUDY_SOURCE_HALF ?=
+
+grid-study:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grid_study.tcl RUN_LOG_NAME_STEM=grid_study \
+	    STUDY_ODB=$(STUDY_ODB) STUDY_POWER=$(STUDY_POWER) STUDY_PDN=$(STUDY_PDN) \
+	    STUDY_MACRO_MW=$(STUDY_MACRO_MW) STUDY_OUT=$(STUDY_OUT) STUDY_SOURCE_HALF=$(STUDY_SOURCE_HALF) .SHELLFLAGS="-o pipefail -c"
 
 # Hand-off views of the finished block: GDS, abstract LEF, Liberty at each
 # corner, netlist, parasitics and constraints.

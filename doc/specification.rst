@@ -560,13 +560,15 @@ Layer   Width     Pitch       Direction
 M1, M2  0.018 um  0.540 um    rails
 M5      0.120 um  5.400 um    vertical
 M6      0.288 um  5.400 um    horizontal
-M7      0.544 um  10.800 um   vertical
+M7      0.544 um  5.400 um    vertical
 ======  ========  ==========  =========
 
 The IR check feeds each net where the chip's M8 straps cross its M7
 straps. The integration notes assume M8 straps every 10.8 um alternating
 between VDD and VSS, so each net is fed every 21.6 um along every M7 strap
-of its own.
+of its own. A pair of M7 straps every 5.4 um keeps the register files in
+the corners within the drop limit: at 10.8 um each drew its current
+through a single M7 strap.
 
 9. Timing budget
 ================

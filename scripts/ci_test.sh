@@ -130,6 +130,12 @@ spawn early verdict "$out/early.out" signoff run signoff/scd.toml --early "$plac
 # the constraints again.
 spawn bounds_fault make --no-print-directory bounds-fault NUM_CORES=2
 
+power_sources() {
+    make --no-print-directory power-sources NUM_CORES=2 &&
+        make --no-print-directory power-sources-fault NUM_CORES=2
+}
+spawn power_sources power_sources
+
 # The floorplan check must fail on a macro turned the wrong way.
 floorplan_fault() {
     make --no-print-directory floorplan-fault NUM_CORES=2 SCD_FAULT_SOURCE="$PWD/$placed" &&
@@ -138,7 +144,7 @@ floorplan_fault() {
 }
 spawn floorplan_fault floorplan_fault
 
-for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault; do
+for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault power_sources; do
     collect "$name"
 done
 grep -h -E "^scan-flush(-fault)?: (PASS|FAIL)" "$out/scan_flush.log" "$out/scan_flush_fault.log"

@@ -2,9 +2,10 @@
 # power_sources.tcl    Sign-off feed points at the chip's M8 crossings
 # ==============================================================================
 
-# Run through the flow's 'run' target. Writes the [power] sources of
-# signoff/scd.toml to power_sources.toml beside the database: one point on each M7 supply pin where a chip M8 strap of
-# the same net crosses it. The chip's M8 straps alternate VDD and VSS every
+# Run through the flow's 'run' target (make power-sources). Writes the [power]
+# sources of signoff/scd.toml to power_sources.toml beside the database: one
+# point on each M7 supply pin where a chip M8 strap of the same net crosses
+# it; scripts/check_sources.py compares them with the committed lists. The chip's M8 straps alternate VDD and VSS every
 # 10.8 um, so each net has one every 21.6 um, VDD first at 5.4 um.
 
 read_db $::env(RESULTS_DIR)/2_floorplan.odb

@@ -43,6 +43,8 @@ record "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 # ------------------------------------------------------------------------------
 
 step flow_place make --no-print-directory place NUM_CORES="$cores"
+step power_sources make --no-print-directory power-sources NUM_CORES="$cores"
+step power_sources_fault make --no-print-directory power-sources-fault NUM_CORES="$cores"
 step flow_gds make --no-print-directory gds NUM_CORES="$cores"
 step eco_fault make --no-print-directory eco-fault NUM_CORES="$cores"
 step views make --no-print-directory views NUM_CORES="$cores"

@@ -105,7 +105,8 @@ reason = "request fields, held in the APB domain until the core has seen the req
 # The chip feeds the block where its M8 straps cross the block's M7 supply
 # pins. The M8 straps alternate VDD and VSS every 10.8 um, so each net has one
 # every 21.6 um. The points below are written by scripts/power_sources.tcl
-# from the floorplan database.
+# from the floorplan database (make power-sources-update), and make
+# power-sources fails when they no longer match the floorplan's pins.
 [power]
 mode = "func"
 sources.VDD = [
@@ -120,6 +121,17 @@ sources.VDD = [
     ["M7", 5.884, 178.200],
     ["M7", 5.884, 199.800],
     ["M7", 5.884, 221.400],
+    ["M7", 11.284, 5.400],
+    ["M7", 11.284, 27.000],
+    ["M7", 11.284, 48.600],
+    ["M7", 11.284, 70.200],
+    ["M7", 11.284, 91.800],
+    ["M7", 11.284, 113.400],
+    ["M7", 11.284, 135.000],
+    ["M7", 11.284, 156.600],
+    ["M7", 11.284, 178.200],
+    ["M7", 11.284, 199.800],
+    ["M7", 11.284, 221.400],
     ["M7", 16.684, 5.400],
     ["M7", 16.684, 27.000],
     ["M7", 16.684, 48.600],
@@ -131,6 +143,17 @@ sources.VDD = [
     ["M7", 16.684, 178.200],
     ["M7", 16.684, 199.800],
     ["M7", 16.684, 221.400],
+    ["M7", 22.084, 5.400],
+    ["M7", 22.084, 27.000],
+    ["M7", 22.084, 48.600],
+    ["M7", 22.084, 70.200],
+    ["M7", 22.084, 91.800],
+    ["M7", 22.084, 113.400],
+    ["M7", 22.084, 135.000],
+    ["M7", 22.084, 156.600],
+    ["M7", 22.084, 178.200],
+    ["M7", 22.084, 199.800],
+    ["M7", 22.084, 221.400],
     ["M7", 27.484, 5.400],
     ["M7", 27.484, 27.000],
     ["M7", 27.484, 48.600],
@@ -142,6 +165,17 @@ sources.VDD = [
     ["M7", 27.484, 178.200],
     ["M7", 27.484, 199.800],
     ["M7", 27.484, 221.400],
+    ["M7", 32.884, 5.400],
+    ["M7", 32.884, 27.000],
+    ["M7", 32.884, 48.600],
+    ["M7", 32.884, 70.200],
+    ["M7", 32.884, 91.800],
+    ["M7", 32.884, 113.400],
+    ["M7", 32.884, 135.000],
+    ["M7", 32.884, 156.600],
+    ["M7", 32.884, 178.200],
+    ["M7", 32.884, 199.800],
+    ["M7", 32.884, 221.400],
     ["M7", 38.284, 5.400],
     ["M7", 38.284, 27.000],
     ["M7", 38.284, 48.600],
@@ -153,6 +187,17 @@ sources.VDD = [
     ["M7", 38.284, 178.200],
     ["M7", 38.284, 199.800],
     ["M7", 38.284, 221.400],
+    ["M7", 43.684, 5.400],
+    ["M7", 43.684, 27.000],
+    ["M7", 43.684, 48.600],
+    ["M7", 43.684, 70.200],
+    ["M7", 43.684, 91.800],
+    ["M7", 43.684, 113.400],
+    ["M7", 43.684, 135.000],
+    ["M7", 43.684, 156.600],
+    ["M7", 43.684, 178.200],
+    ["M7", 43.684, 199.800],
+    ["M7", 43.684, 221.400],
     ["M7", 49.084, 5.400],
     ["M7", 49.084, 27.000],
     ["M7", 49.084, 48.600],
@@ -164,6 +209,17 @@ sources.VDD = [
     ["M7", 49.084, 178.200],
     ["M7", 49.084, 199.800],
     ["M7", 49.084, 221.400],
+    ["M7", 54.484, 5.400],
+    ["M7", 54.484, 27.000],
+    ["M7", 54.484, 48.600],
+    ["M7", 54.484, 70.200],
+    ["M7", 54.484, 91.800],
+    ["M7", 54.484, 113.400],
+    ["M7", 54.484, 135.000],
+    ["M7", 54.484, 156.600],
+    ["M7", 54.484, 178.200],
+    ["M7", 54.484, 199.800],
+    ["M7", 54.484, 221.400],
     ["M7", 59.884, 5.400],
     ["M7", 59.884, 27.000],
     ["M7", 59.884, 48.600],
@@ -175,6 +231,17 @@ sources.VDD = [
     ["M7", 59.884, 178.200],
     ["M7", 59.884, 199.800],
     ["M7", 59.884, 221.400],
+    ["M7", 65.284, 5.400],
+    ["M7", 65.284, 27.000],
+    ["M7", 65.284, 48.600],
+    ["M7", 65.284, 70.200],
+    ["M7", 65.284, 91.800],
+    ["M7", 65.284, 113.400],
+    ["M7", 65.284, 135.000],
+    ["M7", 65.284, 156.600],
+    ["M7", 65.284, 178.200],
+    ["M7", 65.284, 199.800],
+    ["M7", 65.284, 221.400],
     ["M7", 70.684, 5.400],
     ["M7", 70.684, 27.000],
     ["M7", 70.684, 48.600],
@@ -186,6 +253,17 @@ sources.VDD = [
     ["M7", 70.684, 178.200],
     ["M7", 70.684, 199.800],
     ["M7", 70.684, 221.400],
+    ["M7", 76.084, 5.400],
+    ["M7", 76.084, 27.000],
+    ["M7", 76.084, 48.600],
+    ["M7", 76.084, 70.200],
+    ["M7", 76.084, 91.800],
+    ["M7", 76.084, 113.400],
+    ["M7", 76.084, 135.000],
+    ["M7", 76.084, 156.600],
+    ["M7", 76.084, 178.200],
+    ["M7", 76.084, 199.800],
+    ["M7", 76.084, 221.400],
     ["M7", 81.484, 5.400],
     ["M7", 81.484, 27.000],
     ["M7", 81.484, 48.600],
@@ -197,6 +275,17 @@ sources.VDD = [
     ["M7", 81.484, 178.200],
     ["M7", 81.484, 199.800],
     ["M7", 81.484, 221.400],
+    ["M7", 86.884, 5.400],
+    ["M7", 86.884, 27.000],
+    ["M7", 86.884, 48.600],
+    ["M7", 86.884, 70.200],
+    ["M7", 86.884, 91.800],
+    ["M7", 86.884, 113.400],
+    ["M7", 86.884, 135.000],
+    ["M7", 86.884, 156.600],
+    ["M7", 86.884, 178.200],
+    ["M7", 86.884, 199.800],
+    ["M7", 86.884, 221.400],
     ["M7", 92.284, 5.400],
     ["M7", 92.284, 27.000],
     ["M7", 92.284, 48.600],
@@ -208,6 +297,17 @@ sources.VDD = [
     ["M7", 92.284, 178.200],
     ["M7", 92.284, 199.800],
     ["M7", 92.284, 221.400],
+    ["M7", 97.684, 5.400],
+    ["M7", 97.684, 27.000],
+    ["M7", 97.684, 48.600],
+    ["M7", 97.684, 70.200],
+    ["M7", 97.684, 91.800],
+    ["M7", 97.684, 113.400],
+    ["M7", 97.684, 135.000],
+    ["M7", 97.684, 156.600],
+    ["M7", 97.684, 178.200],
+    ["M7", 97.684, 199.800],
+    ["M7", 97.684, 221.400],
     ["M7", 103.084, 5.400],
     ["M7", 103.084, 27.000],
     ["M7", 103.084, 48.600],
@@ -219,6 +319,17 @@ sources.VDD = [
     ["M7", 103.084, 178.200],
     ["M7", 103.084, 199.800],
     ["M7", 103.084, 221.400],
+    ["M7", 108.484, 5.400],
+    ["M7", 108.484, 27.000],
+    ["M7", 108.484, 48.600],
+    ["M7", 108.484, 70.200],
+    ["M7", 108.484, 91.800],
+    ["M7", 108.484, 113.400],
+    ["M7", 108.484, 135.000],
+    ["M7", 108.484, 156.600],
+    ["M7", 108.484, 178.200],
+    ["M7", 108.484, 199.800],
+    ["M7", 108.484, 221.400],
     ["M7", 113.884, 5.400],
     ["M7", 113.884, 27.000],
     ["M7", 113.884, 48.600],
@@ -230,6 +341,17 @@ sources.VDD = [
     ["M7", 113.884, 178.200],
     ["M7", 113.884, 199.800],
     ["M7", 113.884, 221.400],
+    ["M7", 119.284, 5.400],
+    ["M7", 119.284, 27.000],
+    ["M7", 119.284, 48.600],
+    ["M7", 119.284, 70.200],
+    ["M7", 119.284, 91.800],
+    ["M7", 119.284, 113.400],
+    ["M7", 119.284, 135.000],
+    ["M7", 119.284, 156.600],
+    ["M7", 119.284, 178.200],
+    ["M7", 119.284, 199.800],
+    ["M7", 119.284, 221.400],
     ["M7", 124.684, 5.400],
     ["M7", 124.684, 27.000],
     ["M7", 124.684, 48.600],
@@ -241,6 +363,17 @@ sources.VDD = [
     ["M7", 124.684, 178.200],
     ["M7", 124.684, 199.800],
     ["M7", 124.684, 221.400],
+    ["M7", 130.084, 5.400],
+    ["M7", 130.084, 27.000],
+    ["M7", 130.084, 48.600],
+    ["M7", 130.084, 70.200],
+    ["M7", 130.084, 91.800],
+    ["M7", 130.084, 113.400],
+    ["M7", 130.084, 135.000],
+    ["M7", 130.084, 156.600],
+    ["M7", 130.084, 178.200],
+    ["M7", 130.084, 199.800],
+    ["M7", 130.084, 221.400],
     ["M7", 135.484, 5.400],
     ["M7", 135.484, 27.000],
     ["M7", 135.484, 48.600],
@@ -252,6 +385,17 @@ sources.VDD = [
     ["M7", 135.484, 178.200],
     ["M7", 135.484, 199.800],
     ["M7", 135.484, 221.400],
+    ["M7", 140.884, 5.400],
+    ["M7", 140.884, 27.000],
+    ["M7", 140.884, 48.600],
+    ["M7", 140.884, 70.200],
+    ["M7", 140.884, 91.800],
+    ["M7", 140.884, 113.400],
+    ["M7", 140.884, 135.000],
+    ["M7", 140.884, 156.600],
+    ["M7", 140.884, 178.200],
+    ["M7", 140.884, 199.800],
+    ["M7", 140.884, 221.400],
 ]
 sources.VSS = [
     ["M7", 4.860, 16.200],
@@ -264,6 +408,16 @@ sources.VSS = [
     ["M7", 4.860, 167.400],
     ["M7", 4.860, 189.000],
     ["M7", 4.860, 210.600],
+    ["M7", 10.260, 16.200],
+    ["M7", 10.260, 37.800],
+    ["M7", 10.260, 59.400],
+    ["M7", 10.260, 81.000],
+    ["M7", 10.260, 102.600],
+    ["M7", 10.260, 124.200],
+    ["M7", 10.260, 145.800],
+    ["M7", 10.260, 167.400],
+    ["M7", 10.260, 189.000],
+    ["M7", 10.260, 210.600],
     ["M7", 15.660, 16.200],
     ["M7", 15.660, 37.800],
     ["M7", 15.660, 59.400],
@@ -274,6 +428,16 @@ sources.VSS = [
     ["M7", 15.660, 167.400],
     ["M7", 15.660, 189.000],
     ["M7", 15.660, 210.600],
+    ["M7", 21.060, 16.200],
+    ["M7", 21.060, 37.800],
+    ["M7", 21.060, 59.400],
+    ["M7", 21.060, 81.000],
+    ["M7", 21.060, 102.600],
+    ["M7", 21.060, 124.200],
+    ["M7", 21.060, 145.800],
+    ["M7", 21.060, 167.400],
+    ["M7", 21.060, 189.000],
+    ["M7", 21.060, 210.600],
     ["M7", 26.460, 16.200],
     ["M7", 26.460, 37.800],
     ["M7", 26.460, 59.400],
@@ -284,6 +448,16 @@ sources.VSS = [
     ["M7", 26.460, 167.400],
     ["M7", 26.460, 189.000],
     ["M7", 26.460, 210.600],
+    ["M7", 31.860, 16.200],
+    ["M7", 31.860, 37.800],
+    ["M7", 31.860, 59.400],
+    ["M7", 31.860, 81.000],
+    ["M7", 31.860, 102.600],
+    ["M7", 31.860, 124.200],
+    ["M7", 31.860, 145.800],
+    ["M7", 31.860, 167.400],
+    ["M7", 31.860, 189.000],
+    ["M7", 31.860, 210.600],
     ["M7", 37.260, 16.200],
     ["M7", 37.260, 37.800],
     ["M7", 37.260, 59.400],
@@ -294,6 +468,16 @@ sources.VSS = [
     ["M7", 37.260, 167.400],
     ["M7", 37.260, 189.000],
     ["M7", 37.260, 210.600],
+    ["M7", 42.660, 16.200],
+    ["M7", 42.660, 37.800],
+    ["M7", 42.660, 59.400],
+    ["M7", 42.660, 81.000],
+    ["M7", 42.660, 102.600],
+    ["M7", 42.660, 124.200],
+    ["M7", 42.660, 145.800],
+    ["M7", 42.660, 167.400],
+    ["M7", 42.660, 189.000],
+    ["M7", 42.660, 210.600],
     ["M7", 48.060, 16.200],
     ["M7", 48.060, 37.800],
     ["M7", 48.060, 59.400],
@@ -304,6 +488,16 @@ sources.VSS = [
     ["M7", 48.060, 167.400],
     ["M7", 48.060, 189.000],
     ["M7", 48.060, 210.600],
+    ["M7", 53.460, 16.200],
+    ["M7", 53.460, 37.800],
+    ["M7", 53.460, 59.400],
+    ["M7", 53.460, 81.000],
+    ["M7", 53.460, 102.600],
+    ["M7", 53.460, 124.200],
+    ["M7", 53.460, 145.800],
+    ["M7", 53.460, 167.400],
+    ["M7", 53.460, 189.000],
+    ["M7", 53.460, 210.600],
     ["M7", 58.860, 16.200],
     ["M7", 58.860, 37.800],
     ["M7", 58.860, 59.400],
@@ -314,6 +508,16 @@ sources.VSS = [
     ["M7", 58.860, 167.400],
     ["M7", 58.860, 189.000],
     ["M7", 58.860, 210.600],
+    ["M7", 64.260, 16.200],
+    ["M7", 64.260, 37.800],
+    ["M7", 64.260, 59.400],
+    ["M7", 64.260, 81.000],
+    ["M7", 64.260, 102.600],
+    ["M7", 64.260, 124.200],
+    ["M7", 64.260, 145.800],
+    ["M7", 64.260, 167.400],
+    ["M7", 64.260, 189.000],
+    ["M7", 64.260, 210.600],
     ["M7", 69.660, 16.200],
     ["M7", 69.660, 37.800],
     ["M7", 69.660, 59.400],
@@ -324,6 +528,16 @@ sources.VSS = [
     ["M7", 69.660, 167.400],
     ["M7", 69.660, 189.000],
     ["M7", 69.660, 210.600],
+    ["M7", 75.060, 16.200],
+    ["M7", 75.060, 37.800],
+    ["M7", 75.060, 59.400],
+    ["M7", 75.060, 81.000],
+    ["M7", 75.060, 102.600],
+    ["M7", 75.060, 124.200],
+    ["M7", 75.060, 145.800],
+    ["M7", 75.060, 167.400],
+    ["M7", 75.060, 189.000],
+    ["M7", 75.060, 210.600],
     ["M7", 80.460, 16.200],
     ["M7", 80.460, 37.800],
     ["M7", 80.460, 59.400],
@@ -334,6 +548,16 @@ sources.VSS = [
     ["M7", 80.460, 167.400],
     ["M7", 80.460, 189.000],
     ["M7", 80.460, 210.600],
+    ["M7", 85.860, 16.200],
+    ["M7", 85.860, 37.800],
+    ["M7", 85.860, 59.400],
+    ["M7", 85.860, 81.000],
+    ["M7", 85.860, 102.600],
+    ["M7", 85.860, 124.200],
+    ["M7", 85.860, 145.800],
+    ["M7", 85.860, 167.400],
+    ["M7", 85.860, 189.000],
+    ["M7", 85.860, 210.600],
     ["M7", 91.260, 16.200],
     ["M7", 91.260, 37.800],
     ["M7", 91.260, 59.400],
@@ -344,6 +568,16 @@ sources.VSS = [
     ["M7", 91.260, 167.400],
     ["M7", 91.260, 189.000],
     ["M7", 91.260, 210.600],
+    ["M7", 96.660, 16.200],
+    ["M7", 96.660, 37.800],
+    ["M7", 96.660, 59.400],
+    ["M7", 96.660, 81.000],
+    ["M7", 96.660, 102.600],
+    ["M7", 96.660, 124.200],
+    ["M7", 96.660, 145.800],
+    ["M7", 96.660, 167.400],
+    ["M7", 96.660, 189.000],
+    ["M7", 96.660, 210.600],
     ["M7", 102.060, 16.200],
     ["M7", 102.060, 37.800],
     ["M7", 102.060, 59.400],
@@ -354,6 +588,16 @@ sources.VSS = [
     ["M7", 102.060, 167.400],
     ["M7", 102.060, 189.000],
     ["M7", 102.060, 210.600],
+    ["M7", 107.460, 16.200],
+    ["M7", 107.460, 37.800],
+    ["M7", 107.460, 59.400],
+    ["M7", 107.460, 81.000],
+    ["M7", 107.460, 102.600],
+    ["M7", 107.460, 124.200],
+    ["M7", 107.460, 145.800],
+    ["M7", 107.460, 167.400],
+    ["M7", 107.460, 189.000],
+    ["M7", 107.460, 210.600],
     ["M7", 112.860, 16.200],
     ["M7", 112.860, 37.800],
     ["M7", 112.860, 59.400],
@@ -364,6 +608,16 @@ sources.VSS = [
     ["M7", 112.860, 167.400],
     ["M7", 112.860, 189.000],
     ["M7", 112.860, 210.600],
+    ["M7", 118.260, 16.200],
+    ["M7", 118.260, 37.800],
+    ["M7", 118.260, 59.400],
+    ["M7", 118.260, 81.000],
+    ["M7", 118.260, 102.600],
+    ["M7", 118.260, 124.200],
+    ["M7", 118.260, 145.800],
+    ["M7", 118.260, 167.400],
+    ["M7", 118.260, 189.000],
+    ["M7", 118.260, 210.600],
     ["M7", 123.660, 16.200],
     ["M7", 123.660, 37.800],
     ["M7", 123.660, 59.400],
@@ -374,6 +628,16 @@ sources.VSS = [
     ["M7", 123.660, 167.400],
     ["M7", 123.660, 189.000],
     ["M7", 123.660, 210.600],
+    ["M7", 129.060, 16.200],
+    ["M7", 129.060, 37.800],
+    ["M7", 129.060, 59.400],
+    ["M7", 129.060, 81.000],
+    ["M7", 129.060, 102.600],
+    ["M7", 129.060, 124.200],
+    ["M7", 129.060, 145.800],
+    ["M7", 129.060, 167.400],
+    ["M7", 129.060, 189.000],
+    ["M7", 129.060, 210.600],
     ["M7", 134.460, 16.200],
     ["M7", 134.460, 37.800],
     ["M7", 134.460, 59.400],
@@ -384,4 +648,14 @@ sources.VSS = [
     ["M7", 134.460, 167.400],
     ["M7", 134.460, 189.000],
     ["M7", 134.460, 210.600],
+    ["M7", 139.860, 16.200],
+    ["M7", 139.860, 37.800],
+    ["M7", 139.860, 59.400],
+    ["M7", 139.860, 81.000],
+    ["M7", 139.860, 102.600],
+    ["M7", 139.860, 124.200],
+    ["M7", 139.860, 145.800],
+    ["M7", 139.860, 167.400],
+    ["M7", 139.860, 189.000],
+    ["M7", 139.860, 210.600],
 ]
