@@ -65,6 +65,10 @@ eco-4             55f3ad0     ECO, GDS,         +2.0      0        -7.6       - 
 ci-3cd6266        3cd6266     global place      -         -        -          -         -      -           (note 3)
 ci-94951d6        94951d6     global place      -         -        -          -         -      -           (note 3)
 ci-55f3ad0        55f3ad0     global place      -         -        -          -         -      -           (note 3)
+grid-0            0760ec7     grid study        -         -        -          -         -      -           ``power_grid.rst``
+                  (note 16)
+grid-1            0760ec7     grid study        -         -        -          -         -      -           ``power_grid.rst``
+                  (note 16)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -157,6 +161,10 @@ Notes:
     in func mode, hold the worst of every corner and mode, DRC as
     ``signoff``'s drc check. Verdict SIGNOFF FAIL (structure, power, ir,
     parasitics, slack; open: clocks, electrical, record).
+16. ``make grid-study`` on the fp-ends database at global route with
+    eco-4's instance power: static drop of the committed grid (grid-0,
+    VDD 2.77%, VSS 3.69%, sign-off's figures) and of M7 pairs every 5.4 um
+    (grid-1, VDD 2.39%, VSS 2.48%). A design study, not sign-off.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
