@@ -69,6 +69,11 @@ grid-0            0760ec7     grid study        -         -        -          - 
                   (note 16)
 grid-1            0760ec7     grid study        -         -        -          -         -      -           ``power_grid.rst``
                   (note 16)
+pass-4            b003082     sign-off          +6.1      0        -4.15      0         0      16,356 um2  ``fourth_pass_signoff.rst``
+(sign-off)        (note 17)                                          (FF)
+ci-5b9e506        5b9e506     global place      -         -        -          -         -      -           (note 3)
+pass-5            6a8d03b     global route      +30.0     0        -          0         -      -           (note 18)
+                  (note 18)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -165,6 +170,16 @@ Notes:
     eco-4's instance power: static drop of the committed grid (grid-0,
     VDD 2.77%, VSS 3.69%, sign-off's figures) and of M7 pairs every 5.4 um
     (grid-1, VDD 2.39%, VSS 2.48%). A design study, not sign-off.
+17. ``make signoff`` of pass-4 resumed at b003082 from its global route
+    database and run to the end: detailed route, threshold ECO, GDS,
+    views, ``signoff run`` and the own checks. Timing is sign-off's (setup
+    at SS, hold at FF, both modes). Verdict SIGNOFF FAIL: hold and VSS IR
+    drop fail; clocks, electrical and record failed only on pending rows
+    with nothing left under them.
+18. ``make signoff`` on a clean clone of 6a8d03b (the M7 grid of 0760ec7)
+    in ``/var/cache/scd-pass5``, stopped as detailed routing began and
+    started again once pass-4's sign-off had ended. Timing is the flow's at
+    the end of global routing with its 30 ps setup margin. No record yet.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
