@@ -74,6 +74,7 @@ pass-4            b003082     sign-off          +6.1      0        -4.15      0 
 ci-5b9e506        5b9e506     global place      -         -        -          -         -      -           (note 3)
 pass-5            6a8d03b     global route      +30.0     0        -          0         -      -           (note 18)
                   (note 18)
+ci-c0f0bea        c0f0bea     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -106,7 +107,10 @@ Notes:
    beside pass-4 and eco-3, and on 94951d6, with the early sign-off given
    its six jobs back, in 24 min 50 s beside eco-3's sign-off, and on
    55f3ad0, with the two-step ECO, in 22 min 41 s beside the end of
-   eco-4's sign-off.
+   eco-4's sign-off. On 5b9e506, with the feed-point check and its fault
+   (``ci: 13 passed, 0 failed``), in 28 min 30 s beside pass-4's sign-off
+   and pass-5's global route, and on c0f0bea in 33 min 23 s beside
+   pass-5's detailed route and pass-5b's global route.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
