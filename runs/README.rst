@@ -75,6 +75,8 @@ ci-5b9e506        5b9e506     global place      -         -        -          - 
 pass-5            6a8d03b     global route      +30.0     0        -          0         -      -           (note 18)
                   (note 18)
 ci-c0f0bea        c0f0bea     global place      -         -        -          -         -      -           (note 3)
+pass-5b           b5580d7     global route      -         -        -          -         -      -           (note 19)
+                  (note 19)   (running)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -184,6 +186,11 @@ Notes:
     in ``/var/cache/scd-pass5``, stopped as detailed routing began and
     started again once pass-4's sign-off had ended. Timing is the flow's at
     the end of global routing with its 30 ps setup margin. No record yet.
+19. pass-5's databases to the clock tree, copied to
+    ``/var/cache/scd-pass5b`` and fast-forwarded to b5580d7 (only
+    ``flow/route.tcl`` changed), then ``make signoff`` with ``NUM_CORES`` 6
+    from global routing, to stop as detailed routing begins. Its hold
+    repair to 12 ps found 6,715 endpoints; no figure yet.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
