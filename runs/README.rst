@@ -76,7 +76,8 @@ pass-5            6a8d03b     global route      +30.0     0        -          0 
                   (note 18)
 ci-c0f0bea        c0f0bea     global place      -         -        -          -         -      -           (note 3)
 pass-5b           b5580d7     global route      -         -        -          -         -      -           (note 19)
-                  (note 19)   (running)
+                  (note 19)   (ended)
+ci-8aac178        8aac178     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -112,7 +113,10 @@ Notes:
    eco-4's sign-off. On 5b9e506, with the feed-point check and its fault
    (``ci: 13 passed, 0 failed``), in 28 min 30 s beside pass-4's sign-off
    and pass-5's global route, and on c0f0bea in 33 min 23 s beside
-   pass-5's detailed route and pass-5b's global route.
+   pass-5's detailed route and pass-5b's global route. On 8aac178, on the
+   machine that replaced the earlier one (15 cores; synthesis 3.7 min and
+   global placement 18.8 min in pass-6, against 8.2 and 50.9 min in
+   pass-4), it passed in 12 min 0 s beside pass-6's global route.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
@@ -185,12 +189,16 @@ Notes:
 18. ``make signoff`` on a clean clone of 6a8d03b (the M7 grid of 0760ec7)
     in ``/var/cache/scd-pass5``, stopped as detailed routing began and
     started again once pass-4's sign-off had ended. Timing is the flow's at
-    the end of global routing with its 30 ps setup margin. No record yet.
+    the end of global routing with its 30 ps setup margin. The run ended
+    in detailed routing when its machine was replaced, with no database
+    kept; no further figure.
 19. pass-5's databases to the clock tree, copied to
     ``/var/cache/scd-pass5b`` and fast-forwarded to b5580d7 (only
     ``flow/route.tcl`` changed), then ``make signoff`` with ``NUM_CORES`` 6
     from global routing, to stop as detailed routing begins. Its hold
-    repair to 12 ps found 6,715 endpoints; no figure yet.
+    repair to 12 ps found 6,715 endpoints. The run ended when its machine
+    was replaced, with no database kept; no figure. pass-6 repeats it from
+    a clean checkout.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
