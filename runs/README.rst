@@ -78,6 +78,9 @@ ci-c0f0bea        c0f0bea     global place      -         -        -          - 
 pass-5b           b5580d7     global route      -         -        -          -         -      -           (note 19)
                   (note 19)   (ended)
 ci-8aac178        8aac178     global place      -         -        -          -         -      -           (note 3)
+pass-6            8aac178     global route      +24.2     0        +12.0      0         -      16,958 um2  ``sixth_pass.rst``
+                  (note 20)   (detailed route
+                              running)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -199,6 +202,11 @@ Notes:
     repair to 12 ps found 6,715 endpoints. The run ended when its machine
     was replaced, with no database kept; no figure. pass-6 repeats it from
     a clean checkout.
+20. ``make signoff NUM_CORES=8`` on a clean clone of 8aac178 (both
+    fixes of pass-4's misses) on the replaced machine. Timing is the
+    flow's at the end of global routing, both corners loaded: setup at SS
+    after hold repair, and hold at the repair's own 12 ps margin, which
+    it reached on every endpoint.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

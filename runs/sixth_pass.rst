@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. sixth_pass.rst   pass-6, make signoff with the 5.4 um grid and hold margin
+.. ===========================================================================
+
+Sixth pass: the grid of 0760ec7 and the hold margin of b5580d7
+===============================================================
+
+1. Run
+------
+
+pass-6 is ``make signoff NUM_CORES=8`` on a clean clone of 8aac178 in
+``/var/cache/scd-pass6``, with an empty home folder, on the machine that
+replaced the one of passes 4 and 5 (15 cores, 47 GB). It carries both
+fixes that followed pass-4: M7 strap pairs every 5.4 um (0760ec7) and hold
+repaired to 12 ps past the constraints' uncertainty at global routing
+(b5580d7). Its aim is the two misses of pass-4, hold at FF and static IR
+drop on VSS. It repeats what passes 5 and 5b were to do; both ended with
+the earlier machine and left no figure.
+
+2. Stages to global routing
+---------------------------
+
+Times are wall-clock from the flow's logs; figures are the flow's own,
+with both corners loaded and global-route parasitics.
+
+==================  ==========  ============================================
+Stage               Time        Result
+==================  ==========  ============================================
+Synthesis           4.0 min     (pass-4: 8.2 min on the earlier machine)
+Floorplan           2.0 min     grid of 0760ec7
+Global placement    18.8 min    design area 16,960 um2, 54% (pass-4: 50.9
+                                min)
+Resize, detailed    5.5 min     17,003 um2
+place
+Clock tree          19.5 min    6,936 hold buffers for 4,932 endpoints at
+                                5 ps margin; 17,925 um2, 57%
+Global route        60.7 min    0 overflow, 992,184 um, 1,049,897 vias;
+                                setup repair to +30.3 ps, then hold repair
+                                at 12 ps: 6,715 endpoints, 6,397 buffers
+                                (+2.5% area, 47 min), ending with hold at
+                                its 12 ps margin and setup worst slack
+                                +24.17 ps at SS; no slew, capacitance or
+                                fanout miss; 19,159 um2 with the register
+                                files, 61%
+==================  ==========  ============================================
+
+The hold repair at global routing cost 6.1 ps of the 30 ps setup margin
+and 2.5% of area. pass-4 went into detailed routing at +30.2 ps and 0
+overflow with a 5 ps hold margin.
+
+3. Detailed routing
+-------------------
+
+Eight threads, nothing else on the machine beside a CI run of 12 minutes
+before it began. Passes 0 and 1: 39,573 and 5,949 violations, 18.9 and
+18.1 min, 36.6 GB at most (pass-4: 28,364 and 5,466 in its first two of
+five passes, 2 h 55 min in all on the earlier machine).
