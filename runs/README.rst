@@ -78,8 +78,8 @@ ci-c0f0bea        c0f0bea     global place      -         -        -          - 
 pass-5b           b5580d7     global route      -         -        -          -         -      -           (note 19)
                   (note 19)   (ended)
 ci-8aac178        8aac178     global place      -         -        -          -         -      -           (note 3)
-pass-6            8aac178     global route      +24.2     0        +12.0      0         -      16,958 um2  ``sixth_pass.rst``
-                  (note 20)   (detailed route
+pass-6            8aac178     detailed route    +24.2     0        +12.0      0         0      16,958 um2  ``sixth_pass.rst``
+                  (note 20)   (sign-off         (GRT)              (GRT)                (DRT)
                               running)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 

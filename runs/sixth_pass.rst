@@ -52,6 +52,7 @@ overflow with a 5 ps hold margin.
 -------------------
 
 Eight threads, nothing else on the machine beside a CI run of 12 minutes
-before it began. Passes 0 and 1: 39,573 and 5,949 violations, 18.9 and
-18.1 min, 36.6 GB at most (pass-4: 28,364 and 5,466 in its first two of
-five passes, 2 h 55 min in all on the earlier machine).
+before it began. 1 h 5 min in all (the router itself 56.5 min), 0
+violations after six passes (39,573, 5,949, 4,579, 112, 1, 0), 37.4 GB
+at most (pass-4: 28,364, 5,466, 4,394, 111, 0 in 2 h 55 min on the
+earlier machine).
