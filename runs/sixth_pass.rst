@@ -56,3 +56,11 @@ before it began. 1 h 5 min in all (the router itself 56.5 min), 0
 violations after six passes (39,573, 5,949, 4,579, 112, 1, 0), 37.4 GB
 at most (pass-4: 28,364, 5,466, 4,394, 111, 0 in 2 h 55 min on the
 earlier machine).
+
+4. Timing ECO
+-------------
+
+``make eco`` with extracted parasitics and both corners loaded read setup
++9.3 ps and hold +2.1 ps before any change (pass-4: +6.1 and -6.2 ps), and
+made one threshold swap for hold (R), giving hold +3.0 ps; no setup swap
+was needed. SLVT cells 22,279 of 247,741 (9.0%).
