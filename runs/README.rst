@@ -78,9 +78,10 @@ ci-c0f0bea        c0f0bea     global place      -         -        -          - 
 pass-5b           b5580d7     global route      -         -        -          -         -      -           (note 19)
                   (note 19)   (ended)
 ci-8aac178        8aac178     global place      -         -        -          -         -      -           (note 3)
-pass-6            8aac178     detailed route    +24.2     0        +12.0      0         0      16,958 um2  ``sixth_pass.rst``
-                  (note 20)   (sign-off         (GRT)              (GRT)                (DRT)
-                              running)
+pass-6            8aac178     global route      +24.2     0        +12.0      0         -      16,958 um2  ``sixth_pass.rst``
+                  (note 20)                                                                                section 2
+pass-6            8aac178     sign-off          +9.3      0        +3.0       0         0      16,780 um2  ``sixth_pass.rst``
+(sign-off)        (note 21)                                          (FF)                                  section 5
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -207,6 +208,11 @@ Notes:
     flow's at the end of global routing, both corners loaded: setup at SS
     after hold repair, and hold at the repair's own 12 ps margin, which
     it reached on every endpoint.
+21. The same run to the end, on the replaced machine: detailed route 1 h
+    5 min, one threshold swap, GDS, views, ``signoff run --record`` in 22
+    min and the own checks. Timing is sign-off's. Verdict SIGNOFF FAIL:
+    hold and IR drop pass; signal slew (4 pins at SS) and clock slew (one
+    pin at TT) fail.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

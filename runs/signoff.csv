@@ -1,15 +1,15 @@
 name,figure,value
 scd,bench_cycles_per_block,32
-scd,cell_area_um2,16355.9
+scd,cell_area_um2,16779.8
 scd,core_area_um2,31409.7
 scd,die_area_um2,33011.9
 scd,excepted_endpoints,324
 scd,exceptions,12
-scd,hold_slack_ns,-0.00415
+scd,hold_slack_ns,0.003011
 scd,max_delays_ns,10.941
 scd,period_ns,0.941
-scd,power_mw,121.356
-scd,setup_slack_ns,0.00612
+scd,power_mw,122.264
+scd,setup_slack_ns,0.009332
 scd,synth_cells,98239
 scd,timed_endpoints,79504
-scd,wire_length_um,792521
+scd,wire_length_um,799695

@@ -64,3 +64,67 @@ earlier machine).
 +9.3 ps and hold +2.1 ps before any change (pass-4: +6.1 and -6.2 ps), and
 made one threshold swap for hold (R), giving hold +3.0 ps; no setup swap
 was needed. SLVT cells 22,279 of 247,741 (9.0%).
+
+5. Sign-off
+-----------
+
+Fill, ECO apply, final report and GDS ran within the 2 h 41 min of the
+``gds`` step; the wire check (``eco_fault``) passed in 24 s, views in 1.9
+min, the layout picture (``routed_pass6.png``) in 8 s. ``signoff run
+signoff/scd.toml --record`` took 22 min (every check, both modes, SS, TT
+and FF with extracted parasitics). Its summary is in
+``reports/pass6_signoff.out``, the slew report at SS in
+``reports/pass6_slew_ss.rpt``. The verdict:
+
+::
+
+    SIGNOFF FAIL scd (not signed off): 23 passed; failed: ir, slack,
+    clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+
+Both misses of pass-4 are gone; ``ir`` and ``slack`` failed only because
+their pending rows had nothing left under them, and those rows are now
+removed. Two new misses, listed in ``signoff/pending``:
+
+==========================  ==================  ==========================
+Item                        pass-4 (b003082)    pass-6 (8aac178)
+==========================  ==================  ==========================
+Setup at SS                 +6.12 ps            +9.33 ps
+Hold at FF                  -4.15 ps (75)       +3.01 ps
+Hold at SS                  -0.33 ps (1)        +7.38 ps
+IR drop, VSS                3.70% (25.9 mV)     2.34% (16.4 mV)
+IR drop, VDD                2.77%               1.92% (13.5 mV)
+Port skew, core_clk, SS     32.2 ps             35.1 ps (0 of 353 over)
+Clock slew at TT            54.6 ps             153 ps at one pin,
+                                                u_store.capture_llr[77]
+                                                (1 of 19,113 over)
+Signal slew at SS           none over           4 pins over, worst 0.3985
+                                                ns (two nets of
+                                                u_hard.u_toggle)
+Power (workload, TT)        121.4 mW            122.3 mW
+Cell area                   16,356 um2          16,780 um2
+Wire length                 792,521 um          799,695 um
+==========================  ==================  ==========================
+
+The worst hold path at FF is now u_chase.stage4_magnitude[179] to
+stage5_magnitude[179]; the capture_llr to stage1_magnitude paths of
+pass-4 all hold. The worst VSS drop moved from the corner register file
+to a latency-levelling buffer (clock_balance_2734 at 131.4, 226.3 um),
+as the grid study foresaw.
+
+The new misses were not read further in this run. The slew pins sit on
+the scan and toggle-mask nets of ``u_hard.u_toggle``, which global
+routing's estimate had within the limit; the ECO chooses threshold swaps
+for setup and hold only. The clock slew is one flop's clock pin; its
+pulse-width slack (280 ps at SS) is the tightest of the block, on the
+same pin.
+
+6. Own checks
+-------------
+
+On ``6_final.odb``, all passed: floorplan and scan rules (16 chains, all
+19,101 scan flops on a chain); place figures 117,701 cells, 16,779.8 um2,
+10,402 SLVT (8.8%, limit 32%); Chase stages worst stage slack 48.1 ps,
+1,714 kernel feeders with at most 16 loads; scan flush of 16 chains in
+2,606 shift cycles; four-state reset scenarios; hard window (first pass
+never applies, as listed in ``hard_first_pass``).
