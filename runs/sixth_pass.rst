@@ -112,12 +112,20 @@ pass-4 all hold. The worst VSS drop moved from the corner register file
 to a latency-levelling buffer (clock_balance_2734 at 131.4, 226.3 um),
 as the grid study foresaw.
 
-The new misses were not read further in this run. The slew pins sit on
-the scan and toggle-mask nets of ``u_hard.u_toggle``, which global
-routing's estimate had within the limit; the ECO chooses threshold swaps
-for setup and hold only. The clock slew is one flop's clock pin; its
-pulse-width slack (280 ps at SS) is the tightest of the block, on the
-same pin.
+The new misses were read with OpenROAD on ``6_final.odb`` with
+sign-off's SS parasitics (``report_net``, ``report_check_types
+-max_slew``). All four slew pins lie on one net, ``_003089_``: the scan
+hop from the QN of ``u_hard.u_toggle.gen_column[6].gen_entry[3].mask[11]``
+(SDFHx1, LVT, at 133, 40 um) to the SI of
+``gen_column[3].gen_entry[0].mask[4]`` (at 134, 152 um), which also feeds
+two gates beside the driver: 112 um, 27.9 fF of wire. Global routing's
+estimate had it within the limit, so no repair stage buffered it, and
+the ECO chooses threshold swaps for setup and hold only. The clock slew
+pin, ``u_store.capture_llr[77]/CLK`` (SDFHx2 at 34, 199 um), hangs on the
+upper tree net ``clknet_2_2_0_u_store.capture_clk``: a BUFx8 at 70, 160
+um driving twelve BUFx12 leaf buffers and a dummy load, 35.2 fF of wire,
+instead of on a leaf buffer. Its pulse-width slack (280 ps at SS) is the
+tightest of the block. Neither is fixed yet.
 
 6. Own checks
 -------------
