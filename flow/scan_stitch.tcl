@@ -101,8 +101,10 @@ foreach inst [$block getInsts] {
 # it between rows (2,682 shift nets over 50 um in run fp-ends, the slowest
 # slews of the block). Each group is cut into upright strips instead, walked
 # north and south in turn, with the strip width that balances the strips'
-# length against the hops across a strip, and every other group is walked
-# east to west.
+# length against the hops across a strip. Of the four ways into a group (east
+# or west, north or south first), the walk takes the one that starts nearest
+# the previous group's last flop; a fixed turn of direction per group left
+# hops of up to 112 um between groups in run pass-6.
 proc scd_group_order {flops} {
     set groups [dict create]
     foreach inst $flops {
@@ -119,7 +121,6 @@ proc scd_group_order {flops} {
 
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set order {}
-    set eastward 1
     foreach entry [lsort -integer -index 0 $keyed] {
         set members [dict get $groups [lindex $entry 1]]
         set xs {}
@@ -139,19 +140,38 @@ proc scd_group_order {flops} {
         foreach inst $members x $xs y $ys {
             dict lappend strips [expr {int(($x - $west) / $strip)}] [list $y $x $inst]
         }
-        set columns [lsort -integer [dict keys $strips]]
-        if {!$eastward} {
-            set columns [lreverse $columns]
-        }
-        set north 1
-        foreach column $columns {
-            set direction [expr {$north ? "-increasing" : "-decreasing"}]
-            foreach item [lsort -integer $direction -index 0 [dict get $strips $column]] {
-                lappend order [lindex $item 2]
+
+        # Walks in each of the four directions; the nearest start wins
+        set best {}
+        set best_distance -1
+        foreach eastward {1 0} {
+            foreach north {1 0} {
+                set columns [lsort -integer [dict keys $strips]]
+                if {!$eastward} {
+                    set columns [lreverse $columns]
+                }
+                set walk {}
+                set upward $north
+                foreach column $columns {
+                    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+                    foreach item [lsort -integer $direction -index 0 [dict get $strips $column]] {
+                        lappend walk [lindex $item 2]
+                    }
+                    set upward [expr {!$upward}]
+                }
+                set distance 0
+                if {[llength $order]} {
+                    lassign [scd_centre [lindex $order end]] last_x last_y
+                    lassign [scd_centre [lindex $walk 0]] first_x first_y
+                    set distance [expr {abs($last_x - $first_x) + abs($last_y - $first_y)}]
+                }
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $walk
+                    set best_distance $distance
+                }
             }
-            set north [expr {!$north}]
         }
-        set eastward [expr {!$eastward}]
+        lappend order {*}$best
     }
     return $order
 }
