@@ -103,8 +103,9 @@ foreach inst [$block getInsts] {
 # north and south in turn, with the strip width that balances the strips'
 # length against the hops across a strip. Of the four ways into a group (east
 # or west, north or south first), the walk takes the one that starts nearest
-# the previous group's last flop; a fixed turn of direction per group left
-# hops of up to 112 um between groups in run pass-6.
+# the previous group's last flop. On one placement this took the hops over
+# 40 um from 394 (a fixed turn of direction per group) to 380; the rest lie
+# inside groups, and scan_hops.tcl buffers them.
 proc scd_group_order {flops} {
     set groups [dict create]
     foreach inst $flops {
