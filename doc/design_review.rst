@@ -79,13 +79,127 @@ skipped instead (section 3.6, condition 4). This keeps one hard update a
 cycle and a fixed visit order, at the cost of a skipped pass after each
 applied decode with crossing updates. The model counts these skips.
 
-Three later changes alter the architecture and have not yet had an
-independent review of their own. The Chase latency grew from 12 to 14
-cycles, with a three-cycle kernel, because the first engine's stages were
-far over the period. The visits moved to n-8 and n-25 to keep the
-schedule's guarantees at that latency. The number of test patterns is 4
-instead of the planned 8, because trial synthesis put both counts well
-above the planned size. The reference model then showed that the first
-pass at n-8 can never apply, since nothing changes a codeword's syndrome
-between its handover and that visit, so each codeword gets one useful hard
-pass and not the two that the plan intended. This stays open.
+Three later changes alter the architecture, and section 4 gives their own
+review. The Chase latency grew from 12 to 14 cycles, with a three-cycle
+kernel, because the first engine's stages were far over the period. The
+visits moved to n-8 and n-25 to keep the schedule's guarantees at that
+latency. The number of test patterns is 4 instead of the planned 8,
+because trial synthesis put both counts well above the planned size. The
+reference model then showed that the first pass at n-8 can never apply,
+since nothing changes a codeword's syndrome between its handover and that
+visit, so each codeword gets one useful hard pass and not the two that the
+plan intended. This stays open (L3 in section 4).
+
+4. Review of the later changes
+==============================
+
+The three later changes had an independent review of their own, given
+only the requirements and the specification. It worked its cases by hand
+from the specification and checked them with cycle scripts of its own over
+runs of up to 60 blocks, with and without input gaps. Its findings are
+listed in the following table as L1 to L8, graded as in section 2. The
+cycle numbers and codewords in the table come from the reference model's
+own cases.
+
+L1 to L4 change decoding behaviour. They are kept here, with their cases,
+for a later functional change and do not reopen the frozen RTL. L5 to L8
+are inconsistencies in the specification, which now carries their
+corrections. L5 would corrupt data in an RTL built to the old wording, but
+the RTL and the model store the merged signs, so it is graded M.
+
+=====  ==========================================================  ====  ============================================================  =====================================================
+Ref    Failing case                                                Sev   Fix                                                           Covered by
+=====  ==========================================================  ====  ============================================================  =====================================================
+L1     Second passes of neighbouring codewords meet at condition   M     None in the frozen RTL. For a functional change, send both    ``--trace`` of the flood case (``decode`` events in
+       4. In the flood case the second pass of (5, 6) applies            crossing updates in A+1 through a second hard crossing port,  cycles 352 and 354); skip counts by condition
+       flips {10, 29} in cycle 352, and the second pass of               or let a crossing update meet an own update as section 3.4    (reference model, section 8)
+       (5, 7), whose kernel succeeds, is skipped in cycle 354            allows for updates that meet, or retry a skipped second pass
+       because the update of flip 29 is due. No later visit of           in the odd-beat visit slot (L3). Section 3.6 must then state
+       (5, 7) exists. Every condition 4 skip of the dense,               whether decoded data may depend on input gaps.
+       core_reset and flood cases (6, 8 and 14) follows a
+       two-flip decode two cycles earlier, and an input gap
+       between the two visits would let the decode apply, so the
+       output depends on the input timing.
+L2     Only 17 of the 96 window slots (25 with input gaps) hold a  M     None in the frozen RTL. For a functional change, either a     reference model with 32 window slots on seven cases,
+       codeword whose second pass is still to come. The others           window of 32 slots with the owner's acceptance against        same outputs as with 96
+       are past their last visit, so the updates into them never         requirement 1d, or a late pass in the odd-beat visit slot
+       change a decision. The reference model with the window cut        that applies only row-part flips into blocks whose output
+       to 32 slots gives the same outputs and registers on the           has not begun, with rules 1 and 2 derived again. Section 3.4
+       workload, gaps, dense, flood, core_reset, enable and              must then derive which slots can be read again.
+       toggle_full cases. About 1,344 flip-flops (7% of 19,115)
+       and their update logic do no work.
+L3     The first pass at n-8 never applies (section 3 above). It   M     None in the frozen RTL. The visit slot is free to serve L1    applied decodes by pass (reference model, section 9)
+       reads its slot right after the handover, and the first            or L2 in a functional change.
+       later write to the slot lands after its apply cycle, so
+       the slot holds zero after a successful Chase pass or the
+       syndrome on which the Chase pass failed. No first pass
+       applies in any case.
+L4     The toggle entries of tile columns 0 and 1 wait for the     M     None in the frozen RTL. For a functional change, size each    ``--trace`` of the flood case (``toggle-insert`` and
+       output read. In the flood case every entry of SRAMs 0 and         tile column's table from its hold time, for example 16 to 20  ``toggle-release``); peak entries (reference model,
+       1 is held 169 cycles and freed by the output read, while          entries in columns 0 and 1 and 4 in columns 2 to 7, and       section 9)
+       those of SRAMs 2 to 7 are freed after 4 to 111 cycles.            derive the sizes in section 3.7.
+       SRAMs 0 and 1 reach eight entries and 66 decodes are
+       skipped by condition 5, while SRAMs 2 to 7 never hold more
+       than three.
+L5     The table of section 3.3 gave the diagonal write for "a     M     Sections 3.3 and 3.7 now give the write for every tile        bench ``+test=dense``, ``workload``, ``gaps``,
+       tile column whose signs changed". Read as changed by the          column with a Chase flip or a toggle-table hit, even one      ``toggle_full``, ``flood`` and ``core_reset``, which
+       Chase pass, it loses a toggle merged into a column that           whose mask has become zero, which is what the RTL             merge 126, 2, 1, 12, 6 and 1 toggles into tile
+       the Chase pass does not flip. In the flood case the second        (``stage9_toggled`` in the write enable) and the model do.    columns without a Chase flip. A copy of the RTL
+       pass of (19, 14) flips position 218 (tile column 5) in                                                                          without the toggle hit in the write enable fails all
+       cycle 816, (22, 9) merges it at its read in cycle 848 and                                                                       six.
+       flips {1, 11, 26, 201}, and its diagonal write of cycle
+       862 still stores the merged sign, so block 19 leaves with
+       the bit corrected.
+L6     Section 3.6 gave the cycles of the hard crossing updates    M     Section 3.6 now sends a single flip's update in A+1 and       bench ``+test=dense``, ``core_reset`` and ``flood``,
+       only for two flips. Sent in A+2, the update of a single           counts an update as due for condition 4 whether or not it is  whose condition 4 skips match the model; the model
+       flip would skip the next second pass by condition 4 about         applied, as the RTL's crossing queue and the model do.        with single-flip updates in A+2 on the same cases
+       three times as often. The reference model read that way
+       skips 28 second passes of the dense case against 6, and 38
+       of the flood case against 14.
+L7     Section 4 gave 17 cycles of latency margin for the row      M     Section 4 now gives 16 cycles, and section 3.3 derives the    reference model with L = 15, 16 and 17 on the
+       write. By the write and read rules of section 3.3 the             limits of 15 and 16 from the visit schedule.                  workload, gaps, dense, flood and core_reset cases.
+       margin is 16 (L up to 30), and the hard engine's visits                                                                         Outputs are unchanged to L = 16, where the first
+       bind much sooner. The first pass finds its rebuild only                                                                         passes of the workload case fail condition 1 (1,816
+       for L up to 15, and the second pass finds the tile column                                                                       skips against 128). At L = 17 the applied decodes
+       0 Chase update of n+16 only for L up to 16. A later change                                                                      fall from 230 to 160 (dense) and 32 to 20 (workload).
+       of L would lose second passes without any error.                                                                                At L = 31 the model stops on a read and a write of
+                                                                                                                                       one address.
+L8     Section 7 gave 18,483 flip-flops and 15,609 um2, and        M     The first pair is the trial synthesis of an earlier RTL (run  ``make synth`` at four patterns on the frozen RTL:
+       section 8.1 gave 19,115 flip-flops and 15,453.0 um2 for a         record Trial synthesis at four and eight patterns, section    98,247 cells, 19,115 flip-flops and 15,453.0 um2 as
+       "scan-inserted synthesis" without naming a run. Section 7         5), and the second is run chase-c of the frozen RTL (run      in run chase-c, and 15,186 inverters
+       also put about 12,000 inverters beside about one flip-flop        record Chase stage names, kernel fanout and stage balance,
+       each.                                                             section 3), whose netlist holds no scan flip-flops. Section
+                                                                         7 now gives both in one table, section 8.1 refers to it, and
+                                                                         the inverter count is that of the frozen RTL.
+=====  ==========================================================  ====  ============================================================  =====================================================
+
+The review found no fault in the following points:
+
+* The kernel decoded 20,000 random patterns of up to two errors over all
+  256 positions, position 255 included, to exactly the error set.
+* Diagonal and output reads never share a cycle, row writes fall in T+13
+  and diagonal writes in T+14, and no address is read and written in one
+  cycle.
+* At L = 14 the row write comes before the row's earliest reader, diagonal
+  writes land before their blocks are sent, and every Chase crossing update
+  reaches its own codeword after its handover and before its slot is taken
+  by another.
+* A slot's holder and any update target differ by a multiple of 96
+  codewords, so the 3-bit tag cannot alias within the reach of 99
+  codewords back and 49 ahead, and a hard update that meets a rebuild is
+  dropped.
+* Rules 1 and 2 of section 3.6 hold for every row and both beat parities,
+  and no run flipped a bit after its output read or with its crossing
+  codeword in flight.
+* Every valid slot held the syndrome of the stored bits with pending
+  toggles counted, also in a stress run with random first-pass flips that
+  exercises conditions 3 and 4.
+* L = 14 matches the ten Chase stages, one codeword is taken every two
+  cycles, and input gaps do not stall the Chase pipeline.
+* N = 4 meets requirements 1c and 2. A crafted codeword decodes at N = 8
+  and not at N = 4, but over whole runs N = 4 left no more output errors
+  than N = 8.
+
+Resets, the APB side, the Chase engine's stage timing and fanout, the
+floorplan beyond its area figures, and discarded beats beyond rule 1 were
+outside the review.

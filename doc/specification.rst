@@ -192,7 +192,8 @@ beat 2r+1 of block B       T - 1        accept cycle, row r complete
 diagonal read              T            toggle-table lookup and entry release in the same cycle
 read data, toggle merge    T + 1        data captured at the end of the cycle
 row write                  T + L - 1    corrected row, all eight SRAMs, full word
-diagonal write             T + L        sign bits only, a tile column whose signs changed
+diagonal write             T + L        sign bits only, each tile column with a Chase flip or a
+                                        toggle-table hit
 handover                   T + L        slot rebuilt, crossing updates of even tile columns
 handover complete          T + L + 1    crossing updates of odd tile columns
 =========================  ===========  =========================================================
@@ -200,6 +201,17 @@ handover complete          T + L + 1    crossing updates of odd tile columns
 A codeword is in flight from cycle T to cycle T + L + 1, both included,
 whether or not its block is decoded. A write "in cycle t" takes effect at
 the end of t, so it is seen from cycle t + 1.
+
+The hard engine's visits (section 3.6) limit L well before the tile store
+does (section 4). Let T(n) be the read cycle of codeword n. The first pass
+of n reads its slot in cycle T(n+8), at least 16 cycles after T(n), so it
+finds the rebuild for L up to 15. The second pass of n reads its slot no
+sooner than T(n+16) + 17, and the tile column 0 Chase crossing update of
+n+16, which targets n, lands in T(n+16) + L, so the second pass finds it
+for L up to 16. At L = 17 and without input gaps the update lands in the
+read cycle, and condition 3 skips the decode. L = 14 therefore leaves one
+cycle of margin at the first pass and two at the second, and a change of L
+needs the visit offsets derived again.
 
 3.4 Syndrome window
 -------------------
@@ -297,7 +309,8 @@ cycle A only if all of the following hold:
 3. No rebuild, applied crossing update or applied hard update wrote slot s
    in cycles V to A-1, and no rebuild or applied Chase crossing update
    writes it in cycle A.
-4. No hard crossing update is due in cycle A.
+4. No hard crossing update is due in cycle A, whether or not it will be
+   applied.
 5. The toggle table can take every flip (section 3.7).
 
 The visit schedule guarantees two further rules, which are therefore not
@@ -318,9 +331,10 @@ an error if either rule is ever broken.
 A flipped position p maps to a stored bit as the table in section 2.1
 gives. An applied decode toggles each flipped bit through the toggle table
 in cycle A, XORs the columns of its flips into slot s in cycle A, and
-schedules one crossing update for each flip, the lower position in cycle
-A+1 and the higher in cycle A+2. A crossing update for position p >= 128
-targets codeword (X+1+floor(c/2), (r-c) mod 16) at position 16c+j, with c
+schedules one crossing update for each flip. The update of a single flip
+is sent in cycle A+1. Of two flips, the lower position's update is sent in
+cycle A+1 and the higher one's in cycle A+2. A crossing update for
+position p >= 128 targets codeword (X+1+floor(c/2), (r-c) mod 16) at position 16c+j, with c
 = floor((p-128)/16) and j = (p-128) mod 16. One for position p < 128
 targets codeword (X-1-floor(c/2), (r+c) mod 16) at position 128+p, with c
 = floor(p/16). The hard engine's crossing updates obey the same apply rule
@@ -340,7 +354,9 @@ In the read cycle of every read (diagonal or output), the table of each
 tile column is searched for the read address. A matching entry's mask is
 XORed into the sign bits of the word read, in the cycle after, and the
 entry is freed at the end of the read cycle. The codeword's diagonal write
-then stores the merged signs, and an output read sends them.
+then stores the merged signs of every tile column in which an entry was
+found, even one whose mask has become zero, whether or not the Chase pass
+flips a bit of that word. An output read sends the merged signs.
 
 An applied hard decode inserts its flips at the end of its apply cycle. A
 flip whose word address matches a valid entry XORs its lane into that
@@ -394,10 +410,12 @@ write       diagonal write, sign bits of the diagonal word        T + L
 
 A read of a block slot that has not been written since the last core reset
 returns zero. A row of block B-1 is written at T + L - 1 after its own read
-and read again by block B no sooner than 30 cycles after that read, which
-leaves 17 cycles of margin at L = 14. The Chase pass of block B writes
-diagonal flips into blocks B-1 to B-4, which nothing reads again until
-output, and no address is read and written in the same cycle.
+and read again by block B no sooner than 30 cycles after that read. The
+write is seen by that read for L up to 30, which leaves 16 cycles of margin
+at L = 14, far more than the hard engine's schedule leaves (section 3.3).
+The Chase pass of block B writes diagonal flips into blocks B-1 to B-4,
+which nothing reads again until output, and no address is read and
+written in the same cycle.
 
 5. Registers and ports
 ======================
@@ -442,29 +460,34 @@ core.
 ================
 
 The planned size was about 50,000 placed cells with eight patterns. Trial
-synthesis of the complete RTL (run record Trial synthesis at four and eight
-patterns, section 5) gave the counts in the following table, both well
-above the plan, so the design uses four patterns and its planned size is
-corrected to about 100,000 synthesized cells. Scan, the clock tree and
-repair add to that at placement (section 8 and the placement run records).
+synthesis of the complete RTL at four and eight patterns (run record Trial
+synthesis at four and eight patterns, section 5) put both well above the
+plan, so the design uses four patterns and its planned size is corrected to
+about 100,000 synthesized cells. The frozen RTL, which followed the Chase
+stage rework, was synthesized at four patterns in run chase-c (run record
+Chase stage names, kernel fanout and stage balance, section 3), and its
+figures set the floorplan (section 8.1). The counts are given in the
+following table. Scan, the clock tree and repair add to them at placement
+(section 8 and the placement run records).
 
-=========================  ==========  ==========
-Figure                     N = 4       N = 8
-=========================  ==========  ==========
-Cells                      101,510     137,220
-Flip-flops                 18,483      20,403
-Area with macros (um2)     15,609      19,672
-=========================  ==========  ==========
+=========================  ============  ============  =============
+Figure                     Trial, N = 4  Trial, N = 8  Frozen, N = 4
+=========================  ============  ============  =============
+Cells                      101,510       137,220       98,247
+Flip-flops                 18,483        20,403        19,115
+Area with macros (um2)     15,609.5      19,671.8      15,453.0
+=========================  ============  ============  =============
 
-ASAP7's scan flip-flops have only an inverted output, so about one
-inverter stands beside every flip-flop, and about 12,000 of the cells are
-such inverters. The largest units are the Chase engine (about 60% of the
-cells at N = 4: the least-reliable-position search, four kernels, the
-kernel-flip magnitude lookups and the ten-stage carry of signs and
-magnitudes), and the hard engine (the 96-slot window with its four write
-sources per bit and the 64-entry toggle table). The four patterns decode no
-worse than eight on the reference model's cases (Moundridge-SCD reference
-model, section 8).
+ASAP7's flip-flops have only an inverted output, and 15,186 of the 98,247
+cells of the frozen RTL are inverters, most of them on flip-flop outputs
+(``make synth`` at four patterns on the frozen RTL, which gives the cells,
+flip-flops and area of run chase-c). The largest units are the Chase
+engine (about 60% of the cells at N = 4: the least-reliable-position
+search, four kernels, the kernel-flip magnitude lookups and the ten-stage
+carry of signs and magnitudes), and the hard engine (the 96-slot window
+with its four write sources per bit and the 64-entry toggle table). The
+four patterns decode no worse than eight on the reference model's cases
+(Moundridge-SCD reference model, section 8).
 
 8. Floorplan
 ============
@@ -473,10 +496,11 @@ model, section 8).
 -----------
 
 The die is exactly 1.6 times as tall as it is wide. At 54% starting
-utilization the scan-inserted synthesis (15,453.0 um2 of cells and macros,
-plus 0.0729 um2 for each of the 19,115 flip-flops that become scan
-flip-flops) needs a core of 31,197 um2, or a die 143.15 um wide with a core
-margin of 2.16 um (eight rows) on every side. The outline was fixed at
+utilization the synthesis of the frozen RTL (section 7), with its 15,453.0
+um2 of cells and macros and 0.0729 um2 more for each of its 19,115
+flip-flops as it becomes a scan flip-flop, needs a core of 31,197 um2, or
+a die 143.15 um wide with a core margin of 2.16 um (eight rows) on every
+side. The outline was fixed at
 RTL freeze with a die 143.640 um wide, which an earlier floorplan with the
 register files in rows along the width needed. The cells and macros then
 fill 53.6% of the core, and 54.3% with the well taps and end caps. The
