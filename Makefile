@@ -37,7 +37,7 @@ ifeq ($(CI_PLACE),1)
 ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
-.PHONY: power-sources-generate power-sources power-sources-update power-sources-fault grid-study synth floorplan global-place place cts route eco eco-fault gds views layout-picture check-place check-floorplan \
+.PHONY: power-sources-generate power-sources power-sources-update power-sources-fault grid-study synth floorplan global-place place cts route eco eco-fault gds layout-picture check-place check-floorplan \
         floorplan-fault bounds-fault chase-report place-figures
 
 synth:
@@ -140,24 +140,6 @@ grid-study:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grid_study.tcl RUN_LOG_NAME_STEM=grid_study \
 	    STUDY_ODB=$(STUDY_ODB) STUDY_POWER=$(STUDY_POWER) STUDY_PDN=$(STUDY_PDN) \
 	    STUDY_MACRO_MW=$(STUDY_MACRO_MW) STUDY_OUT=$(STUDY_OUT) STUDY_SOURCE_HALF=$(STUDY_SOURCE_HALF) .SHELLFLAGS="-o pipefail -c"
-
-# Hand-off views of the finished block: GDS, abstract LEF, Liberty at each
-# corner, netlist, parasitics and constraints.
-VIEWS_DIR = $(CURDIR)/build/views
-
-views:
-	for corner in slow fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        CORNERS=$$corner .SHELLFLAGS="-o pipefail -c" || exit 1; \
-	done
-	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/scd.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/scd.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/scd.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/scd.sdc
-	cp $(FLOW_RESULTS)/scd_top.lef $(VIEWS_DIR)/scd.lef
-	cp $(FLOW_RESULTS)/scd_top_slow.lib $(VIEWS_DIR)/scd_slow.lib
-	cp $(FLOW_RESULTS)/scd_top_fast.lib $(VIEWS_DIR)/scd_fast.lib
 
 # Picture of the routed layout from the final GDS.
 layout-picture:

@@ -48,6 +48,8 @@ step power_sources_fault make --no-print-directory power-sources-fault NUM_CORES
 step flow_gds make --no-print-directory gds NUM_CORES="$cores"
 step eco_fault make --no-print-directory eco-fault NUM_CORES="$cores"
 step views make --no-print-directory views NUM_CORES="$cores"
+step check_views make --no-print-directory check-views NUM_CORES="$cores"
+step check_views_fault make --no-print-directory check-views-fault NUM_CORES="$cores"
 step layout_picture make --no-print-directory layout-picture
 
 # ------------------------------------------------------------------------------
