@@ -52,6 +52,7 @@ step check_views make --no-print-directory check-views NUM_CORES="$cores"
 step check_views_fault make --no-print-directory check-views-fault NUM_CORES="$cores"
 step layout_picture make --no-print-directory layout-picture
 step layout_units make --no-print-directory layout-units NUM_CORES="$cores"
+step layout_units_fault make --no-print-directory layout-units-fault NUM_CORES="$cores"
 
 # ------------------------------------------------------------------------------
 # Sign-off: every check, in func and shift, at SS and FF, extracted parasitics
