@@ -94,85 +94,111 @@ foreach inst [$block getInsts] {
 # clock) hang on one subtree after the clock tree, while neighbours on two
 # subtrees can see 200 ps of skew, which every shift path between them must
 # cover in hold buffers. Each chain therefore takes whole clock groups as far
-# as possible: groups are ordered west to east by their centre and cut into
-# chains of equal length.
+# as possible, and the chains are cut in equal lengths from one walk over
+# every group.
 #
-# A Chase stage's group spans the die, so a walk by height alone hops across
-# it between rows (2,682 shift nets over 50 um in run fp-ends, the slowest
-# slews of the block). Each group is cut into upright strips instead, walked
-# north and south in turn, with the strip width that balances the strips'
-# length against the hops across a strip. Of the four ways into a group (east
-# or west, north or south first), the walk takes the one that starts nearest
-# the previous group's last flop. On one placement this took the hops over
-# 40 um from 394 (a fixed turn of direction per group) to 380; the rest lie
-# inside groups, and scan_hops.tcl buffers them.
+# Inside a group the walk goes from flop to nearest flop, since a walk by
+# height alone hops across a Chase stage's group between rows (2,682 shift
+# nets over 50 um in run fp-ends). Each group offers four walks, from its
+# south-west, north-west, south-east and north-east flop. The walk starts
+# with the westernmost group and then takes, of every group left and its
+# four walks, the one that starts nearest the last flop. On one placement
+# the earlier order (upright strips walked north and south in turn, groups
+# taken west to east) left 388 hops over 40 um, 211 inside groups and 164
+# between them, and 81.7 mm of hops in all; this order leaves 104 (82 and
+# 8) and 54.6 mm. scan_hops.tcl buffers the long hops that remain.
+proc scd_nearest_walk {members start} {
+    set points [dict create]
+    foreach inst $members {
+        dict set points $inst [scd_centre $inst]
+    }
+    set walk [list $start]
+    lassign [dict get $points $start] last_x last_y
+    dict unset points $start
+    while {[dict size $points]} {
+        set best ""
+        set best_distance 0
+        dict for {inst centre} $points {
+            lassign $centre x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        lappend walk $best
+        lassign [dict get $points $best] last_x last_y
+        dict unset points $best
+    }
+    return $walk
+}
+
+proc scd_group_walks {members} {
+    set corners {}
+    foreach sign_x {1 1 -1 -1} sign_y {1 -1 1 -1} {
+        set best ""
+        set best_key 0
+        foreach inst $members {
+            lassign [scd_centre $inst] x y
+            set key [expr {$sign_x * $x + $sign_y * $y}]
+            if {$best eq "" || $key < $best_key} {
+                set best $inst
+                set best_key $key
+            }
+        }
+        lappend corners $best
+    }
+    return [lmap corner $corners {scd_nearest_walk $members $corner}]
+}
+
 proc scd_group_order {flops} {
     set groups [dict create]
     foreach inst $flops {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set keyed {}
+
+    # Each group's four walks with the centre of each walk's first flop
+    set walks [dict create]
+    set starts [dict create]
+    set first ""
+    set first_x 0
     dict for {net members} $groups {
         set sum 0
         foreach inst $members {
             incr sum [lindex [scd_centre $inst] 0]
         }
-        lappend keyed [list [expr {$sum / [llength $members]}] $net]
+        set centre [expr {$sum / [llength $members]}]
+        if {$first eq "" || $centre < $first_x} {
+            set first $net
+            set first_x $centre
+        }
+        set group_walks [scd_group_walks $members]
+        dict set walks $net $group_walks
+        dict set starts $net [lmap walk $group_walks {scd_centre [lindex $walk 0]}]
     }
 
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set order {}
-    foreach entry [lsort -integer -index 0 $keyed] {
-        set members [dict get $groups [lindex $entry 1]]
-        set xs {}
-        set ys {}
-        foreach inst $members {
-            lassign [scd_centre $inst] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set west  [tcl::mathfunc::min {*}$xs]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - $west + 1}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
-        set strip [expr {sqrt(2.0 * $width * $height / [llength $members])}]
-        set strip [expr {max(2.0 * $dbu, min(40.0 * $dbu, $strip))}]
-
-        set strips [dict create]
-        foreach inst $members x $xs y $ys {
-            dict lappend strips [expr {int(($x - $west) / $strip)}] [list $y $x $inst]
-        }
-
-        # Walks in each of the four directions; the nearest start wins
-        set best {}
-        set best_distance -1
-        foreach eastward {1 0} {
-            foreach north {1 0} {
-                set columns [lsort -integer [dict keys $strips]]
-                if {!$eastward} {
-                    set columns [lreverse $columns]
-                }
-                set walk {}
-                set upward $north
-                foreach column $columns {
-                    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
-                    foreach item [lsort -integer $direction -index 0 [dict get $strips $column]] {
-                        lappend walk [lindex $item 2]
-                    }
-                    set upward [expr {!$upward}]
-                }
-                set distance 0
-                if {[llength $order]} {
-                    lassign [scd_centre [lindex $order end]] last_x last_y
-                    lassign [scd_centre [lindex $walk 0]] first_x first_y
-                    set distance [expr {abs($last_x - $first_x) + abs($last_y - $first_y)}]
-                }
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $walk
+    set order [lindex [dict get $walks $first] 0]
+    dict unset walks $first
+    while {[dict size $walks]} {
+        lassign [scd_centre [lindex $order end]] last_x last_y
+        set best_net ""
+        set best_walk 0
+        set best_distance 0
+        dict for {net group_walks} $walks {
+            set index 0
+            foreach start [dict get $starts $net] {
+                lassign $start x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best_net eq "" || $distance < $best_distance} {
+                    set best_net $net
+                    set best_walk $index
                     set best_distance $distance
                 }
+                incr index
             }
         }
-        lappend order {*}$best
+        lappend order {*}[lindex [dict get $walks $best_net] $best_walk]
+        dict unset walks $best_net
     }
     return $order
 }
