@@ -83,6 +83,7 @@ step chase_stages make --no-print-directory chase-report NUM_CORES="$cores" SCD_
 step scan_flush make --no-print-directory scan-flush NUM_CORES="$cores" SCD_DB="$final"
 step reset_sim make --no-print-directory reset-sim
 step hard_window make --no-print-directory hard-window
+step estimate_report make --no-print-directory estimate-report NUM_CORES="$cores" SCD_SPEF="$PWD/$out/full/parasitics/SS.spef"
 step clock_ports make --no-print-directory clock-ports NUM_CORES="$cores" SCD_DB="$final"
 step clock_ports_fault make --no-print-directory clock-ports-fault NUM_CORES="$cores" SCD_DB="$final"
 
