@@ -83,6 +83,7 @@ pass-6            8aac178     global route      +24.2     0        +12.0      0 
 pass-6            8aac178     sign-off          +9.3      0        +3.0       0         0      16,780 um2  ``sixth_pass.rst``
 (sign-off)        (note 21)                                          (FF)                                  section 5
 ci-beb9c0a        beb9c0a     global place      -         -        -          -         -      -           (note 3)
+ci-b765a0f        b765a0f     global place      -         -        -          -         -      -           (note 3)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -122,7 +123,9 @@ Notes:
    machine that replaced the earlier one (15 cores; synthesis 3.7 min and
    global placement 18.8 min in pass-6, against 8.2 and 50.9 min in
    pass-4), it passed in 12 min 0 s beside pass-6's global route, and on beb9c0a,
-   with pass-6's records, in 11 min 58 s alone.
+   with pass-6's records, in 11 min 58 s alone. On b765a0f, with the
+   nearest-flop scan order, it passed in 17 min 3 s beside pass-7's clock
+   tree stage and three 3- and 4-thread study runs.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
