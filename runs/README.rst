@@ -84,6 +84,12 @@ pass-6            8aac178     sign-off          +9.3      0        +3.0       0 
 (sign-off)        (note 21)                                          (FF)                                  section 5
 ci-beb9c0a        beb9c0a     global place      -         -        -          -         -      -           (note 3)
 ci-b765a0f        b765a0f     global place      -         -        -          -         -      -           (note 3)
+clock-study-a     b765a0f     global route      +28.3     0        +8.2       0         -      18,967 um2  ``clock_study.rst``
+                  (note 22)                                                                                (with the register files)
+clock-study-b     b765a0f     global route      +30.1     0        +11.1      0         -      19,024 um2  ``clock_study.rst``
+                  (note 22)                                                                                (with the register files)
+pass-7            1e2bbab     global route      +19.6     0        +12.0      0         -      19,196 um2  ``seventh_pass.rst``
+                  (note 23)                                                                                (with the register files)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -218,6 +224,16 @@ Notes:
     min and the own checks. Timing is sign-off's. Verdict SIGNOFF FAIL:
     hold and IR drop pass; signal slew (4 pins at SS) and clock slew (one
     pin at TT) fail.
+22. Clock tree and global routing at four threads on the placed
+    database of a working-tree build (``/var/cache/scd-build``, placed
+    before e1c731d), with the study files of ``flow/clock_study.tcl`` and
+    the two study variants of the repair and levelling scripts, on the
+    flow files of b765a0f. Timing is the flow's at the end of global
+    routing, worst over both corners loaded.
+23. ``make signoff NUM_CORES=8`` on a clean clone of 1e2bbab (the scan
+    order, scan hop buffers and clock leaf move of the slew fixes). Timing
+    is the flow's at the end of global routing, both corners loaded; hold
+    is the repair's 12 ps margin, reached on every endpoint.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
