@@ -286,5 +286,13 @@ if {$restitch} {
     puts "scan_stitch.tcl: chains stitched again, $dropped unloaded flop outputs freed"
 }
 
+# ------------------------------------------------------------------------------
+# Output registers
+# ------------------------------------------------------------------------------
+
+if {!$restitch} {
+    source $::env(SCD_FLOW)/output_fence.tcl
+}
+
 # Port buffers, and the repair buffers of global placement, join the supplies.
 global_connect
