@@ -1,17 +1,20 @@
 # ==============================================================================
-# clock_balance.tcl    Delay chains that level the core clock latency
+# clock_balance.tcl    Delay chains up to the latest clock group
 # ==============================================================================
 
-# The tree builder balances each clock net on its own. Behind a clock gate,
-# a group's latency grows with its size (a 17-flop gate 365 ps, the Chase
-# stage gates 510 to 520 ps at SS), and the ungated flops and register files
-# sit at about 300 ps, which left 20,000 hold misses in the first tree. Each
-# group that lies short of the target gets a chain of buffers ahead of its
-# clock gate, and the ungated sinks of a leaf net get one behind the leaf.
-# Arrivals are read at the slow corner and the chains are sized in three
-# rounds.
+# The tree builder balances each clock net on its own, so a small gated
+# group ends well before a large one, and the ungated flops and register
+# files before both. Each group that lies short of the target gets a chain
+# of buffers ahead of its clock gate, and the ungated sinks of a leaf net get
+# one behind the leaf. Arrivals are read at the slow corner and the chains
+# are sized in three rounds. The target is the mean arrival of the latest
+# group on the built tree, read in the first round, unless SCD_BALANCE_TARGET
+# gives one in ps or SCD_BALANCE_QUANTILE a share of the sinks below it.
+# With the clock gates cloned by region the groups end close together, and
+# the fixed 510 ps of the uncloned tree would only add delay.
 
-set ::scd_balance_target    510.0
+set ::scd_balance_target    [expr {[info exists ::env(SCD_BALANCE_TARGET)] ? $::env(SCD_BALANCE_TARGET) : ""}]
+set ::scd_balance_quantile  [expr {[info exists ::env(SCD_BALANCE_QUANTILE)] ? $::env(SCD_BALANCE_QUANTILE) : 1.0}]
 set ::scd_balance_tolerance 20.0
 set ::scd_balance_master    [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::scd_balance_driver    [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -53,6 +56,36 @@ proc scd_gated_sinks {net} {
         }
     }
     return $sinks
+}
+
+# A clock net reached from the core clock port through buffers alone. With
+# insertion delay on, the builder puts the ungated flops on a tree of its
+# own (core_clk_regs), whose nets the main flow's name match would miss.
+proc scd_ungated_net {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [expr {[$bterm getName] eq "core_clk"}]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
 }
 
 # A chain of buffers placed at (x, y), from the net of the given loads' driver
@@ -109,7 +142,7 @@ proc scd_balance_round {round} {
             set sum [expr {$sum + [scd_arrival $sink]}]
         }
         set mean [expr {$sum / [llength $sinks]}]
-        lappend plans [list [list [$inst findITerm CLK]] $mean [$inst getLocation]]
+        lappend plans [list [list [$inst findITerm CLK]] $mean [$inst getLocation] [llength $sinks]]
     }
 
     # Ungated flops and register files, by the leaf net that clocks them. Each
@@ -117,8 +150,7 @@ proc scd_balance_round {round} {
     # a chain's last buffer shared between the two register files at a band
     # end and flops 30 um away gave those clock pins 186 ps of slew at TT.
     foreach net [$block getNets] {
-        if {![string match clknet_*core_clk [$net getName]]
-            && ![string match clock_balance_*_clk [$net getName]]} {
+        if {[$net getSigType] ne "CLOCK" || ![scd_ungated_net $net]} {
             continue
         }
         set groups [dict create]
@@ -145,13 +177,31 @@ proc scd_balance_round {round} {
                 incr y [expr {([$box yMin] + [$box yMax]) / 2}]
             }
             set count [llength $loads]
-            lappend plans [list $loads [expr {$sum / $count}] [list [expr {$x / $count}] [expr {$y / $count}]]]
+            lappend plans [list $loads [expr {$sum / $count}] [list [expr {$x / $count}] [expr {$y / $count}]] $count]
         }
     }
 
     # A buffer's delay is taken as 30 ps, at the top of its range, so that a
     # group falls short rather than past the target, and each round adds what
     # the one before left short.
+    # The target is the group mean below which the given share of the sinks
+    # lies, all of them by default.
+    if {$::scd_balance_target eq ""} {
+        set total 0
+        foreach plan $plans {
+            incr total [lindex $plan 3]
+        }
+        set covered 0
+        foreach plan [lsort -real -index 1 $plans] {
+            incr covered [lindex $plan 3]
+            set ::scd_balance_target [expr {ceil([lindex $plan 1])}]
+            if {$covered >= $::scd_balance_quantile * $total} {
+                break
+            }
+        }
+    }
+    puts [format "clock_balance.tcl: round %d, target %.0f ps" $round $::scd_balance_target]
+
     set inserted 0
     set groups 0
     foreach plan $plans {

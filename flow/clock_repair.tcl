@@ -50,6 +50,27 @@ proc scd_tree_leaves {net} {
     return $leaves
 }
 
+# With the gates cloned by region, the root tree's leaves can clock gates
+# alone, so an upper net with no register leaf below falls back to those.
+proc scd_gate_leaves {net} {
+    set leaves {}
+    set upper 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [scd_tree_buffer $term]} {
+            set upper 1
+            foreach output [[$term getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[scd_gate_leaves [$output getNet]]
+                }
+            }
+        }
+    }
+    if {!$upper} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
 proc scd_upper_clock_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -89,7 +110,11 @@ foreach term $upper_pins {
     lassign [scd_term_centre $term] pin_x pin_y
     set best ""
     set best_distance 0
-    foreach leaf [scd_tree_leaves $net] {
+    set leaves [scd_tree_leaves $net]
+    if {![llength $leaves]} {
+        set leaves [scd_gate_leaves $net]
+    }
+    foreach leaf $leaves {
         foreach driver [$leaf getITerms] {
             if {![$driver isOutputSignal]} {
                 continue

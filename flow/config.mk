@@ -107,7 +107,10 @@ export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
                                  -buf_list {$(CTS_BUF_LIST)} \
                                  -no_insertion_delay -balance_levels
-export PRE_CTS_TCL             = $(SCD_FLOW)/clock.tcl
+# Clock gates whose flops spread over more than 60 um or number more than
+# 128 are cloned by region and placed at the centre of their flops before
+# the tree, so that the fan-out lies in the shared tree.
+export PRE_CTS_TCL             = $(SCD_FLOW)/clock_gates.tcl
 export POST_CTS_TCL            = $(SCD_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 # Hold repair aims 5 ps past the constraints' own 8 ps of hold uncertainty.

@@ -260,3 +260,38 @@ equivalence of the cloned gates is to be checked in that pass.
   the clock gating checks after routing were not looked at.
 * Study-b's register file and upper-net hanging was not reworked, so
   whether the builder's insertion delay can beat study-a is still open.
+
+8. Merged into the flow
+-----------------------
+
+Study-a's files are merged into the flow: ``flow/clock_gates.tcl`` (the
+gate cloning, as ``PRE_CTS_TCL``), and the study's repair and levelling
+scripts in place of ``flow/clock_repair.tcl`` and
+``flow/clock_balance.tcl``, with the edits named above. The merged flow was
+run through the clock tree stage at four threads on pass-7's own
+placement (``3_place.odb`` of 1e2bbab), beside pass-7's detailed routing.
+The following table compares it with pass-7's levelled tree on the same
+placement, at SS with placement parasitics.
+
+============================  ============  ============
+Figure                        pass-7        merged flow
+============================  ============  ============
+Clock gates                   386           636
+Levelling target              510           469
+Levelling buffers             2,734         1,823
+Latency, middle, min to max   (note)        415.7-454.2
+Hold endpoints found          5,853         2,776
+Hold buffers inserted         8,235         4,407
+Worst hold after repair       +0.94         +3.36
+Worst setup after repair      -56.71        -39.32
+Chain ends moved              16            0
+Core port registers' spread   (note)        31.7
+Register pins on upper nets   1 (moved)     0
+============================  ============  ============
+
+Note: pass-7's tree was not read by ``make clock-ports``; on the earlier
+working-tree build with the same levelled tree the middle latency ran from
+451.5 to 549.6 ps and the port registers' spread was 35.0 ps. The worst
+setup after the tree is on scan inputs in both runs (a chain head at
+``u_chase.stage2_magnitude[122]/SI`` in the merged flow), which the flow
+times at the core clock with the scan enable free.

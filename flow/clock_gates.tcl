@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_study.tcl    Clock gates cloned by region ahead of the tree
+# clock_gates.tcl    Clock gates cloned by region ahead of the tree
 # ==============================================================================
 
 # A Chase stage gate clocks up to 1,444 flops over the whole core, so the
@@ -130,7 +130,7 @@ foreach inst $gates {
         incr cloned
     }
 }
-puts "clock_study.tcl: [llength $gates] core clock gates, $split split by region, $cloned clones added"
+puts "clock_gates.tcl: [llength $gates] core clock gates, $split split by region, $cloned clones added"
 
 # ------------------------------------------------------------------------------
 # Enable nets
