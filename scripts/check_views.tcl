@@ -436,11 +436,13 @@ if {$check eq "netlist"} {
         }
         set missing 0
         foreach pin_name $listed {
+            # A port's net carries the port's name
             set pin [get_pins -quiet $pin_name]
-            if {![llength $pin]} {
-                set pin [get_ports -quiet $pin_name]
+            if {[llength $pin]} {
+                set net [get_nets -quiet -of_objects $pin]
+            } else {
+                set net [get_nets -quiet $pin_name]
             }
-            set net [get_nets -quiet -of_objects $pin]
             if {![llength $net]} {
                 continue
             }
