@@ -138,6 +138,90 @@ foreach term $upper_pins {
 puts "clock_repair.tcl: [llength [scd_upper_clock_pins]] register clock pins left on upper tree nets"
 
 # ------------------------------------------------------------------------------
+# Register clock pins far from their leaf
+# ------------------------------------------------------------------------------
+
+# The builder can also hang a flop on a leaf whose buffer stands far from
+# it: in run pass-7 u_chase.stage7_magnitude_copy[169] sat 132 um from its
+# leaf buffer, beside six flops of that leaf, and read 83.35 ps of clock
+# slew at TT, while no other register clock pin was more than 64 um from its
+# leaf. A pin more than 50 um from its leaf buffer moves to the nearest leaf
+# of the same tree (below the same clock gate or port) when that leaf is
+# less than half as far.
+proc scd_tree_roots {} {
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm GCLK] getNet]
+            if {$net ne "NULL"} {
+                lappend roots $net
+            }
+        }
+    }
+    foreach port {core_clk apb_pclk} {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        if {$net ne "NULL"} {
+            lappend roots $net
+        }
+    }
+    return $roots
+}
+
+proc scd_leaf_driver_centre {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [scd_term_centre $term]
+        }
+    }
+    return {}
+}
+
+set far_limit [expr {50.0 * $dbu}]
+set far_moved 0
+foreach root [scd_tree_roots] {
+    set leaves {}
+    foreach leaf [scd_tree_leaves $root] {
+        set centre [scd_leaf_driver_centre $leaf]
+        if {[llength $centre]} {
+            lappend leaves [list $leaf {*}$centre]
+        }
+    }
+    foreach entry $leaves {
+        lassign $entry leaf leaf_x leaf_y
+        foreach term [$leaf getITerms] {
+            if {![$term isInputSignal] || ![scd_register_clock $term]} {
+                continue
+            }
+            lassign [scd_term_centre $term] pin_x pin_y
+            set own [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+            if {$own <= $far_limit} {
+                continue
+            }
+            set best ""
+            set best_distance $own
+            foreach other $leaves {
+                lassign $other other_net x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "" || $best_distance >= $own / 2.0} {
+                continue
+            }
+            $term disconnect
+            $term connect $best
+            incr far_moved
+            puts [format "clock_repair.tcl: %s/CLK from %s (%.1f um) to %s (%.1f um)" \
+                [[$term getInst] getName] [$leaf getName] [expr {double($own) / $dbu}] \
+                [$best getName] [expr {double($best_distance) / $dbu}]]
+        }
+    }
+}
+puts "clock_repair.tcl: $far_moved register clock pins moved to a nearer leaf"
+
+# ------------------------------------------------------------------------------
 # Register file clock pins
 # ------------------------------------------------------------------------------
 
