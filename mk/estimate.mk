@@ -5,8 +5,8 @@
 .PHONY: estimate-report
 
 # SCD_SPEF names the sign-off's SS parasitics of the database.
-ESTIMATE_DB   ?= $(FLOW_RESULTS)/6_final.odb
-ESTIMATE_SDC  ?= $(FLOW_RESULTS)/6_final.sdc
+ESTIMATE_DB   ?= $(FLOW_RESULTS)/5_1_grt.odb
+ESTIMATE_SDC  ?= $(FLOW_RESULTS)/5_1_grt.sdc
 SCD_SPEF      ?=
 
 estimate-report:

@@ -90,6 +90,12 @@ clock-study-b     b765a0f     global route      +30.1     0        +11.1      0 
                   (note 22)                                                                                (with the register files)
 pass-7            1e2bbab     global route      +19.6     0        +12.0      0         -      19,196 um2  ``seventh_pass.rst``
                   (note 23)                                                                                (with the register files)
+pass-7            1e2bbab     sign-off          +8.3      0        +1.4       0         0      16,817 um2  ``seventh_pass.rst``
+(sign-off)        (note 24)                                          (FF)                                  section 5
+fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
+                  (note 25)   (diverged)
+fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
+                  (note 25)
 ================  ==========  ================  ========  =======  =========  ========  =====  ==========  ========================
 
 Notes:
@@ -234,6 +240,16 @@ Notes:
     order, scan hop buffers and clock leaf move of the slew fixes). Timing
     is the flow's at the end of global routing, both corners loaded; hold
     is the repair's 12 ps margin, reached on every endpoint.
+24. The same run to the end: detailed route 1 h 4 min, no ECO swap, GDS,
+    views, ``signoff run --record`` in 26 min and the own checks, in
+    about 4 h 30 min in all. Timing is sign-off's. Verdict SIGNOFF FAIL:
+    signal slew passes (its pending row, with nothing under it, is the
+    failed item), and clock slew is open at one pin (83.35 ps at TT).
+25. The output register fence at three and four threads on the synthesis
+    and placement of a working-tree build; fence-1 wrote the region at the
+    floorplan and stopped in global placement (GPL-0305), fence-2 writes it
+    after global placement and ran through the clock tree. Figures are in
+    the record.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

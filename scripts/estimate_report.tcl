@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Run in openroad through the flow's 'run' target with CORNERS=slow, SCD_DB
-# naming a routed database and SCD_SPEF the sign-off's SS parasitics of it.
+# naming the database of global routing and SCD_SPEF the sign-off's SS
+# parasitics of the finished block, whose nets are the same.
 # The nets of SCD_MIN_LENGTH um or more (half perimeter) are read twice: on
 # global routes with the flow's layer parasitics, as the repair after global
 # routing sees them, and with the extracted parasitics. Writes one row a net
@@ -39,11 +40,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
         continue
     }
-    set box [$net getTermBBox]
-    if {$box eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         continue
     }
-    set length [expr {double([$box getDX] + [$box getDY]) / $dbu}]
+    set box [$net getTermBBox]
+    set length [expr {double([$box dx] + [$box dy]) / $dbu}]
     if {$length >= $min_length} {
         lappend nets [list [$net getName] $length]
     }
@@ -80,8 +81,20 @@ proc scd_read_figures {} {
 # Global routes with the flow's estimate
 # ------------------------------------------------------------------------------
 
+# A routed database keeps its wires and the router takes none of its nets,
+# so SCD_DB is the database written by global routing.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -verbose
+set guided 0
+foreach entry $nets {
+    set net [$block findNet [lindex $entry 0]]
+    if {$net ne "NULL" && [llength [$net getGuides]]} {
+        incr guided
+    }
+}
+if {$guided < [llength $nets] / 2} {
+    error "estimate_report.tcl: only $guided of [llength $nets] long nets have global routes"
+}
 estimate_parasitics -global_routing
 set estimated [scd_read_figures]
 
