@@ -207,7 +207,9 @@ layout pictures are ``layout_units_pass7.png`` (cells by unit) and
 
 ``make estimate-report`` failed in the run: it read the finished database,
 whose nets the global router takes as routed (it routed none), and a
-method name was wrong. With both fixed, it was run after the pass on the
+method name was wrong. It now refuses a database with detailed wires,
+which it did on pass-7's ``6_final.odb`` (117,516 wired nets). With both
+fixed, it was run after the pass on the
 pass's own ``5_1_grt.odb`` (global routes made again, 117,516 nets) and
 sign-off's SS parasitics, over the 1,873 signal nets of 50 um or more
 (``reports/pass7_estimate_summary.txt``). The extracted worst pin slew is

@@ -81,20 +81,20 @@ proc scd_read_figures {} {
 # Global routes with the flow's estimate
 # ------------------------------------------------------------------------------
 
-# A routed database keeps its wires and the router takes none of its nets,
-# so SCD_DB is the database written by global routing.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -verbose
-set guided 0
-foreach entry $nets {
-    set net [$block findNet [lindex $entry 0]]
-    if {$net ne "NULL" && [llength [$net getGuides]]} {
-        incr guided
+# A routed database keeps its wires, which the router takes as done (it
+# routed no net of run pass-7's finished block), so SCD_DB must be the
+# database written by global routing.
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr wired
     }
 }
-if {$guided < [llength $nets] / 2} {
-    error "estimate_report.tcl: only $guided of [llength $nets] long nets have global routes"
+if {$wired} {
+    error "estimate_report.tcl: $wired nets of [file tail $::env(SCD_DB)] have detailed wires; give the global routing database"
 }
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -verbose
 estimate_parasitics -global_routing
 set estimated [scd_read_figures]
 
