@@ -16,9 +16,9 @@ to ``build/views``: GDS, abstract LEF and netlist, Liberty and SPEF at the
 slow and fast corners, and the SDC of the functional and shift modes.
 ``make check-views`` reads every view back against the final database.
 
-The block is not signed off. Run pass-6 (``make signoff`` at 8aac178) ended
-with SIGNOFF FAIL on two slew misses inside the block (section 10), and its
-views were written before the present way of writing them (section 5.2).
+The block is not signed off. Run pass-7 (``make signoff`` at 1e2bbab) ended
+with SIGNOFF FAIL on one clock slew miss inside the block (section 10);
+its views were written the present way and read back without a fault.
 
 Every figure below names the run that produced it. Figures taken from the
 scripts of the flow rather than from a run are marked as such, and they
@@ -161,16 +161,22 @@ every gate's group and every leaf of ungated flops is brought to a mean
 latency of 510 ps at SS by delay chains. This is the design target of the
 tree, not a measurement.
 
-The insertion delay of each clock on the routed block (the least and
-greatest latency from its port to its register clock pins) was not measured
-in run pass-6. ``make clock-ports`` measures it on the final database with
-the SPEF that the flow extracts, with propagated clocks at the slow corner,
-and writes it to ``build/reports/n4/clock_ports.txt``. The report gives,
-for each clock, the number of sinks, the earliest and latest arrival with
-the constraints' derates and the mean of the midway arrivals. It fails when
-a clock has no sinks or a section of the report would be empty. The routed
-figures of this section are to be taken from that report of the next full
-run.
+The insertion delay of each clock on the routed block was measured by
+``make clock-ports`` in run pass-7, on the final database with the flow's
+extracted parasitics and propagated clocks at the slow corner, as the
+following table gives. Early and late carry the constraints' derates, and
+middle is midway between them at each pin.
+
+==============  =======  ===============  ===============  ==========  ===============
+Clock           Sinks    Early min (ps)   Middle min (ps)  Mean (ps)   Middle max (ps)
+==============  =======  ===============  ===============  ==========  ===============
+``core_clk``    19,082   406.3            438.4            482.3       534.7
+``apb_clk``     47       59.0             63.4             126.8       147.7
+==============  =======  ===============  ===============  ==========  ===============
+
+The next full run uses cloned clock gates, which lowered the core clock's
+latency at the clock tree stage to 416 to 454 ps (middle, placement
+parasitics); its routed figures will replace these.
 
 4.2 Port registers
 ------------------
@@ -179,17 +185,19 @@ Every data port is registered inside the block. The port budgets of section
 5 count from the mean clock arrival of the port registers of each clock,
 which the constraints read on the built tree. The arrival of every port
 register must lie within 5% of the period from that mean (47.05 ps for
-``core_clk``). Run pass-6 read the figures in the following table at SS.
+``core_clk``). Run pass-7 read the figures in the following table at SS
+(``make clock-ports``, middle arrivals); the sign-off's port skew check
+passed in both modes.
 
-=============  ================  ============================  ==========
-Clock          Port registers    Largest offset from the mean  Limit
-=============  ================  ============================  ==========
-``core_clk``   353               35.1 ps                       47.05 ps
-=============  ================  ============================  ==========
+=============  ================  =====================  =========================
+Clock          Port registers    Spread about the mean  Largest offset (ps)
+=============  ================  =====================  =========================
+``core_clk``   355               37.8 ps                -19.9 / +17.9
+``apb_clk``    42                84.3 ps                -70.9 / +13.4
+=============  ================  =====================  =========================
 
-``make clock-ports`` also reports the spread of the port registers'
-arrival by interface and clock, for ``apb_clk`` as well, for which run
-pass-6 has no figure.
+By interface, the core clock's input registers (``llr_in``) spread over
+29.8 ps and its output registers (``dec_out``) over 11.4 ps.
 
 5. Port budgets and timing views
 ================================
@@ -369,21 +377,19 @@ each means at the chip.
 =======================  ==========================================  ======================================
 Item                     Figure                                      At the chip
 =======================  ==========================================  ======================================
-Signal slew at SS        4 pins over 0.32 ns, worst 0.3985 ns, all   No pin of the block. The net is a
-                         on one net, in both modes (run pass-6)      112 um scan hop between two flops
-                                                                     of the toggle table.
-Clock slew at TT         153 ps against 60 ps at the clock pin of    No pin of the block. The flop's
-                         ``u_store.capture_llr[77]``, 1 of 19,113    pulse-width slack at SS is 280 ps.
-                         clock pins, both modes (run pass-6)
+Clock slew at TT         83.35 ps against 60 ps at the clock pin     No pin of the block. The flop hangs
+                         of ``u_chase.stage7_magnitude_copy[169]``,  on a leaf buffer 132 um away.
+                         1 of 19,113 clock pins, both modes (run
+                         pass-7)
 ``hard_first_pass``      the hard engine's first pass never          Each codeword gets one useful hard
                          applies, and every applied decode in the    pass instead of the two planned.
                          model's eleven cases is a second pass
 =======================  ==========================================  ======================================
 
-TT and FF meet the slew limit (worst 0.273 ns in run pass-6). The flow now
-drives every scan hop over 40 um through a ``BUFx4_ASAP7_75t_L`` at its
-driver, and moves a register clock pin that the tree builder leaves on an
-upper tree net to the nearest leaf below it. No routed run has checked
-either change yet. Both change the layout, and with it the views, the drop
-and the clock figures of section 4. ``hard_first_pass`` changes no port and
+Signal slew meets the limit at every corner in run pass-7. The flow now
+moves a register clock pin that is more than 50 um from its leaf buffer to
+a leaf less than half as far, and the next full run also clones the clock
+gates by region and fences the output registers beside their pins. No
+routed run has checked these yet. They change the layout, and with it the
+views, the drop and the clock figures of section 4. ``hard_first_pass`` changes no port and
 no timing, only how many errors the decoder corrects.
