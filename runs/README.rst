@@ -92,6 +92,9 @@ pass-7            1e2bbab     global route      +19.6     0        +12.0      0 
                   (note 23)                                                                                (with the register files)
 pass-7            1e2bbab     sign-off          +8.3      0        +1.4       0         0      16,817 um2  ``seventh_pass.rst``
 (sign-off)        (note 24)                                          (FF)                                  section 5
+ci-c1bd49b        c1bd49b     global place      -         -        -          -         -      -           (note 3)
+pass-8            79f7b4e     global route      +28.5     0        +12.0      0         -      18,916 um2  (note 26)
+                  (note 26)                                                                                (with the register files)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -137,7 +140,8 @@ Notes:
    pass-4), it passed in 12 min 0 s beside pass-6's global route, and on beb9c0a,
    with pass-6's records, in 11 min 58 s alone. On b765a0f, with the
    nearest-flop scan order, it passed in 17 min 3 s beside pass-7's clock
-   tree stage and three 3- and 4-thread study runs.
+   tree stage and three 3- and 4-thread study runs. On c1bd49b, with pass-7's records,
+   it passed in 12 min 17 s beside pass-8's global route.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
@@ -250,6 +254,13 @@ Notes:
     floorplan and stopped in global placement (GPL-0305), fence-2 writes it
     after global placement and ran through the clock tree. Figures are in
     the record.
+26. The flow of 79f7b4e (cloned clock gates, output register fence,
+    without the far-leaf move of f460bba) from a clean clone at six
+    threads, to global routing only, beside pass-7's sign-off: 0 overflow;
+    4,624 hold buffers at the tree (hold +2.75 ps) and 4,858 at global
+    routing (pass-7: 8,235 and 6,049), worst setup +28.5 ps (pass-7 +19.6
+    ps), no slew miss, 18,916 um2 with the register files (pass-7 19,196).
+    Not routed in detail; no record beyond this note.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
