@@ -2,7 +2,8 @@
 # eco_route_detail.tcl    Detailed routing of the nets the ECO touched
 # ==============================================================================
 
-# Third of the routing ECO's four steps, after flow/eco_route.tcl.
+# Third of the routing ECO's five steps, after flow/eco_route.tcl and ahead
+# of the shape check of flow/eco_route_check.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route_common.tcl]
@@ -138,30 +139,6 @@ dict for {name signature} $signatures {
 set violations [drt::detailed_route_num_drvs]
 eco_route_record route_violations $violations
 
-# The router's own count covers its last pass; the checker reads every shape
-# again. Markers between nets outside the ECO were there before and stay,
-# because those wires are kept.
-set drc_report [file rootname [eco_route_report_file]]_check_drc.rpt
-drt::check_drc -output_file $drc_report
-set handle [open $drc_report]
-set markers_touched 0
-set markers_other 0
-foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        continue
-    }
-    set hit 0
-    foreach source [split [string trim $sources] " "] {
-        if {[string match net:* $source] && [dict exists $touched [string range $source 4 end]]} {
-            set hit 1
-        }
-    }
-    incr [expr {$hit ? "markers_touched" : "markers_other"}]
-}
-close $handle
-eco_route_record drc_markers_touched $markers_touched
-eco_route_record drc_markers_other $markers_other
-
 set unrouted [eco_route_unrouted $routed_touched]
 eco_route_record nets_unrouted [llength $unrouted]
 
@@ -173,9 +150,6 @@ eco_route_record wires_kept [expr {$outside - [llength $changed_wires]}]
 set failures {}
 if {$violations != 0} {
     lappend failures "$violations routing violations remain"
-}
-if {$markers_touched != 0} {
-    lappend failures "$markers_touched checker markers on touched nets ($drc_report)"
 }
 if {[llength $unrouted] > 0} {
     lappend failures "[llength $unrouted] touched nets have no wire: [lrange $unrouted 0 9]"
@@ -192,4 +166,8 @@ if {[llength $failures] > 0} {
     error "eco_route: [join $failures {; }]"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)
+# The router keeps the whole block in memory after it ends (40 GB at four
+# threads on this block, run eco-route-1), and its checker builds its own copy,
+# so the check of every shape runs in a session of its own
+# (flow/eco_route_check.tcl), which writes the output database.
+orfs_write_db [eco_route_file routed.odb]

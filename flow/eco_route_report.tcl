@@ -2,7 +2,7 @@
 # eco_route_report.tcl    Misses before and after the routing ECO
 # ==============================================================================
 
-# First and last of the routing ECO's four steps. ECO_ROUTE_READ=before
+# First and last of the routing ECO's five steps. ECO_ROUTE_READ=before
 # extracts the input block for flow/eco_route.tcl and records its misses;
 # after reads the output block, checks the touched nets' parasitics and
 # writes the table. This session's database is never written, because the

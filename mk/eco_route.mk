@@ -41,6 +41,8 @@ eco-route:
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM) .SHELLFLAGS="-o pipefail -c"
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_detail.tcl \
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_detail .SHELLFLAGS="-o pipefail -c"
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl \
+	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_check .SHELLFLAGS="-o pipefail -c"
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_report.tcl ECO_ROUTE_READ=after \
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_report .SHELLFLAGS="-o pipefail -c"
 

@@ -95,6 +95,9 @@ pass-7            1e2bbab     sign-off          +8.3      0        +1.4       0 
 ci-c1bd49b        c1bd49b     global place      -         -        -          -         -      -           (note 3)
 pass-8            79f7b4e     global route      +28.5     0        +12.0      0         -      18,916 um2  (note 26)
                   (note 26)                                                                                (with the register files)
+eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
+                  (note 27)   (stopped in the   (before)           (before)
+                              shape check)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -261,6 +264,20 @@ Notes:
     routing (pass-7: 8,235 and 6,049), worst setup +28.5 ps (pass-7 +19.6
     ps), no slew miss, 18,916 um2 with the register files (pass-7 19,196).
     Not routed in detail; no record beyond this note.
+
+27. ``make eco-route ECO_ROUTE_CORES=4`` of f5436f8 on a copy of pass-7's
+    ``5_route.odb``, beside pass-9's placement, clock tree and global
+    routing. The repair found no setup miss and 4 hold endpoints inside its
+    3 ps margin (hold +1.4 ps at FF on the extracted parasitics), added 4
+    hold buffers and touched 12 nets; global routing of those nets changed
+    no other wire. Detailed routing with the other 117,508 wires held took
+    72.7 min (pin access 14.7 min, then a first pass over the whole die of
+    26.5 min) and ended with 0 violations, at 40.1 GB at most. The
+    router's checker then began to build its own copy of the block in the
+    same session and was stopped at 04:40 by a memory guard, with 0.8 GB
+    left, to keep pass-9 running; the wire check after detailed routing
+    was not reached and no output database was written. The
+    checker now runs in a session of its own (``flow/eco_route_check.tcl``).
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
