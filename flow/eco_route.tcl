@@ -198,8 +198,13 @@ dict for {name flag} $touched {
 eco_route_record nets_touched [llength $routed_touched]
 
 # Congestion would make the router rip up nets outside the ECO, so it keeps
-# to the touched nets and leaves any overflow to the detailed router.
-global_route -allow_congestion -verbose
+# to the touched nets and leaves any overflow to the detailed router. With
+# no net touched there is nothing to route, and the later steps route none.
+if {[llength $routed_touched] > 0} {
+    global_route -allow_congestion -verbose
+} else {
+    puts "eco_route: no net touched, nothing to route"
+}
 
 set unguided {}
 foreach name $routed_touched {

@@ -19,6 +19,14 @@ foreach name [eco_route_read_list touched.txt] {
 # The router's own count covers its last pass; the checker reads every shape
 # again. Markers between nets outside the ECO were there before and stay,
 # because those wires are kept.
+if {[dict size $touched] == 0} {
+    puts "eco_route: no net touched, shape check not run"
+    eco_route_record drc_markers_touched "not run, no net touched"
+    eco_route_record drc_markers_other "not run, no net touched"
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)
+    exit
+}
+
 set drc_report [file rootname [eco_route_report_file]]_check_drc.rpt
 drt::check_drc -output_file $drc_report
 set handle [open $drc_report]

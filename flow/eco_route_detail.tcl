@@ -98,45 +98,51 @@ proc eco_route_rewrite_wire {net type} {
     }
 }
 
-set start [clock seconds]
-set held 0
-dict for {name signature} $signatures {
-    if {![dict exists $touched $name]} {
-        eco_route_rewrite_wire [$block findNet $name] FIXED
-        incr held
+# With no net touched (a block without misses inside the margins) the
+# router is not started, since it would pass over the whole die for
+# nothing (26 min and 39 GB on this block, run eco-route-1).
+if {[llength $routed_touched] > 0} {
+    set start [clock seconds]
+    set held 0
+    dict for {name signature} $signatures {
+        if {![dict exists $touched $name]} {
+            eco_route_rewrite_wire [$block findNet $name] FIXED
+            incr held
+        }
     }
-}
-puts "eco_route: $held wires held FIXED in [expr {[clock seconds] - $start}] s"
+    puts "eco_route: $held wires held FIXED in [expr {[clock seconds] - $start}] s"
 
-# ------------------------------------------------------------------------------
-# Detailed routing
-# ------------------------------------------------------------------------------
+    # Detailed routing with the flow's own settings.
 
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-set start [clock seconds]
-detailed_route -output_drc [file rootname [eco_route_report_file]]_drc.rpt \
-    -output_maze [eco_route_file maze.log] -verbose 1 {*}$arguments
-eco_route_record route_minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+    set start [clock seconds]
+    detailed_route -output_drc [file rootname [eco_route_report_file]]_drc.rpt \
+        -output_maze [eco_route_file maze.log] -verbose 1 {*}$arguments
+    eco_route_record route_minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 
-dict for {name signature} $signatures {
-    if {![dict exists $touched $name]} {
-        eco_route_rewrite_wire [$block findNet $name] ROUTED
+    dict for {name signature} $signatures {
+        if {![dict exists $touched $name]} {
+            eco_route_rewrite_wire [$block findNet $name] ROUTED
+        }
     }
+} else {
+    puts "eco_route: no net touched, detailed routing not run"
+    eco_route_record route_minutes 0
 }
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-set violations [drt::detailed_route_num_drvs]
+set violations [expr {[llength $routed_touched] > 0 ? [drt::detailed_route_num_drvs] : 0}]
 eco_route_record route_violations $violations
 
 set unrouted [eco_route_unrouted $routed_touched]

@@ -98,6 +98,9 @@ pass-8            79f7b4e     global route      +28.5     0        +12.0      0 
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
+eco-route-2       e898aeb     routing ECO       +16.7     0        +3.8       -         -      -           (note 28)
+                  (note 28)   (stopped; no      (before)           (before)
+                              net to route)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -278,6 +281,17 @@ Notes:
     left, to keep pass-9 running; the wire check after detailed routing
     was not reached and no output database was written. The
     checker now runs in a session of its own (``flow/eco_route_check.tcl``).
+
+28. ``make eco-route ECO_ROUTE_CORES=4`` of e898aeb on a copy of pass-9's
+    ``5_route.odb``, beside pass-9's sign-off. On the extracted parasitics
+    setup read +16.7 ps and hold +3.8 ps, both past the repair's margins
+    (2 and 3 ps), so the repair changed no cell and touched no net. The
+    detailed router had been started all the same and was stopped by hand
+    before its pass over the whole die, to leave the memory to the
+    sign-off. The ECO now routes nothing and runs no shape check when no
+    net is touched, and says so in its table; shown on the flow's small
+    example design with a clock loose enough to leave nothing to repair
+    (431 nets, all wires unchanged).
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
