@@ -95,6 +95,11 @@ pass-7            1e2bbab     sign-off          +8.3      0        +1.4       0 
 ci-c1bd49b        c1bd49b     global place      -         -        -          -         -      -           (note 3)
 pass-8            79f7b4e     global route      +28.5     0        +12.0      0         -      18,916 um2  (note 26)
                   (note 26)                                                                                (with the register files)
+pass-9            f5436f8     global route      +30.1     0        +10.8      0         -      18,917 um2  ``ninth_pass.rst``
+                  (note 29)                                                                                (with the register files)
+pass-9            f5436f8,    sign-off,         +16.7     0        +3.8       0         0      16,538 um2  ``ninth_pass.rst``
+(sign-off)        7afca40     SIGNOFF PASS                         (FF)                                    sections 4 and 5
+                  (note 30)
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
@@ -292,6 +297,18 @@ Notes:
     net is touched, and says so in its table; shown on the flow's small
     example design with a clock loose enough to leave nothing to repair
     (431 nets, all wires unchanged).
+
+29. ``make signoff NUM_CORES=8`` on a clean clone of f5436f8 (cloned clock
+    gates, output register fence, far-leaf move, fixed view check), for its
+    first 1 h 25 min beside run eco-route-1. Timing is the flow's at the
+    end of global routing, both corners loaded.
+30. The same run to the end: detailed route 1 h 16 min, 0 violations in
+    six passes, one threshold swap, GDS, views and their read-back, the
+    own checks, and ``signoff run --record`` (29 min): SIGNOFF FAIL whose
+    one failed item was the clock slew pending row with nothing under it
+    (clock slew 54.3 ps at worst against 60 ps). The row was removed in
+    7afca40 and ``signoff run --record`` run again from that commit on the
+    same build: SIGNOFF PASS, 27 checks passed. Timing is sign-off's.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

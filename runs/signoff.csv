@@ -1,15 +1,15 @@
 name,figure,value
 scd,bench_cycles_per_block,32
-scd,cell_area_um2,16816.6
+scd,cell_area_um2,16537.7
 scd,core_area_um2,31409.7
 scd,die_area_um2,33011.9
 scd,excepted_endpoints,324
 scd,exceptions,12
-scd,hold_slack_ns,0.001401
+scd,hold_slack_ns,0.003808
 scd,max_delays_ns,10.941
 scd,period_ns,0.941
-scd,power_mw,122.162
-scd,setup_slack_ns,0.008273
+scd,power_mw,121.911
+scd,setup_slack_ns,0.01665
 scd,synth_cells,98239
-scd,timed_endpoints,79504
-scd,wire_length_um,770480
+scd,timed_endpoints,80004
+scd,wire_length_um,778820
