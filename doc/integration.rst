@@ -16,9 +16,11 @@ to ``build/views``: GDS, abstract LEF and netlist, Liberty and SPEF at the
 slow and fast corners, and the SDC of the functional and shift modes.
 ``make check-views`` reads every view back against the final database.
 
-The block is not signed off. Run pass-7 (``make signoff`` at 1e2bbab) ended
-with SIGNOFF FAIL on one clock slew miss inside the block (section 10);
-its views were written the present way and read back without a fault.
+The block is signed off. Run pass-9 (``make signoff`` at f5436f8, its
+sign-off read again from 7afca40 on the same build once an empty pending
+row was gone) gave SIGNOFF PASS in both modes, and its views were written
+the present way and read back without a fault. One item of the project's
+own stays open, with no effect at the ports or on timing (section 10).
 
 Every figure below names the run that produced it. Figures taken from the
 scripts of the flow rather than from a run are marked as such, and they
@@ -121,23 +123,23 @@ list against the floorplan's M7 pins.
 
 The static drop of the block is limited to 3% per rail. The following
 table gives the drop measured on the routed block with ideal supplies at
-the feed points of section 3.2 (run pass-6). The chip's own drop up to
+the feed points of section 3.2 (run pass-9). The chip's own drop up to
 those points adds to it.
 
 =====  ==================  ==========  ===========
-Rail   Drop (run pass-6)   Limit       Left
+Rail   Drop (run pass-9)   Limit       Left
 =====  ==================  ==========  ===========
-VSS    2.34% (16.4 mV)     3%          0.66%
+VSS    2.33% (16.3 mV)     3%          0.67%
 VDD    1.92% (13.5 mV)     3%          1.08%
 =====  ==================  ==========  ===========
 
-The drop is computed from the power of the workload at TT, 122.3 mW in run
-pass-6. Sign-off adds the locked 3 mW for each register file to the
-register file's own Liberty power (5.9 mW at the workload in run eco-4), so
+The drop is computed from the power of the workload at TT, 121.9 mW in run
+pass-9. Sign-off adds the locked 3 mW for each register file to the
+register file's own Liberty power (5.9 mW at the workload in run pass-9), so
 it takes 8.9 mW for each of the eight. The specification assumes 3 mW for
 each macro, so the figure above is stricter than the specification, and
-the eight register files account for more than half of the power (71.3 of
-126.2 mW in run eco-4). Both the power and the drop rest on the register file's
+the eight register files account for more than half of the power (71.2 of
+121.9 mW in run pass-9). Both the power and the drop rest on the register file's
 typical view (section 9).
 
 4. Clocks
@@ -157,12 +159,13 @@ Clock          Port         Functional       Shift       Sinks
 =============  ===========  ===============  ==========  ==========
 
 The core clock tree is built with the clock gates as ordinary sinks, and
-every gate's group and every leaf of ungated flops is brought to a mean
-latency of 510 ps at SS by delay chains. This is the design target of the
-tree, not a measurement.
+the clock gates cloned by region; every gate's group and every leaf of
+ungated flops is then brought to the latency of the latest group by delay
+buffers (471 ps at SS with placement parasitics in run pass-9). This is
+the design target of the tree, not a measurement.
 
 The insertion delay of each clock on the routed block was measured by
-``make clock-ports`` in run pass-7, on the final database with the flow's
+``make clock-ports`` in run pass-9, on the final database with the flow's
 extracted parasitics and propagated clocks at the slow corner, as the
 following table gives. Early and late carry the constraints' derates, and
 middle is midway between them at each pin.
@@ -170,13 +173,9 @@ middle is midway between them at each pin.
 ==============  =======  ===============  ===============  ==========  ===============
 Clock           Sinks    Early min (ps)   Middle min (ps)  Mean (ps)   Middle max (ps)
 ==============  =======  ===============  ===============  ==========  ===============
-``core_clk``    19,082   406.3            438.4            482.3       534.7
-``apb_clk``     47       59.0             63.4             126.8       147.7
+``core_clk``    19,082   360.3            388.7            406.7       432.7
+``apb_clk``     47       59.1             63.6             127.6       148.7
 ==============  =======  ===============  ===============  ==========  ===============
-
-The next full run uses cloned clock gates, which lowered the core clock's
-latency at the clock tree stage to 416 to 454 ps (middle, placement
-parasitics); its routed figures will replace these.
 
 4.2 Port registers
 ------------------
@@ -185,19 +184,21 @@ Every data port is registered inside the block. The port budgets of section
 5 count from the mean clock arrival of the port registers of each clock,
 which the constraints read on the built tree. The arrival of every port
 register must lie within 5% of the period from that mean (47.05 ps for
-``core_clk``). Run pass-7 read the figures in the following table at SS
+``core_clk``). Run pass-9 read the figures in the following table at SS
 (``make clock-ports``, middle arrivals); the sign-off's port skew check
 passed in both modes.
 
 =============  ================  =====================  =========================
 Clock          Port registers    Spread about the mean  Largest offset (ps)
 =============  ================  =====================  =========================
-``core_clk``   355               37.8 ps                -19.9 / +17.9
-``apb_clk``    42                84.3 ps                -70.9 / +13.4
+``core_clk``   355               41.5 ps                -26.5 / +15.0
+``apb_clk``    42                84.9 ps                -71.5 / +13.5
 =============  ================  =====================  =========================
 
 By interface, the core clock's input registers (``llr_in``) spread over
-29.8 ps and its output registers (``dec_out``) over 11.4 ps.
+29.5 ps and its output registers (``dec_out``) over 30.7 ps. The sign-off's
+port skew, the largest distance of a core port register from the mean,
+is 26.0 ps at SS, 19.6 ps at TT and 15.6 ps at FF against 47.05 ps.
 
 5. Port budgets and timing views
 ================================
@@ -266,7 +267,7 @@ the views' arcs by the effect of that driver.
 The views of run pass-6 were written before the driving cells were left
 out. A zero drive was set on the inputs, which does not remove a driving
 cell, so those views count the ``BUFx4_ASAP7_75t_R`` into every input arc
-and must not be used. The views of the next full run replace them.
+and must not be used. The views of run pass-9 replace them.
 
 The SDC of each mode is written with both corners' SPEF read, because the
 port budgets refer to the port registers' clock arrival at every corner.
@@ -325,7 +326,7 @@ Chains    Clock         Ports                                   Flops
 15        ``apb_clk``   ``scan_in[15]``, ``scan_out[15]``       APB domain
 ========  ============  ======================================  ==========================
 
-Run pass-6 put all 19,101 scan flops on the 16 chains. Its flush of every
+Run pass-9 put all 19,101 scan flops on the 16 chains. Its flush of every
 chain took 2,606 shift cycles, twice the longest chain plus 64, so the
 longest chain holds 1,271 flops and a full load takes 12.71 us at 100 MHz.
 The length and inversion count of each chain are written by ``make
@@ -356,15 +357,15 @@ following table rest on that view and are estimates.
 ======  ========================================  ==================================
 Run     Figure                                    Rests on
 ======  ========================================  ==================================
-pass-6  slack of every path that starts or ends   typical timing with the 0.85 and
+pass-9  slack of every path that starts or ends   typical timing with the 0.85 and
         at a register file, at every corner       1.15 derate
-pass-6  power, 122.3 mW                           typical Liberty power plus 3 mW
+pass-9  power, 121.9 mW                           typical Liberty power plus 3 mW
                                                   for each register file
-pass-6  static drop, VSS 2.34%, VDD 1.92%         that power
+pass-9  static drop, VSS 2.33%, VDD 1.92%         that power
 ======  ========================================  ==================================
 
-The block's worst slacks (setup +9.3 ps at SS, hold +3.0 ps at FF, run
-pass-6) are read with these paths included. No port path passes through a
+The block's worst slacks (setup +16.7 ps at SS, hold +3.8 ps at FF, run
+pass-9) are read with these paths included. No port path passes through a
 register file, so the port arcs of the Liberty views do not rest on the
 register file's view.
 
@@ -377,19 +378,16 @@ each means at the chip.
 =======================  ==========================================  ======================================
 Item                     Figure                                      At the chip
 =======================  ==========================================  ======================================
-Clock slew at TT         83.35 ps against 60 ps at the clock pin     No pin of the block. The flop hangs
-                         of ``u_chase.stage7_magnitude_copy[169]``,  on a leaf buffer 132 um away.
-                         1 of 19,113 clock pins, both modes (run
-                         pass-7)
 ``hard_first_pass``      the hard engine's first pass never          Each codeword gets one useful hard
                          applies, and every applied decode in the    pass instead of the two planned.
                          model's eleven cases is a second pass
 =======================  ==========================================  ======================================
 
-Signal slew meets the limit at every corner in run pass-7. The flow now
-moves a register clock pin that is more than 50 um from its leaf buffer to
-a leaf less than half as far, and the next full run also clones the clock
-gates by region and fences the output registers beside their pins. No
-routed run has checked these yet. They change the layout, and with it the
-views, the drop and the clock figures of section 4. ``hard_first_pass`` changes no port and
+Signal and clock slew meet their limits at every corner in run pass-9
+(clock slew 54.3 ps at worst at TT against 60 ps). The block's hold margin
+at FF is +3.8 ps. The sign-off tool's notes on closing (ASAP7 at size)
+report flat timing of a block inside a top reading hold 4 to 6 ps worse
+than the block alone, so a top that times this block flat should expect
+hold repair inside it; the Liberty views carry the block's own figures.
+``hard_first_pass`` changes no port and
 no timing, only how many errors the decoder corrects.
