@@ -126,6 +126,7 @@ Cell area                       16,817 um2        16,538 um2
 Utilization                     61.1%             60.2%
 Wire                            770,480 um        778,820 um
 Cells (sign-off count)          118,479           113,595
+SLVT share (own count)          8.8%              9.2%
 Checks passed                   25                26
 ==============================  ================  ================
 
