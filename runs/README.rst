@@ -100,6 +100,7 @@ pass-9            f5436f8     global route      +30.1     0        +10.8      0 
 pass-9            f5436f8,    sign-off,         +16.7     0        +3.8       0         0      16,538 um2  ``ninth_pass.rst``
 (sign-off)        7afca40     SIGNOFF PASS                         (FF)                                    sections 4 and 5
                   (note 30)
+ci-da32354        da32354     global place      -         -        -          -         -      -           (note 3)
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
@@ -152,7 +153,9 @@ Notes:
    with pass-6's records, in 11 min 58 s alone. On b765a0f, with the
    nearest-flop scan order, it passed in 17 min 3 s beside pass-7's clock
    tree stage and three 3- and 4-thread study runs. On c1bd49b, with pass-7's records,
-   it passed in 12 min 17 s beside pass-8's global route.
+   it passed in 12 min 17 s beside pass-8's global route. On da32354, with
+   pass-9's records, it passed 13 of 13 in 14 min 45 s beside the release
+   bars' sign-off run of pass-9.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
@@ -308,7 +311,8 @@ Notes:
     one failed item was the clock slew pending row with nothing under it
     (clock slew 54.3 ps at worst against 60 ps). The row was removed in
     7afca40 and ``signoff run --record`` run again from that commit on the
-    same build: SIGNOFF PASS, 27 checks passed. Timing is sign-off's.
+    same build: SIGNOFF PASS, 27 checks passed, and ``signoff run
+    --release`` likewise: SIGNOFF PASS, 28 checks. Timing is sign-off's.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

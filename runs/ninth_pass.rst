@@ -157,6 +157,14 @@ committed limits, whose goals (die area, throughput) it passed. The
 project's own pending row ``hard_first_pass``, which no check judges,
 stays open (README, section 2).
 
+``signoff run --release`` from the same checkout on the same build then
+gave SIGNOFF PASS with 28 checks in 29 min, the release bars included
+(``reports/pass9_release.out``). Its record check compared the figures
+with those committed at 7afca40, which were still pass-7's; every one was
+within its tolerance (setup 16.65 against 8.27 ps recorded, within 18.8
+ps). The figures of pass-9 are committed in ``runs/signoff.csv`` since.
+7afca40 is release 1.0 (README, section 3).
+
 6. Views and own checks
 -----------------------
 
