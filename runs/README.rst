@@ -107,6 +107,9 @@ eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       - 
 eco-route-2       e898aeb     routing ECO       +16.7     0        +3.8       -         -      -           (note 28)
                   (note 28)   (stopped; no      (before)           (before)
                               net to route)
+eco-route-3       aeb1f04     routing ECO       +9.9      0        +1.4       -         0      -           (note 31)
+                  (note 31)   (shape check      (before)           (before)
+                              killed, memory)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -313,6 +316,17 @@ Notes:
     7afca40 and ``signoff run --record`` run again from that commit on the
     same build: SIGNOFF PASS, 27 checks passed, and ``signoff run
     --release`` likewise: SIGNOFF PASS, 28 checks. Timing is sign-off's.
+
+31. ``make eco-route ECO_ROUTE_CORES=4`` of aeb1f04 on the copy of pass-7's
+    ``5_route.odb`` of eco-route-1, alone on the machine. The same repair
+    (4 hold buffers, 12 nets); detailed routing 74.2 min, 0 violations,
+    no touched net without wire, the other 117,508 wires unchanged entry by
+    entry, and the routed database written. The shape check, in its own
+    session, was killed by the kernel for memory at 49.0 GB resident
+    (the machine has 47 GB): the router's checker on this whole block needs
+    more memory than the router itself. No output database and no
+    after-table were written, so the ECO's timing after the change is not
+    measured on this block.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
