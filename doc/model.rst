@@ -14,9 +14,9 @@ time. For every cycle it takes ``core_rst_n``, the three ``llr_in_*`` inputs
 and the enable as the core sees it, and it gives ``dec_out_*`` for that
 cycle. After the last cycle it gives the values of ``CORRECTED``,
 ``UNCORRECT`` and ``FRAMING``. It follows the specification (Moundridge-SCD
-decoder slice, sections 2 to 4) step by step, with L = 14, N = 4 and hard
-visits of codewords n - 8 (first pass) and n - 25 (second pass) unless told
-otherwise.
+decoder slice, sections 2 to 4) step by step, with L = 14, N = 4 and the
+hard visits of release 1.0, codewords n - 8 (first pass) and n - 25 (second
+pass), unless told otherwise. Section 10 gives the schedule of release 1.1.
 
 The model holds the eight SRAMs as 128 words of 16 LLRs each and writes them
 in the cycles that the specification books: the corrected row at T + L - 1,
@@ -480,3 +480,76 @@ flood          57             0 to 3         8 8 1 1 3 1 1 1    0
 Over all cases every one of the 96 slots has an applied decode, and every
 entry of every toggle table is taken at least once. The dense case alone
 covers all 96 slots with every tag value from 0 to 7.
+
+10. Visit schedule of release 1.1
+=================================
+
+The model takes the visit schedule as an option (``--schedule 1.0`` or
+``1.1``, default 1.0). With 1.0 it gives the committed vectors unchanged.
+With 1.1 the odd-beat visit goes to codeword n - 88 (the late pass) in
+place of n - 8, and a decode applies only if every flipped bit lies in a
+block whose output had not begun before the apply cycle (condition 6 of
+the specification, section 3.6). The model stops with a hazard if a flip
+reaches a row that has already been read for output. Its self-check runs
+a noisy stream with condition 6 loosened by one block and expects that
+hazard.
+
+The late pass was chosen over the two other uses of the odd-beat visit
+that the design review names. A retry of second passes skipped by
+condition 4 can win back at most those skips, 8 to 356 in 1,000 blocks in
+the table below. A late pass reads a codeword after the Chase passes of
+every codeword that crosses its row part, and those passes have by then
+corrected most of the errors that made the codeword fail. Offsets of 80
+to 95 keep the crossing codewords out of flight and the slot in the
+window. The following table gives the errors left with each offset that
+was run, on the streams of the gate below (``schedule_gate.py --late``).
+88 leaves the fewest at 4e-3 and 7e-3, and at 1e-2 it lies within 0.4% of
+the best.
+
+======  ========  ========  ========
+Offset  4e-3      7e-3      1e-2
+======  ========  ========  ========
+80      154       2,452     13,840
+84      166       2,447     13,884
+88      110       2,264     13,845
+92      113       2,417     13,800
+95      170       2,505     13,918
+======  ========  ========  ========
+
+Both schedules were run on the same streams of 1,000 blocks at three raw
+bit error rates around the working point (``make schedule-gate``, seeds
+4004, 7007 and 10010, N = 4, no input gaps). The following table gives
+the errors left in the decoded blocks that were sent, the uncorrectable
+count, the applied hard decodes by pass and the skipped decodes of valid
+slots by the first failing condition.
+
+=======  ========  ==========  ======  =========  =========  =============  ===========  =======  =======  =======
+Raw BER  Schedule  Raw errors  After   After BER  UNCORRECT  Second passes  Late passes  Cond. 4  Cond. 5  Cond. 6
+=======  ========  ==========  ======  =========  =========  =============  ===========  =======  =======  =======
+4e-3     1.0       8,058       503     2.5e-4     64         410            -            8        0        -
+4e-3     1.1       8,058       110     5.4e-5     64         399            367          34       0        44
+7e-3     1.0       14,206      4,065   2.0e-3     467        2,075          -            97       20       -
+7e-3     1.1       14,206      2,264   1.1e-3     470        1,827          1,777        672      12       542
+1e-2     1.0       20,377      15,707  7.8e-3     1,385      3,709          -            356      673      -
+1e-2     1.1       20,377      13,845  6.8e-3     1,389      3,137          3,061        2,723    508      1,541
+=======  ========  ==========  ======  =========  =========  =============  ===========  =======  =======  =======
+
+Release 1.1 leaves 4.6 times fewer errors than 1.0 at 4e-3, 1.8 times
+fewer at 7e-3 and 12% fewer at 1e-2, so it passes the gate of the change
+(fewer errors at the two lower rates and no more at the highest). The
+uncorrectable count, which counts failed Chase passes, is within 4 of
+1.0's at every rate.
+
+Condition 4 skips three to eight times as many decodes as in 1.0, because
+every applied late pass sends crossing updates that the next visits meet.
+This is review finding L1 grown larger, and it stays open: a second hard
+crossing port or updates that may meet an own update would win some of
+these decodes back. Condition 5 skips fewer decodes than in 1.0 at every
+rate, although the late pass holds its entries until the output read,
+because fewer errors are left for the second passes to flip, so the toggle
+tables keep 8 entries. The peak stays at 8 entries at 7e-3 and 1e-2 with
+either schedule.
+
+The eleven cases of section 7 run with schedule 1.1 with every window slot
+equal to the store in every cycle. The late pass applies in nine of them,
+all but enable and toggle_full.

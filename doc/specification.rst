@@ -203,15 +203,19 @@ whether or not its block is decoded. A write "in cycle t" takes effect at
 the end of t, so it is seen from cycle t + 1.
 
 The hard engine's visits (section 3.6) limit L well before the tile store
-does (section 4). Let T(n) be the read cycle of codeword n. The first pass
-of n reads its slot in cycle T(n+8), at least 16 cycles after T(n), so it
-finds the rebuild for L up to 15. The second pass of n reads its slot no
-sooner than T(n+16) + 17, and the tile column 0 Chase crossing update of
-n+16, which targets n, lands in T(n+16) + L, so the second pass finds it
-for L up to 16. At L = 17 and without input gaps the update lands in the
-read cycle, and condition 3 skips the decode. L = 14 therefore leaves one
-cycle of margin at the first pass and two at the second, and a change of L
-needs the visit offsets derived again.
+does (section 4). Let T(n) be the read cycle of codeword n. The first
+pass of release 1.0 reads the slot of n in cycle T(n+8), at least 16
+cycles after T(n), so it finds the rebuild for L up to 15. The second pass
+of n reads its slot no sooner than T(n+16) + 17, and the tile column 0
+Chase crossing update of n+16, which targets n, lands in T(n+16) + L, so
+the second pass finds it for L up to 16. At L = 17 and without input gaps
+the update lands in the read cycle, and condition 3 skips the decode. The
+late pass of release 1.1 reads the slot of n in cycle T(n+88), and the
+last codeword that crosses n, at most n+74, was read no later than
+T(n+88) - 28, so its handover is complete before that read for L up to 26.
+L = 14 therefore leaves one cycle of margin at the first pass, two at the
+second and twelve at the late pass, and a change of L needs the visit
+offsets derived again.
 
 3.4 Syndrome window
 -------------------
@@ -289,17 +293,23 @@ the one sampled at the third rising edge.
 ---------------
 
 The hard engine decodes one window slot per accepted beat with one kernel.
-In the accept cycle A0 of beat k of block B, it starts a visit of codeword
+Its visit schedule is the one difference between release 1.0 and release
+1.1 of the design. In the accept cycle A0 of beat k of block B, it starts a
+visit of codeword
 
-* n - 8 for odd k, where n = 16B + (k-1)/2 (the first pass), and
-* n - 25 for even k, where n = 16B + k/2 (the second pass).
+* n - 88 for odd k in release 1.1 (the late pass), and n - 8 in release
+  1.0 (the first pass), where n = 16B + (k-1)/2, and
+* n - 25 for even k, where n = 16B + k/2 (the second pass), in both.
 
 A visit of a negative index does nothing. The slot is read in cycle V =
 A0 + 1, and the decode applies or is skipped in cycle A = V + 5. The first
-pass comes right after the handover. When input arrives without gaps, the
-second comes after codewords n+15 and n+16 have been handed over and
-before n+29 is read. For a codeword of row 0 the crossing codeword of tile
-column 1 is n+31, which is read only after the second pass has applied.
+pass of release 1.0 comes right after the handover. When input arrives
+without gaps, the second comes after codewords n+15 and n+16 have been
+handed over and before n+29 is read. For a codeword of row 0 the crossing
+codeword of tile column 1 is n+31, which is read only after the second pass
+has applied. The late pass comes after every codeword that crosses the
+visited codeword's row part has been handed over (rule 2 below), so it
+decodes what the Chase passes and hard passes of those codewords have left.
 
 A decode of codeword (X, r), read from slot s in cycle V, is applied in
 cycle A only if all of the following hold:
@@ -312,21 +322,67 @@ cycle A only if all of the following hold:
 4. No hard crossing update is due in cycle A, whether or not it will be
    applied.
 5. The toggle table can take every flip (section 3.7).
+6. Release 1.1 only: every flipped bit lies in a block Y with
+   Y >= Bprev - 6, where Bprev is the block of the latest beat accepted
+   before cycle A, that is, in a block whose output had not begun by
+   cycle A - 1.
 
-The visit schedule guarantees two further rules, which are therefore not
-checked in the apply cycle. First, every flipped bit lies in a block Y with
-Y >= 0 (written since the core reset) and Y >= Bref - 6, where Bref is the
-block of the latest beat accepted in or before cycle A, so a flip never
-reaches a block whose output has begun. A visit reaches back at most 25
-codewords, and the apply cycle comes at most three codewords later, so
-Bref is at most X+2, while the diagonal part reaches back to X-4, and only
-blocks from the fifth after a reset or a discarded beat are decoded.
+Two further rules keep the window and the store consistent. First, every
+flipped bit lies in a block Y with Y >= 0 (written since the core reset)
+and Y >= Bref - 6, where Bref is the block of the latest beat accepted in
+or before cycle A, so a flip never reaches a block whose output has begun.
 Second, no flipped bit of the row part (p >= 128) has its crossing
-codeword in flight in cycle A. That crossing codeword is n+15 or later.
-At a first pass it has not been read by cycle A, and at a second pass
-n+15 and n+16 have completed their handover by cycle V, while n+29 is read
-no sooner than four cycles after cycle A. The reference model stops with
-an error if either rule is ever broken.
+codeword in flight in cycle A.
+
+At the first and second passes the visit schedule guarantees both rules,
+which are therefore not checked in the apply cycle, and condition 6 always
+holds, since Bprev is at most Bref. A visit reaches back at most 25 codewords, and the apply cycle comes
+at most three codewords later, so Bref is at most X+2, while the diagonal
+part reaches back to X-4, and only blocks from the fifth after a reset or
+a discarded beat are decoded. The crossing codeword of a row-part bit is
+n+15 or later. At a first pass it has not been read by cycle A, and at a
+second pass n+15 and n+16 have completed their handover by cycle V, while
+n+29 is read no sooner than four cycles after cycle A.
+
+At the late pass of codeword m = (X, r), read when the row of codeword
+n = m + 88 is complete, the first rule is condition 6 and the second is
+guaranteed, as follows.
+
+* Block age. Condition 6 judges the block of the beats before cycle A,
+  which is enough for the first rule. A beat accepted in cycle A can only
+  be beat 0 of block Bprev + 1, and the output read of its row 0 comes in
+  cycle A + 1, when the toggle table already holds the flips of cycle A.
+  Bprev lies between the block of n and the block of n+2, since at most
+  five beats are accepted after A0 and before A. Bprev - X is therefore 5
+  for rows 0 to 5, 6 for rows 8 to 15, and 5 or 6 for rows 6 and 7, as
+  input gaps decide. A row-part bit (Y = X) always meets condition 6. A bit
+  of diagonal tile columns 0 and 1 (Y = X-1) meets it only while
+  Bprev = X+5. A bit of tile columns 2 to 7 (Y <= X-2) never meets it, so
+  such a decode is skipped. The limit is tight: with Y >= Bprev - 7, the
+  reference model flips bits whose rows have already been read for output.
+* No crossing in flight. The crossing codeword of row-part position
+  128+16c+j is (X+1+floor(c/2), (r-c) mod 16), whose index is at most
+  m + 74 (c = 6 and r = 5), that is n - 14. Codewords are read at least
+  two cycles apart, so it was read no later than T(n) - 28 and completed
+  its handover in T(n) - 13, before the late pass reads its slot in
+  V = T(n). Any late pass of n - K with K >= 80 keeps this rule; 88 lies
+  inside it with room on both sides (section 3.3).
+* Window. Slot m is rebuilt next by codeword m + 96, in T(m+96) + L, no
+  sooner than T(n) + 30, long after A = T(n) + 5. A crossing update of a
+  late pass targets codewords m+16 to m+74, all in the window with their
+  own tags, or, for a flip of tile column 0 or 1, a row codeword of block
+  X-1. That slot holds either the codeword itself, whose visits are all
+  over, so the update only keeps its syndrome equal to the stored bits, or
+  the codeword six blocks later, whose tag differs, so the update is
+  dropped.
+* Slot writes. The Chase crossing updates into slot m have all landed by
+  V. Hard crossing updates from the passes of the codewords that cross m
+  can land between V and A, and condition 3 skips the decode then. A late
+  pass and a second pass in flight together never share a slot, since
+  their codewords lie 60 to 66 apart.
+
+The reference model stops with an error if the first rule is broken at a
+first or second pass, or the second rule at any pass.
 
 A flipped position p maps to a stored bit as the table in section 2.1
 gives. An applied decode toggles each flipped bit through the toggle table
@@ -365,6 +421,13 @@ flip to any other word takes the free entry with the lowest index, and two
 flips to one word share one entry. The table can take the decode when, in
 every tile column, the entries it needs are no more than the entries that
 are free at the start of the apply cycle. Core reset frees every entry.
+
+In release 1.1 the late pass flips bits of the row part after every
+diagonal read of them, so its entries are freed only by the output read
+of the block, about 45 cycles later. The table keeps 8 entries a
+tile column: on the reference model's streams at raw bit error rates of
+4e-3 to 1e-2, condition 5 skips fewer decodes with release 1.1 than with
+1.0 (model document, section 10).
 
 3.8 Output
 ----------

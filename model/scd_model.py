@@ -30,6 +30,8 @@ OUTPUT_LATENCY   = 4
 BLIND_EDGES      = 2
 FIRST_PASS       = 8
 SECOND_PASS      = 25
+LATE_PASS        = 88
+MIN_LATE_PASS    = 80
 VISIT_READ       = 1
 VISIT_APPLY      = 5
 FLIP_AGE         = 6
@@ -39,6 +41,10 @@ MASK32   = (1 << 32) - 1
 MASK64   = (1 << 64) - 1
 MASK256  = (1 << 256) - 1
 SIGNS64  = 0x8888888888888888
+
+# Visit schedules: 1.0 visits n-8 on odd beats and n-25 on even beats; 1.1
+# visits n-LATE_PASS on odd beats (the late pass) and n-25 on even beats
+SCHEDULES = ("1.0", "1.1")
 
 # Enable left behind by each APB command code
 ENABLE_AFTER = {1: 1, 2: 0, 3: 1}
@@ -162,6 +168,7 @@ class Stats:
         self.hard_flips = 0
         self.applied_by_pass = Counter()
         self.skipped = Counter()
+        self.skipped_by_pass = defaultdict(Counter)
         self.failing = Counter()
         self.chase_cases = Counter()
         self.hard_cases = Counter()
@@ -180,8 +187,17 @@ class Stats:
 
 
 class Decoder:
-    def __init__(self, patterns=bch.NUM_PATTERNS, trace=None, check_every=0):
+    def __init__(self, patterns=bch.NUM_PATTERNS, trace=None, check_every=0,
+                 schedule="1.0", late=LATE_PASS, flip_age=FLIP_AGE):
+        if schedule not in SCHEDULES:
+            raise ValueError("unknown schedule %r" % schedule)
+        if not MIN_LATE_PASS <= late < WINDOW_SLOTS:
+            raise ValueError("late pass %d outside %d to %d"
+                             % (late, MIN_LATE_PASS, WINDOW_SLOTS - 1))
         self.patterns = patterns
+        self.schedule = schedule
+        self.late = late
+        self.flip_age = flip_age
         self.trace = trace
         self.check_every = check_every
         self.cycle = 0
@@ -211,6 +227,7 @@ class Decoder:
         self.block_decoded = False
         self.first_half = 0
         self.last_block = None
+        self.prior_block = None
 
         self.slot_written = [False] * BLOCK_SLOTS
         self.word_written = [[False] * WORDS for _ in range(TILE_COLUMNS)]
@@ -223,6 +240,7 @@ class Decoder:
 
         self.in_flight = {}
         self.output_rows = {}
+        self.rows_read_out = set()
         self.due_read = defaultdict(list)
         self.due_output_read = defaultdict(list)
         self.due_visit_read = defaultdict(list)
@@ -255,6 +273,7 @@ class Decoder:
             return 0, 0, 0
 
         self.in_reset = False
+        self.prior_block = self.last_block
         blind = self.blind > 0
         if blind:
             self.blind -= 1
@@ -317,7 +336,10 @@ class Decoder:
             self.in_flight[record.index] = t + 1
 
         # Hard visit
-        if beat % 2:
+        if beat % 2 and self.schedule == "1.1":
+            index = BLOCK_ROWS * block + beat // 2 - self.late
+            pass_number = 3
+        elif beat % 2:
             index = BLOCK_ROWS * block + beat // 2 - FIRST_PASS
             pass_number = 1
         else:
@@ -432,6 +454,8 @@ class Decoder:
             mask, _ = self._lookup(tile, address, releases, "output")
             signs |= (word_signs(raw) ^ mask) << (TILE_WIDTH * tile)
         self.output_rows[(block, row)] = signs
+        self.rows_read_out.add((block, row))
+        self.rows_read_out.discard((block - BLOCK_SLOTS, row))
         if self.trace:
             self.emit("out-read block=%d row=%d" % (block, row))
 
@@ -473,9 +497,10 @@ class Decoder:
 
     def _check_schedule_guarantees(self, visit, words):
         """The visit schedule keeps every flip in a live block and out of the
-        way of the Chase pass; stop the run if a change ever breaks that."""
+        way of the Chase pass; stop the run if a change ever breaks that. The
+        late pass of schedule 1.1 checks the block age as condition 6."""
         t = self.cycle
-        for _, _, _, block in words:
+        for _, _, _, block in words if visit.pass_number != 3 else ():
             if block < 0 or block < self.last_block - FLIP_AGE:
                 raise AssertionError("cycle %d: %s flips into block %d, output block %d"
                                      % (t, visit.name, block, self.last_block - 7))
@@ -487,6 +512,15 @@ class Decoder:
             if t_read is not None and t_read <= t <= t_read + LATENCY + 1:
                 raise AssertionError("cycle %d: %s flips position %d while its crossing"
                                      " codeword is in flight" % (t, visit.name, p))
+
+    def _flips_live(self, visit):
+        """Condition 6 of schedule 1.1: every flipped bit lies in a block whose
+        output had not begun before the apply cycle."""
+        for p in visit.flips:
+            block, _, _ = staircase.bit_location(visit.block, visit.row, p)
+            if block < 0 or block < self.prior_block - self.flip_age:
+                return False
+        return True
 
     def _decide(self, visit, rebuilt, chase_slots, hard_due):
         """Apply conditions 1 to 5; returns the flipped words or None."""
@@ -504,6 +538,8 @@ class Decoder:
             failing.append(3)
         if hard_due:
             failing.append(4)
+        if self.schedule == "1.1" and visit.flips and not self._flips_live(visit):
+            failing.append(6)
 
         words = []
         if visit.flips:
@@ -523,6 +559,7 @@ class Decoder:
 
         if failing:
             self.stats.skipped[failing[0]] += 1
+            self.stats.skipped_by_pass[visit.pass_number][failing[0]] += 1
             if self.trace:
                 self.emit("decode cw=%s slot=%d pass=%d skipped cond=%d all=%s"
                           % (visit.name, slot, visit.pass_number, failing[0],
@@ -663,7 +700,10 @@ class Decoder:
         for tile, index in releases:
             released.add((tile, self.toggles[tile][index][0]))
             self.toggles[tile][index] = None
-        for tile, address, lane, _ in inserts:
+        for tile, address, lane, block in inserts:
+            if (block, address % TILE_WIDTH) in self.rows_read_out:
+                raise ModelHazard("flip into block %d row %d after its output read"
+                                  % (block, address % TILE_WIDTH))
             if (tile, address) in released:
                 raise ModelHazard("toggle insert meets a release at SRAM %d addr %d"
                                   % (tile, address))
@@ -847,9 +887,9 @@ def enable_per_cycle(commands):
     return values
 
 
-def run(lines, patterns=bch.NUM_PATTERNS, trace=None, check_every=0):
+def run(lines, patterns=bch.NUM_PATTERNS, trace=None, check_every=0, **schedule):
     """Run input lines (command, rst_n, valid, sob, data) through a decoder."""
-    decoder = Decoder(patterns, trace, check_every)
+    decoder = Decoder(patterns, trace, check_every, **schedule)
     enables = enable_per_cycle([line[0] for line in lines])
     outputs = []
     for (_, rst_n, valid, sob, data), enable in zip(lines, enables):
@@ -972,6 +1012,19 @@ def selftest():
     check(decoder.stats.window_checks > 0 and decoder.stats.window_mismatches == 0,
           "window against store")
 
+    # Schedule 1.1 on a noisy stream, and its block-age condition loosened by
+    # one block, which must flip a bit already read for output
+    lines, sent, received = _stream_lines(40, 7007, channel.sigma_for_ber(1e-2))
+    decoder, _ = run(lines, check_every=1, schedule="1.1")
+    check(decoder.stats.applied_by_pass[3] > 0, "schedule 1.1: no late pass applied")
+    check(decoder.stats.window_mismatches == 0, "schedule 1.1: window against store")
+    try:
+        run(lines, schedule="1.1", flip_age=FLIP_AGE + 1)
+        check(False, "schedule 1.1 with flip age %d: no hazard" % (FLIP_AGE + 1))
+    except ModelHazard as error:
+        check("after its output read" in str(error),
+              "schedule 1.1 with flip age %d: %s" % (FLIP_AGE + 1, error))
+
     for message in failures[:20]:
         print("FAIL", message)
     print("selftest: %d failures" % len(failures))
@@ -1012,6 +1065,8 @@ def main():
                         help="compare with NAME.out.hex and NAME.final.hex")
     parser.add_argument("--patterns", type=int, default=bch.NUM_PATTERNS,
                         help="NUM_PATTERNS, 4 to 16")
+    parser.add_argument("--schedule", default="1.0", choices=SCHEDULES,
+                        help="hard engine visit schedule (default 1.0)")
     parser.add_argument("--selftest", action="store_true", help="run the self-checks")
     args = parser.parse_args()
 
@@ -1026,7 +1081,7 @@ def main():
 
     lines = [unpack_input(value) for value in read_hex(args.input, 66)]
     trace = print if args.trace else None
-    decoder, outputs = run(lines, args.patterns, trace)
+    decoder, outputs = run(lines, args.patterns, trace, schedule=args.schedule)
     corrected, uncorrect, framing = decoder.registers()
     print("cycles %d corrected %d uncorrect %d framing %d"
           % (len(outputs), corrected, uncorrect, framing),

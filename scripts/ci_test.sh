@@ -69,7 +69,8 @@ function_pid=$!
 # the hard window's margins, each with the faulty input that it must reject.
 own_checks() {
     local status=0
-    for target in macro-access reset-sim reset-sim-fault hard-window hard-window-fault; do
+    for target in macro-access reset-sim reset-sim-fault hard-window hard-window-fault \
+            schedule-gate schedule-gate-fault; do
         if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
             echo "PASS  $target"
         else
