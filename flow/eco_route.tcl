@@ -58,6 +58,21 @@ set states [eco_route_instance_states]
 eco_route_record instances [dict size $states]
 
 # ------------------------------------------------------------------------------
+# Functional patch
+# ------------------------------------------------------------------------------
+
+# A functional ECO (make eco-function) brings the changed register cones of
+# a resynthesized netlist; the repair below then times them like any other
+# new cell.
+if {[env_var_exists_and_non_empty ECO_PATCH]} {
+    source [file join [file dirname [info script]] eco_function.tcl]
+    lassign [eco_function_apply $::env(ECO_PATCH)] patch_cells patch_pins patch_removed patch_nets
+    eco_route_record patch_cells_added $patch_cells
+    eco_route_record patch_pins_moved $patch_pins
+    eco_route_record patch_cells_removed $patch_removed
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,46 @@
+# ==============================================================================
+# eco_function.mk    Release 1.1: functional ECO on release 1.0's routed block
+# ==============================================================================
+
+.PHONY: eco-synth eco-cones eco-function eco-function-finish
+
+# Release 1.1 is built in a flow variant of its own beside release 1.0's.
+ECO_VARIANT  = r11
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/scd/$(ECO_VARIANT)
+ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(FLOW_WORK) \
+           FLOW_VARIANT=$(ECO_VARIANT) \
+           NUM_PATTERNS=$(NUM_PATTERNS) \
+           NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS="$(DONT_USE)"
+
+# The patched RTL through the same synthesis as release 1.0.
+eco-synth: eco-rtl
+	$(ECO_ORFS) VERILOG_FILES="$$(ls $(CURDIR)/build/eco/rtl/*.sv | sort | tr '\n' ' ')" synth
+
+# Endpoints whose logic changed, and the new netlist's cones behind them.
+eco-cones:
+	python3 scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	    --liberty "$(ECO_LIBERTY)/*_TT_*.lib*" --liberty "$(ECO_LIBERTY)/fakeregfile_128x64.lib" \
+	    --out $(ECO_RESULTS)/eco_patch.json | tee $(ECO_RESULTS)/eco_patch.txt
+
+# Release 1.0's final block is the input; the routing ECO's five steps
+# apply the patch, repair, legalize and route the touched nets, and write
+# 5_route.odb of the variant for the finishing stage.
+eco-function: eco-cones
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_r10.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final_r10.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_VARIANT=$(ECO_VARIANT) \
+	    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_SDC=6_final_r10.sdc ECO_ROUTE_OUT=5_route.odb \
+	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json
+	$(MAKE) --no-print-directory eco-function-finish
+
+eco-function-finish:
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
