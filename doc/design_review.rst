@@ -203,3 +203,69 @@ The review found no fault in the following points:
 Resets, the APB side, the Chase engine's stage timing and fanout, the
 floorplan beyond its area figures, and discarded beats beyond rule 1 were
 outside the review.
+
+5. Review of the release 1.1 schedule
+=====================================
+
+The visit schedule of release 1.1 (late pass of n-88 with condition 6)
+had an independent review of its own, given only the requirements, the
+specification and the change to the specification and the reference
+model. It worked the rules by hand and checked them with cycle scripts of
+its own, which keep a separate copy of every stored bit, over 66 scenario
+runs and 60 random stress runs at raw bit error rates of 4e-3 to 3e-2,
+with input gaps, core resets at eight beat positions, discarded beats,
+long stalls and the enable switched. Its findings are listed in the
+following table as M1 to M9, graded as in section 2 with L for wording.
+None corrupts data. The specification and the model carry every fix.
+
+=====  ==========================================================  ====  ============================================================  =====================================================
+Ref    Failing case                                                Sev   Fix                                                           Covered by
+=====  ==========================================================  ====  ============================================================  =====================================================
+M1     The block-age table gave Bprev - X = 5 for row 5. Late      M     Section 3.6 now counts the fifth beat, which can be the       model condition 6 (computed, not taken from the
+       pass of (48, 5) on a stream at 1e-2: beat 0 of block 54           first beat of n+3, and gives 5 for rows 0 to 4, 6 for rows    table); bench cases of release 1.1 listed in section
+       is accepted in A - 1, so Bprev = X+6 and the flip of              8 to 15, and 5 or 6 for rows 5 to 7                           6 of the model document
+       position 10 (block X-1) is skipped by condition 6, while
+       the table let it apply
+M2     A late pass applied a flip into block Bref - 7 (codeword    M     Rule 1 now reads "no flipped bit in a row already read for    model hazard on every insert into a row read for
+       (37, 5), beat 0 of block 43 accepted in the apply cycle),         output by the end of cycle A"; Y >= Bref - 6 is the           output, and its self-check with condition 6 loosened
+       against rule 1 as stated (Y >= Bref - 6), though no row           first and second passes' sufficient condition                 by one block
+       of block 36 had been read
+M3     Condition 5 skips more decodes with 1.1 than with 1.0 on    M     Section 3.7 gives the skips with and without gaps, and keeps  ``make schedule-gate`` with and without gaps; model
+       streams with input gaps (923 against 863 at 1e-2 with one         8 entries because 12 change the errors left by less than 1%   document section 10 (``--entries 12``)
+       idle cycle a beat, 1,098 against 878 with two), against           (model document, section 10)
+       the sizing reason in section 3.7
+M4     The model compared only slots of the newest three blocks,   M     The window check covers every valid slot, with rows already   model self-check with a wrong syndrome planted in a
+       so no slot that a late pass reads; a late pass fed a              read for output taken as sent, and every applied decode is    slot six blocks old
+       wrong syndrome applied 8 wrong decodes with no mismatch           compared with the stored bits in its apply cycle
+M5     The late pass's crossing targets start at m+15, not m+16    L     Wording (3.6)                                                 none needed
+M6     Flips of tile columns 0 and 1 were said to update either    L     At L = 14 the slot always holds the codeword 96 later, and    none needed
+       the codeword itself or the one six blocks later; at L = 14        the update is dropped by its tag (3.6)
+       all 86 such updates in three runs were dropped by the tag
+M7     The late pass was said to follow the second passes of its   L     Section 3.6 names the crossing codewords of tile columns 6    none needed
+       crossing codewords; those of m+73 and m+74 come later             and 7 whose second passes come later
+M8     ``CORRECTED`` exceeds the bits changed by more with 1.1     L     Section 3.9 states that undone flips count twice, more often  none needed
+       (6,979 against 4,131 at 1e-2; 1.0: 6,283 against 4,605)           with 1.1
+M9     The list of what a core reset clears left out the Chase     L     Section 6 lists them; these existed in release 1.0 as well    bench ``+test=core_reset``
+       pipeline, the visits and pending crossing updates
+=====  ==========================================================  ====  ============================================================  =====================================================
+
+The review found no fault in the following points:
+
+* No flip landed after the output read of its row, no toggle entry was
+  live when its address got a row write, no insert met a release, and
+  every entry was freed by the output read of its block (late-pass entries
+  held 42 cycles without gaps and at most 86 with random gaps).
+* The crossing codewords of a late pass have completed their handover
+  before its read for L up to 26, the slot is not rebuilt before T(n)+30,
+  tags cannot alias, and a late pass and a second pass in flight together
+  never share a slot.
+* Conditions 3 and 4 skip every decode that a hard crossing update meets
+  between V and A, and no applied decode used a stale syndrome.
+* Throughput, the output timing and the Chase latency are unchanged.
+* Over 300-block streams at 4e-3 to 3e-2, with and without gaps, release
+  1.1 never left more output errors than 1.0.
+
+The RTL of release 1.1, latencies other than 14, pattern counts other than
+4, late offsets other than 88 under stress, an APB reset alone, streams
+longer than 1,000 blocks, the interface document, timing and area were
+outside the review.

@@ -92,19 +92,26 @@ Command                                             Function
                                                     ``.out.hex`` and ``.final.hex``
 ``python3 model/scd_model.py CASE.in.hex --trace``  prints the internal events of every cycle
 ``--patterns N``                                    runs the decoder with NUM_PATTERNS = N
+``--schedule 1.1``                                  runs the visit schedule of release 1.1
+``python3 model/schedule_gate.py``                  both schedules on noisy streams
+                                                    (section 10), about 15 s
 ==================================================  =========================================
 
 The self-checks cover the generator polynomial (0x16F63), zero syndromes of
 random and staircase codewords, the kernel on every single and double error
 position of random codewords, the kernel failure rows, a known three-error
 Chase pattern with its LRP order, a clean stream that must come back
-unchanged, and a stream at a raw BER of 4e-3 whose decoded blocks must carry
-at most a quarter of the raw errors.
+unchanged, a stream at a raw BER of 4e-3 whose decoded blocks must carry
+at most a quarter of the raw errors, and schedule 1.1 on a stream at 1e-2
+(section 10) with two faults that must show: condition 6 loosened by one
+block, and a wrong syndrome planted in a slot six blocks old.
 
 While it writes the cases, ``make_cases.py`` also checks the model. Every
-fourth cycle, each valid window slot that the hard engine can still visit,
-and that no in-flight codeword or pending hard update touches, is compared
-with the syndrome of its bits as stored, with pending toggles applied. A
+fourth cycle, each valid window slot that no in-flight codeword or pending
+hard update touches is compared with the syndrome of its bits as stored,
+with pending toggles applied, and with the rows already read for output
+taken as they were sent. Every applied hard decode is compared the same
+way in its apply cycle. A flip into a row already read for output, a
 read of a word that was not written since the core reset, two reads or two
 writes of one SRAM in one cycle, a read and a write of one address, two hard
 updates in one cycle, and a toggle insert that meets a release of the same
@@ -550,6 +557,28 @@ because fewer errors are left for the second passes to flip, so the toggle
 tables keep 8 entries. The peak stays at 8 entries at 7e-3 and 1e-2 with
 either schedule.
 
+The same streams with two idle cycles after every beat
+(``schedule_gate.py --gaps 2``) give the following table, together with
+schedule 1.1 at 12 toggle entries a tile column (``--entries 12``). With
+gaps, condition 5 skips more decodes with 1.1 than with 1.0 at 1e-2, but
+12 entries change the errors left by less than 1%, so the tables keep 8
+entries.
+
+=======  ========  =======  ======  =======
+Raw BER  Schedule  Entries  After   Cond. 5
+=======  ========  =======  ======  =======
+4e-3     1.0       8        498     0
+4e-3     1.1       8        98      0
+4e-3     1.1       12       98      0
+7e-3     1.0       8        4,030   33
+7e-3     1.1       8        1,882   37
+7e-3     1.1       12       1,868   0
+1e-2     1.0       8        15,673  878
+1e-2     1.1       8        12,813  1,098
+1e-2     1.1       12       12,737  274
+=======  ========  =======  ======  =======
+
 The eleven cases of section 7 run with schedule 1.1 with every window slot
-equal to the store in every cycle. The late pass applies in nine of them,
-all but enable and toggle_full.
+equal to the store in every fourth cycle and every applied decode equal to
+the store in its apply cycle. The late pass applies in nine of them, all
+but enable and toggle_full.

@@ -309,7 +309,9 @@ handed over and before n+29 is read. For a codeword of row 0 the crossing
 codeword of tile column 1 is n+31, which is read only after the second pass
 has applied. The late pass comes after every codeword that crosses the
 visited codeword's row part has been handed over (rule 2 below), so it
-decodes what the Chase passes and hard passes of those codewords have left.
+decodes what the Chase passes of those codewords have left, and what
+their second passes have left, except those of tile column 6 for rows 0
+to 5 and tile column 7 for rows 0 to 6, which come later.
 
 A decode of codeword (X, r), read from slot s in cycle V, is applied in
 cycle A only if all of the following hold:
@@ -328,16 +330,18 @@ cycle A only if all of the following hold:
    cycle A - 1.
 
 Two further rules keep the window and the store consistent. First, every
-flipped bit lies in a block Y with Y >= 0 (written since the core reset)
-and Y >= Bref - 6, where Bref is the block of the latest beat accepted in
-or before cycle A, so a flip never reaches a block whose output has begun.
-Second, no flipped bit of the row part (p >= 128) has its crossing
-codeword in flight in cycle A.
+flipped bit lies in a block Y >= 0 (written since the core reset) and in a
+row that has not been read for output by the end of cycle A. Second, no
+flipped bit of the row part (p >= 128) has its crossing codeword in flight
+in cycle A.
 
 At the first and second passes the visit schedule guarantees both rules,
-which are therefore not checked in the apply cycle, and condition 6 always
-holds, since Bprev is at most Bref. A visit reaches back at most 25 codewords, and the apply cycle comes
-at most three codewords later, so Bref is at most X+2, while the diagonal
+which are therefore not checked in the apply cycle. There every flipped
+bit lies in a block Y >= Bref - 6, where Bref is the block of the latest
+beat accepted in or before cycle A, so its block's output has not begun,
+and condition 6 always holds, since Bprev is at most Bref. A visit reaches
+back at most 25 codewords, and the apply cycle comes at most three
+codewords later, so Bref is at most X+2, while the diagonal
 part reaches back to X-4, and only blocks from the fifth after a reset or
 a discarded beat are decoded. The crossing codeword of a row-part bit is
 n+15 or later. At a first pass it has not been read by cycle A, and at a
@@ -349,40 +353,43 @@ n = m + 88 is complete, the first rule is condition 6 and the second is
 guaranteed, as follows.
 
 * Block age. Condition 6 judges the block of the beats before cycle A,
-  which is enough for the first rule. A beat accepted in cycle A can only
-  be beat 0 of block Bprev + 1, and the output read of its row 0 comes in
-  cycle A + 1, when the toggle table already holds the flips of cycle A.
-  Bprev lies between the block of n and the block of n+2, since at most
-  five beats are accepted after A0 and before A. Bprev - X is therefore 5
-  for rows 0 to 5, 6 for rows 8 to 15, and 5 or 6 for rows 6 and 7, as
-  input gaps decide. A row-part bit (Y = X) always meets condition 6. A bit
+  which is enough for the first rule, though a late pass may then flip a
+  bit of block Bref - 7. A beat accepted in cycle A can only be beat 0 of
+  block Bprev + 1, and the output read of its row 0 comes in cycle A + 1,
+  when the toggle table already holds the flips of cycle A. At most five
+  beats are accepted after A0 and before A, and the fifth can be the first
+  beat of n+3, so Bprev lies between the block of n and the block of n+3.
+  Bprev - X is therefore 5 for rows 0 to 4, 6 for rows 8 to 15, and 5 or
+  6 for rows 5 to 7, as input gaps decide. A row-part bit (Y = X) always meets condition 6. A bit
   of diagonal tile columns 0 and 1 (Y = X-1) meets it only while
   Bprev = X+5. A bit of tile columns 2 to 7 (Y <= X-2) never meets it, so
   such a decode is skipped. The limit is tight: with Y >= Bprev - 7, the
   reference model flips bits whose rows have already been read for output.
 * No crossing in flight. The crossing codeword of row-part position
   128+16c+j is (X+1+floor(c/2), (r-c) mod 16), whose index is at most
-  m + 74 (c = 6 and r = 5), that is n - 14. Codewords are read at least
+  m + 74 (c = 6 and r = 0 to 5), that is n - 14. Codewords are read at least
   two cycles apart, so it was read no later than T(n) - 28 and completed
   its handover in T(n) - 13, before the late pass reads its slot in
   V = T(n). Any late pass of n - K with K >= 80 keeps this rule; 88 lies
   inside it with room on both sides (section 3.3).
 * Window. Slot m is rebuilt next by codeword m + 96, in T(m+96) + L, no
   sooner than T(n) + 30, long after A = T(n) + 5. A crossing update of a
-  late pass targets codewords m+16 to m+74, all in the window with their
+  late pass targets codewords m+15 to m+74, all in the window with their
   own tags, or, for a flip of tile column 0 or 1, a row codeword of block
-  X-1. That slot holds either the codeword itself, whose visits are all
-  over, so the update only keeps its syndrome equal to the stored bits, or
-  the codeword six blocks later, whose tag differs, so the update is
-  dropped.
+  X-1, m-31 to m-15. Its slot has by then been rebuilt for the codeword 96
+  later, whose tag differs, so that update is dropped. With a latency of
+  more than 14 cycles the slot could still hold the codeword itself, whose
+  visits are all over, and the update would only keep its syndrome equal
+  to the stored bits.
 * Slot writes. The Chase crossing updates into slot m have all landed by
   V. Hard crossing updates from the passes of the codewords that cross m
   can land between V and A, and condition 3 skips the decode then. A late
   pass and a second pass in flight together never share a slot, since
   their codewords lie 60 to 66 apart.
 
-The reference model stops with an error if the first rule is broken at a
-first or second pass, or the second rule at any pass.
+The reference model stops with an error if a flip reaches a row already
+read for output, if a first or second pass flips a bit of a block below
+Bref - 6, or if the second rule is broken at any pass.
 
 A flipped position p maps to a stored bit as the table in section 2.1
 gives. An applied decode toggles each flipped bit through the toggle table
@@ -424,10 +431,12 @@ are free at the start of the apply cycle. Core reset frees every entry.
 
 In release 1.1 the late pass flips bits of the row part after every
 diagonal read of them, so its entries are freed only by the output read
-of the block, about 45 cycles later. The table keeps 8 entries a
-tile column: on the reference model's streams at raw bit error rates of
-4e-3 to 1e-2, condition 5 skips fewer decodes with release 1.1 than with
-1.0 (model document, section 10).
+of the block, about 42 cycles later without input gaps. The table keeps 8
+entries a tile column. On the reference model's streams at raw bit error
+rates of 4e-3 to 1e-2, condition 5 skips fewer decodes with release 1.1
+than with 1.0 when input arrives without gaps, and up to a quarter more
+with two idle cycles after each beat, but 12 entries change the errors
+left by less than 1% (model document, section 10).
 
 3.8 Output
 ----------
@@ -448,7 +457,9 @@ that stops leaves the last seven blocks inside until more blocks arrive.
 
 The corrected-bit counter adds the size of every applied flip set: the size of F for
 each successful Chase pass and the number of flips of each applied hard
-decode. The uncorrectable counter counts the codewords of decoded blocks
+decode. A flip that a later decode undoes is counted twice, so the count
+exceeds the number of bits changed, and with release 1.1 by more than with
+1.0, because the late pass also undoes earlier miscorrections. The uncorrectable counter counts the codewords of decoded blocks
 whose Chase pass found no successful pattern. Both are 32 bits and wrap.
 The framing-error bit is sticky. All three live in the core domain, and a
 core reset clears them.
@@ -500,8 +511,9 @@ Both resets are asserted asynchronously and released through a
 two-stage ``scd_sync`` in their own domain. Every other register has a
 synchronous reset or none. A core reset alone clears the decoding state
 (window valid bits, toggle entries, framing, eligibility count, block
-numbering, counters and the output beat) and leaves the APB registers as
-they were. An APB reset alone clears the APB registers, so the enable falls
+numbering, counters and the output beat), drops the codewords in the
+Chase pipeline, the hard engine's visits and its pending crossing
+updates, and leaves the APB registers as they were. An APB reset alone clears the APB registers, so the enable falls
 and blocks begun after the core sees it are not decoded; the core keeps
 decoding and counting. Clock gates are held open while their domain's reset
 is asserted, so every synchronous reset sees a clock edge.

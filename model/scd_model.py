@@ -178,6 +178,8 @@ class Stats:
         self.stale_reads = 0
         self.window_checks = 0
         self.window_mismatches = 0
+        self.apply_checks = 0
+        self.apply_mismatches = 0
         self.output_beats = 0
 
 
@@ -240,7 +242,7 @@ class Decoder:
 
         self.in_flight = {}
         self.output_rows = {}
-        self.rows_read_out = set()
+        self.rows_read_out = {}
         self.due_read = defaultdict(list)
         self.due_output_read = defaultdict(list)
         self.due_visit_read = defaultdict(list)
@@ -454,8 +456,8 @@ class Decoder:
             mask, _ = self._lookup(tile, address, releases, "output")
             signs |= (word_signs(raw) ^ mask) << (TILE_WIDTH * tile)
         self.output_rows[(block, row)] = signs
-        self.rows_read_out.add((block, row))
-        self.rows_read_out.discard((block - BLOCK_SLOTS, row))
+        self.rows_read_out[(block, row)] = signs
+        self.rows_read_out.pop((block - BLOCK_SLOTS, row), None)
         if self.trace:
             self.emit("out-read block=%d row=%d" % (block, row))
 
@@ -566,6 +568,16 @@ class Decoder:
                              ",".join(str(c) for c in failing)))
             return None
 
+        if self.check_every:
+            self.stats.apply_checks += 1
+            stored = bch.syndrome(self.stored_bits(visit.block, visit.row))
+            if stored != self.window_syndrome[slot] or stored != visit.syndrome:
+                self.stats.apply_mismatches += 1
+                self.stats.window_mismatches += 1
+                if self.trace:
+                    self.emit("apply-mismatch cw=%s slot=%d read=0x%05x window=0x%05x"
+                              " stored=0x%05x" % (visit.name, slot, visit.syndrome,
+                                                  self.window_syndrome[slot], stored))
         self.stats.hard_applied += 1
         self.stats.applied_by_pass[visit.pass_number] += 1
         self.stats.hard_flips += len(visit.flips)
@@ -777,6 +789,12 @@ class Decoder:
             tile = column // TILE_WIDTH
             address = TILE_WIDTH * (source_block % BLOCK_SLOTS) + source_row
             signs = 0
+            final = self.rows_read_out.get((source_block, source_row))
+            if final is not None:
+                # Read for output: the store keeps the signs from before the
+                # toggles that the read released
+                word |= (final >> column & 0xFFFF) << position
+                continue
             if source_block >= 0 and self.slot_written[address >> 4]:
                 signs = word_signs(self.sram[tile][address])
             for entry in self.toggles[tile]:
@@ -790,8 +808,8 @@ class Decoder:
 
         A slot is left out while a codeword that reads its row is in flight or
         a hard crossing update to it is pending, because the store and the
-        window then differ for a few cycles by design. Older slots are left
-        out because the output reads have taken their toggles.
+        window then differ for a few cycles by design. Rows already read for
+        output are taken as they were sent.
         """
         newest = self.next_block - 1
         pending = set()
@@ -805,8 +823,6 @@ class Decoder:
             block = next(b for b in range(newest - 23, newest + 1)
                          if b % TAG_BLOCKS == self.window_tag[slot]
                          and (BLOCK_ROWS * b + row) % WINDOW_SLOTS == slot)
-            if block < newest - 2:
-                continue
             readers = (staircase.crossing(block, row, ROW_COLUMNS + TILE_WIDTH * tile)
                        for tile in range(TILE_COLUMNS))
             if any(BLOCK_ROWS * b + r in self.in_flight for b, r, _ in readers):
@@ -1018,6 +1034,19 @@ def selftest():
     decoder, _ = run(lines, check_every=1, schedule="1.1")
     check(decoder.stats.applied_by_pass[3] > 0, "schedule 1.1: no late pass applied")
     check(decoder.stats.window_mismatches == 0, "schedule 1.1: window against store")
+    check(decoder.stats.apply_checks > 0 and decoder.stats.apply_mismatches == 0,
+          "schedule 1.1: applied decodes against store")
+
+    # A wrong syndrome planted in a slot that only the late pass still reads
+    # must show in the window check
+    decoder = Decoder(check_every=1, schedule="1.1")
+    enables = enable_per_cycle([line[0] for line in lines])
+    for cycle, ((_, rst_n, valid, sob, data), enable) in enumerate(zip(lines, enables)):
+        if cycle == len(lines) // 2:
+            old = (BLOCK_ROWS * (decoder.next_block - 6) + 3) % WINDOW_SLOTS
+            decoder.window_syndrome[old] ^= bch.COLUMN[200]
+        decoder.step(rst_n, valid, sob, data, enable)
+    check(decoder.stats.window_mismatches > 0, "planted window fault not seen")
     try:
         run(lines, schedule="1.1", flip_age=FLIP_AGE + 1)
         check(False, "schedule 1.1 with flip age %d: no hazard" % (FLIP_AGE + 1))

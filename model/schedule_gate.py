@@ -26,9 +26,11 @@ PASS_NAMES = {1: "first", 2: "second", 3: "late"}
 
 
 def run_point(job):
-    ber, schedule, blocks, late = job
+    ber, schedule, blocks, late, gaps, entries = job
+    if schedule != "1.0":
+        scd_model.TOGGLE_ENTRIES = entries
     lines, sent, received = scd_model._stream_lines(blocks, SEEDS[ber],
-                                                     channel.sigma_for_ber(ber))
+                                                     channel.sigma_for_ber(ber), gaps=gaps)
     decoder, _ = scd_model.run(lines, schedule=schedule, late=late)
     raw, after = scd_model._output_errors(decoder, sent, received,
                                           scd_model.ELIGIBLE_BLOCKS)
@@ -62,18 +64,26 @@ def main():
     parser.add_argument("--late", type=int, default=scd_model.LATE_PASS,
                         help="late pass offset of schedule 1.1 (default %d)"
                         % scd_model.LATE_PASS)
+    parser.add_argument("--gaps", type=int, default=0,
+                        help="idle cycles after every beat (default 0)")
+    parser.add_argument("--entries", type=int, default=scd_model.TOGGLE_ENTRIES,
+                        help="toggle table entries of the candidate (default %d)"
+                        % scd_model.TOGGLE_ENTRIES)
     parser.add_argument("--jobs", type=int, default=6, help="processes (default 6)")
     parser.add_argument("--report", help="write the table here as well")
     args = parser.parse_args()
 
-    jobs = [(ber, schedule, args.blocks, args.late) for ber in POINTS
+    jobs = [(ber, schedule, args.blocks, args.late, args.gaps, args.entries) for ber in POINTS
             for schedule in ("1.0", args.candidate)]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(run_point, jobs)
 
     lines = []
-    lines.append("Schedules 1.0 and %s (late pass n-%d), %d blocks a stream, NUM_PATTERNS %d"
-                 % (args.candidate, args.late, args.blocks, scd_model.bch.NUM_PATTERNS))
+    lines.append("Written by model/schedule_gate.py (make schedule-gate).")
+    lines.append("Schedules 1.0 and %s (late pass n-%d, %d toggle entries), %d blocks a stream,"
+                 " %d idle cycles after each beat, NUM_PATTERNS %d"
+                 % (args.candidate, args.late, args.entries, args.blocks, args.gaps,
+                    scd_model.bch.NUM_PATTERNS))
     lines.append("Output errors count the sent bits of decoded blocks against the"
                  " encoder's data.")
     lines.append("")
