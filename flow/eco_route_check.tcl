@@ -3,8 +3,7 @@
 # ==============================================================================
 
 # Fourth of the routing ECO's five steps, after flow/eco_route_detail.tcl. It
-# reads the routed database in a fresh session, so that the checker's copy
-# of the block does not come on top of the router's, and writes the output
+# reads the routed database in a fresh session and writes the output
 # database only when no marker lies on a touched net.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -16,9 +15,11 @@ foreach name [eco_route_read_list touched.txt] {
     dict set touched $name 1
 }
 
-# The router's own count covers its last pass; the checker reads every shape
-# again. Markers between nets outside the ECO were there before and stay,
-# because those wires are kept.
+# The router's own count covers its last pass, so the checker reads the
+# shapes again, in windows around the touched nets only. Over the whole die
+# its tile workers needed more memory than the machine has (run eco-route-3),
+# and outside the windows every wire is the input's, entry by entry. Markers
+# between untouched nets inside a window were there before and stay.
 if {[dict size $touched] == 0} {
     puts "eco_route: no net touched, shape check not run"
     eco_route_record drc_markers_touched "not run, no net touched"
@@ -27,26 +28,50 @@ if {[dict size $touched] == 0} {
     exit
 }
 
-set drc_report [file rootname [eco_route_report_file]]_check_drc.rpt
-drt::check_drc -output_file $drc_report
-set handle [open $drc_report]
-set markers_touched 0
-set markers_other 0
-foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        continue
-    }
-    set hit 0
-    foreach source [split [string trim $sources] " "] {
-        if {[string match net:* $source] && [dict exists $touched [string range $source 4 end]]} {
-            set hit 1
-        }
-    }
-    incr [expr {$hit ? "markers_touched" : "markers_other"}]
+# ------------------------------------------------------------------------------
+# Windows
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [eco_route_check_margin]
+set windows [eco_route_check_windows [dict keys $touched] $margin]
+if {[llength $windows] == 0} {
+    error "eco_route: none of the [dict size $touched] touched nets has a pin or a wire to check"
 }
-close $handle
+
+set area 0
+foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
+    puts [format "eco_route: check window %.3f %.3f %.3f %.3f um" \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy]}]
+eco_route_record check_margin_um [format %.3f [expr {double($margin) / $dbu}]]
+eco_route_record check_windows [llength $windows]
+eco_route_record check_area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]
+eco_route_record check_die_percent [format %.3f [expr {100.0 * $area / $die_area}]]
+
+# ------------------------------------------------------------------------------
+# Shape check
+# ------------------------------------------------------------------------------
+
+set drc_report [file rootname [eco_route_report_file]]_check_drc.rpt
+set start [clock seconds]
+set markers [eco_route_shape_check $windows $touched $drc_report]
+eco_route_record check_minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+if {[regexp {VmHWM:\s+(\d+) kB} [exec cat /proc/[pid]/status] -> peak]} {
+    eco_route_record check_peak_gb [format %.1f [expr {$peak / 1048576.0}]]
+}
+
+set markers_touched 0
+foreach marker $markers {
+    incr markers_touched [lindex $marker 1]
+}
 eco_route_record drc_markers_touched $markers_touched
-eco_route_record drc_markers_other $markers_other
+eco_route_record drc_markers_other [expr {[llength $markers] - $markers_touched}]
 
 if {$markers_touched != 0} {
     error "eco_route: $markers_touched checker markers on touched nets ($drc_report)"

@@ -25,7 +25,13 @@ eco-synth: eco-rtl
 eco-cones:
 	python3 scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	    --liberty "$(ECO_LIBERTY)/*_TT_*.lib*" --liberty "$(ECO_LIBERTY)/fakeregfile_128x64.lib" \
-	    --out $(ECO_RESULTS)/eco_patch.json | tee $(ECO_RESULTS)/eco_patch.txt
+	    --match-values --width 32768 --out $(ECO_RESULTS)/eco_patch.json > $(ECO_RESULTS)/eco_patch.txt; \
+	    status=$$?; cat $(ECO_RESULTS)/eco_patch.txt; exit $$status
+
+# The hold margin of the repair lies above release 1.0's worst hold slack at
+# the fast corner (+3.8 ps in run pass-9), so no path the ECO touches ends
+# below it.
+ECO_FUNCTION_HOLD_MARGIN ?= 5
 
 # Release 1.0's final block is the input; the routing ECO's five steps
 # apply the patch, repair, legalize and route the touched nets, and write
@@ -38,7 +44,7 @@ eco-function: eco-cones
 	rm -f $(ECO_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory eco-route ECO_ROUTE_VARIANT=$(ECO_VARIANT) \
 	    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_SDC=6_final_r10.sdc ECO_ROUTE_OUT=5_route.odb \
-	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json
+	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN)
 	$(MAKE) --no-print-directory eco-function-finish
 
 eco-function-finish:

@@ -32,7 +32,8 @@ ECO_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DONT_USE_CELLS="$(DONT_USE)" \
                  ECO_ROUTE_IN=$(ECO_ROUTE_IN) \
                  ECO_ROUTE_OUT=$(ECO_ROUTE_OUT) \
-                 ECO_ROUTE_SDC=$(ECO_ROUTE_SDC)
+                 ECO_ROUTE_SDC=$(ECO_ROUTE_SDC) \
+                 ECO_PATCH=$(ECO_PATCH)
 
 eco-route:
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_report.tcl ECO_ROUTE_READ=before \
@@ -47,7 +48,10 @@ eco-route:
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_report .SHELLFLAGS="-o pipefail -c"
 
 # One wire removed outside the ECO and one on a touched net, which the wire
-# checks must name, on the output of eco-route.
+# checks must name, and a short inside the check windows, which the shape
+# check must report, on the output of eco-route.
 eco-route-fault:
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/eco_route_wire.tcl \
 	    RUN_LOG_NAME_STEM=fault_eco_route_wire .SHELLFLAGS="-o pipefail -c"
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/eco_route_short.tcl \
+	    RUN_LOG_NAME_STEM=fault_eco_route_short .SHELLFLAGS="-o pipefail -c"

@@ -382,6 +382,8 @@ def main():
     parser.add_argument("--out", required=True, help="patch description (JSON)")
     parser.add_argument("--width", type=int, default=8192, help="random patterns")
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--match-values", action="store_true",
+                        help="keep released nets of equal values under other names")
     parser.add_argument("--prefix", default="eco11_", help="name prefix of new cells and nets")
     args = parser.parse_args()
 
@@ -425,11 +427,28 @@ def main():
     # to nets of the released netlist with the same name and the same values.
     # The sign-off's equivalence check proves the result.
     def kept(net):
-        if net.startswith("const:") or net not in old_sim.driver:
-            return False
-        if old_sim.leaf_key(net) is not None:
-            return False
-        return old_sim.value(net) == new_sim.value(net)
+        return kept_name(net) is not None
+
+    # A net of the new netlist is kept as the released net of the same name
+    # and values, or, with --match-values, of the same values alone where
+    # both are set in at least 1% and at most 99% of the patterns.
+    by_value = {}
+    if args.match_values:
+        low = args.width // 100
+        for old_net in old_sim.driver:
+            if old_sim.leaf_key(old_net) is None:
+                value = old_sim.value(old_net)
+                if low <= value.bit_count() <= args.width - low:
+                    by_value.setdefault(value, old_net)
+
+    def kept_name(net):
+        if net.startswith("const:") or new_sim.leaf_key(net) is not None:
+            return None
+        value = new_sim.value(net)
+        if net in old_sim.driver and old_sim.leaf_key(net) is None \
+                and old_sim.value(net) == value:
+            return net
+        return by_value.get(value)
 
     nets = [new_sim.endpoints[key] for key in changed]
     gates = cone(new_sim, nets, kept)
@@ -437,7 +456,7 @@ def main():
 
     def reference(net):
         if kept(net):
-            return "old:" + net
+            return "old:" + kept_name(net)
         key = new_sim.leaf_key(net)
         if key is not None and not key.startswith("undriven:"):
             return key
