@@ -536,9 +536,9 @@ Raw BER  Schedule  Raw errors  After   After BER  UNCORRECT  Second passes  Late
 4e-3     1.0       8,058       503     2.5e-4     64         410            -            8        0        -
 4e-3     1.1       8,058       110     5.4e-5     64         399            367          34       0        44
 7e-3     1.0       14,206      4,065   2.0e-3     467        2,075          -            97       20       -
-7e-3     1.1       14,206      2,264   1.1e-3     470        1,827          1,777        672      12       542
+7e-3     1.1       14,206      2,264   1.1e-3     470        1,827          1,777        672      13       541
 1e-2     1.0       20,377      15,707  7.8e-3     1,385      3,709          -            356      673      -
-1e-2     1.1       20,377      13,845  6.8e-3     1,389      3,137          3,061        2,723    508      1,541
+1e-2     1.1       20,377      13,845  6.8e-3     1,389      3,137          3,061        2,723    550      1,499
 =======  ========  ==========  ======  =========  =========  =============  ===========  =======  =======  =======
 
 Release 1.1 leaves 4.6 times fewer errors than 1.0 at 4e-3, 1.8 times
@@ -571,11 +571,11 @@ Raw BER  Schedule  Entries  After   Cond. 5
 4e-3     1.1       8        98      0
 4e-3     1.1       12       98      0
 7e-3     1.0       8        4,030   33
-7e-3     1.1       8        1,882   37
+7e-3     1.1       8        1,882   40
 7e-3     1.1       12       1,868   0
 1e-2     1.0       8        15,673  878
-1e-2     1.1       8        12,813  1,098
-1e-2     1.1       12       12,737  274
+1e-2     1.1       8        12,813  1,175
+1e-2     1.1       12       12,737  295
 =======  ========  =======  ======  =======
 
 The eleven cases of section 7 run with schedule 1.1 with every window slot

@@ -434,7 +434,7 @@ diagonal read of them, so its entries are freed only by the output read
 of the block, about 42 cycles later without input gaps. The table keeps 8
 entries a tile column. On the reference model's streams at raw bit error
 rates of 4e-3 to 1e-2, condition 5 skips fewer decodes with release 1.1
-than with 1.0 when input arrives without gaps, and up to a quarter more
+than with 1.0 when input arrives without gaps, and up to a third more
 with two idle cycles after each beat, but 12 entries change the errors
 left by less than 1% (model document, section 10).
 

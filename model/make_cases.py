@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# make_cases.py   testbench vectors for tests/cases
+# make_cases.py   testbench vectors for tests/cases and eco/cases
 # =============================================================================
 
 import argparse
@@ -18,6 +18,7 @@ from scd_model import BEATS_PER_BLOCK, ENABLE_DELAY, MASK64, MASK256, SECOND_PAS
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR  = os.path.join(REPOSITORY, "tests", "cases")
+ECO_DIR    = os.path.join(REPOSITORY, "eco", "cases")
 
 RESET_CYCLES = 4
 FIRST_BEAT   = 124
@@ -42,8 +43,9 @@ FLOOD_BER    = 3e-2
 
 
 class Case:
-    def __init__(self, name, seed, summary):
+    def __init__(self, name, seed, summary, schedule):
         self.name = name
+        self.schedule = schedule
         self.summary = summary
         self.seed = seed
         self.random = random.Random(seed)
@@ -300,8 +302,8 @@ def random_gaps(rng, chance, low, high):
 # -----------------------------------------------------------------------------
 
 
-def case_workload():
-    case = Case("workload", 1001, "sustained stream of 110 blocks without gaps")
+def case_workload(schedule):
+    case = Case("workload", 1001, "sustained stream of 110 blocks without gaps", schedule)
     case.awgn(WORKLOAD_BER)
     blocks = case.new_blocks(110)
     case.start()
@@ -309,8 +311,8 @@ def case_workload():
     return case
 
 
-def case_gaps():
-    case = Case("gaps", 1002, "random gaps between beats and between blocks")
+def case_gaps(schedule):
+    case = Case("gaps", 1002, "random gaps between beats and between blocks", schedule)
     case.awgn(GAPS_BER)
     blocks = case.new_blocks(50)
     case.start()
@@ -319,8 +321,8 @@ def case_gaps():
     return case
 
 
-def case_flood():
-    case = Case("flood", 1011, "uncorrectable flood at very high BER")
+def case_flood(schedule):
+    case = Case("flood", 1011, "uncorrectable flood at very high BER", schedule)
     case.awgn(FLOOD_BER)
     blocks = case.new_blocks(30)
     case.start()
@@ -371,7 +373,8 @@ def _late_update(case, block, row):
                 lambda result, c=relay_column: result.flips == (c,))
     case.expect(newer, row, "Chase fails", lambda result: not result.success)
     case.expect_decode(block, row, 2, ())
-    case.expect_decode(newer, row, 1, (2,))
+    if case.schedule == "1.0":
+        case.expect_decode(newer, row, 1, (2,))
     case.expect_decode(newer, row, 2, ())
 
 
@@ -433,8 +436,58 @@ def _sweep(case, first, count, shift):
                             claimed=True)
 
 
-def case_dense():
-    case = Case("dense", 1003, "hard visits meet handovers and crossing updates")
+def _late_target(case, block, row, segments, failing, raw_blocks):
+    """Codeword whose late pass meets the errors that its second pass could not flip.
+
+    Row errors of one tile column, 2 or higher, make three errors with those
+    of the diagonal segments (position // 16). The Chase pass of their
+    crossing codeword, the relay, corrects them after the second pass. The
+    diagonal errors lie in blocks that are not decoded, so only the late
+    pass can flip them, and condition 6 decides whether it may.
+    """
+    case.claim(block, row, "target")
+    tiles = [tile for tile in range(2, 8)
+             if case.is_free(*staircase.crossing(block, row, staircase.ROW_COLUMNS
+                                                 + staircase.TILE_WIDTH * tile)[:2])]
+    if not tiles:
+        raise ValueError("%s: no free relay for %d.%d" % (case.name, block, row))
+    tile = case.random.choice(tiles)
+    relay_block, relay_row, _ = staircase.crossing(
+        block, row, staircase.ROW_COLUMNS + staircase.TILE_WIDTH * tile)
+    case.claim(relay_block, relay_row, "relay")
+    for _ in range(5000):
+        saved = case.attempt()
+        lanes = sorted(case.random.sample(range(16), 3 - len(segments)))
+        columns = tuple(staircase.TILE_WIDTH * tile + lane for lane in lanes)
+        for column in columns:
+            case.flip(block, row, column, 7)
+        positions = [staircase.ROW_COLUMNS + column for column in columns]
+        for segment in segments:
+            position = 16 * segment + case.random.randrange(16)
+            while position in positions:
+                position = 16 * segment + case.random.randrange(16)
+            positions.append(position)
+            source_block, source_row, source_column = staircase.bit_location(block, row,
+                                                                             position)
+            case.flip(source_block, source_row, source_column, 7)
+        own = case.chase(block, row, raw_blocks)
+        relay = case.chase(relay_block, relay_row, raw_blocks, {(block, row)})
+        second, _ = bch.kernel(bch.syndrome_of(positions))
+        if not own.success and second is None and relay.success and \
+                relay.flips == columns:
+            break
+        case.received = saved
+    else:
+        raise RuntimeError("%s: no error pattern for %d.%d" % (case.name, block, row))
+    case.expect(block, row, "Chase fails", lambda result: not result.success)
+    case.expect(relay_block, relay_row, "corrects the relayed errors",
+                lambda result, c=columns: result.flips == c)
+    case.expect_decode(block, row, 2, (2,))
+    case.expect_decode(block, row, 3, failing)
+
+
+def case_dense(schedule):
+    case = Case("dense", 1003, "hard visits meet handovers and crossing updates", schedule)
     clean = case.new_blocks(38, channel.CleanChannel(case.seed + 2, 5, 7))
     case.awgn(DENSE_BER)
     noisy = case.new_blocks(34)
@@ -452,12 +505,28 @@ def case_dense():
     # Hard decodes over the whole window in blocks 10 to 33
     _sweep(case, 10, 24, 3)
 
+    # Late passes of block 4 in blocks 9 and 10 flip bits of blocks 2 and 3,
+    # which are not decoded. Condition 6 allows a flip into block 3 until
+    # beat 0 of block 10 is accepted before the apply cycle. Three idle
+    # cycles after block 9 bring that beat into the apply cycle of the late
+    # pass of row 6, which applies, while row 7 still meets it earlier. One
+    # idle cycle after beat 28 keeps the crossing update of the second pass
+    # of (8, 5) out of the apply cycle of row 6.
+    gaps = {}
+    if schedule == "1.1":
+        gaps = {28: 1, 31: 3}
+        for row, segments, failing in ((0, (0, 1), ()), (2, (0, 0), ()), (4, (0, 2), (6,)),
+                                       (6, (1,), ()), (7, (0, 1), (6,)),
+                                       (12, (0, 1), (6,)), (14, (2, 3), (6,))):
+            _late_target(case, 4, row, segments, failing, raw_blocks=range(4))
+
     case.start()
     case.stream(clean[:6])
     case.block(clean[6], gap_after={5: 8})
     case.stream(clean[7:8])
     case.block(clean[8], gap_after={27: 6})
-    case.stream(clean[9:])
+    case.block(clean[9], gap_after=gaps)
+    case.stream(clean[10:])
     case.stream(noisy, gap=random_gaps(case.random, 0.4, 1, 2))
     return case
 
@@ -508,8 +577,8 @@ def _crossing_chain(case, block, row, raw_blocks):
     case.expect_decode(newer, row, 2, (2,))
 
 
-def case_toggle_full():
-    case = Case("toggle_full", 1010, "hard flips fill every toggle table, core reset")
+def case_toggle_full(schedule):
+    case = Case("toggle_full", 1010, "hard flips fill every toggle table, core reset", schedule)
     case.clean(5, 7)
     blocks = case.new_blocks(18)
     restart = case.new_blocks(12)
@@ -559,6 +628,13 @@ def case_toggle_full():
     for row in range(1, 16, 2):
         case.relayed_target(restart[7], row, 0, (6, 7), raw_blocks=restart[:4],
                             applies=False)
+
+    # Late passes of block 4 after the reset flip bits of block 3. With no
+    # gap, beat 0 of block 10 is accepted in the cycle before the apply
+    # cycle of row 5, so condition 6 skips that decode.
+    if schedule == "1.1":
+        for row, failing in ((3, ()), (5, (6,))):
+            _late_target(case, restart[4], row, (0, 1), failing, raw_blocks=restart[:4])
 
     # The second pass of (8, 5) applies two cycles after beat 0 of block 10
     # is accepted, so four idle cycles before that beat keep its entry ahead
@@ -618,8 +694,8 @@ def _metric_tie(result):
         rival.metric == result.metric and rival.final != result.flips
 
 
-def case_kernel():
-    case = Case("kernel", 1004, "every kernel table row, LRP and metric ties")
+def case_kernel(schedule):
+    case = Case("kernel", 1004, "every kernel table row, LRP and metric ties", schedule)
     case.clean(4, 7)
     blocks = case.new_blocks(16)
 
@@ -711,8 +787,8 @@ def case_kernel():
 # -----------------------------------------------------------------------------
 
 
-def case_enable():
-    case = Case("enable", 1005, "enable toggled at and between block boundaries")
+def case_enable(schedule):
+    case = Case("enable", 1005, "enable toggled at and between block boundaries", schedule)
     case.awgn(LIGHT_BER)
     quiet = channel.CleanChannel(case.seed + 2, 5, 7)
     blocks = case.new_blocks(10)
@@ -787,8 +863,8 @@ def case_enable():
     return case
 
 
-def case_core_reset():
-    case = Case("core_reset", 1006, "core reset alone mid-traffic, then a flood")
+def case_core_reset(schedule):
+    case = Case("core_reset", 1006, "core reset alone mid-traffic, then a flood", schedule)
     case.awgn(LIGHT_BER)
     before = case.new_blocks(17)
     flood = case.new_blocks(14, channel.AwgnChannel(case.seed + 2,
@@ -810,8 +886,8 @@ def case_core_reset():
     return case
 
 
-def case_blind():
-    case = Case("blind", 1007, "sob on the second edge after reset release")
+def case_blind(schedule):
+    case = Case("blind", 1007, "sob on the second edge after reset release", schedule)
     case.awgn(LIGHT_BER)
     blocks = case.new_blocks(30)
 
@@ -833,8 +909,8 @@ def case_blind():
     return case
 
 
-def case_apb_reset():
-    case = Case("apb_reset", 1008, "APB reset alone mid-traffic")
+def case_apb_reset(schedule):
+    case = Case("apb_reset", 1008, "APB reset alone mid-traffic", schedule)
     case.awgn(LIGHT_BER)
     blocks = case.new_blocks(27)
     case.start()
@@ -856,8 +932,8 @@ def case_apb_reset():
     return case
 
 
-def case_framing():
-    case = Case("framing", 1009, "misplaced sob, short block, missing sob")
+def case_framing(schedule):
+    case = Case("framing", 1009, "misplaced sob, short block, missing sob", schedule)
     case.awgn(LIGHT_BER)
     blocks = case.new_blocks(29)
     case.start()
@@ -960,7 +1036,7 @@ def check_crafted(case, decoder):
 def run_case(case, check_every=CHECK_EVERY):
     case.idle(TAIL_CYCLES)
     case.coverage = Coverage()
-    decoder, outputs = simulate(case.lines, check_every, case.coverage)
+    decoder, outputs = simulate(case.lines, check_every, case.coverage, case.schedule)
     check_enable_rule(case, decoder)
     check_crafted(case, decoder)
     if decoder.stats.window_mismatches:
@@ -1033,9 +1109,9 @@ class Coverage:
             self.applied_passes[pass_number] += 1
 
 
-def simulate(lines, check_every, coverage):
+def simulate(lines, check_every, coverage, schedule):
     """scd_model.run with the coverage sampled around every cycle."""
-    decoder = scd_model.Decoder(check_every=check_every)
+    decoder = scd_model.Decoder(check_every=check_every, schedule=schedule)
     enables = scd_model.enable_per_cycle([line[0] for line in lines])
     outputs = []
     for (_, rst_n, valid, sob, data), enable in zip(lines, enables):
@@ -1094,13 +1170,16 @@ def write_case(case, decoder, outputs, directory):
 # -----------------------------------------------------------------------------
 
 
-def report(results):
+def report(results, schedule):
+    last = 5 if schedule == "1.0" else 6
+    conditions = range(1, last + 1)
+    passes = (1, 2) if schedule == "1.0" else (2, 3)
     header = "%-12s %6s %6s %4s %5s %5s %5s %-34s %4s %6s %6s %3s"
     print(header % ("case", "cycles", "blocks", "dec", "chase", "fail", "hard",
-                    "skipped by condition 1..5", "peak", "corr", "uncorr", "frm"))
+                    "skipped by condition 1..%d" % last, "peak", "corr", "uncorr", "frm"))
     for case, decoder, outputs in results:
         stats = decoder.stats
-        skipped = " ".join("%d:%d" % (c, stats.skipped[c]) for c in range(1, 6))
+        skipped = " ".join("%d:%d" % (c, stats.skipped[c]) for c in conditions)
         corrected, uncorrect, framing = decoder.registers()
         print(header % (case.name, len(outputs), stats.blocks, stats.blocks_decoded,
                         stats.chase_success, stats.chase_failed, stats.hard_applied,
@@ -1121,9 +1200,23 @@ def report(results):
     for case, decoder, _ in results:
         stats = decoder.stats
         print("%-12s %s   applied by pass %s   chase flips %d   hard flips %d"
-              % (case.name, " ".join("%d:%d" % (c, stats.failing[c]) for c in range(1, 6)),
+              % (case.name, " ".join("%d:%d" % (c, stats.failing[c]) for c in conditions),
                  dict(sorted(stats.applied_by_pass.items())), stats.chase_flips,
                  stats.hard_flips))
+
+    if schedule != "1.0":
+        print("\nhard decodes by pass: applied, skipped by the first failing condition")
+        for case, decoder, _ in results:
+            stats = decoder.stats
+            for number in passes:
+                skipped = stats.skipped_by_pass[number]
+                print("%-12s pass %d   applied %4d   skipped %s"
+                      % (case.name, number, stats.applied_by_pass[number],
+                         " ".join("%d:%d" % (c, skipped[c]) for c in conditions)))
+        total = Counter()
+        for case, decoder, _ in results:
+            total.update(decoder.stats.skipped_by_pass[3])
+        print("late passes skipped by condition 6 in all cases: %d" % total[6])
 
     print("\ncrossing updates and toggle entries")
     for case, decoder, _ in results:
@@ -1140,7 +1233,8 @@ def report(results):
         print("%-12s chase %s\n%-12s hard  %s" % (case.name, chase, "", hard))
 
     print("\nhard decodes applied, by window bank and row (all cases)")
-    print("%-12s %-6s %s" % ("case", "slots", "bank 0 to 5, tags 0 to 7, passes 1 and 2"))
+    print("%-12s %-6s %s" % ("case", "slots", "bank 0 to 5, tags 0 to 7, passes %d and %d"
+                             % passes))
     total = Counter()
     for case, _, _ in results:
         coverage = case.coverage
@@ -1149,8 +1243,8 @@ def report(results):
         tags = [coverage.applied_tags[tag] for tag in range(scd_model.TAG_BLOCKS)]
         print("%-12s %2d/96  %s  %s  %d %d"
               % (case.name, len(coverage.applied), " ".join("%3d" % n for n in banks),
-                 " ".join("%3d" % n for n in tags), coverage.applied_passes[1],
-                 coverage.applied_passes[2]))
+                 " ".join("%3d" % n for n in tags), coverage.applied_passes[passes[0]],
+                 coverage.applied_passes[passes[1]]))
     for bank in range(BANKS):
         print("bank %d   %s" % (bank, " ".join("%3d" % total[(bank, row)] for row in range(16))))
     print("slots with an applied decode: %d of 96" % len(total))
@@ -1195,10 +1289,15 @@ def report(results):
 def main():
     parser = argparse.ArgumentParser(description="write the scd_top test vectors")
     parser.add_argument("--only", action="append", help="case name, may repeat")
-    parser.add_argument("--out", default=CASES_DIR, help="output folder")
+    parser.add_argument("--schedule", default="1.0", choices=scd_model.SCHEDULES,
+                        help="hard engine visit schedule (default 1.0)")
+    parser.add_argument("--out", help="output folder (default tests/cases for 1.0, "
+                        "eco/cases for 1.1)")
     parser.add_argument("--check-every", type=int, default=CHECK_EVERY,
                         help="cycles between window checks, 0 for none")
     args = parser.parse_args()
+    if args.out is None:
+        args.out = CASES_DIR if args.schedule == "1.0" else ECO_DIR
 
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
@@ -1206,11 +1305,11 @@ def main():
     for builder in CASES:
         if args.only and builder.__name__[len("case_"):] not in args.only:
             continue
-        case = builder()
+        case = builder(args.schedule)
         decoder, outputs = run_case(case, args.check_every)
         write_case(case, decoder, outputs, args.out)
         results.append((case, decoder, outputs))
-    report(results)
+    report(results, args.schedule)
     print("\n%d cases written to %s in %.1f s" % (len(results), args.out, time.time() - start))
     return 0
 

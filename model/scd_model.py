@@ -559,6 +559,7 @@ class Decoder:
                 self.stats.failing[condition] += 1
         self.decode_log.append((t, visit.block, visit.row, visit.pass_number, tuple(failing)))
 
+        failing.sort()
         if failing:
             self.stats.skipped[failing[0]] += 1
             self.stats.skipped_by_pass[visit.pass_number][failing[0]] += 1

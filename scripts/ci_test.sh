@@ -53,6 +53,14 @@ regenerate_cases() {
 }
 step cases regenerate_cases
 
+# The same for the vectors of release 1.1's visit schedule.
+regenerate_eco_cases() {
+    rm -rf "$out/eco-cases"
+    python3 model/make_cases.py --schedule 1.1 --out "$out/eco-cases" > "$out/eco-cases.txt" &&
+        diff -r -q -x README.rst eco/cases "$out/eco-cases"
+}
+step eco_cases regenerate_eco_cases
+
 # ------------------------------------------------------------------------------
 # Function checks, beside the flow
 # ------------------------------------------------------------------------------
@@ -60,6 +68,17 @@ step cases regenerate_cases
 verdict "$out/function.out" signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants \
     -j "$jobs" --out "$out/signoff-function" &
 function_pid=$!
+
+# Release 1.1: the patch on a copy of the RTL, its lint against release
+# 1.0's, and bench, coverage and mutants on the patched copy.
+eco_function() {
+    make --no-print-directory eco-rtl > "$out/eco-rtl.log" 2>&1 &&
+        make --no-print-directory eco-rtl-lint > "$out/eco-rtl-lint.log" 2>&1 &&
+        verdict "$out/eco-function.out" signoff run signoff/scd_eco.toml \
+            --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff-eco-function"
+}
+eco_function > "$out/eco-function-job.out" 2>&1 &
+eco_function_pid=$!
 
 # ------------------------------------------------------------------------------
 # Own simulation and schedule checks, beside the flow
@@ -173,6 +192,16 @@ else
     failures+=("function")
 fi
 cat "$out/function.out"
+
+if wait "$eco_function_pid"; then
+    echo "=== eco_function: PASS"
+    passed=$((passed + 1))
+else
+    echo "=== eco_function: FAIL (logs $out/eco-rtl.log, $out/eco-rtl-lint.log, $out/eco-function.out)"
+    failed=$((failed + 1))
+    failures+=("eco_function")
+fi
+cat "$out/eco-function-job.out"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

@@ -675,8 +675,13 @@ module scd_tb;
   endfunction
 
   task automatic load_case();
+    string folder;
     string base;
-    base = {"tests/cases/", test_name};
+
+    // Vector folder from +cases=DIR, tests/cases by default
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    base = {folder, "/", test_name};
 
     if (!file_exists({base, ".in.hex"}) || !file_exists({base, ".out.hex"}) ||
         !file_exists({base, ".final.hex"})) begin

@@ -1,0 +1,4 @@
+000004c7
+000000a2
+00000001
+00000000

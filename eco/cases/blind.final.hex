@@ -1,0 +1,4 @@
+0000046f
+00000052
+00000000
+00000001

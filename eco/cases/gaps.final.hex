@@ -1,0 +1,4 @@
+00000dc5
+000001cc
+00000003
+00000000

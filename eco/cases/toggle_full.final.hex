@@ -1,0 +1,4 @@
+00000485
+00000042
+00000014
+00000000
