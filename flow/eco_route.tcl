@@ -113,13 +113,13 @@ rename eco_route_design_is_routed design_is_routed
 # Legalization
 # ------------------------------------------------------------------------------
 
-# Only new and changed cells may move: every other cell is held FIRM while
-# the legalizer runs, and keeps its place and its wires.
+# Only new and resized cells may move: every other cell, a reconnected one
+# too, is held FIRM while the legalizer runs, and keeps its place.
 set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $states $name] ||
-        [dict get $states $name] ne [eco_route_instance_state $inst]} {
+        [lindex [dict get $states $name] 0] ne [[$inst getMaster] getName]} {
         dict set changed $name 1
     }
 }

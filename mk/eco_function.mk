@@ -25,7 +25,7 @@ eco-synth: eco-rtl
 eco-cones:
 	python3 scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	    --liberty "$(ECO_LIBERTY)/*_TT_*.lib*" --liberty "$(ECO_LIBERTY)/fakeregfile_128x64.lib" \
-	    --match-values --width 32768 --out $(ECO_RESULTS)/eco_patch.json > $(ECO_RESULTS)/eco_patch.txt; \
+	    --routed $(FLOW_RESULTS)/6_final.v --match-values --width 32768 --out $(ECO_RESULTS)/eco_patch.json > $(ECO_RESULTS)/eco_patch.txt; \
 	    status=$$?; cat $(ECO_RESULTS)/eco_patch.txt; exit $$status
 
 # The hold margin of the repair lies above release 1.0's worst hold slack at

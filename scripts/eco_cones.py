@@ -130,6 +130,7 @@ class Netlist:
         self.wires = {}
         self.instances = {}
         self.alias = {}
+        self.declared = set()
         self._parse(open(path).read())
 
     @staticmethod
@@ -208,6 +209,7 @@ class Netlist:
                 name = self._name(token)
                 if width:
                     self.wires[name] = width
+                self.declared.update(self._bits(name))
                 if head != "wire":
                     self.ports[name] = head
             return
@@ -382,6 +384,7 @@ def main():
     parser.add_argument("--out", required=True, help="patch description (JSON)")
     parser.add_argument("--width", type=int, default=8192, help="random patterns")
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--routed", help="netlist of the routed block; only its nets are kept")
     parser.add_argument("--match-values", action="store_true",
                         help="keep released nets of equal values under other names")
     parser.add_argument("--prefix", default="eco11_", help="name prefix of new cells and nets")
@@ -432,11 +435,15 @@ def main():
     # A net of the new netlist is kept as the released net of the same name
     # and values, or, with --match-values, of the same values alone where
     # both are set in at least 1% and at most 99% of the patterns.
+    routed = set(old_sim.driver)
+    if args.routed:
+        routed = Netlist(args.routed).declared
+
     by_value = {}
     if args.match_values:
         low = args.width // 100
         for old_net in old_sim.driver:
-            if old_sim.leaf_key(old_net) is None:
+            if old_sim.leaf_key(old_net) is None and old_net in routed:
                 value = old_sim.value(old_net)
                 if low <= value.bit_count() <= args.width - low:
                     by_value.setdefault(value, old_net)
@@ -446,7 +453,7 @@ def main():
             return None
         value = new_sim.value(net)
         if net in old_sim.driver and old_sim.leaf_key(net) is None \
-                and old_sim.value(net) == value:
+                and old_sim.value(net) == value and net in routed:
             return net
         return by_value.get(value)
 
