@@ -112,11 +112,15 @@ power-sources-generate:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
 	    .SHELLFLAGS="-o pipefail -c"
 
+# Release 1.1 keeps release 1.0's floorplan, so its configuration carries
+# the same points.
 power-sources: power-sources-generate
 	python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml signoff/scd.toml
+	python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml signoff/scd_eco.toml
 
 power-sources-update: power-sources-generate
 	python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml signoff/scd.toml --write
+	python3 scripts/check_sources.py $(FLOW_RESULTS)/power_sources.toml signoff/scd_eco.toml --write
 
 power-sources-fault:
 	mkdir -p $(CURDIR)/build/faults

@@ -226,6 +226,7 @@ proc eco_function_apply {path} {
     # holds names, since a destroyed net's handle is gone.
     set removed 0
     set dead_nets 0
+    set ::eco_function_removed {}
     set work {}
     foreach net $old_nets {
         lappend work [$net getName]
@@ -265,6 +266,7 @@ proc eco_function_apply {path} {
                     lappend work [$input getName]
                 }
             }
+            lappend ::eco_function_removed [$driver getName]
             odb::dbInst_destroy $driver
             incr removed
         }

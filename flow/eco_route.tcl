@@ -70,6 +70,7 @@ if {[env_var_exists_and_non_empty ECO_PATCH]} {
     eco_route_record patch_cells_added $patch_cells
     eco_route_record patch_pins_moved $patch_pins
     eco_route_record patch_cells_removed $patch_removed
+    eco_route_write_list patch_removed.txt $::eco_function_removed
 }
 
 # ------------------------------------------------------------------------------
