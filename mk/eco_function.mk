@@ -7,6 +7,7 @@
 # Release 1.1 is built in a flow variant of its own beside release 1.0's.
 ECO_VARIANT  = r11
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/scd/$(ECO_VARIANT)
+R10_RESULTS  = $(FLOW_WORK)/results/asap7/scd/n$(NUM_PATTERNS)
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -23,9 +24,9 @@ eco-synth: eco-rtl
 
 # Endpoints whose logic changed, and the new netlist's cones behind them.
 eco-cones:
-	python3 scripts/eco_cones.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	python3 scripts/eco_cones.py $(R10_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	    --liberty "$(ECO_LIBERTY)/*_TT_*.lib*" --liberty "$(ECO_LIBERTY)/fakeregfile_128x64.lib" \
-	    --routed $(FLOW_RESULTS)/6_final.v --match-values --width 32768 --out $(ECO_RESULTS)/eco_patch.json > $(ECO_RESULTS)/eco_patch.txt; \
+	    --routed $(R10_RESULTS)/6_final.v --match-values --width 32768 --out $(ECO_RESULTS)/eco_patch.json > $(ECO_RESULTS)/eco_patch.txt; \
 	    status=$$?; cat $(ECO_RESULTS)/eco_patch.txt; exit $$status
 
 # The hold margin of the repair lies above release 1.0's worst hold slack at
@@ -37,10 +38,10 @@ ECO_FUNCTION_HOLD_MARGIN ?= 5
 # apply the patch, repair, legalize and route the touched nets, and write
 # 5_route.odb of the variant for the finishing stage.
 eco-function: eco-cones
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_r10.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final_r10.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp $(R10_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_r10.odb
+	cp $(R10_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final_r10.sdc
+	cp $(R10_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(R10_RESULTS)/mem.json $(R10_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory eco-route ECO_ROUTE_VARIANT=$(ECO_VARIANT) \
 	    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_SDC=6_final_r10.sdc ECO_ROUTE_OUT=5_route.odb \

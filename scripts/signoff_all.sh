@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff_all.sh    make signoff: the flow to GDS, sign-off in every mode, and
-#                   the project's own checks on the final database
+# signoff_all.sh    make signoff: releases 1.0 and 1.1 to GDS, signed off
 # ==============================================================================
 # Every step runs even when an earlier one fails, so that each miss is known;
 # a step that cannot run (missing tool, file or target) fails. The summary
@@ -86,6 +85,39 @@ step hard_window make --no-print-directory hard-window
 step estimate_report make --no-print-directory estimate-report NUM_CORES="$cores" SCD_SPEF="$PWD/$out/full/parasitics/SS.spef"
 step clock_ports make --no-print-directory clock-ports NUM_CORES="$cores" SCD_DB="$final"
 step clock_ports_fault make --no-print-directory clock-ports-fault NUM_CORES="$cores" SCD_DB="$final"
+
+# ------------------------------------------------------------------------------
+# Release 1.1: the functional ECO on release 1.0's final block, its views,
+# sign-off and own checks (variant r11)
+# ------------------------------------------------------------------------------
+
+eco_results=build/flow/results/asap7/scd/r11
+eco_final=$PWD/$eco_results/6_final.odb
+eco=(FLOW_VARIANT=r11 NUM_CORES="$cores")
+
+step eco_synth make --no-print-directory eco-synth NUM_CORES="$cores"
+step eco_function make --no-print-directory eco-function NUM_CORES="$cores"
+step eco_route_fault make --no-print-directory eco-route-fault ECO_ROUTE_VARIANT=r11 \
+    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_OUT=5_route.odb ECO_ROUTE_SDC=6_final_r10.sdc
+step eco_views make --no-print-directory views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
+step eco_check_views make --no-print-directory check-views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
+step eco_layout_picture make --no-print-directory layout-picture "${eco[@]}"
+step eco_layout_units make --no-print-directory layout-units "${eco[@]}"
+
+eco_signoff_verdict() {
+    signoff run signoff/scd_eco.toml -j "$jobs" --out "$out/eco" "${record_flag[@]}" > "$out/eco.out" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL|OPEN)  |^SIGNOFF" "$out/eco.out"
+    return $status
+}
+step eco_signoff eco_signoff_verdict
+
+step eco_floorplan_rules make --no-print-directory check-floorplan "${eco[@]}" SCD_CHECK_ODB="$eco_final"
+step eco_place_figures make --no-print-directory place-figures "${eco[@]}" SCD_DB="$eco_final"
+step eco_chase_stages make --no-print-directory chase-report "${eco[@]}" SCD_DB="$eco_final"
+step eco_scan_flush make --no-print-directory scan-flush "${eco[@]}" SCD_DB="$eco_final"
+step eco_reset_sim tb/reset_x_run.sh build/eco/rtl build/sim/reset_x_r11
+step eco_clock_ports make --no-print-directory clock-ports "${eco[@]}" SCD_DB="$eco_final"
 
 echo "--- summary ($summary)"
 cat "$summary"
