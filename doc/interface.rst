@@ -66,6 +66,13 @@ Offset   Name             Access  Domain  Reset  Fields
 Unused bits read as zero and ignore writes. A write to a read-only register
 is ignored and completes without error.
 
+Release 1.1 has the same ports, registers and timing. Its hard engine
+applies more decodes (the late pass, specification section 3.6), so
+``CORRECTED`` rises faster for the same input, and a flip that a later
+decode undoes is counted twice, as in release 1.0. A rate of corrected
+bits calibrated against release 1.0 reads higher on release 1.1, the more
+so at a high raw bit error rate (specification section 3.9).
+
 2.1 Access timing
 -----------------
 

@@ -580,5 +580,8 @@ Raw BER  Schedule  Entries  After   Cond. 5
 
 The eleven cases of section 7 run with schedule 1.1 with every window slot
 equal to the store in every fourth cycle and every applied decode equal to
-the store in its apply cycle. The late pass applies in nine of them, all
-but enable and toggle_full.
+the store in its apply cycle. With the late-pass targets that the dense
+and toggle_full cases add for release 1.1 (``make_cases.py --schedule
+1.1``, written to ``eco/cases``), the late pass applies in ten of them, all
+but enable, and condition 6 skips 130 late passes, among them crafted ones
+at rows 4, 5, 7, 12 and 14, while crafted ones at rows 0, 2 and 6 apply.
