@@ -507,8 +507,9 @@ condition 4 can win back at most those skips, 8 to 356 in 1,000 blocks in
 the table below. A late pass reads a codeword after the Chase passes of
 every codeword that crosses its row part, and those passes have by then
 corrected most of the errors that made the codeword fail. Offsets of 80
-to 95 keep the crossing codewords out of flight and the slot in the
-window. The following table gives the errors left with each offset that
+to 95 keep the crossing codewords out of flight in the apply cycle and the
+slot in the window, and from 82 the crossing codewords' handovers are
+complete before the read. The following table gives the errors left with each offset that
 was run, on the streams of the gate below (``schedule_gate.py --late``).
 88 leaves the fewest at 4e-3 and 7e-3, and at 1e-2 it lies within 0.4% of
 the best.

@@ -370,8 +370,11 @@ guaranteed, as follows.
   m + 74 (c = 6 and r = 0 to 5), that is n - 14. Codewords are read at least
   two cycles apart, so it was read no later than T(n) - 28 and completed
   its handover in T(n) - 13, before the late pass reads its slot in
-  V = T(n). Any late pass of n - K with K >= 80 keeps this rule; 88 lies
-  inside it with room on both sides (section 3.3).
+  V = T(n). A late pass of n - K keeps this rule in its apply cycle for
+  K >= 80, and finds every handover complete before its read for
+  K >= 82; below 82 a Chase crossing update can land between V and A, and
+  condition 3 skips the decode. 88 lies inside both with room (section
+  3.3).
 * Window. Slot m is rebuilt next by codeword m + 96, in T(m+96) + L, no
   sooner than T(n) + 30, long after A = T(n) + 5. A crossing update of a
   late pass targets codewords m+15 to m+74, all in the window with their

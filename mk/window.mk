@@ -2,7 +2,7 @@
 # window.mk    hard window margins and pass coverage on the model
 # ==============================================================================
 
-.PHONY: hard-window hard-window-fault
+.PHONY: hard-window hard-window-fault hard-window-r11 hard-window-r11-fault
 
 WINDOW_DIR = build/window
 
@@ -29,3 +29,25 @@ hard-window-fault:
 	    --report $(WINDOW_DIR)/fault_second_48.txt > /dev/null
 	grep -E '^second +[67] .*FAIL, no visit can flip here' $(WINDOW_DIR)/fault_second_48.txt
 	grep '^hard-window: FAIL' $(WINDOW_DIR)/fault_second_48.txt
+
+hard-window-r11:
+	mkdir -p $(WINDOW_DIR)
+	python3 scripts/hard_window.py --schedule 1.1 \
+	    --report $(WINDOW_DIR)/hard_window_r11.txt
+
+# Two wrong release 1.1 schedules that the check must reject: condition 6
+# loosened by one block, which lets a late pass flip bits already read for
+# output, and a late pass of n-80, which reads its slot while crossing
+# codewords are still in flight.
+hard-window-r11-fault:
+	mkdir -p $(WINDOW_DIR)
+	rm -f $(WINDOW_DIR)/r11_fault_*.txt
+	! python3 scripts/hard_window.py --schedule 1.1 --flip-age 7 \
+	    --report $(WINDOW_DIR)/r11_fault_age_7.txt > /dev/null
+	grep -E '^flip block age at apply +late .* FAIL' $(WINDOW_DIR)/r11_fault_age_7.txt
+	grep -E '^apply to output read of its bits +late .* FAIL' $(WINDOW_DIR)/r11_fault_age_7.txt
+	grep '^hard-window: FAIL' $(WINDOW_DIR)/r11_fault_age_7.txt
+	! python3 scripts/hard_window.py --schedule 1.1 --late 80 \
+	    --report $(WINDOW_DIR)/r11_fault_late_80.txt > /dev/null
+	grep -E '^crossing handover to visit read +late .* FAIL' $(WINDOW_DIR)/r11_fault_late_80.txt
+	grep '^hard-window: FAIL' $(WINDOW_DIR)/r11_fault_late_80.txt

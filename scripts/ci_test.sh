@@ -89,7 +89,7 @@ eco_function_pid=$!
 own_checks() {
     local status=0
     for target in macro-access reset-sim reset-sim-fault hard-window hard-window-fault \
-            schedule-gate schedule-gate-fault; do
+            schedule-gate schedule-gate-fault hard-window-r11 hard-window-r11-fault; do
         if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
             echo "PASS  $target"
         else

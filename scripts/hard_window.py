@@ -26,10 +26,11 @@ from staircase import BLOCK_ROWS, ROW_COLUMNS, TILE_COLUMNS, TILE_WIDTH
 WINDOW_SLOTS   = 96
 TOGGLE_ENTRIES = 8
 FLIP_AGE       = 6
-PASSES         = {1: "first", 2: "second"}
+PASSES         = {"1.0": {1: "first", 2: "second"},
+                  "1.1": {2: "second", 3: "late"}}
 
 # name, pass, relation, bound, specification section
-MARGINS = (
+MARGINS = {"1.0": (
     ("rebuild to visit read",              1,    ">=", 1, "3.3, 3.6"),
     ("rebuild to visit read",              2,    ">=", 1, "3.3, 3.6"),
     ("n+15, n+16 update to read",          2,    ">=", 1, "3.4, 3.6"),
@@ -47,7 +48,27 @@ MARGINS = (
     ("row write to diagonal read",         None, ">=", 1, "4"),
     ("diagonal write to output read",      None, ">=", 1, "4"),
     ("toggle entries in use",              None, "<=", TOGGLE_ENTRIES, "3.7"),
-)
+), "1.1": (
+    ("rebuild to visit read",              2,    ">=", 1, "3.3, 3.6"),
+    ("rebuild to visit read",              3,    ">=", 1, "3.3, 3.6"),
+    ("n+15, n+16 update to read",          2,    ">=", 1, "3.4, 3.6"),
+    ("crossing handover to visit read",    3,    ">=", 1, "3.3, 3.6"),
+    ("apply to row-crossing in flight",    2,    ">=", 1, "3.6 rule 2"),
+    ("apply to row-crossing in flight",    3,    ">=", 1, "3.6 rule 2"),
+    ("apply to slot rebuild for m+96",     3,    ">=", 1, "3.6"),
+    ("flip block age at apply",            2,    ">=", 0, "3.6 rule 1"),
+    ("flip block age at apply",            3,    ">=", 0, "3.6 cond 6"),
+    ("flip block written since reset",     2,    ">=", 0, "3.6 rule 1"),
+    ("flip block written since reset",     3,    ">=", 0, "3.6 rule 1"),
+    ("apply to output read of its bits",   2,    ">=", 1, "3.6 rule 1"),
+    ("apply to output read of its bits",   3,    ">=", 1, "3.6 rule 1"),
+    ("slot quiet from read to apply",      2,    ">=", 1, "3.6 cond 3"),
+    ("slot quiet from read to apply",      3,    ">=", 1, "3.6 cond 3"),
+    ("last update to slot reuse",          None, ">=", 1, "3.4"),
+    ("row write to diagonal read",         None, ">=", 1, "4"),
+    ("diagonal write to output read",      None, ">=", 1, "4"),
+    ("toggle entries in use",              None, "<=", TOGGLE_ENTRIES, "3.7"),
+)}
 
 # ------------------------------------------------------------------------------
 # Workloads
@@ -61,13 +82,16 @@ SUSTAINED = (
 )
 
 
-def case_lines(name):
-    path = os.path.join(REPOSITORY, "tests", "cases", name + ".in.hex")
+CASE_FOLDERS = {"1.0": os.path.join("tests", "cases"), "1.1": os.path.join("eco", "cases")}
+
+
+def case_lines(folder, name):
+    path = os.path.join(REPOSITORY, folder, name + ".in.hex")
     return [scd_model.unpack_input(value) for value in scd_model.read_hex(path, 66)]
 
 
-def stream_lines(name, seed, ber, blocks):
-    case = make_cases.Case(name, seed, "sustained stream")
+def stream_lines(name, seed, ber, blocks, schedule):
+    case = make_cases.Case(name, seed, "sustained stream", schedule)
     case.awgn(ber)
     indices = case.new_blocks(blocks)
     case.start()
@@ -76,16 +100,25 @@ def stream_lines(name, seed, ber, blocks):
     return case.lines
 
 
-def workloads():
-    yield "workload", "committed case, raw BER 4e-3", case_lines("workload"), True
-    yield "gaps", "committed case, raw BER 4e-3, gaps", case_lines("gaps"), True
+def workloads(schedule):
+    folder = CASE_FOLDERS[schedule]
+    yield "workload", "committed case, raw BER 4e-3", case_lines(folder, "workload"), True
+    yield "gaps", "committed case, raw BER 4e-3, gaps", case_lines(folder, "gaps"), True
+
+    # Late-pass targets that condition 6 applies and skips, with a core reset
+    if schedule == "1.1":
+        yield "dense", "committed case, late-pass targets", \
+            case_lines(folder, "dense"), True
+        yield "toggle_full", "committed case, late passes, reset", \
+            case_lines(folder, "toggle_full"), True
+
     for name, seed, ber, blocks in SUSTAINED:
         yield name, "%d blocks, raw BER %.0e, no gaps" % (blocks, ber), \
-            stream_lines(name, seed, ber, blocks), False
+            stream_lines(name, seed, ber, blocks, schedule), False
 
 
-def vectors_match(name, outputs, decoder):
-    stem = os.path.join(REPOSITORY, "tests", "cases", name)
+def vectors_match(folder, name, outputs, decoder):
+    stem = os.path.join(REPOSITORY, folder, name)
     expected = scd_model.read_hex(stem + ".out.hex", 17)
     final = scd_model.read_hex(stem + ".final.hex", 8)
     packed = [scd_model.pack_output(*output) for output in outputs]
@@ -133,6 +166,8 @@ class Trace:
         self.out_read = {}
         self.slot_writes = defaultdict(list)
         self.last_update = {}
+        self.last_applied = {}
+        self.dropped_updates = []
         self.visits = []
         self.due_read = {}
         self.due_apply = {}
@@ -195,6 +230,9 @@ class Trace:
         self.last_update[target] = max(cycle, self.last_update.get(target, cycle))
         if "applied" in flags:
             self.slot_writes[self.key(int(fields["slot"]))].append((cycle, "update"))
+            self.last_applied[target] = max(cycle, self.last_applied.get(target, cycle))
+        else:
+            self.dropped_updates.append((*target, cycle))
 
     def _visit(self, cycle, fields, flags):
         visit = Visit(self.epoch, codeword(fields["cw"]), int(fields["pass"]),
@@ -221,6 +259,7 @@ class Trace:
             visit.applied = tuple(int(p) for p in fields["flips"].split(","))
             visit.failing = ()
             self.slot_writes[self.key(visit.slot)].append((cycle, "own"))
+            self.last_applied[target] = max(cycle, self.last_applied.get(target, cycle))
         else:
             visit.applied = ()
             visit.failing = tuple(int(c) for c in fields["all"].split(","))
@@ -239,8 +278,8 @@ class Trace:
                            % (cycle, fields["sram"], fields["addr"]))
 
 
-def run_workload(lines, trace):
-    decoder = scd_model.Decoder(trace=trace.feed)
+def run_workload(lines, trace, schedule):
+    decoder = scd_model.Decoder(trace=trace.feed, **schedule)
     enables = scd_model.enable_per_cycle([line[0] for line in lines])
     outputs = []
     for (_, rst_n, valid, sob, data), enable in zip(lines, enables):
@@ -303,13 +342,68 @@ def potential_words(visit):
     return words
 
 
-def latest_block(trace, epoch, cycle):
+def latest_block(trace, epoch, cycle, before=False):
     cycles = trace.accept_cycles[epoch]
-    position = bisect.bisect_right(cycles, cycle)
+    if before:
+        position = bisect.bisect_left(cycles, cycle)
+    else:
+        position = bisect.bisect_right(cycles, cycle)
     return trace.accept_blocks[epoch][position - 1] if position else None
 
 
-def measure(label, trace, margins, coverage):
+def expected_ages(late, row):
+    """Block ages Bprev - X of a late pass of `row`, as input gaps allow."""
+    return sorted({(row + late + ahead) // BLOCK_ROWS for ahead in range(4)})
+
+
+def measure_late(visit, where, trace, margin, counts):
+    epoch = visit.epoch
+    apply = visit.apply
+
+    # Row-part crossing codewords handed over before the read
+    for tile in range(TILE_COLUMNS):
+        block, row, _ = staircase.crossing(visit.block, visit.row,
+                                           ROW_COLUMNS + TILE_WIDTH * tile)
+        handover = trace.rebuild.get((epoch, BLOCK_ROWS * block + row))
+        if handover is not None:
+            margin("crossing handover to visit read", 3).add(
+                visit.read - (handover + 1), where)
+
+    reuse = trace.rebuild.get((epoch, visit.index + WINDOW_SLOTS))
+    if reuse is not None:
+        margin("apply to slot rebuild for m+96", 3).add(reuse - apply, where)
+
+    # Block age and condition 6, judged again from the trace
+    prior = latest_block(trace, epoch, apply, before=True)
+    counts[("age", visit.row, prior - visit.block)] += 1
+    flips = visit.flips or ()
+    blocks = [staircase.bit_location(visit.block, visit.row, p)[0] for p in flips]
+    live = all(block >= 0 and block >= prior - FLIP_AGE for block in blocks)
+    if flips and live == (6 in visit.failing):
+        trace.errors.append("%s: the model %s condition 6, Bprev %d, flipped blocks %s"
+                            % (where, "fails" if live else "passes", prior,
+                               ",".join(str(block) for block in blocks)))
+    if not (visit.valid and flips):
+        return prior
+    counts[("attempted", visit.row)] += 1
+    if 6 in visit.failing:
+        counts[("fail 6", visit.row)] += 1
+        return prior
+    if not visit.failing:
+        counts[("applied", visit.row)] += 1
+
+    # Rule 1 on the flips that condition 6 lets through
+    for p in flips:
+        block, row, _ = staircase.bit_location(visit.block, visit.row, p)
+        margin("flip block age at apply", 3).add(block - (prior - FLIP_AGE), where)
+        margin("flip block written since reset", 3).add(block, where)
+        out_read = trace.out_read.get((epoch, block, row))
+        if out_read is not None:
+            margin("apply to output read of its bits", 3).add(out_read - apply, where)
+    return prior
+
+
+def measure(label, trace, margins, coverage, schedule):
     def margin(name, pass_number=None):
         return margins[(name, pass_number)]
 
@@ -319,6 +413,7 @@ def measure(label, trace, margins, coverage):
         epoch = visit.epoch
         where = "%s c%d cw %d.%d" % (label, visit.read, visit.block, visit.row)
         pass_number = visit.pass_number
+        late = pass_number == 3
         counts = coverage[pass_number]
         counts["visits"] += 1
 
@@ -341,23 +436,30 @@ def measure(label, trace, margins, coverage):
                     margin("n+15, n+16 update to read", 2).add(
                         visit.read - handover - tile % 2, where)
 
+        if late:
+            prior = measure_late(visit, where, trace, margin, counts)
+
         if not visit.valid:
             continue
         counts["valid"] += 1
         apply = visit.apply
 
-        # Per tile column: can a flip there be made at this visit
+        # Per tile column and part: can a flip there be made at this visit
         reachable = [True] * TILE_COLUMNS
         newest = latest_block(trace, epoch, apply)
         for part, tile, block, row in potential_words(visit):
-            age = block - (newest - FLIP_AGE)
-            margin("flip block age at apply", pass_number).add(age, where)
-            margin("flip block written since reset", pass_number).add(block, where)
-            ok = age >= 0 and block >= 0
+            if late:
+                ok = block >= 0 and block >= prior - FLIP_AGE
+            else:
+                age = block - (newest - FLIP_AGE)
+                margin("flip block age at apply", pass_number).add(age, where)
+                margin("flip block written since reset", pass_number).add(block, where)
+                ok = age >= 0 and block >= 0
             out_read = trace.out_read.get((epoch, block, row))
             if out_read is not None:
-                margin("apply to output read of its bits", pass_number).add(
-                    out_read - apply, where)
+                if not late:
+                    margin("apply to output read of its bits", pass_number).add(
+                        out_read - apply, where)
                 ok = ok and out_read - apply >= 1
             if part == "row":
                 cross_block, cross_row, _ = staircase.crossing(
@@ -370,14 +472,20 @@ def measure(label, trace, margins, coverage):
                     margin("apply to row-crossing in flight", pass_number).add(distance,
                                                                                where)
                     ok = ok and distance >= 1
+            if ok:
+                counts[("reach", part, tile)] += 1
             reachable[tile] = reachable[tile] and ok
 
-        # Writes to the slot between read and apply, other than its own
-        for cycle, source in trace.slot_writes.get((epoch, visit.slot), ()):
-            if cycle < visit.read or (cycle == apply and source == "own"):
-                continue
-            margin("slot quiet from read to apply", pass_number).add(cycle - apply, where)
-            break
+        # Writes to the slot between read and apply, other than its own. With
+        # the late pass, hard crossing updates can land there by design and
+        # condition 3 skips the decode, so release 1.1 checks applied decodes.
+        if schedule == "1.0" or visit.applied:
+            for cycle, source in trace.slot_writes.get((epoch, visit.slot), ()):
+                if cycle < visit.read or (cycle == apply and source == "own"):
+                    continue
+                margin("slot quiet from read to apply", pass_number).add(cycle - apply,
+                                                                         where)
+                break
 
         # Coverage by tile column
         attempted = visit.flips or ()
@@ -401,13 +509,20 @@ def measure(label, trace, margins, coverage):
             else:
                 counts["applied"] += 1
 
-    # Slot reuse
-    for (epoch, index), cycle in trace.last_update.items():
+    # Slot reuse. Late-pass updates to a row codeword of block X-1 arrive after
+    # its slot has been rebuilt and are dropped, so release 1.1 takes applied
+    # writes only and counts the others.
+    last_update = trace.last_update if schedule == "1.0" else trace.last_applied
+    for (epoch, index), cycle in last_update.items():
         reuse = trace.rebuild.get((epoch, index + WINDOW_SLOTS))
         if reuse is not None:
             margin("last update to slot reuse").add(
                 reuse - cycle, "%s c%d cw %d.%d" % (label, cycle, index // BLOCK_ROWS,
                                                     index % BLOCK_ROWS))
+    for epoch, index, cycle in trace.dropped_updates:
+        reuse = trace.rebuild.get((epoch, index + WINDOW_SLOTS))
+        if reuse is not None and reuse <= cycle:
+            coverage[None]["dropped after reuse"] += 1
 
     # Tile store
     for (epoch, index), t_read in trace.chase.items():
@@ -442,13 +557,21 @@ def measure(label, trace, margins, coverage):
 
 def report(out, margins, coverage, summaries, problems, options):
     failed = []
+    passes = PASSES[options.schedule]
+    r11 = options.schedule == "1.1"
 
     def line(text=""):
         out.append(text)
 
     line("hard window of scd on the reference model")
-    line("visits at n-%d (first pass) and n-%d (second pass), Chase latency %d"
-         % (options.first_pass, options.second_pass, scd_model.LATENCY))
+    if r11:
+        line("release 1.1: visits at n-%d (late pass) and n-%d (second pass), Chase latency"
+             " %d," % (options.late, options.second_pass, scd_model.LATENCY))
+        line("condition 6 in the model at Y >= Bprev - %d, judged here at Y >= Bprev - %d"
+             % (options.flip_age, FLIP_AGE))
+    else:
+        line("visits at n-%d (first pass) and n-%d (second pass), Chase latency %d"
+             % (options.first_pass, options.second_pass, scd_model.LATENCY))
     line()
     line("%-12s %-36s %7s %7s %8s %8s  %s"
          % ("workload", "content", "cycles", "blocks", "decoded", "applied", "vectors"))
@@ -456,30 +579,47 @@ def report(out, margins, coverage, summaries, problems, options):
         line("%-12s %-36s %7d %7d %8d %8d  %s"
              % (name, content, cycles, blocks, decoded, hard, vectors))
 
+    # Margins
     line()
     line("%-34s %-6s %-10s %-6s %6s %6s %8s  %-6s %s"
          % ("margin (cycles or blocks)", "pass", "spec", "bound", "worst", "slack",
             "samples", "result", "worst at"))
-    for name, pass_number, relation, bound, section in MARGINS:
+    for name, pass_number, relation, bound, section in MARGINS[options.schedule]:
         margin = margins[(name, pass_number)]
         result = "PASS" if margin.passed else "FAIL"
         if not margin.passed:
-            failed.append("%s (%s)" % (name, PASSES.get(pass_number, "-")))
+            failed.append("%s (%s)" % (name, passes.get(pass_number, "-")))
         line("%-34s %-6s %-10s %-6s %6s %6s %8d  %-6s %s"
-             % (name, PASSES.get(pass_number, "-"), section, "%s %d" % (relation, bound),
+             % (name, passes.get(pass_number, "-"), section, "%s %d" % (relation, bound),
                 "-" if margin.worst is None else margin.worst,
                 "-" if margin.slack is None else margin.slack,
                 margin.samples, result, margin.where))
 
+    # Coverage by tile column
     line()
     line("pass coverage by tile column (all workloads)")
-    line("%-6s %-4s %8s %8s %8s %8s %8s %8s  %s"
-         % ("pass", "col", "valid", "reach", "try diag", "try row", "app diag", "app row",
-            "result"))
-    for pass_number, label in PASSES.items():
+    if r11:
+        line("%-6s %-4s %8s %10s %10s %8s %8s %8s %8s  %s"
+             % ("pass", "col", "valid", "reach diag", "reach row", "try diag", "try row",
+                "app diag", "app row", "result"))
+    else:
+        line("%-6s %-4s %8s %8s %8s %8s %8s %8s  %s"
+             % ("pass", "col", "valid", "reach", "try diag", "try row", "app diag",
+                "app row", "result"))
+    for pass_number, label in passes.items():
         counts = coverage[pass_number]
         for tile in range(TILE_COLUMNS):
             reach = counts[("reach", tile)]
+            tries = (counts[("attempt", "diag", tile)], counts[("attempt", "row", tile)])
+            applied = (counts[("apply", "diag", tile)], counts[("apply", "row", tile)])
+            if r11:
+                result = tile_result_r11(pass_number, tile, counts)
+                if result.startswith("FAIL"):
+                    failed.append("%s pass, tile column %d: %s" % (label, tile, result[6:]))
+                line("%-6s %-4d %8d %10d %10d %8d %8d %8d %8d  %s"
+                     % (label, tile, counts["valid"], counts[("reach", "diag", tile)],
+                        counts[("reach", "row", tile)], *tries, *applied, result))
+                continue
             if not reach:
                 result = "FAIL, no visit can flip here"
                 failed.append("%s pass, tile column %d unreachable" % (label, tile))
@@ -487,16 +627,17 @@ def report(out, margins, coverage, summaries, problems, options):
                 result = "PASS, no decode applied"
             else:
                 result = "PASS"
-            tries = (counts[("attempt", "diag", tile)], counts[("attempt", "row", tile)])
-            applied = (counts[("apply", "diag", tile)], counts[("apply", "row", tile)])
             line("%-6s %-4d %8d %8d %8d %8d %8d %8d  %s"
                  % (label, tile, counts["valid"], reach, *tries, *applied, result))
 
+    # Decisions by pass
+    conditions = (3, 4, 5, 6) if r11 else (3, 4, 5)
     line()
     line("%-6s %8s %8s %10s %8s %-22s %10s  %s"
-         % ("pass", "visits", "valid", "attempted", "applied", "skipped by cond 3/4/5",
-            "cancelled", "result"))
-    for pass_number, label in PASSES.items():
+         % ("pass", "visits", "valid", "attempted", "applied",
+            "skipped by cond " + "/".join(str(c) for c in conditions), "cancelled",
+            "result"))
+    for pass_number, label in passes.items():
         counts = coverage[pass_number]
         if not counts["valid"]:
             result = "FAIL, no visit of a valid slot"
@@ -505,14 +646,21 @@ def report(out, margins, coverage, summaries, problems, options):
             result = "PASS, never applies"
         else:
             result = "PASS"
-        skips = "/".join(str(counts[("skip", c)]) for c in (3, 4, 5))
+        skips = "/".join(str(counts[("skip", c)]) for c in conditions)
         line("%-6s %8d %8d %10d %8d %-22s %10d  %s"
              % (label, counts["visits"], counts["valid"], counts["attempted"],
                 counts["applied"], skips, counts["cancelled"], result))
 
+    if r11:
+        late_ages(line, coverage[3], options.late, failed)
+
     line()
     line("second-pass visits of row 0, whose tile column 1 crosses into n+31 and is")
     line("read after the pass: %d (reported, not failed)" % coverage[2]["late crossing"])
+    if r11:
+        line("hard crossing updates that meet a slot already rebuilt for the codeword")
+        line("96 later, all dropped: %d (reported, not failed)"
+             % coverage[None]["dropped after reuse"])
 
     if problems:
         line()
@@ -530,40 +678,134 @@ def report(out, margins, coverage, summaries, problems, options):
     return not failed
 
 
+def tile_result_r11(pass_number, tile, counts):
+    diag = counts[("reach", "diag", tile)]
+    row = counts[("reach", "row", tile)]
+    applied = counts[("apply", "diag", tile)] + counts[("apply", "row", tile)]
+
+    # A late pass flips the diagonal part of tile columns 0 and 1 only.
+    past_age = pass_number == 3 and tile >= 2
+    if not row:
+        return "FAIL, row part out of reach"
+    if past_age and counts[("apply", "diag", tile)]:
+        return "FAIL, diagonal flip past condition 6"
+    if past_age and diag:
+        return "FAIL, diagonal part within condition 6"
+    if not past_age and not diag:
+        return "FAIL, diagonal part out of reach"
+    result = "PASS"
+    if past_age:
+        result += ", diagonal past condition 6"
+    if not applied:
+        result += ", no decode applied"
+    return result
+
+
+def late_ages(line, counts, late, failed):
+    ages_by_row = defaultdict(Counter)
+    for key, count in counts.items():
+        if isinstance(key, tuple) and key[0] == "age":
+            ages_by_row[key[1]][key[2]] = count
+
+    line()
+    line("late-pass block age Bprev - X by row (all workloads)")
+    line("%-4s %8s %8s %8s %8s %8s %10s %8s %8s  %s"
+         % ("row", "expected", "visits", "age 5", "age 6", "other", "attempted", "fail 6",
+            "applied", "result"))
+    totals = [0] * 7
+    for row in range(BLOCK_ROWS):
+        ages = ages_by_row[row]
+        expected = expected_ages(late, row)
+        outside = sorted(age for age in ages if age not in expected)
+        if not ages:
+            result = "FAIL, never visited"
+            failed.append("late pass never visits row %d" % row)
+        elif outside:
+            text = ",".join(str(age) for age in outside)
+            result = "FAIL, age %s" % text
+            failed.append("late pass of row %d at block age %s" % (row, text))
+        else:
+            result = "PASS"
+        values = (sum(ages.values()), ages[5], ages[6],
+                  sum(count for age, count in ages.items() if age not in (5, 6)),
+                  counts[("attempted", row)], counts[("fail 6", row)],
+                  counts[("applied", row)])
+        totals = [total + value for total, value in zip(totals, values)]
+        span = "%d-%d" % (expected[0], expected[-1]) if len(expected) > 1 else expected[0]
+        line("%-4d %8s %8d %8d %8d %8d %10d %8d %8d  %s" % (row, span, *values, result))
+    line("%-4s %8s %8d %8d %8d %8d %10d %8d %8d" % ("all", "", *totals))
+
+    line()
+    line("late passes skipped by condition 6: %d of %d attempted, %d with no lower"
+         % (totals[5], totals[4], counts[("skip", 6)]))
+    line("failing condition")
+
+
 def main():
     parser = argparse.ArgumentParser(description="hard window margins and pass coverage")
     parser.add_argument("--report", help="also write the report to this file")
-    parser.add_argument("--first-pass", type=int, default=scd_model.FIRST_PASS,
-                        help="first visit offset, codewords back")
+    parser.add_argument("--schedule", default="1.0", choices=scd_model.SCHEDULES,
+                        help="visit schedule of release 1.0 or 1.1 (default 1.0)")
+    parser.add_argument("--first-pass", type=int,
+                        help="first visit offset, codewords back (1.0)")
     parser.add_argument("--second-pass", type=int, default=scd_model.SECOND_PASS,
                         help="second visit offset, codewords back")
+    parser.add_argument("--late", type=int,
+                        help="late visit offset, codewords back (1.1, %d to %d)"
+                        % (scd_model.MIN_LATE_PASS, WINDOW_SLOTS - 1))
+    parser.add_argument("--flip-age", type=int,
+                        help="block age that the model's condition 6 allows (1.1)")
     options = parser.parse_args()
+
+    # Options of the other schedule
+    if options.schedule == "1.0":
+        if options.late is not None or options.flip_age is not None:
+            parser.error("--late and --flip-age need --schedule 1.1")
+        if options.first_pass is None:
+            options.first_pass = scd_model.FIRST_PASS
+        schedule = {}
+        default = (options.first_pass, options.second_pass) == (scd_model.FIRST_PASS,
+                                                                 scd_model.SECOND_PASS)
+    else:
+        if options.first_pass is not None:
+            parser.error("release 1.1 has no first pass")
+        if options.late is None:
+            options.late = scd_model.LATE_PASS
+        if options.flip_age is None:
+            options.flip_age = FLIP_AGE
+        if not scd_model.MIN_LATE_PASS <= options.late < WINDOW_SLOTS:
+            parser.error("the model takes late offsets %d to %d only"
+                         % (scd_model.MIN_LATE_PASS, WINDOW_SLOTS - 1))
+        schedule = {"schedule": "1.1", "late": options.late, "flip_age": options.flip_age}
+        default = (options.second_pass, options.late, options.flip_age) == (
+            scd_model.SECOND_PASS, scd_model.LATE_PASS, FLIP_AGE)
 
     start = time.time()
     margins = {(name, pass_number): Margin(name, pass_number, relation, bound, section)
-               for name, pass_number, relation, bound, section in MARGINS}
-    coverage = {pass_number: Counter() for pass_number in PASSES}
+               for name, pass_number, relation, bound, section
+               in MARGINS[options.schedule]}
+    coverage = {pass_number: Counter() for pass_number in (*PASSES[options.schedule], None)}
     summaries = []
     problems = []
-    default = (options.first_pass, options.second_pass) == (scd_model.FIRST_PASS,
-                                                             scd_model.SECOND_PASS)
 
     # The model reads its visit offsets from module globals at every beat.
-    scd_model.FIRST_PASS = options.first_pass
+    if options.first_pass is not None:
+        scd_model.FIRST_PASS = options.first_pass
     scd_model.SECOND_PASS = options.second_pass
 
-    for name, content, lines, committed in workloads():
+    for name, content, lines, committed in workloads(options.schedule):
         trace = Trace()
-        decoder, outputs = run_workload(lines, trace)
+        decoder, outputs = run_workload(lines, trace, schedule)
         if trace.stopped:
             problems.append("%s: model stopped at cycle %d: %s" % (name, *trace.stopped))
+        measure(name, trace, margins, coverage, options.schedule)
         problems.extend("%s: %s" % (name, error) for error in trace.errors)
-        measure(name, trace, margins, coverage)
 
         # Outputs of the committed cases, which only the default schedule gives
         vectors = "-"
         if committed:
-            vectors = "equal" if vectors_match(name, outputs, decoder) else "differ"
+            folder = CASE_FOLDERS[options.schedule]
+            vectors = "equal" if vectors_match(folder, name, outputs, decoder) else "differ"
             if default and vectors != "equal":
                 problems.append("%s: outputs differ from the committed vectors" % name)
         stats = decoder.stats
