@@ -195,3 +195,35 @@ chain, and ``signoff run --early`` passed ``placement``, ``exceptions``,
 again. Coverage and gate-level simulation were not run, and neither were
 timing-driven placement, detailed placement, the clock tree or routing on
 these databases.
+
+5. After the freeze
+-------------------
+
+The merged read enable stays in the frozen RTL, which is that of ed14e76.
+It is not among the misses after routing in run fp-ends, where its paths
+to the register files keep at least 0.34 ns of slack at SS. A keep
+attribute on the register, tried in a synthesis of the working tree, did
+not stop the merge (one flop left).
+
+The eight survivors above are those of the frozen RTL: 8 of 50 survive
+while both bars are met (27 of 30, 15 of 20, run ci-966d208, and the same
+eight in a mutants run of db84b17). The mutants check simulates a
+flattened netlist, so a bench check can only observe the ports, and none
+of the eight changes a port in any cycle. A comparison of every
+``dec_out_*`` and APB output, cycle by cycle, of each mutant against the
+unmutated netlist over the twelve bench runs and three random start
+states found no difference (the caught mutant 2 differed as a control).
+
+* Three (6, 98, 103) lose the hard engine's own-slot update, which no
+  later visit reads, since a codeword is not visited after its second pass
+  and its first pass never applies (``hard_first_pass``).
+* Three (25, 91, 92) hold a register file's read enable high, so the macro
+  reloads the word at an address that only moves on a read, and the word
+  is taken only in the cycle after a read.
+* Two (28, 93) remove the reset term of a Chase clock gate's enable, whose
+  group holds only data without a reset behind a valid flag that is reset
+  on the free clock.
+
+No specified behaviour at a port tells these apart, so no better test
+exists for them. The check's own equivalence proofs ran out of time on all
+eight, so they stay counted as survivors.

@@ -26,7 +26,7 @@ pass-7 started:
 For its first 1 h 25 min it ran beside the routing ECO on a copy of
 pass-7's routed block (run eco-route-1, four threads), which a memory
 guard stopped when the two together left 0.8 GB free; for the rest it
-ran alone.
+ran alone. The whole run took about 4 h 42 min.
 
 2. Stages to global routing
 ---------------------------
@@ -214,3 +214,60 @@ eco-route-2). The hold margin at FF, +3.8 ps, is under the 4 to 6 ps by
 which flat timing of a block inside a top has read worse than the block
 alone in the sign-off tool's notes on closing (ASAP7 at size); a top that
 times this block flat may see hold misses inside it.
+
+A full ``make signoff`` has not been run from a checkout of 7afca40
+itself. The build that release 1.0 signs is that of f5436f8 (section 5).
+
+9. Clock slew, closed
+---------------------
+
+Clock slew at TT is 54.3 ps at worst against 60 ps, with no pin over
+(section 4). Three causes were found in three runs, and each was fixed at
+its step:
+
+* fp-ends: 22 pins over 60 ps, worst 186 ps, at the register files' clock
+  pins, which shared the last buffer of a levelling chain. 0487798 gives
+  each register file a chain of its own (``third_full_pass.rst``, section
+  3).
+* pass-6: the tree builder left the failing flop on an upper net of its
+  tree, and the flow moves such pins to a leaf (none left in pass-7 or
+  pass-9, ``seventh_pass.rst``, section 2).
+* pass-7: the builder hung the failing flop 132 um from its leaf buffer,
+  and the flow now moves a pin more than 50 um from its leaf buffer to a
+  leaf less than half as far (eight pins moved in pass-9, the farthest pin
+  left 69.3 um away, section 2).
+
+10. Routing ECO with buffers
+----------------------------
+
+``make eco-route`` repairs with resizing and buffers, legalizes the new
+cells, and routes only the touched nets in global and detailed routing,
+with every other net's wires held and checked entry by entry. The
+detailed router's memory on a routed block passed 32 GB in the first
+tenth of its first pass at 4 threads (run eco-2,
+``fourth_pass.rst``, section 3), so ``make eco`` is limited to threshold
+swaps. The signed-off run pass-9 needed no routing ECO.
+
+Up to run eco-route-3 it had run in full only on a small routed design of
+the flow's own examples, where it fixed the setup, hold, slew and capacitance misses made
+for the test and left 363 other nets unchanged, and its fault target
+failed as it should.
+
+On pass-7's routed database at 4 threads (run eco-route-1) it added 4
+hold buffers and touched 12 nets. Global routing of them changed no other
+wire, and detailed routing ended with 0 violations after 72.7 min at 40.1
+GB. The checks after detailed routing (the other wires and the shape
+check, then in the router's session) were not reached, because the run
+was stopped for memory beside this pass (runs table, note 27). The shape
+check was then given a session of its own. Run alone (eco-route-3),
+detailed routing again ended with 0 violations and every other wire
+unchanged, and the shape check was killed by the kernel at 49.0 GB (the
+machine has 47 GB), so the stage could not finish on this block and its
+after-table was not measured (note 31). The shape check has since been
+bounded to windows around the touched nets (1567ea7).
+
+On pass-9's routed block (run eco-route-2) setup and hold were past the
+repair's margins and nothing was changed, and the ECO now skips routing
+when no net is touched (note 28). At 40 GB the stage needs the machine to
+itself. It relies on internals of this OpenROAD version to keep the
+resizer on placement estimates.

@@ -91,3 +91,18 @@ The 55% is read after the scan swap, taps and end caps, which the 54%
 target counts as well. The IR check's feed points in ``signoff/scd.toml``
 were written for the eight-pattern die and are not yet regenerated for this
 one (``scripts/power_sources.tcl``).
+
+6. At the RTL freeze
+--------------------
+
+The outline stays at 143.640 um by 229.824 um, exactly 1.6 times as tall
+as wide. The scan-inserted synthesis of the frozen RTL (966d208, whose RTL
+is that of ed14e76) has 15,453.0 um2 of cells and register files and
+19,115 flops, each of which grows by 0.0729 um2 as a scan flop, so
+16,846.5 um2 at 54% starting utilization asks for a core of 31,197 um2
+and a die 143.15 um wide. The width was set at 143.640 um while the
+register files stood turned in rows of four along the core's width
+(section 5), and it is kept. The register files of the floorplan of
+bf3240b (specification, section 8.2) need no more than this, and its
+utilization at the floorplan is 54.2%, taps and end caps included (run
+ci-6897cc3).

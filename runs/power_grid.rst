@@ -93,3 +93,13 @@ Open: the figure is a study on the old placement. Sign-off reads the new
 grid only once a pass is built on it. With it, the worst places are the
 clusters of BUFx12 latency-levelling buffers in the channels between the
 register files (17.3 mV on VSS, 3.7 mV below the limit).
+
+Reading on the routed block
+---------------------------
+
+With the new grid, sign-off of run pass-9 read VSS 2.33% and VDD 1.92%
+against 3% (``ninth_pass.rst``), where pass-4's grid had read 3.70% on VSS
+(``fourth_pass_signoff.rst``). The IR check counts each register file at
+its own Liberty power (5.9 mW at the workload) plus the locked limits' 3
+mW, about 8.9 mW a macro, where the specification assumes 3 mW a macro,
+so the figure is stricter than the specification asks.
