@@ -110,6 +110,12 @@ eco-route-2       e898aeb     routing ECO       +16.7     0        +3.8       - 
 eco-route-3       aeb1f04     routing ECO       +9.9      0        +1.4       -         0      -           (note 31)
                   (note 31)   (shape check      (before)           (before)
                               killed, memory)
+eco-check-1       1567ea7     routing ECO       +9.9      0        +3.1       -         0      -           (note 32)
+                  (note 32)   shape check and   (after)            (after)
+                              after-table only
+rel-10            60eb348     (stopped as       -         -        -          -         -      -           (note 33)
+                  (note 33)   detailed routing
+                              began)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -327,6 +333,27 @@ Notes:
     more memory than the router itself. No output database and no
     after-table were written, so the ECO's timing after the change is not
     measured on this block.
+
+32. The windowed shape check of 1567ea7 (``drt::check_drc -box`` around
+    the touched nets, margin 0.756 um) and the after-table, run alone on a
+    copy of eco-route-3's routed database with 4 threads. The check took
+    50 s at a peak of 3.70 GB resident, where the whole-die check had been
+    killed at 49.0 GB: 2 windows of together 274.2 um2 (0.831% of the
+    die), 0 markers on touched nets and 14 on other nets, the same 14 that
+    the same windows give on the input ``5_route.odb``. The after-table
+    (3 min 58 s, 3.31 GB) reads setup +9.9 ps before and after and hold
+    +1.4 ps before and +3.1 ps after, with no failing endpoint, slew or
+    capacitance miss, and 117,508 other wires unchanged. The short fault
+    (a wire of an untouched net copied onto a touched net inside a window)
+    was reported with 7 markers. Timing is the flow's, both corners
+    loaded, on pass-7's block.
+33. ``make signoff NUM_CORES=8`` on a clean clone of 60eb348, started as
+    the release check of that commit, stopped by hand after 2 h (placement
+    37 min, then the clock tree and global routing) to free the machine's
+    memory for the functional ECO's detailed routing (run eco11), as its
+    detailed routing began. It gave
+    no result; the extended ``make signoff`` builds release 1.0 again in
+    full.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
