@@ -116,6 +116,9 @@ eco-check-1       1567ea7     routing ECO       +9.9      0        +3.1       - 
 rel-10            60eb348     (stopped as       -         -        -          -         -      -           (note 33)
                   (note 33)   detailed routing
                               began)
+eco11             0c45b73     functional ECO    +16.7     0        +3.8       0         24     -           ``eco11.rst``
+                  (note 34)   (stopped in       (before)           (before)             (DRT)
+                              detailed route)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -354,6 +357,15 @@ Notes:
     detailed routing began. It gave
     no result; the extended ``make signoff`` builds release 1.0 again in
     full.
+
+34. Release 1.1's functional ECO on pass-9's final block, the steps of
+    ``make eco-function`` run by hand with four threads, alone on the
+    machine: 9 endpoints changed, 130 patch cells and 4 hold buffers
+    added, 51 gates removed, 281 nets touched, no other wire changed by
+    global routing. Detailed routing with the other wires held fixed
+    reached 24 violations on M2 and M3 after seven iterations (55 min,
+    39.8 GB) and was stopped there. The figures before the ECO are the
+    flow's, both corners loaded, on the extracted block.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
