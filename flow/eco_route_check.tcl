@@ -15,6 +15,16 @@ foreach name [eco_route_read_list touched.txt] {
     dict set touched $name 1
 }
 
+# Nets whose wires the router moved when other wires were not held count as
+# touched (flow/eco_route_detail.tcl).
+if {[file exists [eco_route_file rerouted.txt]]} {
+    foreach name [eco_route_read_list rerouted.txt] {
+        if {$name ne ""} {
+            dict set touched $name 1
+        }
+    }
+}
+
 # The router's own count covers its last pass, so the checker reads the
 # shapes again, in windows around the touched nets only. Over the whole die
 # its tile workers needed more memory than the machine has (run eco-route-3),

@@ -101,11 +101,17 @@ proc eco_route_rewrite_wire {net type} {
 # With no net touched (a block without misses inside the margins) the
 # router is not started, since it would pass over the whole die for
 # nothing (26 min and 39 GB on this block, run eco-route-1).
+# ECO_ROUTE_HOLD_WIRES = 0 lets the router move other nets' wires too. A
+# functional patch puts new cells among routed wires, and with every other
+# wire held fixed 24 shorts and spacing faults stayed at its new pins
+# (run eco11); the nets whose wires then change are counted, not refused.
+set hold_wires [expr {![info exists ::env(ECO_ROUTE_HOLD_WIRES)] || $::env(ECO_ROUTE_HOLD_WIRES)}]
+
 if {[llength $routed_touched] > 0} {
     set start [clock seconds]
     set held 0
     dict for {name signature} $signatures {
-        if {![dict exists $touched $name]} {
+        if {$hold_wires && ![dict exists $touched $name]} {
             eco_route_rewrite_wire [$block findNet $name] FIXED
             incr held
         }
@@ -129,7 +135,7 @@ if {[llength $routed_touched] > 0} {
     eco_route_record route_minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 
     dict for {name signature} $signatures {
-        if {![dict exists $touched $name]} {
+        if {$hold_wires && ![dict exists $touched $name]} {
             eco_route_rewrite_wire [$block findNet $name] ROUTED
         }
     }
@@ -150,6 +156,7 @@ eco_route_record nets_unrouted [llength $unrouted]
 
 set changed_wires [eco_route_changed_wires $signatures $touched]
 eco_route_record wires_changed [llength $changed_wires]
+eco_route_write_list rerouted.txt $changed_wires
 set outside [dict size [dict filter $signatures script {name signature} {expr {![dict exists $touched $name]}}]]
 eco_route_record wires_kept [expr {$outside - [llength $changed_wires]}]
 
@@ -160,7 +167,7 @@ if {$violations != 0} {
 if {[llength $unrouted] > 0} {
     lappend failures "[llength $unrouted] touched nets have no wire: [lrange $unrouted 0 9]"
 }
-if {[llength $changed_wires] > 0} {
+if {$hold_wires && [llength $changed_wires] > 0} {
     lappend failures "the router changed the wires of [llength $changed_wires] nets outside the ECO:\
         [lrange $changed_wires 0 9]"
 }
