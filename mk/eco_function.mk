@@ -34,6 +34,10 @@ eco-cones:
 # below it.
 ECO_FUNCTION_HOLD_MARGIN ?= 5
 
+# The router may move other nets' wires around the new cells: with every
+# other wire held it left 24 violations at their pins (run eco11), and free
+# it routed clean, moving 46 nets (run eco11b).
+#
 # Release 1.0's final block is the input; the routing ECO's five steps
 # apply the patch, repair, legalize and route the touched nets, and write
 # 5_route.odb of the variant for the finishing stage.
@@ -45,7 +49,8 @@ eco-function: eco-cones
 	rm -f $(ECO_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory eco-route ECO_ROUTE_VARIANT=$(ECO_VARIANT) \
 	    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_SDC=6_final_r10.sdc ECO_ROUTE_OUT=5_route.odb \
-	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN)
+	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN) \
+	    ECO_ROUTE_HOLD_WIRES=0
 	$(MAKE) --no-print-directory eco-function-finish
 
 eco-function-finish:

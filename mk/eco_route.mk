@@ -21,6 +21,9 @@ ECO_ROUTE_VARIANT ?= $(FLOW_VARIANT)
 # NUM_CORES.
 ECO_ROUTE_CORES   ?= 4
 
+# Other nets' wires are held unless this is 0 (flow/eco_route_detail.tcl).
+ECO_ROUTE_HOLD_WIRES ?= 1
+
 ECO_ROUTE_STEM     = $(basename $(notdir $(ECO_ROUTE_OUT)))
 
 ECO_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -33,7 +36,8 @@ ECO_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  ECO_ROUTE_IN=$(ECO_ROUTE_IN) \
                  ECO_ROUTE_OUT=$(ECO_ROUTE_OUT) \
                  ECO_ROUTE_SDC=$(ECO_ROUTE_SDC) \
-                 ECO_PATCH=$(ECO_PATCH)
+                 ECO_PATCH=$(ECO_PATCH) \
+                 ECO_ROUTE_HOLD_WIRES=$(ECO_ROUTE_HOLD_WIRES)
 
 eco-route:
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_report.tcl ECO_ROUTE_READ=before \

@@ -120,6 +120,9 @@ rel-10            60eb348     (stopped as       -         -        -          - 
 eco11             0c45b73     functional ECO    +16.7     0        +3.8       0         24     -           ``eco11.rst``
                   (note 34)   (stopped in       (before)           (before)             (DRT)
                               detailed route)
+eco11b            324ad81     functional ECO,   +16.7     0        +3.8       0         0      -           ``eco11.rst``
+                  (note 35)   routed (shape     (before)           (before)             (DRT)              section 5
+                              check stopped)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -369,6 +372,12 @@ Notes:
     reached 24 violations on M2 and M3 after seven iterations (55 min,
     39.8 GB) and was stopped there. The figures before the ECO are the
     flow's, both corners loaded, on the extracted block.
+
+35. eco11's detailed routing again from its global route with
+    ``ECO_ROUTE_HOLD_WIRES=0``: 0 violations after four iterations (62.6
+    min, 35.6 GB), 46 other nets' wires moved, 112,391 kept. The windowed
+    shape check over 62.5% of the die was stopped by the memory guard after
+    four minutes; no output database.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).

@@ -97,11 +97,41 @@ add them to the touched nets and route again. Each new routing session
 sweeps the die twice again (about 53 min on this block), so that round
 belongs in the same session where the router allows it.
 
-5. Not run
+5. Run eco11b: neighbours free to move
+--------------------------------------
+
+eco11b repeated the detailed routing from eco11's global route with
+``ECO_ROUTE_HOLD_WIRES=0`` (324ad81), so that the router could move other
+nets' wires around the new pins. It routed clean, as the following table
+gives, in 62.6 min at 35.6 GB peak.
+
+=========  ==========  ============
+Iteration  Time        Violations
+=========  ==========  ============
+0          24.9 min    1,203
+1          21.6 min    74
+2          0.6 min     63
+3          0.6 min     0
+=========  ==========  ============
+
+No touched net was left without wire. The router moved the wires of 46
+other nets and kept the other 112,391 wires entry by entry; those 46 nets
+count as rerouted and were added to the shape check's windows.
+
+The windowed shape check then drew three windows of together 20,646 um2,
+62.5% of the die, because the touched nets include long ones whose boxes
+merge. Four minutes in, the run's memory guard stopped it when the
+machine's free memory fell below 3 GB. The routed database
+(``5_route_routed.odb`` of variant r11) is kept, but no output database,
+after-table, GDS or sign-off exists yet. The check has to be cut into
+tiles of bounded area, checked one after another, or into windows around
+each wire segment rather than each net's box.
+
+6. Not run
 ----------
 
-The windowed shape check, the after-table, the final report, the GDS, the
-hand-off views and ``signoff run signoff/scd_eco.toml`` were not run on
-this block. The goals of ``signoff/scd_eco.toml`` (cells added at most 200,
+The after-table, the final report, the GDS, the hand-off views and
+``signoff run signoff/scd_eco.toml`` were not run on this block, and the
+shape check did not finish (section 5). The goals of ``signoff/scd_eco.toml`` (cells added at most 200,
 nets rerouted at most 400) and its ``[frozen]`` exceptions (the 51 removed
 gates) were set from this run's patch before any sign-off of release 1.1.
