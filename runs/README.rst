@@ -102,6 +102,7 @@ pass-9            f5436f8,    sign-off,         +16.7     0        +3.8       0 
                   (note 30)
 ci-da32354        da32354     global place      -         -        -          -         -      -           (note 3)
 ci-a61a4ff        a61a4ff     global place      -         -        -          -         -      -           (note 3)
+ci-481eb57        481eb57     global place      -         -        -          -         -      -           (note 3)
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
@@ -173,7 +174,8 @@ Notes:
    pass-9's records, it passed 13 of 13 in 14 min 45 s beside the release
    bars' sign-off run of pass-9. On a61a4ff, with release 1.1's vectors,
    lint, bench, coverage, mutants, schedule gate and hard-window margins
-   added, it passed 15 of 15 in 15 min 13 s alone.
+   added, it passed 15 of 15 in 15 min 13 s alone, and on 481eb57 likewise
+   in 15 min 33 s.
 4. ``make global-place CI_PLACE=1``, without the timing-driven and
    routability passes, so without repair. The worst paths of these runs lie
    outside the Chase engine.
