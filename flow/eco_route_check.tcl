@@ -28,8 +28,11 @@ if {[file exists [eco_route_file rerouted.txt]]} {
 # The router's own count covers its last pass, so the checker reads the
 # shapes again, in windows around the touched nets only. Over the whole die
 # its tile workers needed more memory than the machine has (run eco-route-3),
-# and outside the windows every wire is the input's, entry by entry. Markers
-# between untouched nets inside a window were there before and stay.
+# and outside the windows every wire is the input's, entry by entry. The
+# windows follow the touched nets' pins and wire runs, and none is larger
+# than one tile of the die (eco_route_check_tile), since boxes around whole
+# nets merged into 62.5% of the die and again ran out of memory (run eco11b).
+# Markers between untouched nets inside a window were there before and stay.
 if {[dict size $touched] == 0} {
     puts "eco_route: no net touched, shape check not run"
     eco_route_record drc_markers_touched "not run, no net touched"
@@ -51,16 +54,20 @@ if {[llength $windows] == 0} {
 }
 
 set area 0
+set largest 0
 foreach window $windows {
     lassign $window x1 y1 x2 y2
     set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
+    set largest [expr {max($largest, double($x2 - $x1) * ($y2 - $y1))}]
     puts [format "eco_route: check window %.3f %.3f %.3f %.3f um" \
         [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
 set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy]}]
 eco_route_record check_margin_um [format %.3f [expr {double($margin) / $dbu}]]
+eco_route_record check_tile_um [eco_route_check_tile]
 eco_route_record check_windows [llength $windows]
+eco_route_record check_largest_window_um2 [format %.1f [expr {$largest / $dbu / $dbu}]]
 eco_route_record check_area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]
 eco_route_record check_die_percent [format %.3f [expr {100.0 * $area / $die_area}]]
 

@@ -122,44 +122,55 @@ proc eco_route_unrouted {names} {
 # Shape check windows
 # ------------------------------------------------------------------------------
 
-# Box of a net's pins and wire points, or an empty list for a net with
-# neither. Via and patch shapes stay within the window margin of a point.
-proc eco_route_net_box {net} {
-    set xs {}
-    set ys {}
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
-        set terms [$net getTermBBox]
-        lappend xs [$terms xMin] [$terms xMax]
-        lappend ys [$terms yMin] [$terms yMax]
+# Pieces of a net that the check must see: each pin, and each straight run
+# of its wire between two points of one path (a via is a run of no length),
+# each as a box grown by the margin and clipped to the die. Via and patch
+# shapes stay within the margin of their point.
+proc eco_route_net_pieces {net margin die} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
+        set last {}
         while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$opcode == $odb::dbWireDecoder_POINT} {
                 lassign [$decoder getPoint] x y
             } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
                 lassign [$decoder getPoint_ext] x y
             } else {
+                if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                    set last {}
+                }
                 continue
             }
-            lappend xs $x
-            lappend ys $y
+            if {$last eq ""} {
+                lappend boxes [list $x $y $x $y]
+            } else {
+                lassign $last lx ly
+                lappend boxes [list [expr {min($x, $lx)}] [expr {min($y, $ly)}] \
+                    [expr {max($x, $lx)}] [expr {max($y, $ly)}]]
+            }
+            set last [list $x $y]
         }
     }
-    if {[llength $xs] == 0} {
-        return {}
+    set grown {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend grown [list \
+            [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
+            [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
-}
-
-proc eco_route_boxes_meet {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+    return $grown
 }
 
 # Four tracks of the widest signal pitch, for the neighbours whose spacing a
@@ -178,41 +189,58 @@ proc eco_route_check_margin {} {
     return [expr {4 * $pitch + round(0.5 * [$tech getDbUnitsPerMicron])}]
 }
 
-# Windows of the shape check: each named net's box grown by the margin,
-# clipped to the die, and merged until no two windows meet.
+# Side of the square tiles that bound each window, in um. The checker keeps
+# every worker of one call in memory until the call ends, so its memory
+# follows a window's area: three windows of 20,646 um2 in all needed more
+# than the machine had (run eco11b), so no window may be larger than one
+# tile.
+proc eco_route_check_tile {} {
+    if {[info exists ::env(ECO_CHECK_TILE_UM)] && $::env(ECO_CHECK_TILE_UM) ne ""} {
+        return $::env(ECO_CHECK_TILE_UM)
+    }
+    return 30
+}
+
+# Windows of the shape check. The die is cut into square tiles; each piece
+# of a named net (eco_route_net_pieces) is cut at the tile edges, and each
+# tile that holds part of a piece gives one window, the box of those parts.
+# The windows together cover every piece and each lies inside one tile.
 proc eco_route_check_windows {names margin} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    set windows {}
+    set x0 [$die xMin]
+    set y0 [$die yMin]
+    set side [expr {round([eco_route_check_tile] * [$block getDbUnitsPerMicron])}]
+    set tiles [dict create]
     foreach name $names {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [set box [eco_route_net_box $net]] eq ""} {
+        if {$net eq "NULL"} {
             continue
         }
-        lassign $box x1 y1 x2 y2
-        lappend windows [list \
-            [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
-            [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
-    }
-
-    set merged 1
-    while {$merged} {
-        set merged 0
-        for {set i 0} {$i < [llength $windows] && !$merged} {incr i} {
-            for {set j [expr {$i + 1}]} {$j < [llength $windows]} {incr j} {
-                set a [lindex $windows $i]
-                set b [lindex $windows $j]
-                if {[eco_route_boxes_meet $a $b]} {
-                    lassign $a ax1 ay1 ax2 ay2
-                    lassign $b bx1 by1 bx2 by2
-                    set windows [lreplace $windows $j $j]
-                    lset windows $i [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] \
-                        [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
-                    set merged 1
-                    break
+        foreach piece [eco_route_net_pieces $net $margin $die] {
+            lassign $piece x1 y1 x2 y2
+            # Tiles that share more than an edge with the piece; a part of
+            # no area would make the checker read the whole die.
+            for {set i [expr {($x1 - $x0) / $side}]} {$i <= ($x2 - 1 - $x0) / $side} {incr i} {
+                for {set j [expr {($y1 - $y0) / $side}]} {$j <= ($y2 - 1 - $y0) / $side} {incr j} {
+                    set part [list \
+                        [expr {max($x1, $x0 + $i * $side)}] [expr {max($y1, $y0 + $j * $side)}] \
+                        [expr {min($x2, $x0 + ($i + 1) * $side)}] [expr {min($y2, $y0 + ($j + 1) * $side)}]]
+                    set key [format %05d,%05d $j $i]
+                    if {[dict exists $tiles $key]} {
+                        lassign [dict get $tiles $key] tx1 ty1 tx2 ty2
+                        lassign $part px1 py1 px2 py2
+                        set part [list [expr {min($tx1, $px1)}] [expr {min($ty1, $py1)}] \
+                            [expr {max($tx2, $px2)}] [expr {max($ty2, $py2)}]]
+                    }
+                    dict set tiles $key $part
                 }
             }
         }
+    }
+    set windows {}
+    foreach key [lsort [dict keys $tiles]] {
+        lappend windows [dict get $tiles $key]
     }
     return $windows
 }
@@ -225,9 +253,18 @@ proc eco_route_shape_check {windows touched report} {
     set index 0
     foreach window $windows {
         incr index
+        lassign $window x1 y1 x2 y2
+        if {$x2 <= $x1 || $y2 <= $y1} {
+            error "eco_route: window $index ($window) has no area, and the checker would read the whole die"
+        }
         set part $report.$index
         file delete $part
+        set start [clock milliseconds]
         drt::check_drc -box $window -output_file $part -marker_name "ECO window $index"
+        set rss ""
+        regexp {VmRSS:\s+(\d+) kB} [exec cat /proc/[pid]/status] -> rss
+        puts [format "eco_route: window %d of %d checked in %.1f s, resident %.2f GB" $index \
+            [llength $windows] [expr {([clock milliseconds] - $start) / 1000.0}] [expr {$rss / 1048576.0}]]
         if {![file exists $part]} {
             error "eco_route: the shape check of window $index ($window) wrote no report"
         }

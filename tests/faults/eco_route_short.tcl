@@ -93,8 +93,21 @@ $encoder addPoint {*}$end
 $encoder end
 puts "eco_route_short: [$aggressor getName] given the [$layer getName] segment $start to $end of [$victim getName]"
 
+# Only the windows that the copied segment meets are checked again: the
+# others hold the ECO's output unchanged, which its own check has passed.
+lassign $start sx sy
+lassign $end ex ey
+set box [list [expr {min($sx, $ex)}] [expr {min($sy, $ey)}] [expr {max($sx, $ex)}] [expr {max($sy, $ey)}]]
+set fault_windows {}
+foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+        lappend fault_windows $window
+    }
+}
 set report [file rootname [eco_route_report_file]]_fault_short_drc.rpt
-set markers [eco_route_shape_check $windows $touched $report]
+set markers [eco_route_shape_check $fault_windows $touched $report]
 set found 0
 foreach marker $markers {
     lassign $marker lines hit
@@ -109,4 +122,4 @@ if {$found == 0} {
     error "eco_route_short: the shape check missed the short between\
         [$aggressor getName] and [$victim getName] ($report)"
 }
-puts "eco_route_short: PASS, $found markers on the short in [llength $windows] windows"
+puts "eco_route_short: PASS, $found markers on the short in [llength $fault_windows] of [llength $windows] windows"
