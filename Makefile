@@ -186,7 +186,7 @@ chase-report:
 # Model, vectors and checks
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases bench test signoff
+.PHONY: model cases bench test signoff signoff-eco
 
 model:
 	python3 model/scd_model.py --selftest
@@ -206,6 +206,10 @@ test:
 # the project's own checks on the final database (scripts/signoff_all.sh).
 signoff:
 	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
+
+# Release 1.1 alone, from the release 1.0 build that make signoff left.
+signoff-eco:
+	NUM_CORES=$(NUM_CORES) SIGNOFF_PART=eco scripts/signoff_all.sh
 
 # ------------------------------------------------------------------------------
 # Own checks, one fragment each

@@ -4,15 +4,22 @@
 # ==============================================================================
 # Every step runs even when an earlier one fails, so that each miss is known;
 # a step that cannot run (missing tool, file or target) fails. The summary
-# goes to build/signoff/summary.txt.
+# goes to build/signoff/summary.txt. With SIGNOFF_PART=eco only release
+# 1.1's steps run, on a release 1.0 build already in build/ (make
+# signoff-eco), and the summary goes to build/signoff/summary_eco.txt.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 cores=${NUM_CORES:-8}
+part=${SIGNOFF_PART:-all}
 out=build/signoff
 mkdir -p "$out"
-summary=$out/summary.txt
+case $part in
+    all) summary=$out/summary.txt ;;
+    eco) summary=$out/summary_eco.txt ;;
+    *) echo "SIGNOFF_PART must be all or eco, not $part"; exit 2 ;;
+esac
 : > "$summary"
 results=build/flow/results/asap7/scd/n4
 final=$PWD/$results/6_final.odb
@@ -34,7 +41,16 @@ step() {
     fi
 }
 
-record "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+record "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), part $part"
+
+# Outside CI the run's main figures are written to runs/signoff.csv, which
+# the record check of later runs compares against; commit it with the run.
+record_flag=()
+if [ -z "${CI:-}" ]; then
+    record_flag=(--record)
+fi
+
+if [ "$part" = all ]; then
 
 # ------------------------------------------------------------------------------
 # Flow to GDS with the timing ECO, hand-off views and the layout picture;
@@ -57,13 +73,6 @@ step layout_units_fault make --no-print-directory layout-units-fault NUM_CORES="
 # Sign-off: every check, in func and shift, at SS and FF, extracted parasitics
 # ------------------------------------------------------------------------------
 
-# Outside CI the run's main figures are written to runs/signoff.csv, which
-# the record check of later runs compares against; commit it with the run.
-record_flag=()
-if [ -z "${CI:-}" ]; then
-    record_flag=(--record)
-fi
-
 signoff_verdict() {
     signoff run signoff/scd.toml -j "$jobs" --out "$out/full" "${record_flag[@]}" > "$out/full.out" 2>&1
     local status=$?
@@ -85,12 +94,16 @@ step hard_window make --no-print-directory hard-window
 step estimate_report make --no-print-directory estimate-report NUM_CORES="$cores" SCD_SPEF="$PWD/$out/full/parasitics/SS.spef"
 step clock_ports make --no-print-directory clock-ports NUM_CORES="$cores" SCD_DB="$final"
 step clock_ports_fault make --no-print-directory clock-ports-fault NUM_CORES="$cores" SCD_DB="$final"
+fi
 
 # ------------------------------------------------------------------------------
 # Release 1.1: the functional ECO on release 1.0's final block, its views,
 # sign-off and own checks (variant r11)
 # ------------------------------------------------------------------------------
 
+if [ ! -f "$final" ]; then
+    record "FAIL  eco_input  (no release 1.0 database $results/6_final.odb)"
+fi
 eco_results=build/flow/results/asap7/scd/r11
 eco_final=$PWD/$eco_results/6_final.odb
 eco=(FLOW_VARIANT=r11 NUM_CORES="$cores")
