@@ -584,5 +584,64 @@ equal to the store in every fourth cycle and every applied decode equal to
 the store in its apply cycle. With the late-pass targets that the dense
 and toggle_full cases add for release 1.1 (``make_cases.py --schedule
 1.1``, written to ``eco/cases``), the late pass applies in ten of them, all
-but enable, and condition 6 skips 130 late passes, among them crafted ones
+but enable, and condition 6 skips 124 late passes, among them crafted ones
 at rows 4, 5, 7, 12 and 14, while crafted ones at rows 0, 2 and 6 apply.
+The following table gives, for each apply condition, the cases of
+``eco/cases`` in which it decides a skip.
+
+=========  ===============================================================
+Condition  Deciding skips with schedule 1.1
+=========  ===============================================================
+1          every case
+2          every case
+3          dense, the crafted late pass of (5, 2) alone
+4          workload, gaps, dense, kernel, core_reset, flood
+5          dense, core_reset, toggle_full, flood
+6          every case but enable, blind and apb_reset
+=========  ===============================================================
+
+With schedule 1.1 condition 3 can skip a late pass, and in one way only.
+Beats are counted here over the stream, so that beat 2n + 1 completes the
+row of codeword n. The late pass of codeword m then starts at beat b = 2m +
+177, with V = A0(b) + 1 and A = A0(b) + 6, and a decode started at beat k
+sends its crossing updates in cycles A0(k) + 7 and A0(k) + 8. An idle
+cycle only moves a later beat further out. The writes that can reach slot
+m land as the following table gives.
+
+=================================================  ==========  ==============================
+Write into slot m                                  Beat        Lands
+=================================================  ==========  ==============================
+Chase crossing updates of m + 15 to m + 74         up to b-28  by V - 13
+hard updates of the late passes of the row         up to b-30  by V - 23
+codewords that m's diagonal part crosses
+hard updates of the second passes of m + 15 to     up to b-9   by V - 2
+m + 59
+hard updates of the second pass of m + 60          b - 7       V - 1 and V without idle
+                                                               cycles, earlier with them
+hard updates of the second passes of m + 73 and    from b+19   after A
+m + 74 and of the late passes of m + 15 to m + 74
+rebuild by m + 96                                  b + 16      after A
+=================================================  ==========  ==============================
+
+Codeword m + 60 crosses m only when m lies in row 0 to 3, in tile column
+4 of its row. The update of a single flip, or of the lower of two, lands in V - 1 and is
+read. The update of the higher of two flips lands in V when beats b - 7 to
+b arrive without an idle cycle, and the read in V does not see it, so the
+late pass decodes a syndrome that still holds that bit and condition 3
+skips it. No other decode of slot m is in flight then, so no own update
+reaches it. At the second pass no write reaches the slot with either
+schedule. Section 9 gives the reason for 1.0, and with 1.1 the late passes
+that cross m start at least seven beats after its second pass or 19 beats
+before it.
+
+The dense case reaches condition 3 in exactly this way. Codeword (5, 2)
+fails with a pair of row errors in tile column 4 and a third in tile
+column 6, which (9, 12) corrects after the second pass of (5, 2) has
+failed on all three. Codeword (8, 14) reads the pair in its diagonal part
+and fails with it and a row error of tile column 0, which (9, 14)
+corrects. Its second pass at beat 14 of block 10 flips the pair, and the
+update of the higher bit lands in the read cycle of the late pass of (5,
+2) at beat 21. Without condition 3 that late pass would flip the bit back,
+so one output beat and ``CORRECTED`` would differ. The streams of the
+schedule gate reach condition 3 once, in the 1,000 blocks at 1e-2 without
+gaps, and never with two idle cycles after every beat.

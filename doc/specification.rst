@@ -385,10 +385,13 @@ guaranteed, as follows.
   visits are all over, and the update would only keep its syndrome equal
   to the stored bits.
 * Slot writes. The Chase crossing updates into slot m have all landed by
-  V. Hard crossing updates from the passes of the codewords that cross m
-  can land between V and A, and condition 3 skips the decode then. A late
-  pass and a second pass in flight together never share a slot, since
-  their codewords lie 60 to 66 apart.
+  V, and so have the hard crossing updates of every pass that crosses m
+  but one. For m in rows 0 to 3, codeword m+60 crosses m in tile column 4,
+  and its second pass starts seven beats before the late pass of m. When
+  that pass flips two bits, m's being the higher, and no idle cycle falls
+  between the two beats, the update lands in V itself, and condition 3
+  skips the decode. A late pass and a second pass in flight together never
+  share a slot, since their codewords lie 60 to 66 apart.
 
 The reference model stops with an error if a flip reaches a row already
 read for output, if a first or second pass flips a bit of a block below

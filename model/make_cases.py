@@ -486,6 +486,74 @@ def _late_target(case, block, row, segments, failing, raw_blocks):
     case.expect_decode(block, row, 3, failing)
 
 
+def _crossed_late_pass(case, block, row, raw_blocks):
+    """Late pass of (block, row) that condition 3 skips.
+
+    The codeword fails with a pair of row errors in tile column 4 and a
+    third row error in another tile column, which its relay corrects after
+    the second pass. For rows 0 to 3 the crossing codeword of tile column 4
+    is 60 codewords later. It fails with the pair and a relayed error of its
+    own, and its second pass, seven beats before the late pass of (block,
+    row), flips the pair. With no idle cycle between the two beats the
+    update of the higher bit lands in the read cycle of the late pass, which
+    still sees that bit and would flip it back.
+    """
+    if row > 3:
+        raise ValueError("%s: no crossing update reaches the late pass of %d.%d"
+                         % (case.name, block, row))
+    crossing_block, crossing_row, _ = staircase.crossing(
+        block, row, staircase.ROW_COLUMNS + staircase.TILE_WIDTH * 4)
+    relay_block, relay_row, _ = staircase.crossing(crossing_block, crossing_row,
+                                                   staircase.ROW_COLUMNS)
+    tiles = [tile for tile in (2, 3, 5, 6, 7)
+             if case.is_free(*staircase.crossing(block, row, staircase.ROW_COLUMNS
+                                                 + staircase.TILE_WIDTH * tile)[:2])]
+    if not tiles:
+        raise ValueError("%s: no free relay for %d.%d" % (case.name, block, row))
+    case.claim(block, row, "target")
+    case.claim(crossing_block, crossing_row, "target")
+    case.claim(relay_block, relay_row, "relay")
+
+    # Own generator, so that the noisy blocks after the crafted ones keep
+    # their gaps
+    rng = random.Random(case.seed * 256 + staircase.BLOCK_ROWS * block + row)
+    tile = rng.choice(tiles)
+    third_block, third_row, _ = staircase.crossing(
+        block, row, staircase.ROW_COLUMNS + staircase.TILE_WIDTH * tile)
+    case.claim(third_block, third_row, "relay")
+    raw_rows = {(block, row), (crossing_block, crossing_row)}
+    for _ in range(5000):
+        saved = case.attempt()
+        lanes = sorted(rng.sample(range(16), 2))
+        pair = tuple(staircase.TILE_WIDTH * 4 + lane for lane in lanes)
+        third = staircase.TILE_WIDTH * tile + rng.randrange(16)
+        relayed = rng.randrange(16)
+        for column in (*pair, third):
+            case.flip(block, row, column, 7)
+        case.flip(crossing_block, crossing_row, relayed, 7)
+        own = case.chase(block, row, raw_blocks)
+        second, _ = bch.kernel(bch.syndrome_of([staircase.ROW_COLUMNS + column
+                                                for column in (*pair, third)]))
+        crosser = case.chase(crossing_block, crossing_row, raw_blocks, raw_rows)
+        relay = case.chase(relay_block, relay_row, raw_blocks, raw_rows)
+        third_relay = case.chase(third_block, third_row, raw_blocks, raw_rows)
+        if not own.success and second is None and not crosser.success and \
+                relay.flips == (relayed,) and third_relay.flips == (third,):
+            break
+        case.received = saved
+    else:
+        raise RuntimeError("%s: no error pattern for %d.%d" % (case.name, block, row))
+    case.expect(block, row, "Chase fails", lambda result: not result.success)
+    case.expect(crossing_block, crossing_row, "Chase fails", lambda result: not result.success)
+    case.expect(relay_block, relay_row, "corrects the relayed error",
+                lambda result, c=relayed: result.flips == (c,))
+    case.expect(third_block, third_row, "corrects the third error",
+                lambda result, c=third: result.flips == (c,))
+    case.expect_decode(block, row, 2, (2,))
+    case.expect_decode(crossing_block, crossing_row, 2, ())
+    case.expect_decode(block, row, 3, (3,))
+
+
 def case_dense(schedule):
     case = Case("dense", 1003, "hard visits meet handovers and crossing updates", schedule)
     clean = case.new_blocks(38, channel.CleanChannel(case.seed + 2, 5, 7))
@@ -519,6 +587,10 @@ def case_dense(schedule):
                                        (6, (1,), ()), (7, (0, 1), (6,)),
                                        (12, (0, 1), (6,)), (14, (2, 3), (6,))):
             _late_target(case, 4, row, segments, failing, raw_blocks=range(4))
+
+        # Second pass of (8, 14) in block 10, beat 14, against the late pass
+        # of (5, 2) at beat 21
+        _crossed_late_pass(case, 5, 2, raw_blocks=range(4))
 
     case.start()
     case.stream(clean[:6])

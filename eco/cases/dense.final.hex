@@ -1,4 +1,4 @@
 00000c4d
-000006ff
-000000a0
+00000703
+000000a2
 00000000
