@@ -2,7 +2,7 @@
 # eco_route.tcl    Timing ECO with buffers on the routed block
 # ==============================================================================
 
-# Second of the five steps of make eco-route, between the extraction of the
+# Second of the six steps of make eco-route, between the extraction of the
 # input block and the detailed routing of flow/eco_route_detail.tcl. The
 # parasitics are extracted in a session of their own, because extraction
 # writes every wire of the block again in another order.

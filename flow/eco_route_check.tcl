@@ -2,9 +2,9 @@
 # eco_route_check.tcl    Shape check of the block after the routing ECO
 # ==============================================================================
 
-# Fourth of the routing ECO's five steps, after flow/eco_route_detail.tcl. It
-# reads the routed database in a fresh session and writes the output
-# database only when no marker lies on a touched net.
+# Fourth of the routing ECO's six steps, after flow/eco_route_detail.tcl. It
+# reads the routed database in a fresh session, checks the shapes around
+# the touched nets and writes the output database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route_common.tcl]
@@ -84,13 +84,24 @@ if {[regexp {VmHWM:\s+(\d+) kB} [exec cat /proc/[pid]/status] -> peak]} {
 }
 
 set markers_touched 0
+set handle [open [eco_route_file check_markers.txt] w]
 foreach marker $markers {
-    incr markers_touched [lindex $marker 1]
+    lassign $marker lines hit
+    incr markers_touched $hit
+    puts $handle [list $hit [join $lines " | "]]
 }
+close $handle
 eco_route_record drc_markers_touched $markers_touched
 eco_route_record drc_markers_other [expr {[llength $markers] - $markers_touched}]
 
-if {$markers_touched != 0} {
-    error "eco_route: $markers_touched checker markers on touched nets ($drc_report)"
+# The checker also marks shapes that the router reported clean: on release
+# 1.0's routed block it gave about one marker for every 20 um2, end-of-line
+# and spacing markers a few nm long, none a short. So the verdict is taken
+# against the same windows of the input (flow/eco_route_baseline.tcl), and
+# the database is written for it and for the checks that follow.
+set handle [open [eco_route_file check_windows.txt] w]
+foreach window $windows {
+    puts $handle $window
 }
+close $handle
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)

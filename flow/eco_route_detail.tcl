@@ -2,7 +2,7 @@
 # eco_route_detail.tcl    Detailed routing of the nets the ECO touched
 # ==============================================================================
 
-# Third of the routing ECO's five steps, after flow/eco_route.tcl and ahead
+# Third of the routing ECO's six steps, after flow/eco_route.tcl and ahead
 # of the shape check of flow/eco_route_check.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl

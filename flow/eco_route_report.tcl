@@ -2,7 +2,7 @@
 # eco_route_report.tcl    Misses before and after the routing ECO
 # ==============================================================================
 
-# First and last of the routing ECO's five steps. ECO_ROUTE_READ=before
+# First and last of the routing ECO's six steps. ECO_ROUTE_READ=before
 # extracts the input block for flow/eco_route.tcl and records its misses;
 # after reads the output block, checks the touched nets' parasitics and
 # writes the table. This session's database is never written, because the
@@ -90,6 +90,8 @@ foreach {key label} {
     route_minutes       "Detailed routing (min)"
     route_violations    "Routing violations"
     drc_markers_touched "Checker markers, touched nets"
+    drc_markers_touched_kept "  of them also in the input"
+    drc_markers_touched_new  "  of them new"
     drc_markers_other   "Checker markers, other nets"
     nets_unrouted       "Touched nets without wire"
     nets_open           "Touched nets not fully extracted"

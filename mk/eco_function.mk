@@ -38,7 +38,11 @@ ECO_FUNCTION_HOLD_MARGIN ?= 5
 # other wire held it left 24 violations at their pins (run eco11), and free
 # it routed clean, moving 46 nets (run eco11b).
 #
-# Release 1.0's final block is the input; the routing ECO's five steps
+# A failed verdict of the shape check still leaves the routed database, so
+# the finish, the GDS and the checks after them run and the step fails at
+# its end.
+#
+# Release 1.0's final block is the input; the routing ECO's six steps
 # apply the patch, repair, legalize and route the touched nets, and write
 # 5_route.odb of the variant for the finishing stage.
 eco-function: eco-cones
@@ -47,11 +51,12 @@ eco-function: eco-cones
 	cp $(R10_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(R10_RESULTS)/mem.json $(R10_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/5_route.odb
+	status=0; \
 	$(MAKE) --no-print-directory eco-route ECO_ROUTE_VARIANT=$(ECO_VARIANT) \
 	    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_SDC=6_final_r10.sdc ECO_ROUTE_OUT=5_route.odb \
 	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN) \
-	    ECO_ROUTE_HOLD_WIRES=0
-	$(MAKE) --no-print-directory eco-function-finish
+	    ECO_ROUTE_HOLD_WIRES=0 || status=1; \
+	$(MAKE) --no-print-directory eco-function-finish && exit $$status
 
 eco-function-finish:
 	$(ECO_ORFS) do-finish

@@ -48,8 +48,11 @@ eco-route:
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_detail .SHELLFLAGS="-o pipefail -c"
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl \
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_check .SHELLFLAGS="-o pipefail -c"
+	status=0; \
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_baseline.tcl \
+	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_baseline .SHELLFLAGS="-o pipefail -c" || status=1; \
 	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_report.tcl ECO_ROUTE_READ=after \
-	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_report .SHELLFLAGS="-o pipefail -c"
+	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STEM)_report .SHELLFLAGS="-o pipefail -c" && exit $$status
 
 # One wire removed outside the ECO and one on a touched net, which the wire
 # checks must name, and a short inside the check windows, which the shape

@@ -13,7 +13,7 @@ load_design $::env(ECO_ROUTE_OUT) $::env(ECO_ROUTE_SDC)
 set block [ord::get_db_block]
 
 set figures [eco_route_figures]
-if {![dict exists $figures drc_markers_touched] || [dict get $figures drc_markers_touched] ne "0"} {
+if {![dict exists $figures drc_markers_touched_new] || [dict get $figures drc_markers_touched_new] ne "0"} {
     error "eco_route_short: the ECO's own shape check did not pass on this output"
 }
 set touched [dict create]
@@ -108,12 +108,19 @@ foreach window $windows {
 }
 set report [file rootname [eco_route_report_file]]_fault_short_drc.rpt
 set markers [eco_route_shape_check $fault_windows $touched $report]
+# The verdict counts a marker on a touched net only when the input lacks it
+# (flow/eco_route_baseline.tcl), so the short must be new against that list.
+set baseline [dict create]
+foreach text [eco_route_read_list baseline_markers.txt] {
+    dict set baseline $text 1
+}
 set found 0
 foreach marker $markers {
     lassign $marker lines hit
     set sources [lsearch -inline -regexp $lines {^\s*srcs:}]
     if {$hit && [string first "net:[$aggressor getName]" $sources] >= 0 &&
-        [string first "net:[$victim getName]" $sources] >= 0} {
+        [string first "net:[$victim getName]" $sources] >= 0 &&
+        ![dict exists $baseline [join $lines " | "]]} {
         puts "eco_route_short: [join $lines { }]"
         incr found
     }
