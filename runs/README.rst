@@ -124,6 +124,11 @@ eco11             0c45b73     functional ECO    +16.7     0        +3.8       0 
 eco11b            324ad81     functional ECO,   +16.7     0        +3.8       0         0      -           ``eco11.rst``
                   (note 35)   routed (shape     (before)           (before)             (DRT)              section 5
                               check stopped)
+pass-10           42d2cb8     sign-off,         +16.7     0        +3.8       0         0      16,538 um2  (note 36)
+                  (note 36)   SIGNOFF PASS                         (FF)
+check-tile-1      1af3bbe,    shape check and   -         -        -          -         -      -           (note 37)
+                  de924fd     baseline only
+                  (note 37)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -380,6 +385,31 @@ Notes:
     min, 35.6 GB), 46 other nets' wires moved, 112,391 kept. The windowed
     shape check over 62.5% of the die was stopped by the memory guard after
     four minutes; no output database.
+
+36. ``make signoff NUM_CORES=8`` on a clean clone of 42d2cb8 on a newly
+    set up machine, empty home, with no earlier build. Release 1.0's part
+    ran in 3 h 29 min (placement 33 min, to GDS 2 h 5 min, ``signoff
+    run --record`` 19 min 54 s) and every step passed: SIGNOFF PASS with 27
+    checks and the same figures as pass-9 (setup +16.65 ps, hold +3.808 ps,
+    121.91 mW, 778,820 um of wire), ``runs/signoff.csv`` unchanged, and
+    layout pictures identical to pass-9's byte for byte. The lock was not
+    beside the clone, so ``lock`` read not applicable; ``signoff run
+    signoff/scd.toml --only lock`` then passed on the same checkout. The
+    run was stopped as release 1.1's part began, which ran from a later
+    commit (run eco12).
+
+37. The tiled shape check (1af3bbe) and its verdict against the input
+    (de924fd) on pass-10's ``5_route.odb``, with random signal nets as the
+    touched ones, four threads. 330 nets: 37 windows of at most 900 um2
+    (25,613 um2, 77.6% of the die), 14.0 min, 7.2 GB peak, and 1,297
+    markers, although detailed routing had reported 0 violations: 866
+    end-of-line keep-outs, 196 metal spacing, 117 end-of-line spacing, 79
+    corner spacing and 39 minimum width, each a few nm long, no short.
+    60 nets: 34 windows, 5.1 min for the output and 5.0 for the input, 420
+    markers on each, the same text. With one of them counted as on a
+    touched net the verdict kept it, with its layer text changed the
+    verdict failed on it, and the planted short was reported new with 7
+    markers.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
