@@ -186,7 +186,7 @@ chase-report:
 # Model, vectors and checks
 # ------------------------------------------------------------------------------
 
-.PHONY: model cases bench test signoff signoff-eco
+.PHONY: model cases bench test signoff signoff-eco signoff-eco-finish
 
 model:
 	python3 model/scd_model.py --selftest
@@ -210,6 +210,10 @@ signoff:
 # Release 1.1 alone, from the release 1.0 build that make signoff left.
 signoff-eco:
 	NUM_CORES=$(NUM_CORES) SIGNOFF_PART=eco scripts/signoff_all.sh
+
+# Release 1.1 from its routed ECO database (eco-function's 5_route.odb).
+signoff-eco-finish:
+	NUM_CORES=$(NUM_CORES) SIGNOFF_PART=eco-finish scripts/signoff_all.sh
 
 # ------------------------------------------------------------------------------
 # Own checks, one fragment each

@@ -58,6 +58,19 @@ eco-function: eco-cones
 	    ECO_ROUTE_HOLD_WIRES=0 || status=1; \
 	$(MAKE) --no-print-directory eco-function-finish && exit $$status
 
+# Threshold swaps on the routed ECO, which keep every wire (the release 1.0
+# ECO of flow/eco.tcl), then the finishing stage and the GDS. Detailed
+# routing detours the patch's nets, so setup read at global route is not
+# the routed one: run eco12 routed clean and then missed setup by 15.6 ps at
+# one endpoint, u_hard.visit_valid, through a new NOR2x1 driving 7.5 fF.
+# The setup margin matches the slack that sign-off read on release 1.0
+# (+16.65 ps in runs pass-9 and pass-10) less room for its own reading.
+ECO_FUNCTION_SETUP_MARGIN ?= 10
+
 eco-function-finish:
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
+	rm -f $(ECO_RESULTS)/5_4_eco.done
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_4_eco.done FLOW_VARIANT=$(ECO_VARIANT) \
+	    ECO_SETUP_MARGIN=$(ECO_FUNCTION_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN)
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

@@ -6,7 +6,8 @@
 # a step that cannot run (missing tool, file or target) fails. The summary
 # goes to build/signoff/summary.txt. With SIGNOFF_PART=eco only release
 # 1.1's steps run, on a release 1.0 build already in build/ (make
-# signoff-eco), and the summary goes to build/signoff/summary_eco.txt.
+# signoff-eco), and with eco-finish only those after the routing ECO, on
+# its routed database; each part has a summary of its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,8 +18,8 @@ out=build/signoff
 mkdir -p "$out"
 case $part in
     all) summary=$out/summary.txt ;;
-    eco) summary=$out/summary_eco.txt ;;
-    *) echo "SIGNOFF_PART must be all or eco, not $part"; exit 2 ;;
+    eco | eco-finish) summary=$out/summary_$part.txt ;;
+    *) echo "SIGNOFF_PART must be all, eco or eco-finish, not $part"; exit 2 ;;
 esac
 : > "$summary"
 results=build/flow/results/asap7/scd/n4
@@ -108,8 +109,12 @@ eco_results=build/flow/results/asap7/scd/r11
 eco_final=$PWD/$eco_results/6_final.odb
 eco=(FLOW_VARIANT=r11 NUM_CORES="$cores")
 
-step eco_synth make --no-print-directory eco-synth NUM_CORES="$cores"
-step eco_function make --no-print-directory eco-function NUM_CORES="$cores"
+if [ "$part" = eco-finish ]; then
+    step eco_function_finish make --no-print-directory eco-function-finish NUM_CORES="$cores"
+else
+    step eco_synth make --no-print-directory eco-synth NUM_CORES="$cores"
+    step eco_function make --no-print-directory eco-function NUM_CORES="$cores"
+fi
 step eco_route_fault make --no-print-directory eco-route-fault ECO_ROUTE_VARIANT=r11 \
     ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_OUT=5_route.odb ECO_ROUTE_SDC=6_final_r10.sdc
 step eco_views make --no-print-directory views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
