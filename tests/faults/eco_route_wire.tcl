@@ -23,6 +23,16 @@ foreach name [eco_route_read_list touched.txt] {
 }
 set routed_touched [eco_route_read_list nets.txt]
 
+# Nets that the router moved with ECO_ROUTE_HOLD_WIRES=0 are listed as
+# rerouted by the routing step and count as touched, as in the shape check.
+if {[file exists [eco_route_file rerouted.txt]]} {
+    foreach name [eco_route_read_list rerouted.txt] {
+        if {$name ne ""} {
+            dict set touched $name 1
+        }
+    }
+}
+
 set outside ""
 dict for {name signature} $signatures {
     if {![dict exists $touched $name]} {
@@ -50,5 +60,11 @@ set unrouted [eco_route_unrouted $routed_touched]
 puts "eco_route_wire: wires of $outside and $inside removed; changed: $changed; unrouted: $unrouted"
 if {$changed ne [list $outside] || $unrouted ne [list $inside]} {
     error "eco_route_wire: the checks did not name exactly the two damaged nets"
+}
+
+# With other wires free to move, a lost wire outside the ECO is caught by
+# the routing step's check that every net is routed.
+if {[design_is_routed]} {
+    error "eco_route_wire: the block reads as routed with two wires removed"
 }
 puts "eco_route_wire: PASS, both checks see the removed wires"
