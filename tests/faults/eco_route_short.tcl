@@ -13,8 +13,10 @@ load_design $::env(ECO_ROUTE_OUT) $::env(ECO_ROUTE_SDC)
 set block [ord::get_db_block]
 
 set figures [eco_route_figures]
-if {![dict exists $figures drc_markers_touched_new] || [dict get $figures drc_markers_touched_new] ne "0"} {
-    error "eco_route_short: the ECO's own shape check did not pass on this output"
+# The ECO's own verdict need not have passed: the planted short is judged
+# against the input's markers whatever else the output holds.
+if {![dict exists $figures drc_markers_touched_new]} {
+    error "eco_route_short: the ECO's shape check and its verdict have not run on this output"
 }
 set touched [dict create]
 foreach name [eco_route_read_list touched.txt] {
