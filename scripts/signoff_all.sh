@@ -130,7 +130,8 @@ eco_signoff_verdict() {
 }
 step eco_signoff eco_signoff_verdict
 
-step eco_floorplan_rules make --no-print-directory check-floorplan "${eco[@]}" SCD_CHECK_ODB="$eco_final"
+step eco_floorplan_rules make --no-print-directory check-floorplan "${eco[@]}" SCD_CHECK_ODB="$eco_final" \
+    SCD_FLOORPLAN_ODB="$PWD/$results/2_floorplan.odb"
 step eco_place_figures make --no-print-directory place-figures "${eco[@]}" SCD_DB="$eco_final"
 step eco_chase_stages make --no-print-directory chase-report "${eco[@]}" SCD_DB="$eco_final"
 step eco_scan_flush make --no-print-directory scan-flush "${eco[@]}" SCD_DB="$eco_final"
