@@ -129,6 +129,9 @@ pass-10           42d2cb8     sign-off,         +16.7     0        +3.8       0 
 check-tile-1      1af3bbe,    shape check and   -         -        -          -         -      -           (note 37)
                   de924fd     baseline only
                   (note 37)
+eco12             de924fd,    functional ECO,   +14.8     0        +5.2       0         0      16,545 um2  ``eco12.rst``
+                  a1e06ee     sign-off,                            (FF)
+                  (note 38)   SIGNOFF FAIL
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -410,6 +413,15 @@ Notes:
     touched net the verdict kept it, with its layer text changed the
     verdict failed on it, and the planted short was reported new with 7
     markers.
+
+38. Release 1.1's part of ``make signoff`` (``make signoff-eco`` at
+    de924fd) on pass-10's block, started as pass-10's sign-off ended and
+    alone on the machine once pass-10 was stopped. The routing ECO routed
+    clean (53.4 min, 35.6 GB) and then missed setup by 15.6 ps, so the run
+    was stopped in its finish and resumed with ``make signoff-eco-finish``
+    at a1e06ee, which adds nine threshold swaps after routing. Sign-off
+    failed on ``equiv`` and ``rtl`` at ``u_hard.visit_valid`` (a net of
+    the patch matched by random simulation only), with 27 checks passing.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
