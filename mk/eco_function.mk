@@ -2,7 +2,7 @@
 # eco_function.mk    Release 1.1: functional ECO on release 1.0's routed block
 # ==============================================================================
 
-.PHONY: eco-synth eco-cones eco-function eco-function-finish
+.PHONY: eco-synth eco-cones eco-cones-fault eco-function eco-function-finish
 
 # Release 1.1 is built in a flow variant of its own beside release 1.0's.
 ECO_VARIANT  = r11
@@ -28,6 +28,20 @@ eco-cones:
 	    --liberty "$(ECO_LIBERTY)/*_TT_*.lib*" --liberty "$(ECO_LIBERTY)/fakeregfile_128x64.lib" \
 	    --routed $(R10_RESULTS)/6_final.v --match-values --width 32768 --out $(ECO_RESULTS)/eco_patch.json > $(ECO_RESULTS)/eco_patch.txt; \
 	    status=$$?; cat $(ECO_RESULTS)/eco_patch.txt; exit $$status
+
+# Two small netlists in which a new buffer of an input has the values of a
+# released OR with a 16-input AND, which random patterns never set: the
+# patch must build the buffer, not keep the OR.
+ECO_CONES_FAULT = $(CURDIR)/build/faults/eco_cones
+
+eco-cones-fault:
+	mkdir -p $(ECO_CONES_FAULT)
+	python3 scripts/eco_cones.py tests/faults/eco_cones/old.v tests/faults/eco_cones/new.v \
+	    --liberty "$(ECO_LIBERTY)/*_TT_*.lib*" --match-values --width 4096 \
+	    --out $(ECO_CONES_FAULT)/patch.json | tee $(ECO_CONES_FAULT)/patch.txt
+	grep -q "not kept abuf as x" $(ECO_CONES_FAULT)/patch.txt
+	! grep -q '"old:x"' $(ECO_CONES_FAULT)/patch.json
+	grep -q '"master": "BUFx2_ASAP7_75t_R"' $(ECO_CONES_FAULT)/patch.json
 
 # The hold margin of the repair lies above release 1.0's worst hold slack at
 # the fast corner (+3.8 ps in run pass-9), so no path the ECO touches ends

@@ -346,6 +346,86 @@ class Simulation:
         return self.values[net]
 
 
+    def support(self, net):
+        """Leaf keys of a net's combinational cone."""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = self.leaf_key(current)
+            if key is not None:
+                if not key.startswith("const:"):
+                    leaves.add(key)
+                continue
+            name, _ = self.driver[current]
+            master, pins = self.netlist.instances[name]
+            for pin in self.cells[master].inputs:
+                if pin in pins:
+                    stack.append(self.netlist.resolve(pins[pin][0]))
+        return leaves
+
+    def evaluate(self, net, assignment, ones):
+        """A net's values with the leaves set from the assignment."""
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                if key.startswith("const:"):
+                    values[current] = ones if key.endswith("1") else 0
+                else:
+                    values[current] = assignment[key]
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.netlist.instances[name]
+            cell = self.cells[master]
+            inputs = [self.netlist.resolve(pins[p][0]) for p in cell.inputs if p in pins]
+            missing = [n for n in inputs if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = self.functions.get((master, pin))
+            if function is None:
+                function = compile_function(cell.outputs[pin], cell.inputs)
+                self.functions[(master, pin)] = function
+            arguments = [values[self.netlist.resolve(pins[p][0])] if p in pins else 0
+                         for p in cell.inputs]
+            values[current] = function(ones, *arguments)
+            stack.pop()
+        return values[net]
+
+
+def same_function(new_sim, new_net, old_sim, old_net, limit):
+    """Whether two nets compute the same function of their shared leaves,
+    by every assignment of the leaves. Nets whose leaves number more than
+    the limit are taken as different."""
+    leaves = sorted(new_sim.support(new_net) | old_sim.support(old_net))
+    if len(leaves) > limit:
+        return False
+    count = 1 << len(leaves)
+    ones = (1 << count) - 1
+    assignment = {}
+    for index, leaf in enumerate(leaves):
+        block = 1 << index
+        value = ((1 << block) - 1) << block
+        length = 2 * block
+        while length < count:
+            value |= value << length
+            length *= 2
+        assignment[leaf] = value
+    return new_sim.evaluate(new_net, assignment, ones) == \
+        old_sim.evaluate(old_net, assignment, ones)
+
+
 # ------------------------------------------------------------------------------
 # Cones of the changed endpoints
 # ------------------------------------------------------------------------------
@@ -388,6 +468,8 @@ def main():
     parser.add_argument("--match-values", action="store_true",
                         help="keep released nets of equal values under other names")
     parser.add_argument("--prefix", default="eco11_", help="name prefix of new cells and nets")
+    parser.add_argument("--proof-leaves", type=int, default=20,
+                        help="most leaves of a kept net's proof by every assignment")
     args = parser.parse_args()
 
     old = Netlist(args.old)
@@ -435,6 +517,7 @@ def main():
     # A net of the new netlist is kept as the released net of the same name
     # and values, or, with --match-values, of the same values alone where
     # both are set in at least 1% and at most 99% of the patterns.
+    rejected = []
     routed = set(old_sim.driver)
     if args.routed:
         routed = Netlist(args.routed).declared
@@ -448,14 +531,31 @@ def main():
                 if low <= value.bit_count() <= args.width - low:
                     by_value.setdefault(value, old_net)
 
+    # Equal values under random patterns are only a candidate: the clock
+    # gate enable of a toggle-table entry, the core reset or a write of that
+    # entry, matched the reset alone in every pattern (run eco12). A kept
+    # net must compute the same function of the same leaves for every
+    # assignment of them, and a net with more leaves is built anew.
+    proved = {}
+
     def kept_name(net):
         if net.startswith("const:") or new_sim.leaf_key(net) is not None:
             return None
+        if net in proved:
+            return proved[net]
         value = new_sim.value(net)
+        candidate = None
         if net in old_sim.driver and old_sim.leaf_key(net) is None \
                 and old_sim.value(net) == value and net in routed:
-            return net
-        return by_value.get(value)
+            candidate = net
+        else:
+            candidate = by_value.get(value)
+        if candidate is not None and not same_function(new_sim, net, old_sim, candidate,
+                                                      args.proof_leaves):
+            rejected.append((net, candidate))
+            candidate = None
+        proved[net] = candidate
+        return candidate
 
     nets = [new_sim.endpoints[key] for key in changed]
     gates = cone(new_sim, nets, kept)
@@ -504,6 +604,10 @@ def main():
              len(added), len(removed)))
     for item in endpoints:
         print("  endpoint %s/%s <- %s" % (item["inst"], item["pin"], item["net"]))
+    print("eco_cones: %d candidate nets of equal values not kept, their functions differ "
+          "or have more than %d leaves" % (len(rejected), args.proof_leaves))
+    for net, candidate in rejected[:20]:
+        print("  not kept %s as %s" % (net, candidate))
     return 0
 
 
