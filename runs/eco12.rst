@@ -134,3 +134,36 @@ as changed, and the short check wanted the shape check's verdict to have
 passed. Both scripts were mended (1764ee8, 528e742) and run again on
 the same output (section 7). The floorplan rules failed on the variant's
 missing floorplan, and now read release 1.0's (daf7bc7).
+
+7. After the run
+----------------
+
+On the same output, at 7dcffd8: ``make eco-route-fault`` passed (the
+wire check named both removed wires, and the planted short was reported
+new with 7 markers in 1 of 25 windows), and the floorplan rules, reading
+release 1.0's floorplan, held.
+
+``scripts/eco_cones.py`` now keeps a released net only when it computes
+the same function of the same leaves for every assignment of at most 20
+leaves. On pass-10's netlists it refused exactly the three nets of the
+reset path, and the patch grew from 130 to 133 cells; every other kept
+net was proved. ``make eco-cones-fault`` shows the old matcher's mistake
+on two small netlists being refused.
+
+With the new matcher the patch was applied again to pass-10's block in a
+scratch variant (apply and global route only: 133 patch cells, 4 hold
+buffers, 283 nets touched), and ``signoff run`` of a scratch copy of
+``signoff/scd_eco.toml`` pointed at that database ran ``equiv``,
+``frozen`` and ``goals``. ``u_hard.visit_valid`` no longer differs and
+``frozen`` passed. ``equiv`` still fails: 17 registers,
+``u_chase.stage1_syndrome[0]`` to ``[16]``, are undecided against the
+resynthesised netlist. They are undecided in eco12's ``equiv`` and ``rtl``
+as well, behind the difference, and in release 1.0's ``rtl`` check, where
+they rest on random runs as the sign-off allows there, while release
+1.0's ``equiv`` proves them against its own synthesis. The patch leaves
+``u_chase`` as released, but the new synthesis builds its syndrome XOR
+trees another way, and the proof stops on the difference in structure.
+(``goals`` failed in the scratch run only because it lacked the figures
+of the other checks.) Release 1.1 therefore needs either a reference
+netlist whose unchanged logic keeps release 1.0's structure or a proof
+of those 17 registers by other means before ``equiv`` can pass.
