@@ -103,6 +103,7 @@ pass-9            f5436f8,    sign-off,         +16.7     0        +3.8       0 
 ci-da32354        da32354     global place      -         -        -          -         -      -           (note 3)
 ci-a61a4ff        a61a4ff     global place      -         -        -          -         -      -           (note 3)
 ci-481eb57        481eb57     global place      -         -        -          -         -      -           (note 3)
+ci-7dcffd8        7dcffd8     global place      -         -        -          -         -      -           (note 39)
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
@@ -422,6 +423,11 @@ Notes:
     at a1e06ee, which adds nine threshold swaps after routing. Sign-off
     failed on ``equiv`` and ``rtl`` at ``u_hard.visit_valid`` (a net of
     the patch matched by random simulation only), with 27 checks passing.
+
+39. CI on 7dcffd8 (``CI=true bash .ci/run`` on a clean clone, empty home,
+    beside a four-job ``signoff`` run for its first minutes): ``ci: 15
+    passed, 0 failed`` in about 15 min (04:33 to 04:48), with
+    ``eco-cones-fault`` among the own checks.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
