@@ -167,3 +167,12 @@ trees another way, and the proof stops on the difference in structure.
 of the other checks.) Release 1.1 therefore needs either a reference
 netlist whose unchanged logic keeps release 1.0's structure or a proof
 of those 17 registers by other means before ``equiv`` can pass.
+
+The 17 registers are XOR trees, so ``scripts/linear_equiv.py`` (``make
+linear-equiv``) writes each next state as the XOR of a set of leaves and
+a constant in both netlists and compares them. On eco12's final netlist
+against the resynthesis all 17 were equal (120 to 144 leaves, 14 s), and
+with one XNOR of ``stage1_syndrome[0]``'s tree turned XOR in a copy of
+the reference the check failed on that register (``make
+linear-equiv-fault``). The ``equiv`` item is listed in ``signoff/pending``
+as a limit of the sign-off tool, with this check in its place.

@@ -136,6 +136,8 @@ step eco_place_figures make --no-print-directory place-figures "${eco[@]}" SCD_D
 step eco_chase_stages make --no-print-directory chase-report "${eco[@]}" SCD_DB="$eco_final"
 step eco_scan_flush make --no-print-directory scan-flush "${eco[@]}" SCD_DB="$eco_final"
 step eco_reset_sim tb/reset_x_run.sh build/eco/rtl build/sim/reset_x_r11
+step eco_linear_equiv make --no-print-directory linear-equiv
+step eco_linear_equiv_fault make --no-print-directory linear-equiv-fault
 step eco_hard_window make --no-print-directory hard-window-r11
 step eco_clock_ports make --no-print-directory clock-ports "${eco[@]}" SCD_DB="$eco_final"
 
