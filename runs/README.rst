@@ -104,6 +104,7 @@ ci-da32354        da32354     global place      -         -        -          - 
 ci-a61a4ff        a61a4ff     global place      -         -        -          -         -      -           (note 3)
 ci-481eb57        481eb57     global place      -         -        -          -         -      -           (note 3)
 ci-7dcffd8        7dcffd8     global place      -         -        -          -         -      -           (note 39)
+ci-398d586        398d586     global place      -         -        -          -         -      -           (note 39)
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
@@ -427,7 +428,9 @@ Notes:
 39. CI on 7dcffd8 (``CI=true bash .ci/run`` on a clean clone, empty home,
     beside a four-job ``signoff`` run for its first minutes): ``ci: 15
     passed, 0 failed`` in about 15 min (04:33 to 04:48), with
-    ``eco-cones-fault`` among the own checks.
+    ``eco-cones-fault`` among the own checks. On 398d586, with
+    ``mk/linear_equiv.mk`` and the new pending row, again 15 of 15, in
+    14 min 43 s.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
