@@ -75,6 +75,10 @@ eco_route_record check_die_percent [format %.3f [expr {100.0 * $area / $die_area
 # Shape check
 # ------------------------------------------------------------------------------
 
+# The check replaces the session's gcell grid (eco_route_check_grids), so the
+# output, which is the routed database unchanged, is written first.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)
+
 set drc_report [file rootname [eco_route_report_file]]_check_drc.rpt
 set start [clock seconds]
 set markers [eco_route_shape_check $windows $touched $drc_report]
@@ -93,15 +97,16 @@ foreach marker $markers {
 close $handle
 eco_route_record drc_markers_touched $markers_touched
 eco_route_record drc_markers_other [expr {[llength $markers] - $markers_touched}]
+eco_route_record drc_markers_some_grids $::eco_route_grid_markers
 
-# The checker also marks shapes that the router reported clean: on release
-# 1.0's routed block it gave about one marker for every 20 um2, end-of-line
-# and spacing markers a few nm long, none a short. So the verdict is taken
-# against the same windows of the input (flow/eco_route_baseline.tcl), and
-# the database is written for it and for the checks that follow.
+# Under the flow's own gcell grid the checker marked about one shape every
+# 20 um2 of release 1.0's routed block that the router reported clean,
+# end-of-line and spacing markers a few nm long at gcell edges, none a
+# short; under the two grids of eco_route_check_grids it marked none of
+# run eco12's output in these windows. The verdict is still taken against
+# the same windows of the input (flow/eco_route_baseline.tcl).
 set handle [open [eco_route_file check_windows.txt] w]
 foreach window $windows {
     puts $handle $window
 }
 close $handle
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUT)

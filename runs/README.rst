@@ -432,5 +432,20 @@ Notes:
     ``mk/linear_equiv.mk`` and the new pending row, again 15 of 15, in
     14 min 43 s.
 
+40. Shape check under two gcell grids, on run eco12's routed output
+    (``5_route_routed.odb``). eco12's five new markers on net8714 (M3,
+    99.720 to 99.738 um in x) lay 12 to 30 nm from a line of the flow's
+    0.57 um gcell grid (99.750 um). Read in four windows of 10 to 34 um
+    round them, all five came back each time under that grid; under six
+    other grids (2.43, 2.7 and 3.0 um, each at offset 0 and at half a
+    pitch) none did, and the 10 um window held no marker at all under five
+    of them (3 elsewhere under the sixth). Sign-off's ``routing`` check of
+    eco12 had found 0 violations on the whole die. The check now reads
+    each window under a 2.43 um grid and a 3.03 um grid offset by half a
+    pitch and counts a marker only when both give it: eco12's 26 windows,
+    both grids on every window, gave 0 markers in 19.8 min at 4.9 GB peak,
+    and 39 markers under one grid only. A window that the first grid
+    leaves clean is no longer read under the second.
+
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
