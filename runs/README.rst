@@ -445,7 +445,9 @@ Notes:
     pitch and counts a marker only when both give it: eco12's 26 windows,
     both grids on every window, gave 0 markers in 19.8 min at 4.9 GB peak,
     and 39 markers under one grid only. A window that the first grid
-    leaves clean is no longer read under the second.
+    leaves clean is no longer read under the second. ``make
+    eco-route-fault`` on eco12's output with the two grids: the planted
+    short was reported with 7 markers under both, in 1 of 25 windows.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
