@@ -42,6 +42,18 @@ step() {
     fi
 }
 
+# A step started in the background: sign-off runs beside the views and the
+# own checks that do not read its output, which saves about half an hour of
+# each release's part. step_wait waits for it.
+step_start() {
+    step "$@" &
+    started=$!
+}
+
+step_wait() {
+    wait "$1" || true
+}
+
 record "commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), part $part"
 
 # Outside CI the run's main figures are written to runs/signoff.csv, which
@@ -63,15 +75,11 @@ step power_sources make --no-print-directory power-sources NUM_CORES="$cores"
 step power_sources_fault make --no-print-directory power-sources-fault NUM_CORES="$cores"
 step flow_gds make --no-print-directory gds NUM_CORES="$cores"
 step eco_fault make --no-print-directory eco-fault NUM_CORES="$cores"
-step views make --no-print-directory views NUM_CORES="$cores"
-step check_views make --no-print-directory check-views NUM_CORES="$cores"
-step check_views_fault make --no-print-directory check-views-fault NUM_CORES="$cores"
-step layout_picture make --no-print-directory layout-picture
-step layout_units make --no-print-directory layout-units NUM_CORES="$cores"
-step layout_units_fault make --no-print-directory layout-units-fault NUM_CORES="$cores"
 
 # ------------------------------------------------------------------------------
-# Sign-off: every check, in func and shift, at SS and FF, extracted parasitics
+# Sign-off: every check, in func and shift, at SS and FF, extracted
+# parasitics; it reads only the final database, GDS and netlists, which no
+# later step writes, and runs beside the views and the own checks
 # ------------------------------------------------------------------------------
 
 signoff_verdict() {
@@ -80,7 +88,15 @@ signoff_verdict() {
     grep -E "^(PASS|FAIL|OPEN)  |^SIGNOFF" "$out/full.out"
     return $status
 }
-step signoff signoff_verdict
+step_start signoff signoff_verdict
+signoff_pid=$started
+
+step views make --no-print-directory views NUM_CORES="$cores"
+step check_views make --no-print-directory check-views NUM_CORES="$cores"
+step check_views_fault make --no-print-directory check-views-fault NUM_CORES="$cores"
+step layout_picture make --no-print-directory layout-picture
+step layout_units make --no-print-directory layout-units NUM_CORES="$cores"
+step layout_units_fault make --no-print-directory layout-units-fault NUM_CORES="$cores"
 
 # ------------------------------------------------------------------------------
 # The project's own checks
@@ -92,6 +108,8 @@ step chase_stages make --no-print-directory chase-report NUM_CORES="$cores" SCD_
 step scan_flush make --no-print-directory scan-flush NUM_CORES="$cores" SCD_DB="$final"
 step reset_sim make --no-print-directory reset-sim
 step hard_window make --no-print-directory hard-window
+# The estimate report reads sign-off's extracted parasitics.
+step_wait "$signoff_pid"
 step estimate_report make --no-print-directory estimate-report NUM_CORES="$cores" SCD_SPEF="$PWD/$out/full/parasitics/SS.spef"
 step clock_ports make --no-print-directory clock-ports NUM_CORES="$cores" SCD_DB="$final"
 step clock_ports_fault make --no-print-directory clock-ports-fault NUM_CORES="$cores" SCD_DB="$final"
@@ -115,12 +133,6 @@ else
     step eco_synth make --no-print-directory eco-synth NUM_CORES="$cores"
     step eco_function make --no-print-directory eco-function NUM_CORES="$cores"
 fi
-step eco_route_fault make --no-print-directory eco-route-fault ECO_ROUTE_VARIANT=r11 \
-    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_OUT=5_route.odb ECO_ROUTE_SDC=6_final_r10.sdc
-step eco_views make --no-print-directory views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
-step eco_check_views make --no-print-directory check-views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
-step eco_layout_picture make --no-print-directory layout-picture "${eco[@]}"
-step eco_layout_units make --no-print-directory layout-units "${eco[@]}"
 
 eco_signoff_verdict() {
     signoff run signoff/scd_eco.toml -j "$jobs" --out "$out/eco" "${record_flag[@]}" > "$out/eco.out" 2>&1
@@ -128,7 +140,15 @@ eco_signoff_verdict() {
     grep -E "^(PASS|FAIL|OPEN)  |^SIGNOFF" "$out/eco.out"
     return $status
 }
-step eco_signoff eco_signoff_verdict
+step_start eco_signoff eco_signoff_verdict
+eco_signoff_pid=$started
+
+step eco_route_fault make --no-print-directory eco-route-fault ECO_ROUTE_VARIANT=r11 \
+    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_OUT=5_route.odb ECO_ROUTE_SDC=6_final_r10.sdc
+step eco_views make --no-print-directory views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
+step eco_check_views make --no-print-directory check-views "${eco[@]}" VIEWS_DIR="$PWD/build/views_r11"
+step eco_layout_picture make --no-print-directory layout-picture "${eco[@]}"
+step eco_layout_units make --no-print-directory layout-units "${eco[@]}"
 
 step eco_floorplan_rules make --no-print-directory check-floorplan "${eco[@]}" SCD_CHECK_ODB="$eco_final" \
     SCD_FLOORPLAN_ODB="$PWD/$results/2_floorplan.odb"
@@ -140,6 +160,7 @@ step eco_linear_equiv make --no-print-directory linear-equiv
 step eco_linear_equiv_fault make --no-print-directory linear-equiv-fault
 step eco_hard_window make --no-print-directory hard-window-r11
 step eco_clock_ports make --no-print-directory clock-ports "${eco[@]}" SCD_DB="$eco_final"
+step_wait "$eco_signoff_pid"
 
 echo "--- summary ($summary)"
 cat "$summary"
