@@ -134,6 +134,10 @@ check-tile-1      1af3bbe,    shape check and   -         -        -          - 
 eco12             de924fd,    functional ECO,   +14.8     0        +5.2       0         0      16,545 um2  ``eco12.rst``
                   a1e06ee     sign-off,                            (FF)
                   (note 38)   SIGNOFF FAIL
+pass-11           258eb96     both releases,    +16.7     0        +3.8       0         0      16,538 um2  ``pass11.rst``
+                              1.0 SIGNOFF                          (FF)
+                              PASS; 1.1 FAIL
+                              (record)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
