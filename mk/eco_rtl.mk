@@ -4,7 +4,8 @@
 
 .PHONY: eco-rtl eco-rtl-lint
 
-ECO_RTL_PATCH ?= $(CURDIR)/eco/schedule_1_1.patch
+# The visit schedule, then the framing rule of a misplaced sob.
+ECO_RTL_PATCHES ?= $(CURDIR)/eco/schedule_1_1.patch $(CURDIR)/eco/framing_1_1.patch
 ECO_RTL_WORK  ?= $(CURDIR)/build/eco
 ECO_RTL_DIR    = $(ECO_RTL_WORK)/rtl
 ECO_LINT_DIR   = $(ECO_RTL_WORK)/lint
@@ -20,9 +21,11 @@ eco-rtl:
 	rm -rf $(ECO_RTL_DIR)
 	mkdir -p $(ECO_RTL_WORK)
 	cp -r rtl $(ECO_RTL_DIR)
-	set -o pipefail; \
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_WORK) -i $(ECO_RTL_PATCH) \
-	    | tee $(ECO_RTL_WORK)/patch.log
+	set -o pipefail; : > $(ECO_RTL_WORK)/patch.log; \
+	for p in $(ECO_RTL_PATCHES); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_WORK) -i $$p \
+	        | tee -a $(ECO_RTL_WORK)/patch.log || exit 1; \
+	done
 	! grep -E 'offset|fuzz' $(ECO_RTL_WORK)/patch.log
 
 # ------------------------------------------------------------------------------

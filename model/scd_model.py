@@ -43,7 +43,9 @@ MASK256  = (1 << 256) - 1
 SIGNS64  = 0x8888888888888888
 
 # Visit schedules: 1.0 visits n-8 on odd beats and n-25 on even beats; 1.1
-# visits n-LATE_PASS on odd beats (the late pass) and n-25 on even beats
+# visits n-LATE_PASS on odd beats (the late pass) and n-25 on even beats.
+# Schedule 1.1 also withdraws a block's decode at a sob on beats 1 to 31
+# (specification, section 3.5); 1.0 keeps decoding the block.
 SCHEDULES = ("1.0", "1.1")
 
 # Enable left behind by each APB command code
@@ -317,6 +319,8 @@ class Decoder:
             self.stats.blocks_decoded += self.block_decoded
         elif sob:
             self.framing = 1
+            if self.schedule == "1.1":
+                self.block_decoded = False
             if self.trace:
                 self.emit("framing sob at beat %d" % beat)
 

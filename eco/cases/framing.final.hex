@@ -1,4 +1,4 @@
 0000045f
-00000083
+0000007d
 00000000
 00000001

@@ -648,7 +648,7 @@
 2eac4088d1276dc94
 2cb165edb4d10365d
 2699239adeb1ecb37
-21565860f7ab14711
+21565820f7ab14711
 2f33266a49867c113
 22beaf8406621072d
 25efbf49bbacc5b83
@@ -847,7 +847,7 @@
 2d88bf34ca8e6cc47
 2966bd94d35416fe0
 2a2e5e024388c8912
-232f56de50b8eb5c0
+232f56fe50b8eb5c0
 289c2c983e77f8c32
 3e38cbff6bea4200b
 219e1e8a9f6e2abfc
