@@ -308,9 +308,10 @@ sent while the first seven blocks arrive. ``STATUS.CORE_READY`` rises two
 rising edges of ``apb_pclk`` after the core's synchronizer releases.
 
 After an APB reset, no access completes before the second rising edge of
-``apb_pclk``, and the enable must be written again. A write reaches the
-core two to three core cycles after it completes on APB. The blocks begun
-while the enable is low are received and sent, but not decoded.
+``apb_pclk``, and the enable must be written again. The first block that
+sees the new enable is given in the Moundridge-SCD interface, section
+2.3. The blocks begun while the enable is low are received and sent, but
+not decoded.
 
 The four-state reset scenarios (``make reset-sim``) check both resets
 together and each alone, with each reset held low for at least three

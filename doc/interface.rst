@@ -64,7 +64,8 @@ Offset   Name             Access  Domain  Reset  Fields
 =======  ===============  ======  ======  =====  =========================================================
 
 Unused bits read as zero and ignore writes. A write to a read-only register
-is ignored and completes without error.
+is ignored and completes without error, except for a core-domain register
+while ``CORE_READY`` is low (section 2.2).
 
 Release 1.1 has the same ports, registers and timing. Its hard engine
 applies more decodes (the late pass, specification section 3.6), so
@@ -77,11 +78,15 @@ so at a high raw bit error rate (specification section 3.9).
 -----------------
 
 An access to an APB-domain register completes in its first access cycle
-(``apb_pready`` high with ``apb_penable``). An access to a core-domain
+(``apb_pready`` high with ``apb_penable``). A read of ``CTRL`` or
+``STATUS`` returns its value in the setup cycle. An access to a core-domain
 register is carried into the core by a four-phase request and acknowledge
 handshake through two-stage synchronizers, and completes with
-``apb_pready`` once the acknowledge is seen. It takes a few APB cycles. A
-read returns the value that the core captured when it saw the request.
+``apb_pready`` once the acknowledge is seen. Outside resets, with both
+clocks at their rated frequencies, it completes after three or four wait
+states. A read returns the value that the core captured when it saw the
+request. A write to a core-domain register takes effect in the core cycle
+in which the core sees the request.
 
 An access to any address from 0x014 upwards completes in its first access
 cycle with ``apb_pslverr`` high and ``apb_prdata`` zero.
@@ -107,7 +112,9 @@ that still saw ``CORE_READY`` high. That access waits for the acknowledge,
 which the reset has cleared, and completes with ``apb_pslverr`` high as soon
 as ``CORE_READY`` falls. A core reset shorter than two ``apb_pclk`` cycles
 may never show on ``CORE_READY``, and an access then completes normally
-with the values after the reset.
+with the value captured when the core saw the request, before or after the
+reset. After an APB reset alone, the first access reads ``CORE_READY`` as
+the core stands.
 
 2.3 Requests that meet
 ----------------------
@@ -119,11 +126,15 @@ one register or resource.
 Requests                                                     Outcome
 ===========================================================  =================================================================
 ``CTRL.ENABLE`` written while a block is arriving            the enable is sampled in the core at each block's beat 0; a
-                                                             block decodes with the value the core sees there, and the
-                                                             write reaches the core two to three core cycles after it
-                                                             completes on APB
+                                                             block decodes with the value the core sees there. A beat 0
+                                                             sampled at the first rising edge of ``core_clk`` after the
+                                                             APB edge that completes the write sees the old value, one
+                                                             sampled at the second edge either value, and one sampled at
+                                                             the third edge or later the new value
 read of ``CORRECTED`` while corrections are counted          the value captured in the core cycle in which the request is
-                                                             seen; counts of that cycle may or may not be included
+                                                             seen; a value captured in core cycle t includes every Chase
+                                                             pass handed over in cycle t or before and every hard decode
+                                                             applied in cycle t - 2 or before
 read of ``CORRECTED`` then ``UNCORRECT``                     two separate captures; the pair is not atomic
 write 1 to ``FRAMING_ERROR`` in the cycle a framing error    the set wins, so the bit stays 1
 is detected

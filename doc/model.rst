@@ -71,8 +71,10 @@ new toggle entry                    The lowest entry that was free at the start 
                                     cycle.
 blind edges                         The two rising edges after release, whether or not a beat
                                     is presented on them.
-counters                            A Chase pass counts at handover (T + L), a hard decode in
-                                    its apply cycle.
+counters                            A value captured in core cycle t includes every Chase
+                                    pass handed over (T + L) in cycle t or before and every
+                                    hard decode applied (A) in cycle t - 2 or before. The
+                                    cases read the counters only once the core is idle.
 NUM_PATTERNS not a power of two     M = ceil(log2 N), with patterns 0 to N - 1.
 ==================================  ==========================================================
 

@@ -271,8 +271,16 @@ Expected beat              ``llr_in_sob``              Outcome
 0                          0                           discarded, framing error set, eligibility count cleared
 1 to 31                    0                           accepted as the expected beat
 1 to 31                    1                           accepted as the expected beat, sob ignored, framing
-                                                       error set
+                                                       error set, decoding of the block withdrawn from this
+                                                       beat on (release 1.1)
 =========================  ==========================  ======================================================
+
+From a misplaced sob on, the rows of the block hold beats of two blocks, so
+in release 1.1 they are handled as rows of a block that is not decoded: no
+Chase pass, the row is written as received with its merged toggles, and its
+window slot is invalid. Release 1.0 keeps decoding such a block, and a
+Chase or hard pass on a mixed row can then flip bits of the four blocks
+before it.
 
 A block is decoded when the eligibility count is at least 4 and the enable,
 as seen in the core, is high in the accept cycle of its beat 0. The
@@ -288,6 +296,12 @@ Beats sampled at the first two rising edges of ``core_clk`` after
 ``core_rst_n`` rises are ignored, because the core reset is released
 through a two-stage synchronizer. The first beat that can be accepted is
 the one sampled at the third rising edge.
+
+The decoder cannot see where one stream ends and the next begins, and
+without a core reset the first blocks of a new stream, encoded with their
+own history, would be decoded against the last blocks of the old one and
+change bits of them. A new stream must begin after a core reset, which
+drops the last seven blocks of the old one.
 
 3.6 Hard engine
 ---------------
@@ -528,8 +542,9 @@ Clock gating uses the ICG cell with its test enable on ``scan_en``. In the
 shift mode every scan flop shifts through one of 16 chains at 10 ns.
 
 The core clock tree takes the clock gates as ordinary sinks. Each gate's
-group of flops, and each leaf of ungated flops, is then brought to a mean
-latency of 510 ps at SS by a chain of buffers ahead of its gate or leaf,
+group of flops, and each leaf of ungated flops, is then brought to the mean
+latency of the latest group on the built tree by a chain of buffers ahead
+of its gate or leaf,
 and the register files' clock pins hang on the nearest leaf of the register
 tree. A gate's enable therefore meets a clock that runs ahead of its flops
 by the latency of the gate's own subtree. Clock nets are routed at the
@@ -679,8 +694,8 @@ through a single M7 strap.
 ================
 
 The LLR inputs arrive 612 ps after the clock, which leaves 329 ps inside
-the block after 28 ps of uncertainty, so every input goes straight into a
-flip-flop beside its pin. The outputs must leave 424 ps before the next
+the block, or 301 ps after 28 ps of setup uncertainty, so every input goes
+straight into a flip-flop beside its pin. The outputs must leave 424 ps before the next
 edge, which leaves 517 ps, so every output comes straight from a flip-flop
 beside its pin. The register file's read takes 218 ps in its typical view,
 and the slow corner carries 10% on top of the 5% OCV, so a read is
