@@ -647,3 +647,54 @@ update of the higher bit lands in the read cycle of the late pass of (5,
 so one output beat and ``CORRECTED`` would differ. The streams of the
 schedule gate reach condition 3 once, in the 1,000 blocks at 1e-2 without
 gaps, and never with two idle cycles after every beat.
+
+11. Framing case of release 1.1
+===============================
+
+The case ``framing_cut`` is written with schedule 1.1 only, into
+``eco/cases``. It is an error-free stream of 33 blocks from encoder seed
+1040, with magnitudes 1 to 7, ``llr_in_valid`` high in every cycle from
+the first beat and the enable written in cycle 0. Three blocks are cut
+short, and the block after each is sent whole, so its sob lands on
+expected beat k of the cut block and its last k beats are discarded. Every
+cut block is decoded, and the four blocks before it arrived whole. The
+cuts are listed in the following table, with the bits of whole blocks that
+the RTL before the framing mend (the schedule patch alone) sent wrong.
+
+=============  ===========  =============  ===============================  ====
+Encoder block  Beats sent   Decoder block  Whole blocks sent wrong (bits)   Bits
+=============  ===========  =============  ===============================  ====
+8              31           8              7 (3)                            3
+14             13           13             10 (2), 11 (4), 12 (1), 13 (6)   13
+21             22           19             18 (1)                           1
+=============  ===========  =============  ===============================  ====
+
+Blocks in the table are numbered as sent by the encoder except in the third
+column. The model run with the decode kept after a misplaced sob flips the
+same 17 bits in the same 14 output beats.
+
+Besides the three files of section 6, the case has ``framing_cut.sent.hex``,
+written from the encoder's data and not from the model. Line i belongs to
+core cycle i, as in ``framing_cut.out.hex``, and holds 23 hex digits, as the
+following table gives. A line is all zero where no beat of a whole block is
+sent. Of the 1,198 cycles, 640 carry such a beat (20 blocks).
+
+==========  ===========================================================
+Bits        Contents
+==========  ===========================================================
+91:88       1 for an output beat of a block that arrived whole
+87:72       encoder block
+71:64       beat
+63:0        the encoder's bits of that beat
+==========  ===========================================================
+
+``make_cases.py`` stops if the model's output differs from the encoder's
+data on any marked beat. The testbench of release 1.1 compares every marked
+beat of ``dec_out_data`` with the encoder's bits as well as with
+``framing_cut.out.hex``, and fails on a missing file, a line count other
+than the cycle count, a malformed line, a line that disagrees with the
+model's vectors, or a file that marks no beat. The sign-off tool allows
+twelve bench runs, so the case runs together with the framing case
+(``+test=framing_cut,framing``). A later case of a run starts from the
+state that the one before left, with ``CTRL`` = 1, and its own lines begin
+with a core reset.

@@ -46,7 +46,7 @@
   "bench": {
     "top": "scd_tb",
     "files": [
-      "tb/scd_tb.sv"
+      "build/eco/tb/scd_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",
@@ -63,7 +63,7 @@
       "+test=core_reset +cases=eco/cases",
       "+test=blind +cases=eco/cases",
       "+test=apb_reset +cases=eco/cases",
-      "+test=framing +cases=eco/cases",
+      "+test=framing_cut,framing +cases=eco/cases",
       "+test=toggle_full +cases=eco/cases",
       "+test=flood +cases=eco/cases",
       "+test=apb"

@@ -6,23 +6,27 @@
 
 # The visit schedule, then the framing rule of a misplaced sob.
 ECO_RTL_PATCHES ?= $(CURDIR)/eco/schedule_1_1.patch $(CURDIR)/eco/framing_1_1.patch
-ECO_RTL_WORK  ?= $(CURDIR)/build/eco
-ECO_RTL_DIR    = $(ECO_RTL_WORK)/rtl
-ECO_LINT_DIR   = $(ECO_RTL_WORK)/lint
+ECO_TB_PATCH    ?= $(CURDIR)/eco/bench_1_1.patch
+ECO_RTL_WORK    ?= $(CURDIR)/build/eco
+ECO_RTL_DIR      = $(ECO_RTL_WORK)/rtl
+ECO_TB_DIR       = $(ECO_RTL_WORK)/tb
+ECO_LINT_DIR     = $(ECO_RTL_WORK)/lint
 
 # ------------------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# rtl/ stays release 1.0. A hunk that needs fuzz or an offset fails as well,
-# because it means that rtl/ is no longer the source the patch was made on.
+# rtl/ and tb/ stay release 1.0. A hunk that needs fuzz or an offset fails
+# as well, because it means that the source is no longer the one the patch
+# was made on.
 eco-rtl: SHELL := /bin/bash
 eco-rtl:
-	rm -rf $(ECO_RTL_DIR)
+	rm -rf $(ECO_RTL_DIR) $(ECO_TB_DIR)
 	mkdir -p $(ECO_RTL_WORK)
 	cp -r rtl $(ECO_RTL_DIR)
+	cp -r tb $(ECO_TB_DIR)
 	set -o pipefail; : > $(ECO_RTL_WORK)/patch.log; \
-	for p in $(ECO_RTL_PATCHES); do \
+	for p in $(ECO_RTL_PATCHES) $(ECO_TB_PATCH); do \
 	    patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_WORK) -i $$p \
 	        | tee -a $(ECO_RTL_WORK)/patch.log || exit 1; \
 	done

@@ -1028,6 +1028,30 @@ def case_framing(schedule):
     return case
 
 
+def case_framing_cut(schedule):
+    case = Case("framing_cut", 1040, "blocks cut short in an error-free stream", schedule)
+    case.clean(1, 7)
+    case.link_label = "no noise, magnitudes 1 to 7"
+    blocks = case.new_blocks(33)
+
+    # Each cut block sends k beats, given here, and the next block follows
+    # whole, so its sob lands on expected beat k and its last k beats are
+    # discarded. Every cut block is decoded and its four predecessors
+    # arrived whole. With this seed the rule of release 1.0, which keeps
+    # decoding after the misplaced sob, flips bits of whole blocks at each
+    # of the three cuts.
+    cuts = {8: 31, 14: 13, 21: 22}
+    case.start()
+    index = 0
+    for block, beats in cuts.items():
+        case.stream(blocks[index:block])
+        case.block(blocks[block], beats=range(beats))
+        case.block(blocks[block + 1])
+        index = block + 2
+    case.stream(blocks[index:])
+    return case
+
+
 CASES = (
     case_workload,
     case_gaps,
@@ -1041,6 +1065,12 @@ CASES = (
     case_toggle_full,
     case_flood,
 )
+
+# Release 1.1 only, each checked against the encoder's data as well
+ECO_CASES = (
+    case_framing_cut,
+)
+ENCODER_CASES = {"framing_cut"}
 
 # -----------------------------------------------------------------------------
 # Run and check
@@ -1237,6 +1267,45 @@ def write_case(case, decoder, outputs, directory):
             handle.write("%08x\n" % value)
 
 
+def whole_blocks(case, decoder):
+    """Encoder block of every decoder block whose 32 beats came in order from it."""
+    beats = {}
+    for cycle, block, beat, _, epoch in decoder.accepted:
+        beats.setdefault((epoch, block), []).append((case.sources[cycle], beat))
+    mapping = {}
+    for key, accepted in beats.items():
+        sources = {source[0] for source, _ in accepted}
+        if len(accepted) == BEATS_PER_BLOCK and len(sources) == 1 and \
+                all(source[1] == beat for source, beat in accepted):
+            mapping[key] = sources.pop()
+    return mapping
+
+
+def write_sent(case, decoder, outputs, directory):
+    """Encoder data of the output beats of whole blocks, one line per cycle.
+
+    The model must send exactly the encoder's bits on those beats, since the
+    case has no channel errors.
+    """
+    mapping = whole_blocks(case, decoder)
+    lines = [0] * len(outputs)
+    for cycle, block, beat, data, epoch in decoder.sent_beats:
+        source = mapping.get((epoch, block))
+        if source is None:
+            continue
+        sent = case.sent[source][beat // 2] >> (64 * (beat % 2)) & MASK64
+        if data != sent:
+            raise AssertionError("%s: cycle %d, encoder block %d beat %d: model sends %016x, "
+                                 "encoder %016x" % (case.name, cycle, source, beat, data, sent))
+        lines[cycle] = 1 << 88 | source << 72 | beat << 64 | sent
+    if not any(lines):
+        raise AssertionError("%s: no output beat of a whole block" % case.name)
+    with open(os.path.join(directory, case.name + ".sent.hex"), "w") as handle:
+        for line in lines:
+            handle.write("%023x\n" % line)
+    return sum(1 for line in lines if line)
+
+
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
@@ -1374,14 +1443,20 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
     results = []
-    for builder in CASES:
+    compared = {}
+    builders = CASES + (ECO_CASES if args.schedule == "1.1" else ())
+    for builder in builders:
         if args.only and builder.__name__[len("case_"):] not in args.only:
             continue
         case = builder(args.schedule)
         decoder, outputs = run_case(case, args.check_every)
         write_case(case, decoder, outputs, args.out)
+        if case.name in ENCODER_CASES:
+            compared[case.name] = write_sent(case, decoder, outputs, args.out)
         results.append((case, decoder, outputs))
     report(results, args.schedule)
+    for name, beats in compared.items():
+        print("%s: %d output beats of whole blocks equal the encoder's data" % (name, beats))
     print("\n%d cases written to %s in %.1f s" % (len(results), args.out, time.time() - start))
     return 0
 

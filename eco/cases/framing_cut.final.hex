@@ -1,0 +1,4 @@
+000004ae
+00000000
+00000000
+00000001

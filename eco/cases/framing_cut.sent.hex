@@ -1,0 +1,1198 @@
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+10000002c0a85ff4e000c37
+100000180805af190e74962
+1000002ad962f453c2593af
+1000003086dfd6f5eb0db23
+1000004d54ef062da44add5
+1000005a81600ae45c42cb0
+100000643fdaf16c9723cfc
+10000071a5928009bd9a213
+100000899b99de94e46ac45
+1000009560865bce9e2c168
+100000a2ccc1cd9c8145dee
+100000ba1d27a319b030af4
+100000ce40a07b8aa964c16
+100000d80c15f7d60990c25
+100000e3df704043041d618
+100000fb089038b5f27b2a1
+100001085b04a32c9d877d7
+10000119af9aa274bb450b1
+1000012b752c9dbccf6d329
+1000013b5cff61e10a35b84
+1000014dcec646fd1586876
+10000159e81346cf725e6d0
+10000167248845e5dfa488d
+10000178e6840b294594b1f
+10000187fd4dc239fcf7d51
+100001969487a9169650a03
+100001a0b4ff3a190beedc8
+100001b8c10d41d43d2484f
+100001cb7a1d1f39a6c38f8
+100001d632d2a62a4c79920
+100001e75b027bab56c7020
+100001fb2ba8748f659e25d
+1000100a68c6f3e875fb8ec
+10001018cb1cbe25f6735c6
+10001020b62d67245c4c9de
+10001037e0dc1bd394b5017
+1000104ef51783759034ff7
+1000105eb4cb41b63272e6f
+100010677f1109fb65fab3d
+100010700ca5ae1984f71c5
+1000108b01f32105c1d6a13
+1000109997423c45b8cb98b
+100010a17d74f8a82cd12f2
+100010bfd0cc311b0df6590
+100010cc337cf210ea8869c
+100010d585bbfa990e68860
+100010e3f77723f5b92e53f
+100010fff02105061a9c228
+1000110b7de81b267ac6c04
+1000111cb519b3883b32c25
+10001122d95bad7c219cbda
+10001138ba5f06cc3750607
+1000114a50285a2e2147fc7
+1000115c64070ff646c811c
+1000116b069cf370aba3d57
+10001171576ebb5ac31d50a
+1000118fc0094c43fd920ff
+100011947a2c2ec7ee526c3
+100011aba1c9d496346f4be
+100011ba1aa448c3da25d22
+100011c48305af07f6f14c1
+100011d354dfb151f3efa52
+100011e1a559b143f2e037c
+100011f0cd9a322f5d789c8
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+100020074acb1fa6ffd4b51
+1000201fa34e7ee40f059c0
+1000202a881a3784c2e76f3
+10002032d22eb639bb499d7
+10002044a0edca3792dde13
+1000205decd627a812416b5
+1000206af5dab15520e6500
+10002073ecafdb9b1bbdcd0
+1000208e5c4efbc9c304ca1
+100020985b7f179382f15ae
+100020ad4b2edc3f7065877
+100020b8ccd31c5dcfa2056
+100020ceb55c493eb433a28
+100020dae196247ad151d91
+100020ef6adc1bb90fda544
+100020f39b9cb1f8f5ae219
+10002109dd9e75e68520382
+100021177b8c81859042078
+1000212f8a47f4ad615922b
+1000213d99d42d884ceff93
+1000214f933fdc5cd5f7cfb
+10002159c334f0263b88a8d
+100021677096a874ed58f85
+10002172e85ee3227433118
+1000218e09dc59f63506ab3
+100021922c7d8a65730a16c
+100021abde47eedc6451fbc
+100021bef5987f55ac46cb3
+100021c71a58fc3ad364ec2
+100021d2c4097d89194ff85
+100021ec990586660eafbf9
+100021ff7c62b6f3b9e81c6
+1000300e3953908b73dc581
+1000301e1da68b483a3c3f4
+100030240d5b9ddb752fa2c
+10003038aef26f9a5f96bcd
+10003045ea9895447a574fb
+1000305b772c0388bf71abf
+1000306defb8997da61b55f
+100030782d001de3afad598
+10003085a95b96ca981fe34
+1000309edea545abdb774e6
+100030ae9f97729e9dd6386
+100030b5277971b7710d6ef
+100030cfe6dc2b17bbbe33c
+100030d4eaf2e1b1f826679
+100030e69e895e8b143c906
+100030fd53b98d1ba5fb147
+1000310e8d978e977522465
+1000311e2f37e947db747ac
+1000312569ddbb3a9406b69
+1000313ccbedd6f603998b5
+1000314f3484eb26e4b868a
+1000315d2f0f64c28f62f43
+10003168f4d91b46fa0d99f
+10003171482a3af271f0f15
+1000318f53fd09ac4d3a272
+1000319a90efb6ec333c360
+100031a5091bbf22bc70922
+100031b90fbcd629016183e
+100031c683691b2886638e3
+100031d4956508c656ffd2d
+100031e4eb7f799af0dc6dc
+100031ff3e5263edd4f14f1
+1000400588ce8f06bc49f09
+1000401cde34a42b74b8324
+1000402ac29e30d2d1af7c8
+1000403e6d3eb76859f4685
+1000404d9572a8c5f2fd548
+10004054c67c540c3d62ee0
+10004061b1a46f23ad82410
+10004073a8aa5351a472e7c
+10004089df6a7e97df2c383
+1000409d80a0b719150dda8
+100040aa8e8038058d5e244
+100040bbe4936d18aebd4ec
+100040cd3d6862ed8d91cee
+100040d7a090d30a82dc46f
+100040ebf0f7a35e9a4d52d
+100040f3035fc8b139bb205
+1000410cddde538b715c553
+100041139a7566ebc0be04c
+1000412594125e7e7ae3d96
+1000413a4c673185d808fba
+1000414912ee244538e5d08
+10004150754c0c7bcf1794c
+1000416a1b7626dd7719ba8
+1000417510f38815c5d4cd4
+1000418754c97292db8a07c
+10004190816d0b9afbe8f83
+100041aab18159ad5c7dd0e
+100041b3b14e059c43d113b
+100041c338223ae04e4453b
+100041dc393f7c8beeee50a
+100041e7025f887218cd239
+100041f3a480510ce566a60
+1000500fca8b7622d553e5f
+1000501c560288ec0965900
+10005025b7dae02118cfefb
+1000503efdb54390cde21df
+100050436f75f070124c6a7
+1000505770ed41a7f59548c
+10005068bdb99c459a52ede
+1000507c13d281db8e8b4b9
+1000508e96c75b25cff03be
+1000509376859461e2c3adc
+100050aac950f019e2da30b
+100050b98464778c1fb91c6
+100050ce965e2aacc3dd13e
+100050dedf391c624ca12d8
+100050e0562ba3a201dc648
+100050f966fe41a014b85ee
+100051042486c134d17a016
+1000511ebfb97571e8d9cb2
+10005121aa8a0e7ed8b64be
+10005137c7da446ecf13bc4
+1000514474df752ae4ac14d
+1000515ef7bd00eaf335554
+1000516576a92e8ed89f2f7
+1000517bb18331a9109d383
+1000518b44f24d975481bde
+1000519264d4ce4fd592da4
+100051a912b50483fb5c977
+100051b0bf1ebe735ffc5c9
+100051c2be59ffde38d1382
+100051db8e1e2ebffeed1d5
+100051e1b1b31b0e7087c82
+100051fb58d1baf84531813
+100060049425c45ca1ed8bc
+100060101dddf60983ceb9e
+10006023769c91461e6643d
+1000603c36ef9f026d897ad
+1000604b8561fd1dfaed331
+10006053e3476923bd3ad64
+10006065fb3b183981a1865
+1000607c710ee03a35dc4ce
+1000608dc53e92b71e3cc39
+1000609163ae2bdb28fa70a
+100060a099edd98143b514f
+100060bf2bc0aa61b81e283
+100060c2dac1a72f2b78b32
+100060d07f56caeb115d741
+100060e117b9d6b655a0c66
+100060fe8fa1f3b2c973735
+1000610f38b2d6b53bd472c
+10006110d3b58b65717c473
+1000612c15b9513e1e5d7f8
+1000613630052133eebed25
+1000614cfcb25c20ce8a6a4
+10006153a3b65b6c08ddf59
+1000616c3e47b36a330382e
+1000617e9db2688215b89a3
+1000618359a926a20f6ebe2
+100061976523ec0654371ae
+100061a16b72415ff80512a
+100061b525d2d13a834a737
+100061c1e38d2650371285b
+100061d6af27265123565bb
+100061e966b5b985d9d8775
+100061fc9cea2100c6de2a0
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+100070095c3346db8359b2a
+1000701560bf1131da867df
+1000702d2069041bd5b896e
+1000703e9f77c5de86c17e2
+1000704422b20205914a728
+10007058ffa04a1670dd883
+10007063791c5251cf02648
+1000707117f4dc9377e97df
+1000708284ce65eb29d1b4c
+10007093cf6ce351a49d9af
+100070ac5a270ed06d56e84
+100070bad2c3223d049d870
+100070c0d3193f4e40b7e1d
+100070d300113c3bdd1e24b
+100070eeb160faac27edd03
+100070f7690b464797c7d1d
+10007104c06fd99dafa1d53
+1000711b771bf14392acd1f
+10007126f359d90fb129aba
+1000713ef823de3bf737681
+1000714a6c2c1b1d692fd44
+10007154fb3fd3b4f02defd
+100071691898a8f6918fe28
+100071716fe03c2d2321fcf
+10007187574d76597be98b0
+10007199574ff6311ac9de6
+100071ac9384c5fa819d995
+100071bddd4c3087a0ac9f7
+100071c3c2150fb1f8d6c9b
+100071d41a2b046ddc02cc0
+100071e5bbcd390856a60e0
+100071ffd275c8b87c11b47
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+1000a00f5d038ec5a7bc6e1
+1000a01b663972d4910ba47
+1000a02a98eb5864f957119
+1000a039ac0beadc2e53d8c
+1000a047060810fafa0bd70
+1000a05c9ce2b7dc3c88650
+1000a060dbe66a1d2310e09
+1000a07d1dd44b9627b7323
+1000a081a9cb37c8df4ddd4
+1000a09caa359d3d2b3ccf7
+1000a0a89b18c4463d2d43f
+1000a0b71fa0a1bf4b0814e
+1000a0c26880d54694b9209
+1000a0d27c88a39913c341e
+1000a0e6c84381a919859a2
+1000a0f2d4d5d07f94849ac
+1000a10da049eded2c45ed8
+1000a1141019117f91564e9
+1000a126ebf5b874b0f72ae
+1000a13578e28548746ed67
+1000a1463b3c95d95b05b61
+1000a159531883950f3f95c
+1000a1664736779ed842320
+1000a1732274a1f786ce0ea
+1000a1882100e4ba0eac6f5
+1000a19f72d02967f552246
+1000a1a35f0996ab83d8097
+1000a1b31de7b9e73cf5d45
+1000a1c46bc9a57f2ed5146
+1000a1d9fefbffe044bfa7d
+1000a1e4e1b00d2b70c9643
+1000a1f086eb47c5a19f052
+1000b00cb0f8b7c35c692d5
+1000b01db1c25422445ef27
+1000b0211be2a2934bdae01
+1000b03d7792f15d01b241e
+1000b045a29f8f26f2d1b60
+1000b051e084d438b6a2d82
+1000b069833c3d9f304c7f8
+1000b078b82dc5fc052af40
+1000b08f5de5559664a0554
+1000b095939bf096de03e13
+1000b0a706a2a7ae27593b5
+1000b0bb45bd0211bbbbd0d
+1000b0c66d87649c86b22fa
+1000b0df622a874e25fdd93
+1000b0e6e342bf7c93cf56a
+1000b0fb4488d01214185df
+1000b100ffdf97594a7c4b4
+1000b11ae55b7330a6b43ef
+1000b120dfead14fdbf22d9
+1000b13119a696ba3eb0ed3
+1000b146dbc62748539f3b0
+1000b157fb0efed574b9766
+1000b1650d374e1801292fa
+1000b17e2cb630c8e65470a
+1000b188fca0c4e37d9d5f1
+1000b195bc6605e2f82024e
+1000b1acc385a4b6ebdb102
+1000b1b294523ff1efd46ec
+1000b1cd2c194258907d6ca
+1000b1d7f9b5236918f6145
+1000b1e7ee6d1ffc0952e06
+1000b1fad4a358783fd52ed
+1000c00fac2ac1c204f1099
+1000c01f1140cd68d559079
+1000c023551b8f239fdd4a9
+1000c0321b17e16fa59124e
+1000c045a8116156d4affab
+1000c053b71267ceb28308f
+1000c06dbc7d8ce4629bfd7
+1000c070ead057b961b2c0a
+1000c0827e409618883cc13
+1000c0990ad056dcfb3e1df
+1000c0a8d95c887c0da38c2
+1000c0bcdfb9d2043283dcb
+1000c0c687c38d6e5ff71bc
+1000c0da82b58c6c97a9f2b
+1000c0e066c60ea8b234594
+1000c0fcc0091242b2a7fed
+1000c10dd3d9be6fdfeab9e
+1000c1154b497ba87d5e587
+1000c1242fc09d66c1774b0
+1000c13d2e488e034a47307
+1000c1452c1f2e0f99a7c5f
+1000c15249014a1f9e0a5b9
+1000c160b65cf558092810c
+1000c17036ab93425defc39
+1000c185b862d74c262cd65
+1000c19c0f250022176aaeb
+1000c1ace2d0aec123bd862
+1000c1bd02acac897515746
+1000c1cd2cf8c246f430a22
+1000c1d729dc119fc5ad174
+1000c1eeafc78a91c9cae0f
+1000c1f1e7822e2077ece26
+1000d002c204d60ce518640
+1000d01970dda14c3815a55
+1000d02e214455429a8918a
+1000d03617a659f5c13d9ea
+1000d04537ad3db4edf6f6b
+1000d05f561c206f33b06fd
+1000d06d11e86d73ba3cf28
+1000d07d1b2368375b2e190
+1000d08dc8b3c22660b4e98
+1000d0926182c0164aceba8
+1000d0ad515eb467791d19a
+1000d0b27d386499289319a
+1000d0c70ccc878e630f492
+1000d0d3f51cadb77cf52c5
+1000d0ed3a88b9bcb9678d5
+1000d0ff37366a38540fb0f
+1000d1016b7cfeaaef0a820
+1000d111a59ed75fcc10be9
+1000d120acd986daacf8d40
+1000d1367983d63ad6bfc66
+1000d148d30148b16c54702
+1000d15109182a0b115446d
+1000d1640975fd60e8e61ae
+1000d17a63745e324ca4090
+1000d18849e75281d31dc62
+1000d19656f0bdd1d8dfbb3
+1000d1a0b03e4a39feb57e2
+1000d1bdb5807caaf95e610
+1000d1c3f534cb5ecbc0f2b
+1000d1db66fe1e122b1a5ca
+1000d1e1bb49b8ab998078a
+1000d1f92ddb8db341cddfd
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+1001000fd7012a6503562ea
+1001001647d8afebcb4f74d
+100100222ead3708ab26973
+10010032cf336c0fbf7fc98
+100100468820dc5c8a992c6
+10010059dfd2296c45bab97
+100100659b2c2ecd15ca694
+10010074317221aea60e7e1
+10010081707a09d070804ca
+1001009f38ba741601a01d0
+100100a5d4194208d9abb11
+100100bb8e33e894c2e487b
+100100cfefe335983db4bc0
+100100da8d80e1e6ede3e64
+100100e7ce5b9a8ca4efe23
+100100f4512c056b51fc6bc
+10010109fa7b4a6ea0da35a
+1001011741ed8fd98c3e2f2
+1001012886297f9e15857ab
+10010132f7732b9545eb32b
+1001014285439e086506e70
+1001015405811ba5a8b4936
+100101671ce4f1491955ce1
+10010174b02fa2b752e8f63
+1001018b153edb2ea6a65c4
+1001019aa5c4cce9958fc31
+100101af3bc84d0de8f8b8a
+100101b0b5e80daf6cbf54e
+100101c5a3fb317556faec4
+100101d70d071692a625bbd
+100101e78da1c001889f300
+100101f4fab505cbea89752
+1001100d2d4b97d7a3233d2
+1001101cea5bd850f11e343
+1001102119fde0f14d7aef0
+10011032ca6ebcc8f1858b8
+100110429738376e1de93bc
+1001105741cfa7517bc3a33
+10011065064c85926fd8846
+100110787d661a8cf71c842
+1001108fe6db79a6d1a07f9
+10011091e7f12aa134940ac
+100110a102cf47c87a656c1
+100110b97137f94ced3956a
+100110cb8bbe805ef5f5cbd
+100110d7f2ee6a46dfe2a03
+100110e6a72d29b99037e5e
+100110f57dfead84ae18e2b
+1001110735e14e22438fd75
+1001111e56c2fdd57a70bc0
+1001112cfaa356042e2a8b9
+10011131f35ae6f8b3f04a7
+10011144e4842174bf355c2
+1001115851a262f98c2f325
+10011160ceb8d3b10d839cd
+1001117cae6c7292139c6c2
+10011187cb1c9e9e045c28c
+10011198a4326ab7c743488
+100111ae97d8f5bd408ad5d
+100111bfeff2b31ff7b78cd
+100111c9ae1b9f9a00ebb8b
+100111daf0f5f9ea423b0ab
+100111e49aa9a6388f7aa80
+100111f8fc724ecbb4b94c6
+1001200a64e3aa9660f3869
+10012015e61831da07603a9
+10012029927ff35601b260d
+1001203c1fd0c05fcecad7b
+1001204a1b8452c0e366a09
+10012052e2da84bbc07d62a
+10012067e20b69cf06ac7a8
+100120724fb0aea1889d0a0
+1001208e28f7c132e184070
+10012093bb324bfe045f1e2
+100120afebdc6ef258a8f00
+100120bf3278225eb69eedd
+100120cfcbecc720feedf23
+100120d91b6a08dde051120
+100120e2923a75dc74f9e63
+100120fda18b69152fecdf2
+1001210b8291a9b4f5b08b5
+100121126759ac8b773faab
+10012125fc503af0e0b354c
+1001213063aaae5ade1e058
+10012146ca1a38645f29827
+1001215839a171880ed9ccd
+100121658b947a4e9b2476e
+100121731815708655e6040
+1001218ed8682cc84c220a5
+1001219d4f26c98bb1b03be
+100121a188a2349f3d096b4
+100121b69fd73000082260d
+100121c736c9b7ca4369166
+100121db757f54c22ce44b4
+100121eaa740351bec98201
+100121f402d3e271ee13ebd
+10013009b61fdc15dc5df1f
+10013015ad3fbb0dae641aa
+100130227cfad8e1628d2a7
+100130395a07b6d81a1a6f0
+1001304d33457cdbebc7d82
+1001305e8d6ef38e16784f5
+1001306db339ffe7c2d87d1
+1001307592a0b8afab58177
+1001308a2e316ec335910f8
+10013091640ed1fdeff1894
+100130ac81044ec5dccc953
+100130b341d73400aaf71f5
+100130cbcf01ee3b55eff49
+100130d70bf7951328fd6c3
+100130e2fdde6e0a635c273
+100130f905aff8230788ebd
+10013109c2cec45056eeebc
+10013113213efa502cc158f
+1001312f256bbe24922dac1
+10013133913d085830c12f3
+1001314d047ccdccc042d6a
+10013154cb1404f39f33885
+10013164859bb7b6f548b4f
+10013173399b8c2504e3472
+1001318c39a995e84669355
+1001319e4f4cd3ca9ce4b65
+100131a0be825bf47dc7750
+100131b589938e04904e179
+100131c23922045ea9147d6
+100131d5625a5bbf81e0020
+100131ee554e418a057b2dd
+100131f903a08d79ee4bde7
+1001400c8a0113e07efa947
+10014010156219bc1447998
+1001402dd6e6061abc2b3e2
+1001403ecd3d9ce7006bedd
+1001404ed4b744fbbc471a2
+1001405df1c77dba332b3b9
+1001406174a1c398cddb8d6
+1001407865342b1862d8452
+1001408888f345d5fb32564
+10014090c1bf2f99acfda87
+100140a70ab58dfd29c5d55
+100140b1a31672ecd7eb919
+100140cfd00590ca0f93499
+100140d2cc916db5c1880ab
+100140e8642138d531ae265
+100140fe6c44d13b3554b08
+1001410ad6449a81326d511
+100141153867f993a33b3b7
+1001412c1131d9862d60fbf
+1001413ffa24d4ffadfe6cb
+100141451493e12cdd7d0e1
+10014154293012111a30331
+100141600222cf7a0f37dbc
+1001417c051b30d2dfb9b25
+10014182eb9dbe272b384ba
+10014190dc8cf92b21b423b
+100141afcc8f740cee66852
+100141be68e3228abf3129f
+100141c73e0e98a9591eb66
+100141defdab6fd92f2ab72
+100141ef47016ca1237650c
+100141fe43daea147352cdb
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+10017000f7ef8fd5885ebff
+1001701d76f8c27c9323c55
+10017026e8cc80320cc0cbc
+100170325a6b969666f8b3a
+1001704da34eea64250cd06
+1001705c8ca23e355f176fa
+100170609abb935d8a5ed1c
+1001707f68d2f98dcefbcab
+100170851956f61dfe94a74
+10017095ecec42d9f14ad36
+100170ae0512ad5773499d3
+100170b275311aa85247b1b
+100170cf40ba7673f1962a0
+100170d46b164e4a79309f4
+100170ee10e9f7cd1b832bf
+100170ff5855215d608a983
+1001710162455bf8d452092
+1001711e2797c8cbb929c77
+1001712c40e1639e55e04f9
+1001713cf48ca4adb21cad8
+100171478a2e68eac47a5db
+100171501e98b9d1c5278a4
+10017164bef083a08ea7a54
+1001717ab206954deb20c57
+1001718f6d0c3f878ca263d
+10017194516f098d611e775
+100171afe727422ff5b488f
+100171b268d73ce0a09ce8e
+100171cd2a94068e2db83ac
+100171dac6a0f086bff52aa
+100171e0cf10a4058517370
+100171f396eae9cd94ee0a0
+10018002b7e0a939a944afe
+1001801026f3052cb9bca56
+10018021dd192a29ac36e37
+1001803c2cee1f85d5be6ff
+100180459630c2f3ee06247
+1001805ea0e153880f9b72f
+1001806f00fd7a31087bcc6
+1001807f82364d61c745ef6
+1001808b2711991bad07973
+10018093bf86b1f9bc704d3
+100180a2019abca2385ac3b
+100180b3d13f9e10f5f41c5
+100180c43a70eb439abba98
+100180df0496a9d0baa9ab0
+100180eae22ea4554ea32f0
+100180f771f517f1b6eb717
+1001810937fbcc5c1678e05
+1001811de69eae5b0f40985
+1001812c08b32a79f0172e9
+10018130787648e87de2a9a
+10018147a82d9acf3f33303
+1001815a2f84440968c5e02
+1001816d831262b7b858b40
+1001817af7c905411cac9e1
+1001818f29d9d3734bbc007
+10018193fd64ad0d41f2671
+100181ae8d8ece31805f6aa
+100181b3fca26a005895bb7
+100181c463be92a74556b9e
+100181d91031222d07c8bba
+100181e4fd9fa2e5eb872d2
+100181fffc91a7dd1e093e0
+10019000f648c5a4c167b0b
+10019014ddf6513209e0124
+100190280c96a9d57caecd8
+1001903c4fb0e6c6290d590
+10019049edad4e4fed15def
+10019057eab703b3d5aceb5
+10019064ed5a76590b48bbd
+100190700b8e18797b9ccc9
+100190881f0a6ec3afc2461
+10019094dd93d002f488d6b
+100190a5e6f56c5d7204983
+100190ba210b8e94c6f875c
+100190c308fb6d1e9a31c59
+100190db552a7be96f767c6
+100190ee9c22e05159d45e5
+100190fabe3fc4e6aad3fdd
+10019103b96182656d698b4
+1001911356c954f8739d16f
+1001912a0e3099b912b0345
+10019137a0372014e1bfd7e
+1001914bcb8f757ced54e26
+1001915d37287b430db2009
+1001916e227cf9d41ececd0
+10019171ff6d0f8b1ec5110
+100191813e6b2a271779985
+1001919b830a241ab31181a
+100191ad42dc11c42778a56
+100191b17fa435707fa6eac
+100191c3e9ac4308a65be8d
+100191d8031891c5007a3e9
+100191e131039d687be856b
+100191f58622ce77ec7b30a
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
