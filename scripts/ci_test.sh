@@ -85,13 +85,14 @@ eco_function_pid=$!
 # ------------------------------------------------------------------------------
 
 # Register file pin access by orientation, four-state reset scenarios and
-# the hard window's margins and the ECO patch's net matching, each with
-# the faulty input that it must reject.
+# the hard window's margins, the ECO patch's net matching and the register
+# list of release 1.1's open equiv item, each with the faulty input that it
+# must reject.
 own_checks() {
     local status=0
     for target in macro-access reset-sim reset-sim-fault hard-window hard-window-fault \
             schedule-gate schedule-gate-fault hard-window-r11 hard-window-r11-fault \
-            eco-cones-fault; do
+            eco-cones-fault equiv-item-fault; do
         if make --no-print-directory "$target" > "$out/$target.log" 2>&1; then
             echo "PASS  $target"
         else

@@ -128,6 +128,7 @@ eco_final=$PWD/$eco_results/6_final.odb
 eco=(FLOW_VARIANT=r11 NUM_CORES="$cores")
 
 if [ "$part" = eco-finish ]; then
+    step eco_rtl make --no-print-directory eco-rtl
     step eco_function_finish make --no-print-directory eco-function-finish NUM_CORES="$cores"
 else
     step eco_synth make --no-print-directory eco-synth NUM_CORES="$cores"
@@ -161,6 +162,8 @@ step eco_linear_equiv_fault make --no-print-directory linear-equiv-fault
 step eco_hard_window make --no-print-directory hard-window-r11
 step eco_clock_ports make --no-print-directory clock-ports "${eco[@]}" SCD_DB="$eco_final"
 step_wait "$eco_signoff_pid"
+step eco_equiv_item make --no-print-directory equiv-item EQUIV_ITEM_REPORT="$out/eco"
+step eco_equiv_item_fault make --no-print-directory equiv-item-fault EQUIV_ITEM_FAULT_SOURCE="$out/eco"
 
 echo "--- summary ($summary)"
 cat "$summary"
