@@ -1,6 +1,6 @@
 diff -ru a/rtl/scd_row_assembler.sv b/rtl/scd_row_assembler.sv
---- a/rtl/scd_row_assembler.sv	2026-12-24 22:42:58.459565206 +0000
-+++ b/rtl/scd_row_assembler.sv	2026-12-24 22:42:58.635795301 +0000
+--- a/rtl/scd_row_assembler.sv	2026-12-24 22:55:50.681242282 +0000
++++ b/rtl/scd_row_assembler.sv	2026-12-24 22:55:50.689092351 +0000
 @@ -81,7 +81,9 @@
    assign beat_block   = block_number;
    assign beat_bank    = bank_number;
@@ -12,13 +12,12 @@ diff -ru a/rtl/scd_row_assembler.sv b/rtl/scd_row_assembler.sv
  
    logic framing_clk;
  
-@@ -106,8 +108,8 @@
-       eligible_count <= 3'd0;
-     end else begin
-       expect_index <= expect_index + 5'd1;
-+      block_decode <= beat_decode;
-       if (first_beat) begin
--        block_decode <= start_decode;
+@@ -111,6 +113,8 @@
          if (!eligible_count[2]) begin
            eligible_count <= eligible_count + 3'd1;
          end
++      end else begin
++        block_decode <= block_decode & ~misplaced_sob;
+       end
+       if (last_beat) begin
+         block_number <= block_number + 3'd1;
