@@ -73,6 +73,16 @@ if {[env_var_exists_and_non_empty ECO_PATCH]} {
     eco_route_write_list patch_removed.txt $::eco_function_removed
 }
 
+# Kernel-feeding registers over 16 loads, as the Chase stage report of the
+# input block lists them, are cloned; the repair below times the clones
+# like any other new cell.
+if {[env_var_exists_and_non_empty ECO_CLONE_LIST]} {
+    source [file join [file dirname [info script]] eco_clone.tcl]
+    set clone_cells [eco_clone_apply $::env(ECO_CLONE_LIST) 16 $::env(ECO_CLONE_MASTER)]
+    eco_route_record clone_cells_added [llength $clone_cells]
+    eco_route_write_list clones.txt $clone_cells
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -56,6 +56,11 @@ ECO_FUNCTION_HOLD_MARGIN ?= 5
 # the finish, the GDS and the checks after them run and the step fails at
 # its end.
 #
+# The Chase stage report of the input block lists the kernel-feeding
+# registers over 16 loads, which the routing ECO clones. The report fails
+# while it finds any, so only its missing list stops the step.
+ECO_CLONE_INPUT = $(ECO_RESULTS)/clone_input
+
 # Release 1.0's final block is the input; the routing ECO's six steps
 # apply the patch, repair, legalize and route the touched nets, and write
 # 5_route.odb of the variant for the finishing stage.
@@ -65,10 +70,15 @@ eco-function: eco-cones
 	cp $(R10_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(R10_RESULTS)/mem.json $(R10_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/5_route.odb
+	rm -rf $(ECO_CLONE_INPUT)
+	$(MAKE) --no-print-directory chase-report FLOW_VARIANT=$(ECO_VARIANT) \
+	    SCD_DB=$(ECO_RESULTS)/6_final_r10.odb SCD_REPORT_DIR=$(ECO_CLONE_INPUT) || true
+	test -s $(ECO_CLONE_INPUT)/kernel_fanout.rpt
 	status=0; \
 	$(MAKE) --no-print-directory eco-route ECO_ROUTE_VARIANT=$(ECO_VARIANT) \
 	    ECO_ROUTE_IN=6_final_r10.odb ECO_ROUTE_SDC=6_final_r10.sdc ECO_ROUTE_OUT=5_route.odb \
 	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN) \
+	    ECO_CLONE_LIST=$(ECO_CLONE_INPUT)/kernel_fanout.rpt \
 	    ECO_ROUTE_HOLD_WIRES=0 || status=1; \
 	$(MAKE) --no-print-directory eco-function-finish && exit $$status
 

@@ -155,10 +155,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Loads are counted through buffers, so a repeater tree does not hide them.
+# Loads are counted through buffers and inverters, so that neither a
+# repeater tree nor the inverter behind a flop's QN output hides them. A
+# repeater is any Liberty buffer or inverter (BUF, HB, INV and CKINVDC).
 proc is_repeater {inst} {
     set master [[$inst getMaster] getName]
-    return [expr {[regexp {^(BUF|HB)} $master]}]
+    if {![info exists ::repeater($master)]} {
+        set cell [sta::find_liberty_cell $master]
+        if {$cell eq "NULL" || $cell eq ""} {
+            error "chase_stages: load $master of [$inst getName] has no Liberty cell"
+        }
+        set ::repeater($master) [expr {[$cell is_buffer] || [$cell is_inverter]}]
+    }
+    return $::repeater($master)
 }
 
 proc load_count {iterm} {
@@ -201,7 +210,7 @@ foreach name [lsort [dict keys $feeders]] {
 
 set out [open $load_file w]
 puts $out "Registers feeding the Chase kernels, [file tail $::env(SCD_DB)]"
-puts $out "limit $max_loads loads, counted through buffers"
+puts $out "limit $max_loads loads, counted through buffers and inverters"
 puts $out ""
 set over 0
 set highest 0

@@ -159,6 +159,10 @@ power_sources() {
 }
 spawn power_sources power_sources
 
+# The kernel fanout check must fail on a feeder that drives 17 decode
+# inputs through an inverter.
+spawn chase_fault make --no-print-directory chase-report-fault NUM_CORES=2 SCD_DB="$PWD/$placed"
+
 # The floorplan check must fail on a macro turned the wrong way.
 floorplan_fault() {
     make --no-print-directory floorplan-fault NUM_CORES=2 SCD_FAULT_SOURCE="$PWD/$placed" &&
@@ -167,7 +171,8 @@ floorplan_fault() {
 }
 spawn floorplan_fault floorplan_fault
 
-for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault power_sources; do
+for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault power_sources \
+        chase_fault; do
     collect "$name"
 done
 grep -h -E "^scan-flush(-fault)?: (PASS|FAIL)" "$out/scan_flush.log" "$out/scan_flush_fault.log"

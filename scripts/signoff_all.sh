@@ -155,6 +155,7 @@ step eco_floorplan_rules make --no-print-directory check-floorplan "${eco[@]}" S
     SCD_FLOORPLAN_ODB="$PWD/$results/2_floorplan.odb"
 step eco_place_figures make --no-print-directory place-figures "${eco[@]}" SCD_DB="$eco_final"
 step eco_chase_stages make --no-print-directory chase-report "${eco[@]}" SCD_DB="$eco_final"
+step eco_chase_fault make --no-print-directory chase-report-fault "${eco[@]}" SCD_DB="$eco_final"
 step eco_scan_flush make --no-print-directory scan-flush "${eco[@]}" SCD_DB="$eco_final"
 step eco_reset_sim tb/reset_x_run.sh build/eco/rtl build/sim/reset_x_r11
 step eco_linear_equiv make --no-print-directory linear-equiv

@@ -25,7 +25,8 @@ gds   = "build/flow/results/asap7/scd/$variant/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/scd/n4/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_138292_",
+except = ["*_clone*",
+          "_138292_",
           "_138293_",
           "_138294_",
           "_138295_",
@@ -76,17 +77,19 @@ except = ["_138292_",
           "_149968_",
           "_149969_",
           "_149971_"]
-reason = "the functional ECO removes the gates of the changed registers' old cones, which drive nothing once the registers take the new cones"
+reason = "the functional ECO removes the gates of the changed registers' old cones, which drive nothing once the registers take the new cones, and adds clones of the kernel-feeding registers over 16 loads, with their clock leaf buffers (*_clone*)"
 
-# Set from run eco11 (134 cells added, 281 nets touched) with room for the
-# repair to differ.
+# Set from run eco11 (134 cells added, 281 nets touched) and from the clones
+# of the kernel feeders on release 1.0's placed block (345 registers, 76
+# clock leaf buffers and one repeater copy, with about four nets each), with
+# room for the repair to differ.
 [[goal]]
 figure = "cells_added"
-max    = 200
+max    = 800
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 2400
 
 # ------------------------------------------------------------------------------
 # Modes
