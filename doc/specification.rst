@@ -734,3 +734,11 @@ loads. The least-reliable positions at stages 3 and 8 and the pattern
 syndromes at stage 4 are therefore registered as two 16-way predecodes of
 each byte, and every predecode line drives one row or one column of the
 AND gates that decode a table entry.
+
+Loads are counted through buffers and inverters. A flip-flop has only an
+inverted output, so a predecode line reaches its 16 AND gates through an
+inverter, and its scan input load makes 17. In release 1.1 the routing ECO
+clones every register over the limit: the register keeps its scan output
+and the loads that fit, and a clone without scan, with the same data and
+clock, takes the rest. The clones of one clock leaf hang on a copy of the
+leaf's buffer. Release 1.0 has no clones.

@@ -39,6 +39,8 @@ def read_row(path, key):
     except OSError as error:
         raise Unreadable(f"cannot read {path}: {error.strerror}")
     rows = [line.split(None, 1) for line in lines if line.split(None, 1)[:1] == [key]]
+    if not rows:
+        return None
     if len(rows) != 1 or len(rows[0]) != 2:
         raise Unreadable(f"{path} has {len(rows)} rows {key} with a reason, not one")
     reason = rows[0][1].strip()
@@ -145,6 +147,17 @@ def judge(folder, row_key, reason, expected, span):
     return problems, summary
 
 
+# With the row gone, equiv must pass outright
+def without_row(folder, row_key):
+    report = read_report(folder)
+    equiv = report["checks"].get("equiv")
+    if not isinstance(equiv, dict):
+        raise Unreadable("equiv did not run in this report")
+    if equiv.get("status") != "pass":
+        return [f"equiv is {equiv.get('status')} and signoff/pending has no row {row_key}"], None
+    return [], f"equiv passes and signoff/pending has no row {row_key}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="equiv's registers item against its pending row")
     parser.add_argument("folder", help="sign-off output folder holding report.json")
@@ -153,8 +166,11 @@ def main():
     args = parser.parse_args()
     folder = args.folder.rstrip("/")
     try:
-        reason, expected, span = read_row(args.pending, args.row)
-        problems, summary = judge(folder, args.row, reason, expected, span)
+        row = read_row(args.pending, args.row)
+        if row is None:
+            problems, summary = without_row(folder, args.row)
+        else:
+            problems, summary = judge(folder, args.row, *row)
     except Unreadable as error:
         problems, summary = [str(error)], None
     if problems:
