@@ -21,11 +21,14 @@ gds   = "build/flow/results/asap7/scd/$variant/6_final.gds"
 
 # The cells that the patch removes are the gates of the old cones, left
 # without load (the flow lists them in 5_route_patch_removed.txt of the
-# variant); the names are those of run eco11.
+# variant); the names are those of the patch of the schedule and framing
+# changes on run pass-12's release 1.0 block.
 [frozen]
 start  = "build/flow/results/asap7/scd/n4/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["*_clone*",
+          "_078960_",
+          "_078962_",
           "_138292_",
           "_138293_",
           "_138294_",
@@ -41,28 +44,35 @@ except = ["*_clone*",
           "_138435_",
           "_138503_",
           "_138504_",
+          "_140424_",
+          "_140425_",
+          "_140426_",
+          "_140916_",
+          "_140917_",
+          "_140918_",
+          "_140919_",
           "_140920_",
+          "_140921_",
+          "_140922_",
+          "_140923_",
           "_140924_",
-          "_140925_",
-          "_140926_",
-          "_140927_",
-          "_140928_",
           "_140929_",
-          "_140930_",
-          "_140931_",
-          "_140932_",
           "_140933_",
-          "_140935_",
           "_140936_",
+          "_140939_",
           "_140940_",
           "_140941_",
           "_140942_",
           "_140943_",
-          "_140944_",
           "_140946_",
           "_140947_",
+          "_140948_",
+          "_140949_",
+          "_140950_",
           "_140953_",
+          "_140956_",
           "_140957_",
+          "_140958_",
           "_140959_",
           "_140960_",
           "_140961_",
@@ -76,7 +86,8 @@ except = ["*_clone*",
           "_140969_",
           "_149968_",
           "_149969_",
-          "_149971_"]
+          "_149971_",
+          "place9782"]
 reason = "the functional ECO removes the gates of the changed registers' old cones, which drive nothing once the registers take the new cones, and adds clones of the kernel-feeding registers over 16 loads, with their clock leaf buffers (*_clone*)"
 
 # Set from run eco11 (134 cells added, 281 nets touched) and from the clones
