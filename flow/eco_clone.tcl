@@ -64,6 +64,29 @@ proc eco_clone_read_list {path} {
     return $names
 }
 
+# A sink that leads to a scan input, directly or through repeaters (a hold
+# buffer on the chain), stays with the register, so that the chains keep
+# their order.
+proc eco_clone_reaches_scan {sink} {
+    if {[[$sink getMTerm] getName] eq "SI"} {
+        return 1
+    }
+    set inst [$sink getInst]
+    if {![eco_clone_is_repeater $inst]} {
+        return 0
+    }
+    foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            foreach next [[$out getNet] getITerms] {
+                if {![$next isOutputSignal] && [eco_clone_reaches_scan $next]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # A sink of the register's output is a unit of the split: a cell, or a
 # repeater with its whole tree when that fits under the limit. A larger
 # repeater tree is opened, and its sinks become units behind the repeaters
@@ -142,7 +165,7 @@ proc eco_clone_apply {path limit master_name} {
             error "eco_clone: $name drives a port"
         }
 
-        # First fit, largest first; scan-in pins stay on the register
+        # First fit, largest first; the scan path stays on the register
         set kept 0
         set units {}
         foreach unit [eco_clone_units $out {} $limit] {
@@ -150,7 +173,7 @@ proc eco_clone_apply {path limit master_name} {
             if {$loads > $limit} {
                 error "eco_clone: [[$sink getInst] getName] behind $name carries $loads loads"
             }
-            if {[[$sink getMTerm] getName] eq "SI" && [llength $unit_path] == 0} {
+            if {[eco_clone_reaches_scan $sink]} {
                 incr kept $loads
             } else {
                 lappend units $unit
