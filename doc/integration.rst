@@ -22,10 +22,11 @@ row was gone) gave SIGNOFF PASS in both modes, and its views were written
 the present way and read back without a fault. One item of the project's
 own stays open, with no effect at the ports or on timing (section 10).
 
-Release 1.1 (a new visit schedule of the hard engine, made by a functional
-ECO on this block, with the same outline, pins, supply straps and port
-budgets) is not signed off: in run eco12 its netlist differs from the
-patched RTL at one register (``u_hard.visit_valid``), so its views in
+Release 1.1 (the hard engine's late pass, the framing rule of a misplaced
+sob and clones of the kernel feeders, made by a functional ECO on this
+block, with the same outline, pins, supply straps and port budgets) is not
+handed over: in run pass-12 its sign-off was open only on the tool row of
+``equiv``, but four of its scan chains were broken, so its views in
 ``build/views_r11`` must not be used. The figures below are release 1.0's.
 
 Every figure below names the run that produced it. Figures taken from the

@@ -138,6 +138,11 @@ pass-11           258eb96     both releases,    +16.7     0        +3.8       0 
                               1.0 SIGNOFF                          (FF)
                               PASS; 1.1 FAIL
                               (record)
+pass-12           9c78808,    1.1 with clones,  +16.0     0        +5.2       0         0      16,663 um2  ``pass12.rst``
+                  3d4c4a8     SIGNOFF OPEN                         (FF)
+                  (note 41)   (equiv tool
+                              row); four scan
+                              chains broken
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -452,6 +457,13 @@ Notes:
     leaves clean is no longer read under the second. ``make
     eco-route-fault`` on eco12's output with the two grids: the planted
     short was reported with 7 markers under both, in 1 of 25 windows.
+
+41. Release 1.0 to GDS (``make gds NUM_CORES=8``) on a clean clone of
+    9c78808, then release 1.1's part of ``make signoff`` in the same
+    clone at 3d4c4a8: the framing patch and 345 feeder clones beside the
+    schedule patch. Sign-off open on the ``equiv`` tool row alone; the
+    floorplan rules and the scan flush failed on four chains that 23
+    clones had broken, mended in d4e5a2c.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
