@@ -16,8 +16,8 @@ equiv-item:
 # Fault
 # ------------------------------------------------------------------------------
 
-# Copies of a report with one more register undecided and with one register
-# different, which the check must reject by name. The copy of a sign-off
+# Copies of a report that passes, with one more register undecided and with
+# one register different, which the check must reject by name. The copy of a sign-off
 # report in tests/faults/equiv_item needs no layout, so CI can read it.
 EQUIV_ITEM_FAULT_SOURCE ?= tests/faults/equiv_item
 EQUIV_ITEM_FAULT         = build/faults/equiv_item
@@ -39,6 +39,7 @@ EQUIV_ITEM_PLANT = import json, re, sys; \
     json.dump(report, open(folder + "/report.json", "w"), indent=1)
 
 equiv-item-fault:
+	python3 scripts/check_equiv_item.py $(EQUIV_ITEM_FAULT_SOURCE)
 	rm -rf $(EQUIV_ITEM_FAULT)
 	for kind in undecided differs; do \
 	    mkdir -p $(EQUIV_ITEM_FAULT)/$$kind/equiv && \
