@@ -105,6 +105,8 @@ ci-a61a4ff        a61a4ff     global place      -         -        -          - 
 ci-481eb57        481eb57     global place      -         -        -          -         -      -           (note 3)
 ci-7dcffd8        7dcffd8     global place      -         -        -          -         -      -           (note 39)
 ci-398d586        398d586     global place      -         -        -          -         -      -           (note 39)
+ci-3d4c4a8        3d4c4a8     global place      -         -        -          -         -      -           (note 42)
+ci-d21c482        d21c482     global place      -         -        -          -         -      -           (note 42)
 eco-route-1       f5436f8     routing ECO       +9.9      0        +1.4       -         0      -           (note 27)
                   (note 27)   (stopped in the   (before)           (before)
                               shape check)
@@ -464,6 +466,11 @@ Notes:
     schedule patch. Sign-off open on the ``equiv`` tool row alone; the
     floorplan rules and the scan flush failed on four chains that 23
     clones had broken, mended in d4e5a2c.
+
+42. CI (``CI=true bash .ci/run`` on a clean clone, empty home) with the
+    kernel fanout fault and the equiv item fault added: 16 of 16 on
+    3d4c4a8 in 15 min 20 s, beside the start of pass-12's ECO, and 16 of
+    16 on d21c482 in 14 min.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
