@@ -29,3 +29,14 @@ clock-ports-fault:
 	grep -q '^clock_ports: FAIL, clock test_clk: no such clock' $(CLOCK_PORTS_LOGS)/clock_ports_fault.log
 	test ! -e $(SCD_REPORT_DIR)/clock_ports_fault.txt
 	@echo "clock-ports-fault: PASS, the report stopped on test_clk"
+
+# Loads of the registers that match REGISTER_LOADS_PATTERN on SCD_DB, counted
+# as the Chase stage report counts them. A report, not a check: it fails
+# only when no register matches.
+REGISTER_LOADS_PATTERN ?= *kstage3_select_*
+.PHONY: register-loads
+register-loads:
+	mkdir -p $(SCD_REPORT_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/register_loads.tcl RUN_LOG_NAME_STEM=register_loads \
+	    SCD_DB=$(CLOCK_PORTS_DB) SCD_ROOT=$(CURDIR) SCD_REGISTER_PATTERN='$(REGISTER_LOADS_PATTERN)' \
+	    SCD_REGISTER_LOADS_REPORT=$(SCD_REPORT_DIR)/register_loads.txt .SHELLFLAGS="-o pipefail -c"
