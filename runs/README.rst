@@ -145,6 +145,10 @@ pass-12           9c78808,    1.1 with clones,  +16.0     0        +5.2       0 
                   (note 41)   (equiv tool
                               row); four scan
                               chains broken
+pass-13           9c78808,    1.1, SIGNOFF      +15.6     0        +5.2       0         0      16,663 um2  ``pass13.rst``
+                  e57bdf9     OPEN (equiv                          (FF)
+                  (note 43)   tool row), own
+                              checks pass
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -471,6 +475,13 @@ Notes:
     kernel fanout fault and the equiv item fault added: 16 of 16 on
     3d4c4a8 in 15 min 20 s, beside the start of pass-12's ECO, and 16 of
     16 on d21c482 in 14 min.
+
+43. Release 1.1's part of ``make signoff`` (``make signoff-eco
+    NUM_CORES=8``) at e57bdf9 in pass-12's clone, on pass-12's release
+    1.0 block: the scan path kept on the registers by the clone step
+    (d4e5a2c). Sign-off open on the ``equiv`` tool row alone, and every
+    own check of release 1.1 passed, the floorplan rules and the scan
+    flush among them.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
