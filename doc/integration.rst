@@ -11,23 +11,26 @@ Moundridge-SCD integration notes
 
 The block ``scd`` (top module ``scd_top``) is one slice of the staircase
 FEC decoder. It is hardened flat on ASAP7 with eight ``fakeregfile_128x64``
-register files. It is handed over as the views that ``make views`` writes
-to ``build/views``: GDS, abstract LEF and netlist, Liberty and SPEF at the
-slow and fast corners, and the SDC of the functional and shift modes.
-``make check-views`` reads every view back against the final database.
+register files. Release 1.1 is handed over, as the views that ``make
+signoff-eco`` writes to ``build/views_r11`` (``make views
+FLOW_VARIANT=r11 VIEWS_DIR=$PWD/build/views_r11`` on its final database): GDS,
+abstract LEF and netlist, Liberty and SPEF at the slow and fast corners,
+and the SDC of the functional and shift modes. ``make check-views`` reads
+every view back against the final database.
 
-The block is signed off. Run pass-9 (``make signoff`` at f5436f8, its
-sign-off read again from 7afca40 on the same build once an empty pending
-row was gone) gave SIGNOFF PASS in both modes, and its views were written
-the present way and read back without a fault. One item of the project's
-own stays open, with no effect at the ports or on timing (section 10).
+Release 1.1 holds the hard engine's late pass, the framing rule of a
+misplaced sob and clones of the kernel-feeding registers, made by a
+functional ECO on release 1.0's routed block, with the same outline, pins,
+supply straps and port budgets. Run pass-13 (``make signoff-eco`` at
+e57bdf9) gave SIGNOFF OPEN in both modes: every check passed but one item
+of ``equiv``, which is open as a limit of the sign-off tool and proved by
+the project's own check in its place (section 10). Every own check passed
+on its final database, and its views were read back without a fault.
 
-Release 1.1 (the hard engine's late pass, the framing rule of a misplaced
-sob and clones of the kernel feeders, made by a functional ECO on this
-block, with the same outline, pins, supply straps and port budgets) is not
-handed over: in run pass-12 its sign-off was open only on the tool row of
-``equiv``, but four of its scan chains were broken, so its views in
-``build/views_r11`` must not be used. The figures below are release 1.0's.
+Release 1.0 (signed off by run pass-9, views from ``make views`` in
+``build/views``) has the same ports, outline and budgets; it misses the
+kernel feeders' fanout limit and is replaced by release 1.1. The figures
+below are release 1.1's.
 
 Every figure below names the run that produced it. Figures taken from the
 scripts of the flow rather than from a run are marked as such, and they
@@ -130,23 +133,23 @@ list against the floorplan's M7 pins.
 
 The static drop of the block is limited to 3% per rail. The following
 table gives the drop measured on the routed block with ideal supplies at
-the feed points of section 3.2 (run pass-9). The chip's own drop up to
+the feed points of section 3.2 (run pass-13). The chip's own drop up to
 those points adds to it.
 
 =====  ==================  ==========  ===========
-Rail   Drop (run pass-9)   Limit       Left
+Rail   Drop (run pass-13)  Limit       Left
 =====  ==================  ==========  ===========
 VSS    2.33% (16.3 mV)     3%          0.67%
 VDD    1.92% (13.5 mV)     3%          1.08%
 =====  ==================  ==========  ===========
 
-The drop is computed from the power of the workload at TT, 121.9 mW in run
-pass-9. Sign-off adds the locked 3 mW for each register file to the
-register file's own Liberty power (5.9 mW at the workload in run pass-9), so
-it takes 8.9 mW for each of the eight. The specification assumes 3 mW for
-each macro, so the figure above is stricter than the specification, and
-the eight register files account for more than half of the power (71.2 of
-121.9 mW in run pass-9). Both the power and the drop rest on the register file's
+The drop is computed from the power of the workload at TT, 122.5 mW in run
+pass-13. Sign-off adds the locked 3 mW for each register file to the
+register file's own Liberty power (5.9 mW at the workload in run pass-13),
+so it takes 8.9 mW for each of the eight. The specification assumes 3 mW
+for each macro, so the figure above is stricter than the specification,
+and the eight register files account for more than half of the power
+(71.2 of 122.5 mW in run pass-13). Both the power and the drop rest on the register file's
 typical view (section 9).
 
 4. Clocks
@@ -169,10 +172,12 @@ The core clock tree is built with the clock gates as ordinary sinks, and
 the clock gates cloned by region; every gate's group and every leaf of
 ungated flops is then brought to the latency of the latest group by delay
 buffers (471 ps at SS with placement parasitics in run pass-9). This is
-the design target of the tree, not a measurement.
+the design target of the tree, not a measurement. Release 1.1 hangs the
+clones of each leaf on a copy of that leaf's buffer, fed from the same net
+as the buffer.
 
 The insertion delay of each clock on the routed block was measured by
-``make clock-ports`` in run pass-9, on the final database with the flow's
+``make clock-ports`` in run pass-13, on the final database with the flow's
 extracted parasitics and propagated clocks at the slow corner, as the
 following table gives. Early and late carry the constraints' derates, and
 middle is midway between them at each pin.
@@ -180,7 +185,7 @@ middle is midway between them at each pin.
 ==============  =======  ===============  ===============  ==========  ===============
 Clock           Sinks    Early min (ps)   Middle min (ps)  Mean (ps)   Middle max (ps)
 ==============  =======  ===============  ===============  ==========  ===============
-``core_clk``    19,082   360.3            388.7            406.7       432.7
+``core_clk``    19,427   358.3            385.6            407.7       432.7
 ``apb_clk``     47       59.1             63.6             127.6       148.7
 ==============  =======  ===============  ===============  ==========  ===============
 
@@ -191,21 +196,21 @@ Every data port is registered inside the block. The port budgets of section
 5 count from the mean clock arrival of the port registers of each clock,
 which the constraints read on the built tree. The arrival of every port
 register must lie within 5% of the period from that mean (47.05 ps for
-``core_clk``). Run pass-9 read the figures in the following table at SS
+``core_clk``). Run pass-13 read the figures in the following table at SS
 (``make clock-ports``, middle arrivals); the sign-off's port skew check
 passed in both modes.
 
 =============  ================  =====================  =========================
 Clock          Port registers    Spread about the mean  Largest offset (ps)
 =============  ================  =====================  =========================
-``core_clk``   355               41.5 ps                -26.5 / +15.0
+``core_clk``   355               40.6 ps                -26.0 / +14.6
 ``apb_clk``    42                84.9 ps                -71.5 / +13.5
 =============  ================  =====================  =========================
 
 By interface, the core clock's input registers (``llr_in``) spread over
-29.5 ps and its output registers (``dec_out``) over 30.7 ps. The sign-off's
+28.5 ps and its output registers (``dec_out``) over 30.2 ps. The sign-off's
 port skew, the largest distance of a core port register from the mean,
-is 26.0 ps at SS, 19.6 ps at TT and 15.6 ps at FF against 47.05 ps.
+is 25.0 ps at SS, 18.9 ps at TT and 15.0 ps at FF against 47.05 ps.
 
 5. Port budgets and timing views
 ================================
@@ -274,7 +279,8 @@ the views' arcs by the effect of that driver.
 The views of run pass-6 were written before the driving cells were left
 out. A zero drive was set on the inputs, which does not remove a driving
 cell, so those views count the ``BUFx4_ASAP7_75t_R`` into every input arc
-and must not be used. The views of run pass-9 replace them.
+and must not be used. The views of release 1.1 (run pass-13) replace
+them.
 
 The SDC of each mode is written with both corners' SPEF read, because the
 port budgets refer to the port registers' clock arrival at every corner.
@@ -334,9 +340,13 @@ Chains    Clock         Ports                                   Flops
 15        ``apb_clk``   ``scan_in[15]``, ``scan_out[15]``       APB domain
 ========  ============  ======================================  ==========================
 
-Run pass-9 put all 19,101 scan flops on the 16 chains. Its flush of every
-chain took 2,606 shift cycles, twice the longest chain plus 64, so the
-longest chain holds 1,271 flops and a full load takes 12.71 us at 100 MHz.
+Run pass-13 keeps all 19,101 scan flops on the 16 chains, in release
+1.0's order. Its flush of every chain took 2,606 shift cycles, twice the
+longest chain plus 64, so the longest chain holds 1,271 flops and a full
+load takes 12.71 us at 100 MHz. Release 1.1's 345 clones of kernel-feeding
+registers are flops without scan: they capture their register's data in
+both modes, so in the shift mode they hold functional data, not the
+shifted pattern.
 The length and inversion count of each chain are written by ``make
 scan-flush`` to ``build/scan/flush/scan_chains.txt``. The flops drive the
 chain from their inverted output, so a chain can invert its stream.
@@ -362,40 +372,42 @@ The register file is delivered with a typical view only, which serves both
 corners and carries 10% of derate on top of the 5% OCV. The figures in the
 following table rest on that view and are estimates.
 
-======  ========================================  ==================================
-Run     Figure                                    Rests on
-======  ========================================  ==================================
-pass-9  slack of every path that starts or ends   typical timing with the 0.85 and
-        at a register file, at every corner       1.15 derate
-pass-9  power, 121.9 mW                           typical Liberty power plus 3 mW
-                                                  for each register file
-pass-9  static drop, VSS 2.33%, VDD 1.92%         that power
-======  ========================================  ==================================
+=======  ========================================  ==================================
+Run      Figure                                    Rests on
+=======  ========================================  ==================================
+pass-13  slack of every path that starts or ends   typical timing with the 0.85 and
+         at a register file, at every corner       1.15 derate
+pass-13  power, 122.5 mW                           typical Liberty power plus 3 mW
+                                                   for each register file
+pass-13  static drop, VSS 2.33%, VDD 1.92%         that power
+=======  ========================================  ==================================
 
-The block's worst slacks (setup +16.7 ps at SS, hold +3.8 ps at FF, run
-pass-9) are read with these paths included. No port path passes through a
+The block's worst slacks (setup +15.6 ps at SS, hold +5.2 ps at FF, run
+pass-13) are read with these paths included. No port path passes through a
 register file, so the port arcs of the Liberty views do not rest on the
 register file's view.
 
 10. Open items
 ==============
 
-The following table lists the items that are open in the block and what
-each means at the chip.
+The following table lists the items that are open in release 1.1 and
+what each means at the chip.
 
-=======================  ==========================================  ======================================
-Item                     Figure                                      At the chip
-=======================  ==========================================  ======================================
-``hard_first_pass``      the hard engine's first pass never          Each codeword gets one useful hard
-                         applies, and every applied decode in the    pass instead of the two planned.
-                         model's eleven cases is a second pass
-=======================  ==========================================  ======================================
+===========================  ======================================  ======================================
+Item                         Figure                                  At the chip
+===========================  ======================================  ======================================
+``equiv``, registers item    17 ``u_chase.stage1_syndrome``          None at the ports or on timing: the
+                             registers undecided by the sign-off     17 registers are proved by ``make
+                             tool (run pass-13)                      linear-equiv``, and every other
+                                                                     register by ``equiv``.
+Clones without scan          345 clones of kernel-feeding            Scan patterns do not set the kernel
+                             registers are on no chain               inputs that the clones drive; the
+                                                                     shift and flush are unaffected.
+===========================  ======================================  ======================================
 
-Signal and clock slew meet their limits at every corner in run pass-9
+Signal and clock slew meet their limits at every corner in run pass-13
 (clock slew 54.3 ps at worst at TT against 60 ps). The block's hold margin
-at FF is +3.8 ps. The sign-off tool's notes on closing (ASAP7 at size)
+at FF is +5.2 ps. The sign-off tool's notes on closing (ASAP7 at size)
 report flat timing of a block inside a top reading hold 4 to 6 ps worse
 than the block alone, so a top that times this block flat should expect
 hold repair inside it; the Liberty views carry the block's own figures.
-``hard_first_pass`` changes no port and
-no timing, only how many errors the decoder corrects.
