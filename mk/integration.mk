@@ -31,12 +31,18 @@ clock-ports-fault:
 	@echo "clock-ports-fault: PASS, the report stopped on test_clk"
 
 # Loads of the registers that match REGISTER_LOADS_PATTERN on SCD_DB, counted
-# as the Chase stage report counts them. A report, not a check: it fails
-# only when no register matches.
+# as the Chase stage report counts them. With REGISTER_LOADS_MISSES set to
+# the kernel_fanout.rpt of the clone step's input block, the loads of each
+# register that it lists over the limit, before and now, with its clones
+# (register_clones.txt). A report, not a check: it fails only when no
+# register matches or a listed register is missing.
 REGISTER_LOADS_PATTERN ?= *kstage3_select_*
+REGISTER_LOADS_MISSES  ?=
 .PHONY: register-loads
 register-loads:
 	mkdir -p $(SCD_REPORT_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/register_loads.tcl RUN_LOG_NAME_STEM=register_loads \
 	    SCD_DB=$(CLOCK_PORTS_DB) SCD_ROOT=$(CURDIR) SCD_REGISTER_PATTERN='$(REGISTER_LOADS_PATTERN)' \
-	    SCD_REGISTER_LOADS_REPORT=$(SCD_REPORT_DIR)/register_loads.txt .SHELLFLAGS="-o pipefail -c"
+	    SCD_REGISTER_MISSES=$(REGISTER_LOADS_MISSES) \
+	    SCD_REGISTER_LOADS_REPORT=$(SCD_REPORT_DIR)/$(if $(REGISTER_LOADS_MISSES),register_clones,register_loads).txt \
+	    .SHELLFLAGS="-o pipefail -c"

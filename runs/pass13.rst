@@ -26,7 +26,13 @@ Synthesis of the patched RTL took 277 s. The routing ECO applied the patch
 registers that the Chase report of its input block lists over 16 loads:
 345 non-scan clones, one repeater copy and 76 copies of clock leaf
 buffers, 422 cells (``r11/5_route_clones.txt``, the same list as
-pass-12's). Hold repair added 4 buffers. In all, 570 cells were added, 61
+pass-12's). Each of the 345 registers has one clone. 316 of them, the
+predecode lines, went from 17 loads to 1 (the next scan input) and gave
+their 16 AND gates to the clone; the other 29, stage-1 magnitudes of 17 to
+21 loads, keep 2 to 16 and give 1 to 16 to the clone
+(``reports/pass13_register_clones.txt``, each register with its loads
+before and after and its clone's, written by ``make register-loads
+REGISTER_LOADS_MISSES=...``). Hold repair added 4 buffers. In all, 570 cells were added, 61
 removed, none moved, and 1,980 nets touched; global routing changed no
 other net's wire.
 
