@@ -149,6 +149,7 @@ pass-13           9c78808,    1.1, SIGNOFF      +15.6     0        +5.2       0 
                   e57bdf9     OPEN (equiv                          (FF)
                   (note 43)   tool row), own
                               checks pass
+ci-b7929ea        b7929ea     global place      -         -        -          -         -      -           (note 44)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -482,6 +483,13 @@ Notes:
     (d4e5a2c). Sign-off open on the ``equiv`` tool row alone, and every
     own check of release 1.1 passed, the floorplan rules and the scan
     flush among them.
+
+44. CI (``CI=true bash .ci/run`` on a clean clone, empty home) on b7929ea,
+    with ``make register-loads`` added: 16 of 16 in about 11 min. A first
+    attempt on the same commit failed its function step, since a stopped
+    CI run of 688b385 had still written into the new clone's build folder
+    (``signoff`` refused an output folder holding files it had not
+    written); the clone was made again and the run repeated.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
