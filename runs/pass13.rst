@@ -81,7 +81,10 @@ The worst setup path runs from ``u_hard.apply_position_b[4]`` to the
 enable of a toggle-table clock gate; the worst hold path at FF from
 ``u_chase.stage4_magnitude[171]`` to ``u_chase.stage5_magnitude[171]``.
 Coverage is 99.4% of lines and 98.5% of branches, mutants 28 of 30 and 17
-of 20.
+of 20. The survivors are 25, 28, 91, 92 and 93 (register file read
+enables and Chase clock-gate reset terms, as with release 1.0); mutants 6,
+98 and 103, which release 1.0 left because no visit read a codeword's own
+slot, are caught (``build/signoff/eco/mutants/mutants.csv``).
 
 4. Own checks
 -------------
