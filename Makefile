@@ -38,7 +38,7 @@ ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
 .PHONY: power-sources-generate power-sources power-sources-update power-sources-fault grid-study synth floorplan global-place place cts route eco eco-fault gds layout-picture check-place check-floorplan \
-        floorplan-fault bounds-fault chase-report place-figures
+        floorplan-fault floorplan-flop-fault bounds-fault chase-report place-figures
 
 synth:
 	$(ORFS) synth
@@ -156,6 +156,17 @@ layout-picture:
 floorplan-fault:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/turn_macro.tcl \
 	    RUN_LOG_NAME_STEM=fault_floorplan .SHELLFLAGS="-o pipefail -c"
+
+# A placed copy with one plain flop on no chain, which check-floorplan must
+# reject by its full-scan rule.
+floorplan-flop-fault:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/plain_flop.tcl \
+	    RUN_LOG_NAME_STEM=fault_plain_flop .SHELLFLAGS="-o pipefail -c"
+	if $(MAKE) --no-print-directory check-floorplan SCD_CHECK_ODB=$(FLOW_RESULTS)/fault_plain_flop.odb \
+	    > $(FLOW_WORK)/logs/asap7/scd/$(FLOW_VARIANT)/fault_plain_flop_check.log 2>&1; then \
+	    echo "floorplan-flop-fault: a plain flop on no chain passed the check"; exit 1; fi
+	grep "flops besides the .* synchronizer stages are on no chain" $(FLOW_WORK)/logs/asap7/scd/$(FLOW_VARIANT)/fault_plain_flop_check.log
+	echo "floorplan-flop-fault: PASS, the check rejects the plain flop"
 
 # Every plain flop replaced without reading the constraints again, which the
 # scan swap's bound check must reject.

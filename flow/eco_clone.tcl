@@ -137,17 +137,33 @@ proc eco_clone_centre {inst iterms} {
     $inst setPlacementStatus PLACED
 }
 
-# Each register keeps its scan output and as many of its other loads as fit
-# under the limit; the rest go, largest first, to non-scan clones with the
-# same data and clock, with copies of the repeaters on their paths. A clone
-# captures the register's data in the functional mode, and in the shift
-# mode it captures the functional data, since it is on no chain.
-proc eco_clone_apply {path limit master_name} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco_clone: no master $master_name"
+# A load moved to a clone needs only the polarity of its path: one copy of
+# the path's last inverter when the path inverts, and none when it does not.
+# The buffers stood for the loads that stay behind.
+proc eco_clone_polarity {path} {
+    set inverters {}
+    foreach repeater $path {
+        if {[[sta::find_liberty_cell [[$repeater getMaster] getName]] is_inverter]} {
+            lappend inverters $repeater
+        }
     }
+    if {[llength $inverters] % 2} {
+        return [lrange $inverters end end]
+    }
+    return {}
+}
+
+# Each register keeps as many of its loads as fit under the limit less one;
+# the rest go, largest first, to clones of the register, each through a
+# copy of an inverter where its path inverts. A clone is the register's own
+# scan flop with the same data, clock and scan enable, stitched into the
+# chain right after the register: the register's output feeds the first clone's scan input, each
+# clone's output the next one's, and the last clone takes over the
+# register's scan output. Each register and clone therefore keeps one load
+# for the next scan input, and the last one the loads of the old scan path.
+proc eco_clone_apply {path limit} {
+    set block [ord::get_db_block]
+    set capacity [expr {$limit - 1}]
     set added {}
     set clones 0
     foreach name [eco_clone_read_list $path] {
@@ -155,37 +171,44 @@ proc eco_clone_apply {path limit master_name} {
         if {$inst eq "NULL"} {
             error "eco_clone: no register $name"
         }
-        set data  [[$inst findITerm D] getNet]
-        set clock [[$inst findITerm CLK] getNet]
-        set out   [[$inst findITerm QN] getNet]
-        if {$data eq "NULL" || $clock eq "NULL" || $out eq "NULL"} {
-            error "eco_clone: $name lacks a data, clock or output net"
+        set master [$inst getMaster]
+        foreach pin {D CLK QN SI SE} {
+            if {[$inst findITerm $pin] eq "NULL"} {
+                error "eco_clone: $name ([$master getName]) has no pin $pin"
+            }
+            set net($pin) [[$inst findITerm $pin] getNet]
+            if {$net($pin) eq "NULL"} {
+                error "eco_clone: $name has no net on $pin"
+            }
         }
+        set out $net(QN)
         if {[llength [$out getBTerms]] > 0} {
             error "eco_clone: $name drives a port"
         }
 
-        # First fit, largest first; the scan path stays on the register
-        set kept 0
+        # First fit, largest first, each bin one load short of the limit
+        set scan_units {}
+        set scan_loads 0
         set units {}
-        foreach unit [eco_clone_units $out {} $limit] {
+        foreach unit [eco_clone_units $out {} $capacity] {
             lassign $unit loads sink unit_path
-            if {$loads > $limit} {
+            if {$loads > $capacity} {
                 error "eco_clone: [[$sink getInst] getName] behind $name carries $loads loads"
             }
             if {[eco_clone_reaches_scan $sink]} {
-                incr kept $loads
+                lappend scan_units $unit
+                incr scan_loads $loads
             } else {
                 lappend units $unit
             }
         }
-        set bins [list [list $kept {}]]
+        set bins [list [list 0 {}]]
         foreach unit [lsort -integer -decreasing -index 0 $units] {
             set loads [lindex $unit 0]
             set placed 0
             for {set index 0} {$index < [llength $bins]} {incr index} {
                 lassign [lindex $bins $index] used members
-                if {$used + $loads <= $limit} {
+                if {$used + $loads <= $capacity} {
                     lset bins $index [list [expr {$used + $loads}] [linsert $members end $unit]]
                     set placed 1
                     break
@@ -196,41 +219,60 @@ proc eco_clone_apply {path limit master_name} {
             }
         }
 
+        # The old scan path goes to the last flop of the register's chain
+        # section, which needs a clone of its own when it has no room.
+        set last [expr {[llength $bins] - 1}]
+        if {[lindex $bins $last 0] + $scan_loads > $limit} {
+            lappend bins [list 0 {}]
+            incr last
+        }
+        if {$last == 0} {
+            continue
+        }
+        lset bins $last [list [expr {[lindex $bins $last 0] + $scan_loads}] \
+                             [concat [lindex $bins $last 1] $scan_units]]
+
         # One clone per further bin, at the centre of its loads
+        set drivers [list $out]
+        set previous $out
         for {set index 1} {$index < [llength $bins]} {incr index} {
             set members [lindex $bins $index 1]
             set clone_name "${name}_clone$index"
             set clone [odb::dbInst_create $block $master $clone_name]
             set clone_net [odb::dbNet_create $block "${clone_name}_qn"]
-            [$clone findITerm D] connect $data
-            [$clone findITerm CLK] connect $clock
+            [$clone findITerm D] connect $net(D)
+            [$clone findITerm CLK] connect $net(CLK)
+            [$clone findITerm SE] connect $net(SE)
+            [$clone findITerm SI] connect $previous
             [$clone findITerm QN] connect $clone_net
+            set previous $clone_net
+            lappend drivers $clone_net
             lappend added $clone_name
             incr clones
 
-            # Repeater copies, one for each path prefix in this bin
+            # Inverter copies, one for each path prefix in this bin
             set copies [dict create]
             set served [dict create]
             foreach unit $members {
                 lassign $unit loads sink unit_path
-                set net $clone_net
+                set net_out $clone_net
                 set prefix {}
-                foreach repeater $unit_path {
+                foreach repeater [eco_clone_polarity $unit_path] {
                     lappend prefix [$repeater getName]
                     if {![dict exists $copies $prefix]} {
                         set copy_name "[$repeater getName]_clone$index"
                         set copy [odb::dbInst_create $block [$repeater getMaster] $copy_name]
                         set copy_net [odb::dbNet_create $block "${copy_name}_out"]
-                        [eco_clone_pin $copy 0] connect $net
+                        [eco_clone_pin $copy 0] connect $net_out
                         [eco_clone_pin $copy 1] connect $copy_net
                         dict set copies $prefix [list $copy $copy_net]
                         lappend added $copy_name
                     }
-                    lassign [dict get $copies $prefix] copy net
+                    lassign [dict get $copies $prefix] copy net_out
                     dict lappend served $prefix $sink
                 }
                 $sink disconnect
-                $sink connect $net
+                $sink connect $net_out
                 dict lappend served {} $sink
             }
             dict for {prefix entry} $copies {
@@ -238,6 +280,15 @@ proc eco_clone_apply {path limit master_name} {
             }
             eco_clone_centre $clone [dict get $served {}]
         }
+
+        # The register and each clone within the limit, scan inputs counted
+        foreach driver $drivers {
+            set loads [eco_clone_net_loads $driver]
+            if {$loads > $limit} {
+                error "eco_clone: [$driver getName] behind $name drives $loads loads after the split"
+            }
+        }
+        unset net
     }
 
     # A leaf of the clock tree would carry up to twice its sinks with the
@@ -284,6 +335,6 @@ proc eco_clone_apply {path limit master_name} {
     }
 
     global_connect
-    puts "eco_clone: $clones clones of $master_name, [expr {[llength $added] - $clones - $leaf_copies}] repeater copies and $leaf_copies clock leaf buffers added"
+    puts "eco_clone: $clones scan clones, [expr {[llength $added] - $clones - $leaf_copies}] inverter copies and $leaf_copies clock leaf buffers added"
     return $added
 }

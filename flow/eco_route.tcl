@@ -78,7 +78,7 @@ if {[env_var_exists_and_non_empty ECO_PATCH]} {
 # like any other new cell.
 if {[env_var_exists_and_non_empty ECO_CLONE_LIST]} {
     source [file join [file dirname [info script]] eco_clone.tcl]
-    set clone_cells [eco_clone_apply $::env(ECO_CLONE_LIST) 16 $::env(ECO_CLONE_MASTER)]
+    set clone_cells [eco_clone_apply $::env(ECO_CLONE_LIST) 16]
     eco_route_record clone_cells_added [llength $clone_cells]
     eco_route_write_list clones.txt $clone_cells
 }

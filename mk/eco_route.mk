@@ -23,10 +23,8 @@ ECO_ROUTE_CORES   ?= 4
 
 # Other nets' wires are held unless this is 0 (flow/eco_route_detail.tcl).
 # ECO_CLONE_LIST names a kernel_fanout.rpt whose misses are cloned
-# (flow/eco_clone.tcl). The clones take the low-threshold flop without
-# scan, since they are on no chain.
+# (flow/eco_clone.tcl) as scan flops stitched behind their registers.
 ECO_CLONE_LIST    ?=
-ECO_CLONE_MASTER  ?= DFFHQNx1_ASAP7_75t_L
 ECO_ROUTE_HOLD_WIRES ?= 1
 
 ECO_ROUTE_STEM     = $(basename $(notdir $(ECO_ROUTE_OUT)))
@@ -43,7 +41,6 @@ ECO_ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  ECO_ROUTE_SDC=$(ECO_ROUTE_SDC) \
                  ECO_PATCH=$(ECO_PATCH) \
                  ECO_CLONE_LIST=$(ECO_CLONE_LIST) \
-                 ECO_CLONE_MASTER=$(ECO_CLONE_MASTER) \
                  ECO_ROUTE_HOLD_WIRES=$(ECO_ROUTE_HOLD_WIRES)
 
 eco-route:

@@ -365,6 +365,7 @@ proc scan_successor {net port_name} {
 }
 
 set chained 0
+set on_chain [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
@@ -383,6 +384,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         set inst [$iterm getInst]
         lappend flops $inst
+        dict set on_chain [$inst getName] $chain
         dict set domains [scd_clock_port [$inst findITerm CLK]] 1
         set net [[$inst findITerm QN] getNet]
     }
@@ -403,16 +405,39 @@ for {set chain 0} {$chain < 16} {incr chain} {
     pass "chain $chain: [llength $flops] flops from $planned, ends on [$last getName]"
 }
 
+# Full scan: every flip-flop and latch of the kit is on a chain, but the
+# synchronizer stages, which keep their asynchronous clear and no scan.
 set scan_flops 0
+set synchronizers 0
+set off_chain {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master]} {
+        continue
+    }
+    if {[string match SDFH* $master]} {
         incr scan_flops
     }
+    if {[dict exists $on_chain $name]} {
+        continue
+    }
+    if {[string match DFFASR* $master] && [regexp {(^|\.)u_[a-z_]*sync\.} $name]} {
+        incr synchronizers
+        continue
+    }
+    lappend off_chain "$name ($master)"
 }
 if {$chained == $scan_flops} {
     pass "all $scan_flops scan flops are on a chain"
 } else {
     fail "$chained of $scan_flops scan flops are on a chain"
+}
+if {[llength $off_chain]} {
+    fail "[llength $off_chain] flops besides the $synchronizers synchronizer stages are on no chain,\
+          first [join [lrange $off_chain 0 9] {, }]"
+} else {
+    pass "every flop but the $synchronizers synchronizer stages is on a chain"
 }
 
 # ------------------------------------------------------------------------------

@@ -171,8 +171,12 @@ floorplan_fault() {
 }
 spawn floorplan_fault floorplan_fault
 
-for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault power_sources \
-        chase_fault; do
+# And on a plain flop left off the chains.
+spawn floorplan_flop_fault make --no-print-directory floorplan-flop-fault NUM_CORES=2 \
+    SCD_FAULT_SOURCE="$PWD/$placed"
+
+for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault floorplan_flop_fault \
+        power_sources chase_fault; do
     collect "$name"
 done
 grep -h -E "^scan-flush(-fault)?: (PASS|FAIL)" "$out/scan_flush.log" "$out/scan_flush_fault.log"

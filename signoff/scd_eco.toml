@@ -90,17 +90,19 @@ except = ["*_clone*",
           "place9782"]
 reason = "the functional ECO removes the gates of the changed registers' old cones, which drive nothing once the registers take the new cones, and adds clones of the kernel-feeding registers over 16 loads, with their clock leaf buffers (*_clone*)"
 
-# Set from run eco11 (134 cells added, 281 nets touched) and from the clones
-# of the kernel feeders on release 1.0's placed block (345 registers, 76
-# clock leaf buffers and one repeater copy, with about four nets each), with
-# room for the repair to differ.
+# Set from run pass-13 (570 cells added, 2,104 nets rerouted) and from the
+# scan clones of the kernel feeders applied to release 1.0's final block
+# alone: 345 clones, 76 clock leaf buffers and 316 inverter copies, since a
+# register and its clone share one more load, the scan input between them,
+# and each predecode line's inverter tree is split; the copies add 316 nets
+# and the clones' scan enables 40. Room is left for the repair to differ.
 [[goal]]
 figure = "cells_added"
-max    = 800
+max    = 1000
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2400
+max    = 2700
 
 # ------------------------------------------------------------------------------
 # Modes
