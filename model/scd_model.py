@@ -321,7 +321,10 @@ class Decoder:
             self.framing = 1
             if self.schedule == "1.1":
                 self.block_decoded = False
-            if self.trace:
+                self.eligibility = 0
+                if self.trace:
+                    self.emit("framing sob at beat %d decode=0 eligibility=0" % beat)
+            elif self.trace:
                 self.emit("framing sob at beat %d" % beat)
 
         block = self.block

@@ -1,4 +1,4 @@
 0000045f
-0000007d
+0000005e
 00000000
 00000001

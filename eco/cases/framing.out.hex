@@ -646,7 +646,7 @@
 234cf6df052c6367b
 2b4d291d1ae59178c
 2eac4088d1276dc94
-2cb165edb4d10365d
+2cb165edb4912365d
 2699239adeb1ecb37
 21565820f7ab14711
 2f33266a49867c113
@@ -655,25 +655,25 @@
 2845b7348845e7b0f
 2760b6f67f630cafa
 2f506c26227aef30a
-2c7e7ae5f765070ab
-28141cbe8cf642a97
+2c7e7ae5f7650f0ab
+28141cbeccf642a97
 208d4e54155322b03
 2ad447b6a67fce817
 24bc68fe5f03ee230
-22778cba289524225
+22778c9a289524225
 20a7c662d5488c973
 20f8223f4091a9611
 2950f5fbe386d12a3
-2cb3a2c0583a94a82
+2cb3aac0583a94a82
 2e4df61c6edd90c0b
 223e43cf637e04576
 2da1b9ade9dbfd538
 2aa60b4cd81df0c62
 3f2302886f3ac410d
-2469674383d0bbde9
+24696743c3d0bbde9
 2966224329dd9fdf8
 2b9d9b01612146af0
-2d6c2e2c3666e2ad2
+2d6c2c2c3666e2ad2
 2411f2ef6d5e5a377
 27ff7dc2fb11770fc
 25a767f0ef7f7a38c
@@ -686,17 +686,17 @@
 2a242c0ee725db149
 2c91dce8a6ef91ecb
 2d884a72fcbc63646
-2ee75e51f71a920c9
+2ee75e51f71a120d9
 2e605cbc12db2256e
 2a732905d2b9ce06f
-248e6812d3cebb491
+248e681293cebb491
 2857a6affd76f7592
 2fefe225209c787e6
 2a9cfc2124f44c28f
 2420ad3c557c92c91
 29f8b836a94dce010
-29da18fe7f4c704db
-289067a55a177bf75
+29da18fe7e4c704db
+289067a55a177af75
 2a2bef1d93375ec66
 2b0b199fcd2f00bce
 24eae4963ca734075
@@ -706,19 +706,19 @@
 2daa54937e58227da
 2c5d138814ba81b2d
 20bc043d1968157f8
-233972ce3ad11c578
+2339724e3ad11c578
 29ab4cbdf687bf01b
 28a132bb304a2b0a2
 27d3a56fa0a242ef9
-24ea59b1ab50bbe0a
-296152093e1de5892
+24e259b1ab50bbe0a
+296352093e1de5896
 2be94ab82b0443e33
-2e4368c85bb2256b5
-23c91d3b4e669db1a
+2e4368cc5bb2256b5
+23c91d3b4e469db1a
 2d849c1a3d7fa129e
 264e164a64daf0666
-223e619effab41bde
-27efd30ccf0bacff6
+223e619effab41b5e
+27efd30c8f0bacff6
 2fe2f00a79b2cf935
 2b97549925d69ee8a
 220535fecabd48f87
@@ -731,7 +731,7 @@
 26d3e8a033626e398
 22dc6078e604867c8
 26c565b795e4a0f45
-2540d7e82857bbdb8
+2560d7e82857bbdb8
 2635ad05770c24c5f
 00000000000000000
 00000000000000000
@@ -787,10 +787,10 @@
 00000000000000000
 3e0e7c16223086024
 272071f28ce8da98b
-25352617f34710356
+25352617f34310356
 2fe7a52a2930b6b88
 2822212b766b77313
-23b5ac6e075d6d122
+23b5ac6e075d65122
 248fa3b9bbd0d8fd6
 21fd44903c6fcf0fc
 20514fc09c12bf526
@@ -801,7 +801,7 @@
 27cb473e273ca6f3e
 243af38929fdd0e4e
 269aa67bd195c080d
-2f9926343d67f15a9
+2f9926b43d67f15a9
 28e6fc8d93777dc38
 2bec8a1df3d70f79e
 225b4f17408e283ca
@@ -810,8 +810,8 @@
 29333b5e23dcf5a29
 2f2ab86d10db6bb88
 2d32af87c418c1fb2
-246c02dc4371c8a9b
-2eca3d4c22af431b5
+246c02dc4371c889b
+2eca394c22af431b5
 2c37ab30186456845
 2947f33858b418f80
 29029ce201451d6f9
@@ -820,10 +820,10 @@
 38da8f4d20f454e54
 244c17bfc21da208e
 2ca92a2c5d51ac232
-25092c75f60ad1e93
+25092c75f61ad1e93
 2d3a2bfd2251ff46e
 200dd5f18f0526db0
-20c0b4a12f9d1a4af
+20c2b4a12f9d1a4af
 235367a7237c2fe1b
 2ebe3e9d95d64376a
 2e6df7a2b4a731255
@@ -835,7 +835,7 @@
 28185aa9947206f0b
 275e34a6a72dde216
 2926eb98e4905a57d
-2ad06728eca7ba05d
+2ad06728ec27ba05d
 27c2dd198b9bd154c
 2ee2607b7b8e415b4
 2a33f10c6baf8400d
@@ -846,7 +846,7 @@
 2c0f24654c4cde7ad
 2d88bf34ca8e6cc47
 2966bd94d35416fe0
-2a2e5e024388c8912
+2a2e5e024380c8912
 232f56fe50b8eb5c0
 289c2c983e77f8c32
 3e38cbff6bea4200b
