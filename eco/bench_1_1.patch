@@ -1,6 +1,6 @@
 diff -ru a/tb/scd_tb.sv b/tb/scd_tb.sv
---- a/tb/scd_tb.sv	2026-12-24 22:21:42.529554860 +0000
-+++ b/tb/scd_tb.sv	2026-12-24 22:25:36.128995941 +0000
+--- a/tb/scd_tb.sv	2026-12-25 08:44:34.507016480 +0000
++++ b/tb/scd_tb.sv	2026-12-25 08:44:41.261954923 +0000
 @@ -93,6 +93,7 @@
    // --------------------------------------------------------------------------
  
@@ -132,7 +132,7 @@ diff -ru a/tb/scd_tb.sv b/tb/scd_tb.sv
      $display("test %s: %0d cycles at %0.3f ns", test_name, cycle_count, core_period_ns);
 +
 +    // Error-free cases, which must send every whole block as encoded
-+    encoder_check = (test_name == "framing_cut");
++    encoder_check = (test_name == "framing_cut") || (test_name == "framing_double_cut");
 +    if (encoder_check)
 +      load_sent(base);
    endtask

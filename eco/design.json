@@ -63,7 +63,7 @@
       "+test=core_reset +cases=eco/cases",
       "+test=blind +cases=eco/cases",
       "+test=apb_reset +cases=eco/cases",
-      "+test=framing_cut,framing +cases=eco/cases",
+      "+test=framing_cut,framing_double_cut,framing +cases=eco/cases",
       "+test=toggle_full +cases=eco/cases",
       "+test=flood +cases=eco/cases",
       "+test=apb"

@@ -1052,6 +1052,31 @@ def case_framing_cut(schedule):
     return case
 
 
+def case_framing_double_cut(schedule):
+    case = Case("framing_double_cut", 1041, "two blocks in a row cut short, four times",
+                schedule)
+    case.clean(1, 7)
+    case.link_label = "no noise, magnitudes 1 to 7"
+    blocks = case.new_blocks(56)
+
+    # The first block of each pair sends beats 0 to k-1 and the second beats
+    # 0 to 31-k, so the second sob lands on expected beat k and the block
+    # after the pair on expected beat 0. No beat is discarded. Eight whole
+    # blocks lie between the pairs, so the mixed block is begun as a decoded
+    # block every time. With this seed, decoding the four blocks after a
+    # mixed block flips bits of whole blocks at every pair.
+    cuts = {12: 18, 22: 7, 32: 25, 42: 12}
+    case.start()
+    index = 0
+    for block, beats in cuts.items():
+        case.stream(blocks[index:block])
+        case.block(blocks[block], beats=range(beats))
+        case.block(blocks[block + 1], beats=range(BEATS_PER_BLOCK - beats))
+        index = block + 2
+    case.stream(blocks[index:])
+    return case
+
+
 CASES = (
     case_workload,
     case_gaps,
@@ -1069,8 +1094,9 @@ CASES = (
 # Release 1.1 only, each checked against the encoder's data as well
 ECO_CASES = (
     case_framing_cut,
+    case_framing_double_cut,
 )
-ENCODER_CASES = {"framing_cut"}
+ENCODER_CASES = {"framing_cut", "framing_double_cut"}
 
 # -----------------------------------------------------------------------------
 # Run and check

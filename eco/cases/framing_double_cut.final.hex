@@ -1,0 +1,4 @@
+0000072c
+00000000
+00000000
+00000001

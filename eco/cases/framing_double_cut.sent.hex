@@ -1,0 +1,1836 @@
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+100000029088dc571722c61
+10000016f40b0d77401dfc0
+1000002360ba61c02543ab1
+1000003585f0b22c5a80bde
+1000004b9c8609e34f629eb
+1000005f0a1df6d13d4a1a0
+1000006a0d105b56350e284
+1000007c60ae01deb1017ec
+1000008fdace276d372cd51
+100000990c0efc2854df458
+100000a369a6982f38a3ad5
+100000b040b938dcd2575c4
+100000c7527e38774ec2cca
+100000d28ee8b4c3933f706
+100000e9a8684e0766c5bba
+100000fb466c321adb9ba44
+10000106985a1161c105fc3
+100001175ca419ff85a9626
+1000012a1421e90d35b4eee
+100001340e091d4b3531984
+1000014a2ee8d10f4841334
+1000015d4a14806919fffc2
+1000016a315fee3a6fbbe9b
+10000177f28caaa31e22abb
+1000018fcbd727ae349c183
+1000019925823750d9fa5f5
+100001a63a7340cafb42cf6
+100001b8d0d43dc379f6a07
+100001c8556ca1f79bdae6c
+100001d291f2e0ed3387399
+100001e3e8c328eab8fb1db
+100001faff4d4fa66d8a384
+100010084c8637f2eb8c2d4
+10001018a348446f1f50a52
+1000102405231d04d3eecbb
+10001034cb2cdb6de73dc84
+1000104c6733ae17b933b6a
+100010536db0e8fb34e072f
+1000106f5b8127bf15a14e0
+1000107a53a89935c482e0c
+100010821d173fe7d69c903
+100010995422373a6a84676
+100010a3dac31a3edf7be49
+100010b2be35463c1b1b107
+100010c9b2e97a5584c8e42
+100010d0484d4e328c90402
+100010eee82b4f058883006
+100010f80e525b86867eeb4
+10001103ae6f5d1a03cdb95
+1000111599db029c2c23c12
+100011269282043345e3527
+1000113a8c0ba3b587f348c
+100011448a1fe6a824153a9
+1000115b9d1dd058521ce55
+1000116865bf715c12c7aaf
+1000117d777bce9e65f389f
+10001186dd68720fa1ac8d5
+10001196fbfd004b377d067
+100011a91c283336737f5a1
+100011b5731a909d345a2b3
+100011c1cd6f7ba2cd6621c
+100011d86bd98b5b0c58b7c
+100011e1ed838e7e0b6cfcd
+100011f182e6437209f8c22
+100020096406135b42479a6
+1000201123abb1cde6eb7dd
+1000202b738fdc7c92e5e14
+10002035537d3da571b6bc3
+1000204b9ab56c0803ed659
+10002052eb6ea5b8241b8ce
+10002063024b810f9e386b6
+100020787e9cbf22520b669
+1000208928f87669e333c24
+1000209905c8e1baecac304
+100020a7d202dec669254dc
+100020b9e741b2ea654baa8
+100020cd8383fe43fae4dfb
+100020de33d647b5334a2af
+100020edd31dadfd82a8a65
+100020f2422527f3b27c128
+1000210fc6e1866e9fac1e7
+100021183f32c9ba0cd2063
+1000212f4073caa61a17699
+1000213f71ad24aa1fc062a
+10002145f170f61ca89989a
+10002151ac993c9679ed92a
+1000216409361f9ed538e45
+10002171525c94b3d0cfa50
+10002182cb1535d60b9e35f
+10002190af2e8f634339b87
+100021a670cea5ea13e072e
+100021bcbed23d23beff2b5
+100021c5713e01f2d8d7173
+100021d8df82ddbdcf9faa0
+100021e18eb39466aea18c5
+100021f4b64ffad3dc033d0
+1000300655276a8deafb8be
+1000301cfdb072d92cfe9c2
+10003028ac2f92dbc993982
+10003035a98e1a35e0f9682
+1000304c3ec5bb088e8d61c
+10003055d1aff796412964c
+1000306eb4d5eb2696ff917
+1000307e17bef1223e8ad20
+10003087d9d96d95ea78702
+1000309456ee966a297c00a
+100030aca26bcbc594c320c
+100030b0208efbf25447bbb
+100030c602eddf342594a54
+100030d05495c8f8deae10b
+100030e790a7a32d96879b4
+100030f439bba47824a5f3e
+10003108e7047e1e44d0e1e
+1000311de9d13b62fdd9eff
+10003129a3cb42766a2d715
+1000313e30f0c275d573e51
+100031471aea0d945114419
+10003150acc4871164d3164
+1000316a703f9e6d341d276
+10003178a9b5656de2787b2
+1000318fd736e6bdf4af456
+1000319d23b9866ffb40d9b
+100031a83f98fd5c1577840
+100031b2294f844eedd5519
+100031c8a84caa3726c52e6
+100031d31e5d9866e1f6b73
+100031e9fc6177f8159c0ec
+100031fd6ea986c1ee67582
+1000400c4d683652b2f009a
+1000401071c9fbbb5520735
+10004026e537f9600821818
+100040307632295df5d8352
+100040452048097f0ef5cd3
+10004057f5ba00bd34014ee
+10004062718ada8d6e1f943
+100040776124b9d5ffe8644
+1000408c66af77d0c947f1d
+1000409e81b4e88d0c6aa55
+100040addac780e289399a2
+100040b154fc1a42210d12d
+100040caa4f834f19717e38
+100040d3d884a6d9582e7da
+100040e19393e0b23b98539
+100040fe6bce7b4f5b414a1
+10004103a9f7606dfa336d0
+10004113b31e7dff9d02a36
+1000412bf6e890dbec888de
+100041319077856b44f5eba
+10004147afcb12ad07b608a
+100041561ae71dbbca30de2
+1000416623aa49b730c1425
+100041741cb3e8ba1231a57
+100041878c9918ebb8ac9c4
+1000419ceb0d84b0249b756
+100041a1a3724287d8b45aa
+100041b6cc194b1235af63f
+100041c1dd118e5b6b858b9
+100041d2d44b92b2db51319
+100041e1fb7d2ce47ef6de1
+100041ffee222254d984edc
+1000500c237fd2533dc325b
+1000501140df8a159f8f995
+100050241f9c2d8736b73c3
+10005031fe2d8d1cc8631b9
+100050490cd566e61158023
+100050582d9fd2e263a1109
+1000506dbccf06fbaa400c9
+10005071cad34c0965d086c
+1000508bde00cfe43f6ad60
+1000509106238e0cecf0b88
+100050aa9531f259e336b44
+100050ba0c565c6a676fc5c
+100050c3532890eace95650
+100050d81fb971ce037636e
+100050e6b44c6c374b3fb15
+100050fa6499a7068d69e96
+10005108e326139e53957b3
+1000511079ca4b8ba39f247
+100051202064539591c2c5d
+100051388081d73b2948a48
+1000514b2d897fc266442aa
+10005155b7c1882184cbd09
+10005162625192507f3e55f
+1000517a764dd3f010b7d0d
+100051870ed4469450cb552
+100051937a6a32b5b317bcb
+100051a48d984036e734acc
+100051b8282978e0f8e5964
+100051c088b23c1719b1142
+100051dedc3fd1835d20792
+100051eaa615d767e2d34e8
+100051fcf8742cb722ae6e2
+1000600d93a61db7f453a07
+10006014dab1ee95ac723fd
+10006027c9eeb0ed0942a6e
+100060360c8e3789017602d
+100060408f4ad4bb5871192
+1000605db72be981a8def94
+10006065f5beb9eee5978e0
+1000607692f28c68b538773
+1000608d7fa519ca46c98ae
+1000609c5b024c5630c692a
+100060a8d30b928d8072094
+100060b754f7150248e0726
+100060ce2b4c4feafe555b8
+100060de5c8d7c7605e4373
+100060e6a864b4eb359c041
+100060fae08c66c254f28b2
+10006102a25cc59c0581b20
+1000611062265be91d282df
+1000612e1b2258ff3cff533
+1000613c5279efa5146a673
+1000614cf5e5b9fb3371fbf
+100061542307950ba5715c1
+1000616dae590f0f2afe099
+10006176812902e5fe69850
+100061846420afe39a9e811
+10006194271c6f42403b8c7
+100061a66c78108c97f4f69
+100061b3ed890d5bf13b4c0
+100061c8173e7d928b9cf2d
+100061d75defad13fb7f662
+100061eccc944b538c615cf
+100061fc5a9fcec918b8326
+10007009490addf3228c48b
+100070168039b4ac48d509b
+1000702e96e3de1285d61dc
+1000703c00a858b756efdde
+1000704057c956ba5227715
+1000705419bcb4bc221b818
+10007062a33f2ed63f36d00
+100070708de34c9f6419aa6
+1000708cd85eac547ac13ca
+1000709a52d7bb8adb64501
+100070a93aee1dfcc428c66
+100070b24efc39d5472e788
+100070c3d6252a803260b70
+100070d1214683f1179393d
+100070e6e8f2d6053835283
+100070f818bd460e3fbf674
+10007106ca878cf92094960
+1000711486e91a073a18cd5
+1000712274652ab03b7353a
+1000713dd3037e76a4e991c
+1000714e890d57bc8b98291
+100071582640644c862d8db
+10007162e8b3dec073be46d
+10007170fd9ca4abe29bf7e
+1000718ff89a520393374c4
+100071911bfcfe7a05f3119
+100071a2fac6d8963bc20f4
+100071b9e81338f754d2301
+100071c239eda3b09433ecb
+100071d8be9b1896c5b4556
+100071ecbe7a690e993e379
+100071f42bb077c3556056a
+1000800d0a816b7f4857977
+100080146d72a4f93feb9cb
+1000802eadd6de855c12972
+1000803f1179092526ca9ff
+1000804ccc40d6ea06cfe11
+1000805a7a25e340305089d
+1000806736925f78bd35b7a
+1000807a9ecfaed9e396641
+1000808fde444d775c2cc40
+1000809620df528dbc97f96
+100080a55f11f05b77f7ea7
+100080b14d6ec210db75933
+100080c52be859f12dd35ff
+100080d22616873e02c716d
+100080edf59f4493ca3bf5a
+100080f5c98277e7cb977f7
+1000810defb61b702cfe444
+10008113bf63792fb524d49
+1000812b5309ee61eb58028
+100081303a0dc8b638b6537
+10008140667d0f8909491d5
+1000815b4458b8dd65b6365
+1000816c57a96ec885c5fec
+1000817787969cf3d1215f2
+10008186f48e837875fe673
+1000819f5b7a0345ad4e59e
+100081adb7c829138a838ac
+100081b43eeb88f649c3a6e
+100081c0ac97ec17fdc2645
+100081d37a969353754271a
+100081eb3ad11aac4042b8b
+100081f42d8cd049c6f7e80
+1000900ecda3e2b6c2a109b
+10009011b75d2e5497b06b9
+10009022f15aa8602864f27
+10009038e53b838cd92ebcc
+1000904f4eaa0c5d533bd87
+10009050ab408de9c4cb6f5
+1000906d1076ed4b0afc4ea
+10009074776394e36cbfc47
+100090851ab2b0f540768c1
+10009092a228c2293c16f36
+100090a72620b7649a6cab6
+100090b80aa31cb74d8393a
+100090c284777a709198e94
+100090d1eeb5f3f1daa4210
+100090ebc9f9c640cd047ec
+100090f5f3b91c5e7d852ef
+1000910fe3ab304665e5f08
+10009116c8ac9f96ffeff0b
+10009125d39683fef7b3a4e
+1000913d065b3cf606fda2c
+10009147427a72a48c4cb10
+1000915c3bf375cee4584fd
+1000916a9e7453e2b7aa9eb
+100091700a0e6ba1999ebbf
+100091843ccb17d399ef02c
+1000919a32b5ca64ce17b74
+100091adce7768a3420d925
+100091ba18902c402bbc426
+100091c9e590e7973604d83
+100091dd5bd8fb9e72d3420
+100091e854bf1eb1bf62c2e
+100091f4081b23920a6f839
+1000a0087898a46637f42fe
+1000a01d4f220efcd56bdde
+1000a02f379387369f9e7bc
+1000a03b3df890122ad2517
+1000a0401b2cb221ce2d43c
+1000a052f2b4484c9f0fac1
+1000a068beb99bb7d32c32d
+1000a070c4ae4a196fdc051
+1000a08fc65e8a84c501526
+1000a0926d72c4982f6e086
+1000a0a33b1a6ca1053341a
+1000a0b78817e95fa267337
+1000a0c2fd8e12961e74f9c
+1000a0d299fa4be795eb9f0
+1000a0e9939092905882474
+1000a0fed93886972468196
+1000a10740798c5ca9096c9
+1000a112ce1dc98d5a055f0
+1000a12c47d4e1e4977c0dd
+1000a139069f3b28ed5f021
+1000a141a20652f4a3f3010
+1000a15fd3fb5ea7cc1ad01
+1000a162c23d201f521deaa
+1000a177c761a27c9441654
+1000a18d2e22159a75ec1d0
+1000a19f0dce2de1566fb90
+1000a1ae831e5eccd158b03
+1000a1bc48dbb7223fc8dad
+1000a1c54fd5a1cb69fc524
+1000a1d4e0a4775bbd4efa7
+1000a1e811a442a2ea12492
+1000a1f5477f309499f156b
+1000b0010808844ba9a1069
+1000b013579d5e4f2e28968
+1000b02c696cca4a74c6552
+1000b03506d479c5bcf9f5a
+1000b04a92c22dc8c387943
+1000b054fc8f47a69831b3d
+1000b069e5feb0b8ee80a04
+1000b07d3a461ff5b6e7c6e
+1000b08e62d52e71642166a
+1000b091e375dcd273898db
+1000b0abf13760a870f8645
+1000b0b2c6944cc0ddf3c22
+1000b0c4df2bfe064114c8e
+1000b0da4bdd2fbce6be360
+1000b0ed76b7e570ef4efa9
+1000b0fa3b25e7663877661
+1000b1049bc1dc4db2c0c81
+1000b119e44951db899aabe
+1000b1219ab9da6e8b13bd0
+1000b1390980b5fb7385f1b
+1000b143a37110f44f0eaad
+1000b15f37fa7901ab7dd83
+1000b166e6c25cc4e219376
+1000b179dc568dc10c8e294
+1000b18d070f13910efc34d
+1000b19c8be604dd7b8fd32
+1000b1aadc7fc5789cfc4d0
+1000b1b709d304aab621089
+1000b1c50f897cf87cebf5f
+1000b1d02b0cb34343d90af
+1000b1e5f866957780f2436
+1000b1ff263a384b889147e
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+1000e00c686fa94584a968f
+1000e0101b9a94f84955140
+1000e029e2db6ce66d2c282
+1000e0380bc606a3e297c30
+1000e04ff4774d18a5a2930
+1000e055b572c1d9c1ee439
+1000e06b720fa1f97a7eb2c
+1000e07f8055fba506a81b6
+1000e08917bcfb381419800
+1000e090f8d59c256a344b3
+1000e0a4b66c8cd8c885028
+1000e0b53121bc65a59176c
+1000e0c12c2f54e7d40d23a
+1000e0d679febb17ff8dedf
+1000e0e1c0fafd76e5f2ffe
+1000e0f3b0b85ca759555d5
+1000e10e8a297c665fe0284
+1000e118eee847a67d214bf
+1000e1271ddce93c23224fa
+1000e136c20de6184a8ee7c
+1000e143d85c2bb2d503ddd
+1000e150d40300c22553e3d
+1000e16ab2969caed8064ef
+1000e1760915355d7696423
+1000e1887c0647018c64479
+1000e19fe4d3ef3e3b543ff
+1000e1a69507b441090af9b
+1000e1bfc19c0bc21f582b1
+1000e1c71b6fbf23170d9fc
+1000e1d514240ef91fdc48f
+1000e1ea22b324df011d6d6
+1000e1f0b090144955e440f
+1000f00e3a133fc25ea32b4
+1000f01fa37ae4b303ba42f
+1000f02eea550d86f81f2b3
+1000f03e02a2e4b38087bf5
+1000f047be1b95c0bd2cb99
+1000f05ecb46ccd5b167a87
+1000f06978b61144fe366f3
+1000f07d988600ef452ba17
+1000f08bb51e31fa9c8383f
+1000f0904e5c6d852d30679
+1000f0a18fb84d48f487d62
+1000f0b806262129f25f0cb
+1000f0c9822055440c9ca31
+1000f0d613a723c5cc4e946
+1000f0ec47363dbad44dcbf
+1000f0f5eb694954730ad66
+1000f102c5ae6096da6dd76
+1000f11fa98c052ad250104
+1000f128c2832cc3ed50da4
+1000f13a37a528a0bc7f659
+1000f1425a6e4e26ee084ca
+1000f15e2329f09f41247c3
+1000f16cb448e7beb28c6d9
+1000f17ae22f0f434804ad6
+1000f189c83148151ed46fb
+1000f1948a9f764461e0f11
+1000f1a0a33e2afaf0a2641
+1000f1bccdd2888e5aa93a1
+1000f1c8b5636eed0bf3a1c
+1000f1d50b461d1cb559ec1
+1000f1e7db5032932d5b0fe
+1000f1f47c1074c25fcd581
+1001000db487cee79930053
+1001001630c03aa90c076d6
+100100257e6a7afa4923a41
+1001003f2b70f17f5aac247
+10010041a5b5a837443acb9
+10010058ef132d982f4af0f
+1001006e4dd2322b48cd2ba
+10010072473e9b97067f5ae
+1001008c29fe814118074be
+100100952ee8a32417a69a4
+100100a7912b73fdc310a30
+100100b6a4d6d0513c612ae
+100100c00a4c3ae45d40b1e
+100100d17f10ebf024535a6
+100100e9967112ce9a63fec
+100100f4b7736e34b8d7f7c
+1001010f767a293b2e01b98
+1001011831d7cb703dd819f
+100101285670cbab33aaf15
+1001013d8ad439ac9015470
+10010140b10619423839a2a
+10010159860381f2a049d25
+10010160fedf27648b4a228
+1001017dc16c80065bd12f8
+10010185d2d72cbc3cd81f4
+1001019632384479b97fb71
+100101a3067ba909283f9e9
+100101ba8b2d425f1db5610
+100101c76375082b7c5026c
+100101d0ea95f5d88b67e5c
+100101ef324a23a72d44ebf
+100101f6aaaa0bcd94e83e4
+1001100b30d85ddfa949708
+10011015bf12478a86d8820
+10011020cd92fb8625bc3a7
+10011037db56519fa3e9fb5
+1001104857059d7424c5237
+10011056b4dcea4851bc8e7
+1001106149146408c3fd521
+100110761e074636d882c49
+1001108a3f10f335a22a35a
+1001109a89bfb46bb8e3590
+100110a89112b16992c4aa1
+100110bfcff2209886aed07
+100110c72379028dce1fb27
+100110de18a984ddae2c216
+100110e5062975862d81779
+100110f9f9e37872e600c64
+1001110f6175ee66a64918b
+1001111686d7361c912528f
+10011126875e1d18000c084
+10011136236974aac5cc02e
+1001114459eddfdbff8379c
+1001115e5e6471ac8e0fb04
+100111669fd25d7420ca9f7
+10011170347795c9c090b66
+1001118293a9c784659d24f
+1001119d4f638751de75d8a
+100111acdb665c44e502616
+100111b976fd328fcfd72e7
+100111cae4b6e0f86c40403
+100111d351d3c6e7c90236e
+100111e5b9526e3ebfaeb9f
+100111f90a9a44a3cd3da5e
+10012003562b85a6101318a
+1001201ac33d62108e57d51
+10012028649413f20dbc9ed
+1001203bb3660e5b8a55ab6
+1001204b2724bb03d26d935
+1001205332d58f2dc94090f
+1001206e2a07b6599e39ae4
+100120718e720d2e87f6b3f
+1001208a9e2d24601dcc833
+10012096bf5534e7c69e788
+100120a0b5047251e97a639
+100120b46272aacd8bd5271
+100120c28bbe21243cbe112
+100120d0aa96010a9baa0bc
+100120e9883e60b39dfd6b1
+100120f27f9431f731165e0
+1001210545c651a5909f97e
+10012114b9dcdac0a5045b0
+10012129efa3b32a4e9bcc0
+100121394070347cfdd40c2
+100121462c969e2101838c7
+100121570ac9d5102beaf5d
+1001216e6d7bdfa062548cd
+1001217ae33b9673115d7c4
+1001218a491e8dd147b2626
+100121906a5c6308c66268c
+100121af4906bbdf73c852c
+100121b9fbbe3c6d08f340b
+100121c7a5af8e78a41b345
+100121de067124913a587b5
+100121e49a39cec4a894cbd
+100121ffbd072f6f9232a92
+100130089249fc90f35b7f8
+10013019cc15d1e90217cfe
+100130232d7e0b7789a814e
+10013031a797187ab32d15a
+10013047ece95269c7b30ca
+1001305c049f9d661332632
+1001306956fdb1924869882
+1001307b5f33b324f5276f0
+100130810fa0cb22283d2cf
+1001309f3f8a1762bd0517b
+100130a75c4cf3c4319e09f
+100130bb2420aea13586e63
+100130c63ab3497f8d22bc6
+100130d14113ddf35388cc1
+100130ed910edb581f9276f
+100130f119e9dfcd7976bd6
+1001310c397493d32022183
+1001311bed4461e81e13f2c
+1001312e8827fcbbe585cfa
+1001313d1a9ba33e4d4df39
+100131405c9f5237ca16049
+1001315a94c3fafa80fba4d
+10013160f13f07e77f570bd
+1001317f5321e93f3264ce4
+10013181306aaf39e0a8145
+10013192d8a1550a41def0f
+100131aaf13a9e0c095b6c9
+100131b330327330eeb8769
+100131ca7215689fba776fc
+100131df42011732f5398de
+100131ebd72911c8e7498b3
+100131f01e850aa3c6a1164
+10014000a1a23c4eed67e11
+1001401e3412fcb07d16bbc
+10014021f21cdff1b4b9042
+1001403a960e077c7fb770e
+1001404e2f891d4c2d47df9
+10014058737a681a828a933
+10014069b4b4b7c66df9494
+100140753848a29b392abf9
+1001408fedef52536e09a9e
+1001409f4afb87f539b58ff
+100140aa9f07b226d867468
+100140b3ba495bc36749b60
+100140c9187bb5f130eca59
+100140d50bb0ac5e204c771
+100140eb10543729284e56a
+100140f7e48a8879b986b7f
+1001410c46feb8888623b12
+100141190b5f0713fca2f3a
+10014123e606ec36e1f2569
+10014130ce2c6accca5b44c
+1001414b2376cd7787a2888
+1001415945663e220afce13
+1001416475d3af0106457a4
+1001417dd92bf8708ba44b4
+1001418b06d35d8e96df344
+10014192e3d0fdfc5367a6d
+100141af7e3aa1f3a10378b
+100141b2503a399ac46b6e1
+100141c6da1f4d2b377f14d
+100141d83e0a7bafb6b072a
+100141e69ead6ced208ae20
+100141ffe6523063d8f0fcc
+1001500e15ec728e8f88081
+1001501960df6567b6d33bf
+100150283f57f950775bfd9
+100150319b2f7ff7fc255ca
+100150496ad1a6f7a84436a
+1001505ed35395e04519dd2
+10015063189521ed8901e38
+1001507f6648a2798e09d87
+1001508afc6349042deb543
+1001509671abad5792f7071
+100150a404e66ca1d7c2d8f
+100150bf85c0a9b0571b882
+100150cbeca1334625fa17f
+100150db28ba30f11adc534
+100150e68bd7cb6f5b58752
+100150f08ae5b73460fddab
+10015101b0082c4558c2eb7
+100151125f361502705b0d6
+1001512f25dbfde7cefdd63
+1001513452a4d1c96f901d0
+100151414a9d7653ea6a7f5
+1001515ccc626df5d13b6e5
+1001516fc485c5f935e5120
+10015178379829bca97568f
+1001518529a65c96d15cf24
+1001519ff7991a6b22f79be
+100151a237f8b5c8f8400be
+100151b36b86af718fc43ba
+100151c59ec618e9febe439
+100151db812673fa8853aec
+100151e648ed4d63c1379bd
+100151fefd0f986226df5b4
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+10018003f9a5b7b892be1cf
+10018011cb679bb846e412e
+1001802f99ae2d3616baac3
+1001803ce57fd6257257e08
+100180453719b69c4c45515
+10018052da46ee2b6cb34ba
+10018061a4b48f2e8a79b19
+10018070d92c5ba58886d4f
+1001808391eebf185d72525
+1001809bc5ae15cebab5b76
+100180a048aad60138acd53
+100180b96c00e87af980efc
+100180cf15412f102670513
+100180df2f88eadcfa8564f
+100180ed7742dd88a252cb3
+100180fac747632e725e199
+10018100a9c2e485a2a98fe
+1001811bbf57330c2233d45
+1001812181b0a4d05755fe3
+100181389c9f5e661a3af87
+100181424388f4c55fb7c19
+10018151eda02e585dec5c6
+100181610f5291ee0cc4e1d
+100181726afa800e62298e4
+1001818094f45bc99c16dcf
+10018197b33e13c0f70689a
+100181a015609546892ccbd
+100181b3dfd84507b785614
+100181c46b75b9bd7aff9e0
+100181dd12ad537efe5fb78
+100181e5b74f4c3457d676b
+100181f471c1e24319d6bae
+10019001e5886d1094fd2ef
+100190111937ccc8141f31a
+10019021fef15ed9aad5b5a
+1001903d684f1bf105ae7d4
+10019044063a3c4ddc1f097
+100190573df0e26e2be9a98
+100190622d1dfc096fe9a1a
+100190789f2c6fbc21b8273
+10019081916c609bc1d8a4c
+1001909b3e250b5824305f5
+100190a6f4c9cb21268d9df
+100190bf7e5c1cdba527f7d
+100190cdf998b89a2e94875
+100190dbd13fa8caf8055cd
+100190e603783f28f83f789
+100190f318802e26d4461c4
+1001910179dd203d26f28fe
+1001911d752804161ef5346
+100191214b029230f6c7fbc
+1001913e94ba68452677914
+100191436158362d9b2c925
+1001915828626a8c1d0edb7
+10019168eb3a32daaf8ea26
+100191745cc964d799a560e
+100191814f6e05f1c5360f5
+1001919a4451457838ffb6b
+100191a75b1b54912ac09c2
+100191b8bc100d1d8dd4512
+100191c5345aba550c3d235
+100191d8d1b1c09d20ae02d
+100191e920415dc92fea362
+100191fb5e07b487fadd3ba
+1001a008ca10dfaf4e9cc08
+1001a010c924f2a7d53fc96
+1001a024ccb857eb4d94f80
+1001a03e0287a1bb0b216c5
+1001a0462d39b5481b1344f
+1001a054602592a3a262b40
+1001a065fced09312aac8bf
+1001a075dd009f9f6538a1a
+1001a0892e5133cbab2e9ca
+1001a099c33d9dd09da8e98
+1001a0a16b759d85de15b30
+1001a0b96844bac3f463e3a
+1001a0c22b8f4a841d73b14
+1001a0dfcce6cecc9715d1e
+1001a0ef0672cc7e7363aa9
+1001a0f976d167e005527c7
+1001a1018274f132c654b1c
+1001a11f46026147976029e
+1001a1284a34ef241a879f5
+1001a13abc7937f645df5ea
+1001a14bebffa3aec524464
+1001a15205a4a3701336d5f
+1001a161bcd2e6d55e7825c
+1001a1709bf057a263079e8
+1001a1897788c028a90e7dc
+1001a19bf53a225c9c272ed
+1001a1a0379bcd20fbd982e
+1001a1b7680b4633c4b27b6
+1001a1cf0b02f70653edf92
+1001a1d02ce292e81f8adce
+1001a1e2cddeb394b916b38
+1001a1fe229c77759add04f
+1001b001f69ec7c33bba22f
+1001b01a05526a0a1899c19
+1001b02c7aefc03b93c5e5f
+1001b038cef8ca7b30fc668
+1001b048a909f69bf0b6a53
+1001b05b7bb7f5b0a44b800
+1001b0643a4489bae7784fd
+1001b070b9345df38f1099b
+1001b08b3b21869442a4039
+1001b091127bd1897277085
+1001b0a006157c4a3e0a271
+1001b0bcee4f16c15485e72
+1001b0c6fbf1d6f387500dd
+1001b0d124e86bfbaf5a19a
+1001b0e3149b0d12fd5938a
+1001b0fbb5503765f494a5d
+1001b106f7a93fdfdd8a5cb
+1001b11b73c603945444ad3
+1001b12bda148f81df170f5
+1001b138b8487bae3821ac5
+1001b1415b0b5412595e717
+1001b15dd496dc8550d7b63
+1001b167fcd618775f20b4a
+1001b176e5bf62ae714f6b2
+1001b18b9e0b2a1c485b009
+1001b19eb35c97ca79f7760
+1001b1aff84e1f29d9cae8e
+1001b1b0abcc9d646b20f05
+1001b1cf20fdb45ccbd30b2
+1001b1d61759e4bb456fa06
+1001b1ea29078d8a935744f
+1001b1f8423a278f71341ad
+1001c0078c0cbe0cd7a5ac4
+1001c018baeaab18ff5589e
+1001c02fe2095ea8d97a47b
+1001c03e4d9090c4c9fc949
+1001c04a8a0ec2eec6e1b07
+1001c0529e8d5a4f6d89fec
+1001c067fdadb9c05069a9f
+1001c076c3b04741d4d2b71
+1001c08ff842156b6da19d3
+1001c0933b511742f033499
+1001c0a0593bef8fc1e82e7
+1001c0ba99e25951bfd3583
+1001c0c88f1418f28b13acc
+1001c0dbc7b0b1860e7754b
+1001c0e6fe2a3b02d2db29a
+1001c0f59d5a529a5c9caba
+1001c106e94eeaf602046aa
+1001c11728bad0683b65c7a
+1001c12698e413da5248702
+1001c13a516068bdbd774d7
+1001c1473ad6b87e0666577
+1001c15e4ecb561fd529df8
+1001c163d44c6c2f52168d6
+1001c1776185263d7f042d0
+1001c1801642357d851dfa0
+1001c19421c0a36e940a054
+1001c1a3a1d33a9c88704ec
+1001c1bca4b79746eff7ba3
+1001c1cf2933abb90ace340
+1001c1de3e2a2b525bced4f
+1001c1e1827d6ffd5d466bb
+1001c1f6ca58314640c52a3
+1001d004ed70527946e4eeb
+1001d01c0bacd288a0c4317
+1001d02377c7ef8a356a757
+1001d0380eb0ef88f162fad
+1001d04fbba526463fa9f8f
+1001d05a64b14ad267f517b
+1001d067cdd412dcf1459d3
+1001d07aa8d2d112fe42c79
+1001d08046593db8ade6ada
+1001d097db6ef7cd5395ebf
+1001d0a43436c174b4f8d84
+1001d0ba597ecfb7707173e
+1001d0c843b8b8cb5794b13
+1001d0d5c6f8591d9329281
+1001d0e898732d1c597ce05
+1001d0fc707659d1a12e7cf
+1001d10ff9310b1edf684f0
+1001d11d7021816d6be47bc
+1001d124c75f33f5d89f1a2
+1001d13de29afc2da240d43
+1001d142a6c6c3e685943ba
+1001d15778cdff4d8154713
+1001d16bcdc18412bc8c632
+1001d177f6ca930744e4349
+1001d1875a10fc2380b8943
+1001d19f1f598c599d26f4d
+1001d1af08b2fb4c812cd5a
+1001d1ba809c8c870f3dd60
+1001d1cb6f9e4c097a975aa
+1001d1d318abc6e9948f75b
+1001d1e4d9a8fa3a969dc42
+1001d1f0f9edb58833f6b73
+1001e00b91e8bd925518d0a
+1001e01bde59392aed76498
+1001e0256d68a011b1de7bb
+1001e03cc38c4f4d869fa66
+1001e047351f3d1d1180cca
+1001e05ccf324a40282a14a
+1001e06d25eee411e7b0952
+1001e073953718a83ff8725
+1001e083a6d5e9beb2cfbdc
+1001e09e55957360c756846
+1001e0a7e3630ab2b04e770
+1001e0b675a5eba16f9b13c
+1001e0c3aa8c91200b6088c
+1001e0dcca5b0d3a995c4fe
+1001e0e7ad6418151d22e32
+1001e0f1b75306bdf608bc5
+1001e10333372315c892b0d
+1001e11339b2274407acaef
+1001e1267ab4a20f2c6906d
+1001e13b1eed74b5be63168
+1001e14519bcb7c193850fb
+1001e15880600aef6fde107
+1001e16046a321cd37d1701
+1001e173519892611dfc643
+1001e18b14ce44668739558
+1001e190b2d4eddde494a44
+1001e1aa81856d7df5af4e7
+1001e1b290007a70ad3a946
+1001e1ca2a45923fb0c87fd
+1001e1d2de13052d00bbe77
+1001e1e1cc29808d5fb5489
+1001e1f42619493bbfc9a1e
+1001f00c29703fe64af0711
+1001f01bd6724e3b25c9419
+1001f025d3c30eba3765a9b
+1001f03ee7ddae971b57665
+1001f04ada6496a51a09972
+1001f05e9256a1cb4667312
+1001f065d2f4236adda2c57
+1001f0746e4f481668b41f6
+1001f0898e15004b66410ef
+1001f09f6c44668ef41b98c
+1001f0ac73d31b63afe2382
+1001f0b47dd5dff215bb049
+1001f0cd6b3b395d62ee636
+1001f0df71c873c6ca29e34
+1001f0e0fc56e776b2abdea
+1001f0f8b175e04ac6ae79b
+1001f10651677bfc283f4e2
+1001f1150d8293dfce85069
+1001f124a25df21f428bc92
+1001f13ca25231224c7b792
+1001f14c2fc73f7597c0fce
+1001f1556d6dce9730ce078
+1001f16f612ddc08eef0b4e
+1001f17dcbc758a58638c2c
+1001f1895849abbeb2e9b9e
+1001f1968144346517dee8d
+1001f1afd63a2fe127e46ab
+1001f1b9be531d86647dac4
+1001f1c3df5479313913788
+1001f1ddf1cf346548664ef
+1001f1ea7932f574f720a50
+1001f1f5b1ded627636a30c
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+1002200bd8f93f9330b99e4
+10022014953c626c280db28
+10022023af28240c803df15
+1002203c73989823b977642
+1002204d4036903afad933a
+1002205085e73fd31d6a50b
+1002206a3ced92ad6a512b8
+1002207ebfaa7ac641417e2
+1002208f2f2fc672ad8e34e
+10022093979619cead373b6
+100220a1f59f837f7934314
+100220b484cb77dd0dd8525
+100220ca9372aee346c226b
+100220d1d3b1fd65e4070e4
+100220e04b382efea136016
+100220ff1d2b6b66ec1552e
+1002210dd1fe7855a03a6c6
+1002211780fa8b91ba933a8
+1002212ef1d42e58c39a1dc
+1002213e8b58fa524697a38
+10022146dc8443354274f7f
+1002215db84e04aa6c2825b
+10022160e90be0b70fedffa
+1002217757fdcf893284f0b
+1002218b7c419c96c7a7f00
+10022197ac990cd48431e27
+100221a11ac8756be4c006d
+100221b06e1c868597f3b33
+100221c616e09d6c2999c31
+100221d7ece79ed1634309f
+100221ed922776ed371d116
+100221ff6df96e10d2f7ddc
+10023009fda00851ff71b5d
+10023012501cc0543359922
+100230222e6c2172b885fe8
+1002303dd01a65dd57eec50
+1002304af0c8336e79a13b9
+1002305af889cc1e65483af
+1002306d999f2d773b71ad3
+10023079195a1ea0c2f37b7
+1002308f58cbac0ec4a9ced
+10023094d6868262dcd5c40
+100230a41f51d29938facfe
+100230bf82a2402cb0f5243
+100230cb9f5d309c2b5a6f1
+100230d1190c9f0dbe27fce
+100230e4e468b222a2c8265
+100230f830444ba05f67430
+1002310567326d93487f4ea
+1002311c480b97ab95ddcd2
+100231251ce2b98680fc720
+1002313d4bff3669c0a0e0e
+100231448baf697eb466807
+10023158faa385290586c7f
+1002316dd7ccf367844b137
+10023174702b9823c3c17b2
+10023187aa1e966e186481e
+1002319f981ff3d30004f35
+100231af46419b6b41789d7
+100231b3f3a31d128d8eb95
+100231c5326d2d63493184d
+100231d643f3fe81ed27038
+100231e50f48ece702d7eb4
+100231fdb7c8e898f40e6de
+10024000c685608fe2b2014
+1002401831b09ddf6e18da0
+1002402170125850dfb861b
+1002403f85260d5719248c2
+1002404a651e505891a7cdf
+10024050756a2dd8c410f1e
+100240673086e47d8c56078
+100240780cd4883cb4319c0
+1002408bade54718110988c
+10024092ab7a2e845e55854
+100240ae1a1ce6e972a8d9a
+100240bd45155b442f99014
+100240c4133f2dadac01d34
+100240df12f21bb48924215
+100240e63e01f581f1e2dd8
+100240f114b1b2194cd32d1
+1002410fb69824d8a84adc2
+1002411b088039e93a9f582
+10024129581632cf9e3a134
+1002413a2d73c2ce3a0c285
+10024144816a09606dfc641
+10024151b5f7ac096b46aaf
+1002416958dd0458400ccc4
+1002417a59e30d7364a61ae
+100241886ef5bad2d0a6be1
+10024190c6759752111debe
+100241af8bd7a75da19c2df
+100241b0a996b781da97fa1
+100241c363f714e4ff326ee
+100241de0a526886cc3b3f4
+100241e91a31e20ee967806
+100241fbc144e6c401b2082
+10025000c2cff66ff42a282
+10025011eb3e514ea497b06
+1002502d28cb3d37cf062c3
+1002503219df1d510ae866d
+1002504e8b9993c3b9c65cc
+10025051f1548a2af1abc03
+100250656487a7fbee3f239
+10025074cb22843c6f6a003
+100250841e34e5d548c2055
+10025095d24e2b88142f6b5
+100250a53a9331680269808
+100250be7e4a0c50ba5c892
+100250ceff673cf003cffa2
+100250d1e1bf011af92722d
+100250e912a69ca82effa87
+100250f9dbbdd3ac06e73c8
+10025100887afa1e324c888
+1002511a6f6dd2cebd46901
+1002512cfe40a2c9623d2db
+10025134aa20f3cc2473a21
+1002514405867f89aa3fd7e
+1002515066469fd8a72edca
+1002516ded518bfda5e5faa
+1002517199bfb30e9954b88
+10025187933009363a2f7d9
+1002519db62e77b30374b19
+100251a6df87382b41f7524
+100251bf39b11dbacd15808
+100251cc04211e65b788bbc
+100251dcf1aa598b2f9435a
+100251e8cacdacee5bd9630
+100251f19e1f1f717fe0ba3
+100260099de8305178951f3
+100260138128b4ff7cdef33
+1002602d8c51284234162dc
+100260305ecb9678f59a818
+100260434cc9428298e5b11
+10026055355451057516f27
+1002606c72e1bc448930141
+1002607774542c6340f447a
+1002608649b9c2547aa9640
+10026090d705fc9abef9926
+100260ad8e746d6024b99cc
+100260bd4db31d60edcd739
+100260c6c474e2b9a6b4711
+100260d2d9091f943233c1b
+100260e2a4a985f499223e0
+100260fe560de60bdf11c41
+1002610eea4093cdf4ef3bb
+1002611dd20d48e5c901973
+10026124648f83ad70010ed
+10026137146929032818f17
+10026141a98a5b9a2e59191
+1002615a5f9198c3fe2ff61
+1002616b070dbf61645add6
+1002617108e1ad8d17c5a75
+10026189a9b92997f0674b9
+10026199a8d73d68c63ee3f
+100261a1b539a9ac573e6ac
+100261bf11b8c6748fbe15e
+100261cb8040ebab6c23621
+100261da7ef00fb99026790
+100261ee52803bc44cd47ca
+100261fdf248e2b6b74a2d1
+1002700b6c3640c432c7199
+1002701db1548a41bea1849
+1002702a5a6961a602184ee
+100270364089ad989914f51
+1002704211a626ccc01f92a
+1002705169ba3d43df4eca4
+1002706562688cc21529dfc
+1002707fb42709e2ec4e4d8
+1002708f630edb1c5222bcb
+1002709e4f3d9ee7a301c07
+100270aea6014c8ad74f14b
+100270b473444474b23fedb
+100270cf98722c982fceb4b
+100270d5adc4271d4c4abe4
+100270e6b2b56ebc69264c9
+100270f4386fe03003760fd
+100271099b87ef581c3ce1f
+1002711ebe44a25f38201ba
+10027121bbad611bc474301
+10027139d31ed1beb019050
+1002714181e5a65220a91f8
+100271548267606b5c82001
+10027162e71ef4ce3807e1a
+10027177449b5cbc996017a
+1002718413420c26dc58bf2
+10027199ce07f55fdbccbc1
+100271a67e6abea09b58f38
+100271b805e91ca5462fccd
+100271c8eff5e298bbd9762
+100271dac1c92e8185c0115
+100271eadb9dc320c4c6c27
+100271fce0cd2bd78596d70
+10028004b26110f01517abd
+1002801491606c7e192d142
+1002802908d0f8a542e22c6
+10028036d7c68c65f7885ac
+100280486abfd0311469888
+1002805e5cf3cfa765a56c4
+10028069facc6ee57e2c5f1
+1002807672d720f1c8ad5b4
+1002808cfe92efe30348e5c
+1002809863776b4f39b0037
+100280a5dd1434f66456fab
+100280b4fe9c958a1999628
+100280c8d464c8f18193c18
+100280d7a7d811c7bc1e0de
+100280e9d0eb6d4b254dd1e
+100280fe7e21186b56166c5
+100281022c72617f3bd92a4
+1002811419d5921b5b24dd6
+1002812346930be61811b6c
+1002813030e4b4392b814ce
+1002814371c77fbd7213fb4
+100281525436c85ad3d0f3d
+10028164b7b126294768593
+100281708ae3bf27a575ae4
+100281828143335ad407c99
+1002819a673bc3c55554f93
+100281a5e15a12decd3ca8a
+100281b7c167807b182ac26
+100281ce8cb2ac5662dfaff
+100281db3afb324c3233b34
+100281ebddf1addc3737a59
+100281fb48017c95004e801
+1002900567457292cd025e3
+10029018a713dad0d2452b3
+10029021b1979b41f92c351
+100290360afaed43ccb69e7
+100290457b318d2df9e3427
+1002905db8021cfc492ccc1
+1002906cbdd9ba1014675b5
+10029078afb31f7fdb0bd28
+1002908cc30d4c1a9b00e9b
+1002909da00c91eb54c1b51
+100290a2e9e9b227b238ec3
+100290b058b7d43d899f5ea
+100290c6296cc4d5c09db13
+100290d987e6f54f368dca4
+100290e8d678ca76ffa5b2a
+100290fe56c658410a8edf5
+1002910d399261a3338de46
+1002911c42a31de8d2c2bd6
+10029126b435cfafc2be862
+1002913bacf85c43b5ba44a
+10029143d6c18bbe3c354fb
+10029154b592b0d82e41bfb
+10029164c5fe3adb3e13a7a
+100291756ea827fdac38412
+10029186779cb7bdec031c7
+1002919d34fa19e33cc0249
+100291a12aa6829cbd09388
+100291b829e358871dc6233
+100291cdd88d6ac14beeb09
+100291d005728ddcced02db
+100291e9ea1eca52ac58689
+100291fe0fabc75789c8c0f
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+1002c00e5d296e84134203e
+1002c01ad1ba7ed89d62f9d
+1002c025c2f3ef11a718f8a
+1002c03558f46dc1f43cf56
+1002c04e712b257b31a99f3
+1002c05e8ed51e787728f05
+1002c06f6ad4e5fc98dd97e
+1002c073a519dcf7c38a5ea
+1002c0817cb8ba216ab08be
+1002c09b7d2a6cf8b1e09c0
+1002c0a93a65a775f570fbd
+1002c0b55fa1144458bd636
+1002c0c8021ad7b3f6433d8
+1002c0d8ed8cfae05672978
+1002c0ed71a8ed3ed5fe9fe
+1002c0f85c24102b3dce475
+1002c105b6d944946a6e756
+1002c11b6b0950fd22bfc47
+1002c129018ba4a4600aaa3
+1002c136ca5ac83ff7a71eb
+1002c145a952e79b598cedb
+1002c15526ac1b341a5c8f3
+1002c16f265aebe09fb6653
+1002c1746a29848ac51d71d
+1002c1859f6dc4736e4cb96
+1002c19634d449689d7f394
+1002c1a048fef2ff4174356
+1002c1b4f85e61c009d39a8
+1002c1c30d59e6491802896
+1002c1d01af128f72f52a40
+1002c1e9755a7bcc84e08e3
+1002c1f56cf224658b6c3db
+1002d00a30a064406e9a555
+1002d01393bdda4ebc0d072
+1002d02599c5bf3c964f30f
+1002d03afb4a8aea99055ce
+1002d04b37def581186e1f1
+1002d05bcfef7c790f7a85e
+1002d06629668015c89405b
+1002d07a812da7723b48fea
+1002d08e5eba69395ff3d27
+1002d090772ce12920de0d5
+1002d0aa9d5a4006c7c8e8f
+1002d0bc37231cfa5290a08
+1002d0ccb6585a0796b0cc5
+1002d0d72aea97f8a37d6a9
+1002d0ebd4bcae50a8b7251
+1002d0f207adb2a1fbc82cc
+1002d106e06103aba27baaa
+1002d11d8711757294f3433
+1002d124b55aacccae254fb
+1002d13d53f5f6c967eeb72
+1002d1457dc1ecbd07b6752
+1002d15e029741de832bb4d
+1002d1645ea3d56131d3eda
+1002d1746b6ddca1e6b8f6b
+1002d18074dd5031aed0efd
+1002d1919ad2c34c70a1ede
+1002d1a4d88ff8a152ca996
+1002d1b49ca38cea4db5252
+1002d1cebdc7f28e436effa
+1002d1d5250d37f4e9cc48e
+1002d1e7ef74234dff8cf6a
+1002d1fa4def85db1b3a7dc
+1002e00827d78f08104e681
+1002e0146e689a4bcba3a74
+1002e02717fa47d5b04c39b
+1002e031c023e773dc466b6
+1002e040f95ec916ce5dcee
+1002e05899f34eb4d58ea59
+1002e06b3da2f900255b1b9
+1002e07d9de1168679b34db
+1002e08832116883bf824c4
+1002e09841e8940d94d1fcf
+1002e0a4bf60a3744066ea5
+1002e0b599a2bb7e7fa11ea
+1002e0c10b097e5889c9b24
+1002e0d1816d8612ed3999c
+1002e0ec1100530f92623d3
+1002e0f7cfacff2e588c3e2
+1002e10b91c2e4d827d9fd9
+1002e119df3ae52f546a371
+1002e125e0f994e4f72870b
+1002e13e71d12044dccfb11
+1002e140172b57f7e9d9b30
+1002e151c455292599dd1af
+1002e16866652bc5c1733f1
+1002e17204b6774191e46fc
+1002e1854a7406ea0863101
+1002e1913213fdcf173cc6d
+1002e1ad5b60c602a72ba02
+1002e1b802782a0de9deb39
+1002e1cc9c8eb66f23a6464
+1002e1d201d9dc7f6d65a72
+1002e1ecdad0148edf191a3
+1002e1f6962b809898ee728
+1002f00c8a61b5e3cd5c433
+1002f01ad34ba5f0848eb00
+1002f02cfeef57b8fc31792
+1002f03752bc6b20afadb2f
+1002f049f6797f3751d750d
+1002f059ddc6441a92855a7
+1002f066f491bfb7b4fe815
+1002f079279c4a1ee731346
+1002f08b7e4e705846da72c
+1002f0935f7cdeb6fdc7240
+1002f0ac77e8aa29615ab7d
+1002f0b68d960070cc042a6
+1002f0c738c8e098f713da0
+1002f0d15530e1635532343
+1002f0ed2bb6e62dabd56db
+1002f0feb994c6ec3c5dc24
+1002f1006196967b7de57c5
+1002f11e0dcc4f8fc25790c
+1002f128e340fb2ff9e4c4c
+1002f1365fb8653be598577
+1002f14498bc15f18f342bd
+1002f155df2505df3ebcf48
+1002f16950a99b5fdc04418
+1002f17e15db76d1a04948d
+1002f18dad655313731a548
+1002f193a2d058cdf9bed59
+1002f1a58765c348c1be705
+1002f1b92187b2278bf9f3a
+1002f1cbd5549b844219292
+1002f1d2e50e691d5fde738
+1002f1ea4eed9e62c65b2ad
+1002f1ff7f3e2e688a743bc
+1003000ba31bfe93d38c353
+1003001843f5cb6a029dd74
+1003002410c93499978d032
+1003003c389472d2c6d7397
+1003004f79a24337a70b384
+10030055fd228bb3aecc68d
+1003006e040145478a6ab9a
+10030077916283955a7e169
+1003008cd46fdb39c1aa92b
+100300942e086758fd01a83
+100300ae0da65cc7c471cb6
+100300bc13a0c27c6442a31
+100300cf867aed3de293880
+100300dc70bb8230ca106d0
+100300ed3193dae9da5b64d
+100300f63739c66571b4e86
+100301047f39e106d7abba1
+100301120018d6ade26db10
+1003012d39aaa9db048dd33
+1003013e12059d1ae31cfb1
+1003014b122d24319f25775
+10030154f412aa5694acf5b
+1003016be66fefc1496e659
+1003017f598e425c48641bc
+1003018afafaf7537cf61c0
+1003019334ede5a8ddccae4
+100301aebca257ed1c688e1
+100301b3dd5f3483d7fd19b
+100301c3350df739b15406c
+100301d1f10a629b3847de8
+100301e40e03ea1cac5ba2a
+100301ffb2aa2b7e7e62c55
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
+00000000000000000000000
