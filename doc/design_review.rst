@@ -63,11 +63,13 @@ R17    Hard corrections never reached the store                    M     Entries
 C1     A hard crossing update landed one cycle after (B, 3) was    S     Each crossing update carries its target's tag and is          bench ``+test=dense``; model counts of dropped
        rebuilt into the slot of (B-6, 3), giving a clean codeword        applied only if the tag matches and no rebuild writes the     crossing updates
        a one-error syndrome                                              slot in that cycle (3.4)
-C2     A block one beat short misframed every later block, or      S     At beat 0, beats without sob are discarded and the            bench ``+test=framing``; release 1.1: bench
-       decoded four blocks against a wrong history; the rows             eligibility count restarts. Release 1.1 withdraws the         ``+test=framing_cut`` (whole blocks against the
-       after a misplaced sob mix two blocks and were still               block's decode at a sob on beats 1 to 31 (3.5); release       encoder's data)
-       decoded, flipping bits of the four whole blocks before            1.0 keeps the fault
-       them
+C2     A block one beat short misframed every later block, or      S     At beat 0, beats without sob are discarded and the            bench ``+test=framing``; release 1.1: bench cases
+       decoded four blocks against a wrong history; the rows             eligibility count restarts. Release 1.1 withdraws the         ``framing_cut`` and ``framing_double_cut`` (whole
+       after a misplaced sob mix two blocks and were still               block's decode at a sob on beats 1 to 31 and restarts the     blocks against the encoder's data)
+       decoded, flipping bits of the four whole blocks before            eligibility count there too (3.5); release 1.0 keeps the
+       them; two blocks cut in a row after k and 32 - k beats            fault
+       leave no discarded beat, and the next four blocks were
+       decoded against the mixed block
 =====  ==========================================================  ====  ============================================================  =====================================================
 
 3. Changes after the review

@@ -136,7 +136,8 @@ Event               Meaning
 ``blind``           beat presented on one of the two blind edges, ignored
 ``accept``          accepted beat, with its block, beat and decode flag
 ``discard``         beat at expected beat 0 without sob
-``framing``         sob on an expected beat 1 to 31
+``framing``         sob on an expected beat 1 to 31, with schedule 1.1 also
+                    the withdrawn decode and the cleared eligibility count
 ``chase``           diagonal read of a codeword (T): syndrome, LRPs, winner,
                     flip set, metric and the kernel row of every pattern
 ``row-write``       corrected row written (T + L - 1)
@@ -495,13 +496,14 @@ covers all 96 slots with every tag value from 0 to 7.
 
 The model takes the visit schedule as an option (``--schedule 1.0`` or
 ``1.1``, default 1.0). With 1.0 it gives the committed vectors unchanged.
-With 1.1 the odd-beat visit goes to codeword n - 88 (the late pass) in
-place of n - 8, and a decode applies only if every flipped bit lies in a
-block whose output had not begun before the apply cycle (condition 6 of
-the specification, section 3.6). The model stops with a hazard if a flip
-reaches a row that has already been read for output. Its self-check runs
-a noisy stream with condition 6 loosened by one block and expects that
-hazard.
+With 1.1 the odd-beat visit goes to codeword n - 88 (the late pass) in place
+of n - 8, and a decode applies only if every flipped bit lies in a block
+whose output had not begun before the apply cycle (condition 6 of the
+specification, section 3.6). A sob on an expected beat 1 to 31 withdraws the
+decode of its block from that beat on and clears the eligibility count (same
+document, section 3.5). The model stops with a hazard if a flip reaches a
+row that has already been read for output. Its self-check runs a noisy
+stream with condition 6 loosened by one block and expects that hazard.
 
 The late pass was chosen over the two other uses of the odd-beat visit
 that the design review names. A retry of second passes skipped by
@@ -648,8 +650,8 @@ so one output beat and ``CORRECTED`` would differ. The streams of the
 schedule gate reach condition 3 once, in the 1,000 blocks at 1e-2 without
 gaps, and never with two idle cycles after every beat.
 
-11. Framing case of release 1.1
-===============================
+11. Framing cases of release 1.1
+================================
 
 The case ``framing_cut`` is written with schedule 1.1 only, into
 ``eco/cases``. It is an error-free stream of 33 blocks from encoder seed
@@ -673,11 +675,40 @@ Blocks in the table are numbered as sent by the encoder except in the third
 column. The model run with the decode kept after a misplaced sob flips the
 same 17 bits in the same 14 output beats.
 
-Besides the three files of section 6, the case has ``framing_cut.sent.hex``,
-written from the encoder's data and not from the model. Line i belongs to
-core cycle i, as in ``framing_cut.out.hex``, and holds 23 hex digits, as the
-following table gives. A line is all zero where no beat of a whole block is
-sent. Of the 1,198 cycles, 640 carry such a beat (20 blocks).
+The case ``framing_double_cut`` is written in the same way, an error-free
+stream of 56 blocks from encoder seed 1041. Four times, two blocks in a row
+are cut short, the first after k beats and the second after 32 - k, so the
+sob of the second lands on expected beat k and the block after them on
+expected beat 0. No beat is discarded, so only the misplaced sob clears the
+eligibility count. Eight whole blocks lie between the pairs, so each mixed
+block is begun as a decoded block, and the four blocks after it are not
+decoded. The pairs are listed in the following table, numbered as in the
+table above, with the bits of whole blocks that the model sends wrong when a
+misplaced sob leaves the eligibility count as it is.
+
+==============  ==  =============  ===================================================  ====
+Encoder blocks  k   Decoder block  Whole blocks sent wrong (bits)                       Bits
+==============  ==  =============  ===================================================  ====
+12 and 13       18  12             10 (7), 11 (6), 14 (32), 15 (25), 16 (17), 17 (4)    91
+22 and 23       7   21             19 (2), 20 (6), 21 (4), 24 (24), 25 (33), 26 (15),   87
+                                   27 (3)
+32 and 33       25  30             30 (1), 31 (4), 34 (36), 35 (26), 36 (20), 37 (9)    96
+42 and 43       12  39             39 (2), 40 (2), 41 (1), 44 (35), 45 (28), 46 (17),   91
+                                   47 (6)
+==============  ==  =============  ===================================================  ====
+
+A copy of the release 1.1 RTL that leaves the count at a misplaced sob sends
+the same 365 bits wrong, in 224 output beats of 26 whole blocks. With the
+rule of section 10 the model sends every whole block as encoded, and 32 of
+the 52 decoder blocks are decoded.
+
+Besides the three files of section 6, each case has a file
+``NAME.sent.hex``, written from the encoder's data and not from the model.
+Line i belongs to core cycle i, as in ``NAME.out.hex``, and holds 23 hex
+digits, as the following table gives. A line is all zero where no beat of a
+whole block is sent. Of the 1,198 cycles of ``framing_cut``, 640 carry such
+a beat (20 blocks), and of the 1,836 cycles of ``framing_double_cut``, 1,312
+(41 blocks).
 
 ==========  ===========================================================
 Bits        Contents
@@ -691,10 +722,10 @@ Bits        Contents
 ``make_cases.py`` stops if the model's output differs from the encoder's
 data on any marked beat. The testbench of release 1.1 compares every marked
 beat of ``dec_out_data`` with the encoder's bits as well as with
-``framing_cut.out.hex``, and fails on a missing file, a line count other
-than the cycle count, a malformed line, a line that disagrees with the
-model's vectors, or a file that marks no beat. The sign-off tool allows
-twelve bench runs, so the case runs together with the framing case
-(``+test=framing_cut,framing``). A later case of a run starts from the
-state that the one before left, with ``CTRL`` = 1, and its own lines begin
-with a core reset.
+``NAME.out.hex``, and fails on a missing file, a line count other than the
+cycle count, a malformed line, a line that disagrees with the model's
+vectors, or a file that marks no beat. The sign-off tool allows twelve bench
+runs, so both cases run together with the framing case
+(``+test=framing_cut,framing_double_cut,framing``). A later case of a run
+starts from the state that the one before left, with ``CTRL`` = 1, and its
+own lines begin with a core reset.

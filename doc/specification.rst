@@ -272,25 +272,31 @@ Expected beat              ``llr_in_sob``              Outcome
 1 to 31                    0                           accepted as the expected beat
 1 to 31                    1                           accepted as the expected beat, sob ignored, framing
                                                        error set, decoding of the block withdrawn from this
-                                                       beat on (release 1.1)
+                                                       beat on and eligibility count cleared (release 1.1)
 =========================  ==========================  ======================================================
 
 From a misplaced sob on, the rows of the block hold beats of two blocks, so
 in release 1.1 they are handled as rows of a block that is not decoded: no
 Chase pass, the row is written as received with its merged toggles, and its
-window slot is invalid. Release 1.0 keeps decoding such a block, and a
-Chase or hard pass on a mixed row can then flip bits of the four blocks
-before it.
+window slot is invalid. The diagonal parts of the next four blocks would
+read the mixed rows, so the eligibility count is cleared as well. A
+discarded beat would clear it too, but when two blocks in a row are cut
+short after k and 32 - k beats, the block after them begins on expected
+beat 0 and no beat is discarded. Release 1.0 keeps decoding the mixed block
+and leaves the count as it is, so a Chase or hard pass on a mixed row can
+flip bits of the four blocks before it, and without a discarded beat the
+next four blocks are decoded against it.
 
 A block is decoded when the eligibility count is at least 4 and the enable,
 as seen in the core, is high in the accept cycle of its beat 0. The
-eligibility count is cleared by core reset and by a discarded beat, and it
-counts the blocks begun since then, up to 4. The first four blocks after a
-core reset or after a discarded beat are therefore never decoded, because
-their diagonal parts would read blocks that do not belong to the stream.
-Their bits can still be corrected later by the diagonal codewords of
-decoded blocks and by the hard engine. A discarded beat does not change the
-block numbering, so the output sequence carries on.
+eligibility count is cleared by core reset, by a discarded beat and by a sob
+on beats 1 to 31 (release 1.1), and it counts the blocks begun since then,
+up to 4. The first four blocks after a core reset, a discarded beat or a
+misplaced sob are therefore never decoded, because their diagonal parts
+would read blocks that do not belong to the stream. Their bits can still be
+corrected later by the diagonal codewords of decoded blocks and by the hard
+engine. A discarded beat does not change the block numbering, so the output
+sequence carries on.
 
 Beats sampled at the first two rising edges of ``core_clk`` after
 ``core_rst_n`` rises are ignored, because the core reset is released
