@@ -1,6 +1,6 @@
 diff -ru a/rtl/scd_row_assembler.sv b/rtl/scd_row_assembler.sv
 --- a/rtl/scd_row_assembler.sv	2026-12-25 08:42:10.034114726 +0000
-+++ b/rtl/scd_row_assembler.sv	2026-12-25 08:42:10.167986814 +0000
++++ b/rtl/scd_row_assembler.sv	2026-12-25 08:56:43.360434205 +0000
 @@ -81,7 +81,9 @@
    assign beat_block   = block_number;
    assign beat_bank    = bank_number;
@@ -23,13 +23,15 @@ diff -ru a/rtl/scd_row_assembler.sv b/rtl/scd_row_assembler.sv
    always_ff @(posedge framing_clk) begin
      if (!rst_n) begin
        expect_index   <= 5'd0;
-@@ -111,6 +115,9 @@
+@@ -111,6 +115,11 @@
          if (!eligible_count[2]) begin
            eligible_count <= eligible_count + 3'd1;
          end
-+      end else if (misplaced_sob) begin
-+        block_decode   <= 1'b0;
-+        eligible_count <= 3'd0;
++      end else begin
++        block_decode <= block_decode & ~misplaced_sob;
++        if (misplaced_sob) begin
++          eligible_count <= 3'd0;
++        end
        end
        if (last_beat) begin
          block_number <= block_number + 3'd1;
