@@ -741,10 +741,16 @@ syndromes at stage 4 are therefore registered as two 16-way predecodes of
 each byte, and every predecode line drives one row or one column of the
 AND gates that decode a table entry.
 
-Loads are counted through buffers and inverters. A flip-flop has only an
-inverted output, so a predecode line reaches its 16 AND gates through an
-inverter, and its scan input load makes 17. In release 1.1 the routing ECO
-clones every register over the limit: the register keeps its scan output
-and the loads that fit, and a clone without scan, with the same data and
-clock, takes the rest. The clones of one clock leaf hang on a copy of the
-leaf's buffer. Release 1.0 has no clones.
+Loads are counted through buffers and inverters, scan inputs included. A
+flip-flop has only an inverted output, so a predecode line reaches its 16
+AND gates through an inverter, and the next scan input makes 17. In release
+1.1 the routing ECO clones every register over the limit. A clone is a
+scan flop like its register, with the same data, clock and scan enable,
+and is stitched into the register's chain right after it: the register's
+output drives the clone's scan input, and the clone's output takes over
+the register's scan output. The register and each clone therefore keep one
+load for a scan input and at most 15 others. A load that moves to a clone
+keeps the polarity of its path, through a copy of an inverter where the
+path inverts; a predecode line keeps 15 AND gates and gives one to its
+clone. The clones of one clock leaf hang on a copy of the leaf's buffer.
+Release 1.0 has no clones.
