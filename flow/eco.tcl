@@ -187,6 +187,82 @@ if {$clock_cells == 0} {
 }
 puts "eco: $clock_cells cells drive clock nets and keep their flavour"
 
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The driver of a net over its slew limit goes to its next faster flavour,
+# one step a round; a faster driver only shortens setup paths. These drivers
+# keep their flavour through the hold rounds, which may slow other cells of
+# the same paths.
+proc scd_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -format end
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            error "eco: slew report line not read: $line"
+        }
+        lappend pins $pin
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "eco: [llength $pins] slew violators read, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+
+proc scd_slew_driver {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return ""
+    }
+    if {[get_property $pin direction] eq "output"} {
+        return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+    return ""
+}
+
+set slew_fixed [dict create]
+set slew_swaps 0
+set violators [scd_slew_violators]
+puts "eco: [llength $violators] pins over their slew limit"
+for {set round 0} {$round < 2 && [llength $violators]} {incr round} {
+    set drivers [dict create]
+    foreach pin $violators {
+        set inst [scd_slew_driver $pin]
+        if {$inst ne "" && ![scd_clock_cell $inst]} {
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+        set new [scd_flavour_step [[$inst getMaster] getName] faster]
+        if {$new eq ""} {
+            continue
+        }
+        $inst swapMaster $new
+        dict set slew_fixed $name 1
+        incr swapped
+    }
+    incr slew_swaps $swapped
+    scd_read_spef $spef
+    set violators [scd_slew_violators]
+    puts "eco: slew round $round, $swapped drivers swapped, [llength $violators] pins over their slew limit"
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco: $slew_swaps threshold swaps for slew"
+lassign [scd_eco_slack slew] setup hold
+
+
 set hold_swaps 0
 for {set round 0} {$round < 20 && $hold < $hold_margin} {incr round} {
     set failing {}
@@ -213,6 +289,9 @@ for {set round 0} {$round < 20 && $hold < $hold_margin} {incr round} {
             continue
         }
         foreach inst $cells {
+            if {[dict exists $slew_fixed [$inst getName]]} {
+                continue
+            }
             set old [$inst getMaster]
             set new [scd_flavour_step [$old getName] slower]
             if {$new eq ""} {
