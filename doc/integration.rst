@@ -19,13 +19,14 @@ and the SDC of the functional and shift modes. ``make check-views`` reads
 every view back against the final database.
 
 Release 1.1 holds the hard engine's late pass, the framing rule of a
-misplaced sob and clones of the kernel-feeding registers, made by a
+misplaced sob and scan clones of the kernel-feeding registers, made by a
 functional ECO on release 1.0's routed block, with the same outline, pins,
-supply straps and port budgets. Run pass-13 (``make signoff-eco`` at
-e57bdf9) gave SIGNOFF OPEN in both modes: every check passed but one item
-of ``equiv``, which is open as a limit of the sign-off tool and proved by
-the project's own check in its place (section 10). Every own check passed
-on its final database, and its views were read back without a fault.
+supply straps and port budgets. In run pass-14 (routing ECO at 6cc546e,
+``make signoff-eco-finish`` at 5af56af) every sign-off check passed in
+both modes but one item of ``equiv``, which is open as a limit of the
+sign-off tool and proved by the project's own check in its place, and the
+ECO's own goal of rerouted nets (section 10). Every own check passed on
+its final database, and its views were read back without a fault.
 
 Release 1.0 (signed off by run pass-9, views from ``make views`` in
 ``build/views``) has the same ports, outline and budgets; it misses the
@@ -133,23 +134,23 @@ list against the floorplan's M7 pins.
 
 The static drop of the block is limited to 3% per rail. The following
 table gives the drop measured on the routed block with ideal supplies at
-the feed points of section 3.2 (run pass-13). The chip's own drop up to
+the feed points of section 3.2 (run pass-14). The chip's own drop up to
 those points adds to it.
 
 =====  ==================  ==========  ===========
-Rail   Drop (run pass-13)  Limit       Left
+Rail   Drop (run pass-14)  Limit       Left
 =====  ==================  ==========  ===========
 VSS    2.33% (16.3 mV)     3%          0.67%
 VDD    1.92% (13.5 mV)     3%          1.08%
 =====  ==================  ==========  ===========
 
 The drop is computed from the power of the workload at TT, 122.5 mW in run
-pass-13. Sign-off adds the locked 3 mW for each register file to the
-register file's own Liberty power (5.9 mW at the workload in run pass-13),
+pass-14. Sign-off adds the locked 3 mW for each register file to the
+register file's own Liberty power (5.9 mW at the workload in run pass-14),
 so it takes 8.9 mW for each of the eight. The specification assumes 3 mW
 for each macro, so the figure above is stricter than the specification,
 and the eight register files account for more than half of the power
-(71.2 of 122.5 mW in run pass-13). Both the power and the drop rest on the register file's
+(71.2 of 122.5 mW in run pass-14). Both the power and the drop rest on the register file's
 typical view (section 9).
 
 4. Clocks
@@ -177,7 +178,7 @@ clones of each leaf on a copy of that leaf's buffer, fed from the same net
 as the buffer.
 
 The insertion delay of each clock on the routed block was measured by
-``make clock-ports`` in run pass-13, on the final database with the flow's
+``make clock-ports`` in run pass-14, on the final database with the flow's
 extracted parasitics and propagated clocks at the slow corner, as the
 following table gives. Early and late carry the constraints' derates, and
 middle is midway between them at each pin.
@@ -185,7 +186,7 @@ middle is midway between them at each pin.
 ==============  =======  ===============  ===============  ==========  ===============
 Clock           Sinks    Early min (ps)   Middle min (ps)  Mean (ps)   Middle max (ps)
 ==============  =======  ===============  ===============  ==========  ===============
-``core_clk``    19,427   358.3            385.6            407.7       432.7
+``core_clk``    19,427   357.8            385.2            407.9       432.7
 ``apb_clk``     47       59.1             63.6             127.6       148.7
 ==============  =======  ===============  ===============  ==========  ===============
 
@@ -196,21 +197,21 @@ Every data port is registered inside the block. The port budgets of section
 5 count from the mean clock arrival of the port registers of each clock,
 which the constraints read on the built tree. The arrival of every port
 register must lie within 5% of the period from that mean (47.05 ps for
-``core_clk``). Run pass-13 read the figures in the following table at SS
+``core_clk``). Run pass-14 read the figures in the following table at SS
 (``make clock-ports``, middle arrivals); the sign-off's port skew check
 passed in both modes.
 
 =============  ================  =====================  =========================
 Clock          Port registers    Spread about the mean  Largest offset (ps)
 =============  ================  =====================  =========================
-``core_clk``   355               40.6 ps                -26.0 / +14.6
+``core_clk``   355               41.2 ps                -26.7 / +14.5
 ``apb_clk``    42                84.9 ps                -71.5 / +13.5
 =============  ================  =====================  =========================
 
 By interface, the core clock's input registers (``llr_in``) spread over
-28.5 ps and its output registers (``dec_out``) over 30.2 ps. The sign-off's
+29.3 ps and its output registers (``dec_out``) over 28.8 ps. The sign-off's
 port skew, the largest distance of a core port register from the mean,
-is 25.0 ps at SS, 18.9 ps at TT and 15.0 ps at FF against 47.05 ps.
+is 24.8 ps at SS, 18.7 ps at TT and 14.9 ps at FF against 47.05 ps.
 
 5. Port budgets and timing views
 ================================
@@ -279,7 +280,7 @@ the views' arcs by the effect of that driver.
 The views of run pass-6 were written before the driving cells were left
 out. A zero drive was set on the inputs, which does not remove a driving
 cell, so those views count the ``BUFx4_ASAP7_75t_R`` into every input arc
-and must not be used. The views of release 1.1 (run pass-13) replace
+and must not be used. The views of release 1.1 (run pass-14) replace
 them.
 
 The SDC of each mode is written with both corners' SPEF read, because the
@@ -336,17 +337,21 @@ Chains    Clock         Ports                                   Flops
 ========  ============  ======================================  ==========================
 0 to 14   ``core_clk``  ``scan_in[14:0]``, ``scan_out[14:0]``   core domain, cut into 15
                                                                 chains of equal length to
-                                                                within one flop
+                                                                within one flop in release
+                                                                1.0; release 1.1 adds its
+                                                                clones behind their
+                                                                registers
 15        ``apb_clk``   ``scan_in[15]``, ``scan_out[15]``       APB domain
 ========  ============  ======================================  ==========================
 
-Run pass-13 keeps all 19,101 scan flops on the 16 chains, in release
-1.0's order. Its flush of every chain took 2,606 shift cycles, twice the
-longest chain plus 64, so the longest chain holds 1,271 flops and a full
-load takes 12.71 us at 100 MHz. Release 1.1's 345 clones of kernel-feeding
-registers are flops without scan: they capture their register's data in
-both modes, so in the shift mode they hold functional data, not the
-shifted pattern.
+Run pass-14 keeps all 19,446 scan flops on the 16 chains: release 1.0's
+19,101 in their order, and each of release 1.1's 345 clones of
+kernel-feeding registers right after its register, whose output drives
+the clone's scan input. Every flop of the block but the 12 synchronizer
+stages, which have an asynchronous clear and no scan flop to match, is on
+a chain. The clones make the core chains 1,270 to 1,369 flops long. The
+flush of every chain took 2,802 shift cycles, twice the longest chain
+plus 64, so a full load takes 13.69 us at 100 MHz.
 The length and inversion count of each chain are written by ``make
 scan-flush`` to ``build/scan/flush/scan_chains.txt``. The flops drive the
 chain from their inverted output, so a chain can invert its stream.
@@ -375,15 +380,15 @@ following table rest on that view and are estimates.
 =======  ========================================  ==================================
 Run      Figure                                    Rests on
 =======  ========================================  ==================================
-pass-13  slack of every path that starts or ends   typical timing with the 0.85 and
+pass-14  slack of every path that starts or ends   typical timing with the 0.85 and
          at a register file, at every corner       1.15 derate
-pass-13  power, 122.5 mW                           typical Liberty power plus 3 mW
+pass-14  power, 122.5 mW                           typical Liberty power plus 3 mW
                                                    for each register file
-pass-13  static drop, VSS 2.33%, VDD 1.92%         that power
+pass-14  static drop, VSS 2.33%, VDD 1.92%         that power
 =======  ========================================  ==================================
 
-The block's worst slacks (setup +15.6 ps at SS, hold +5.2 ps at FF, run
-pass-13) are read with these paths included. No port path passes through a
+The block's worst slacks (setup +14.5 ps at SS, hold +4.8 ps at FF, run
+pass-14) are read with these paths included. No port path passes through a
 register file, so the port arcs of the Liberty views do not rest on the
 register file's view.
 
@@ -398,16 +403,19 @@ Item                         Figure                                  At the chip
 ===========================  ======================================  ======================================
 ``equiv``, registers item    17 ``u_chase.stage1_syndrome``          None at the ports or on timing: the
                              registers undecided by the sign-off     17 registers are proved by ``make
-                             tool (run pass-13)                      linear-equiv``, and every other
+                             tool (run pass-14)                      linear-equiv``, and every other
                                                                      register by ``equiv``.
-Clones without scan          345 clones of kernel-feeding            Scan patterns do not set the kernel
-                             registers are on no chain               inputs that the clones drive; the
-                                                                     shift and flush are unaffected.
+``goals``, nets rerouted     3,500 nets rerouted by the ECO          None: an own bound on the ECO's
+                             against its own goal of at most         reach, which routing, DRC, LVS and
+                             3,400 (run pass-14)                     timing judge in full.
+Unequal scan chains          core chains of 1,270 to 1,369 flops     A full load takes 1,369 shift
+                             (run pass-14)                           cycles, 13.69 us at 100 MHz.
 ===========================  ======================================  ======================================
 
-Signal and clock slew meet their limits at every corner in run pass-13
-(clock slew 54.3 ps at worst at TT against 60 ps). The block's hold margin
-at FF is +5.2 ps. The sign-off tool's notes on closing (ASAP7 at size)
+Signal and clock slew meet their limits at every corner in run pass-14
+(clock slew 54.3 ps at worst at TT against 60 ps; signal slew 316.4 ps at
+worst at SS, at a clone's scan enable, against 320 ps). The block's hold
+margin at FF is +4.8 ps. The sign-off tool's notes on closing (ASAP7 at size)
 report flat timing of a block inside a top reading hold 4 to 6 ps worse
 than the block alone, so a top that times this block flat should expect
 hold repair inside it; the Liberty views carry the block's own figures.

@@ -544,8 +544,10 @@ and blocks begun after the core sees it are not decoded; the core keeps
 decoding and counting. Clock gates are held open while their domain's reset
 is asserted, so every synchronous reset sees a clock edge.
 
-Clock gating uses the ICG cell with its test enable on ``scan_en``. In the
-shift mode every scan flop shifts through one of 16 chains at 10 ns.
+Clock gating uses the ICG cell with its test enable on ``scan_en``. Every
+flip-flop is a scan flop on a chain, but the synchronizer stages, which
+keep an asynchronous clear that no scan flop of the kit has. In the shift
+mode every scan flop shifts through one of 16 chains at 10 ns.
 
 The core clock tree takes the clock gates as ordinary sinks. Each gate's
 group of flops, and each leaf of ungated flops, is then brought to the mean

@@ -150,6 +150,13 @@ pass-13           9c78808,    1.1, SIGNOFF      +15.6     0        +5.2       0 
                   (note 43)   tool row), own
                               checks pass
 ci-b7929ea        b7929ea     global place      -         -        -          -         -      -           (note 44)
+pass-14           9c78808,    1.1 with scan     +14.5     0        +4.8       0         0      16,702 um2  ``pass14.rst``
+                  6cc546e,    clones,                              (FF)
+                  5af56af,    SIGNOFF OPEN
+                  6e65d13     (equiv tool row,
+                  (note 45)   nets goal), own
+                              checks pass
+ci-6e65d13        6e65d13     global place      -         -        -          -         -      -           (note 46)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -490,6 +497,19 @@ Notes:
     CI run of 688b385 had still written into the new clone's build folder
     (``signoff`` refused an output folder holding files it had not
     written); the clone was made again and the run repeated.
+
+45. Release 1.1 laid out again with the kernel feeders' clones as scan
+    flops on the chains and the eligibility count cleared at a misplaced
+    sob: the routing ECO (``make eco-function``) at 6cc546e on pass-12's
+    release 1.0 block, then ``make signoff-eco-finish`` at 5af56af, whose
+    timing ECO also swaps the drivers of nets over the slew limit, and
+    the sign-off verdict read again at 6e65d13 with the nets goal's
+    pending row. Every own check of release 1.1 passed.
+
+46. CI (``CI=true bash .ci/run`` on a clean clone, empty home) on 6e65d13,
+    with ``make floorplan-flop-fault`` added and the ``framing_double_cut``
+    case in the release 1.1 bench: 17 of 17 in 17 min 30 s, beside the
+    second sign-off reading of pass-14.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
