@@ -2,7 +2,7 @@
 # scan.mk    Scan flush of a placed or routed database
 # ==============================================================================
 
-.PHONY: scan-flush scan-flush-fault
+.PHONY: scan-flush scan-flush-fault scan-flush-flop-fault
 
 SCAN_WORK      = $(CURDIR)/build/scan
 SCAN_DIR      ?= $(SCAN_WORK)/flush
@@ -103,3 +103,24 @@ scan-flush-fault:
 	@test $$(grep -cE '^scan_flush: chain +[0-9]+ .* PASS$$' $(SCAN_FAULT_DIR)/flush/simulation.log) -eq 15 \
 	    || { echo "scan-flush-fault: FAIL, chains other than 3 did not all pass"; exit 1; }
 	@echo "scan-flush-fault: PASS, the flush failed on chain 3 alone"
+
+# A copy of the database with one plain flop beside the chains, which the
+# trace must reject as a flop on no chain.
+SCAN_FLOP_FAULT_DIR = $(SCAN_WORK)/flop_fault
+
+scan-flush-flop-fault: SHELL := /bin/bash
+scan-flush-flop-fault:
+	rm -rf $(SCAN_FLOP_FAULT_DIR)
+	mkdir -p $(SCAN_FLOP_FAULT_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/plain_flop.tcl \
+	    RUN_LOG_NAME_STEM=fault_scan_plain_flop SCD_FAULT_SOURCE=$(SCD_DB) \
+	    SCD_FAULT_OUT=$(SCAN_FLOP_FAULT_DIR)/plain_flop.odb .SHELLFLAGS="-o pipefail -c"
+	@if SCD_DB=$(SCAN_FLOP_FAULT_DIR)/plain_flop.odb SCAN_DIR=$(SCAN_FLOP_FAULT_DIR)/trace \
+	        openroad -no_splash -threads 1 -exit $(CURDIR)/scripts/scan_flush.tcl \
+	        > $(SCAN_FLOP_FAULT_DIR)/trace.log 2>&1; then \
+	    echo "scan-flush-flop-fault: FAIL, the trace passed with a plain flop on no chain"; exit 1; \
+	fi
+	@grep -E '^scan_flush: structure FAIL: .*_plain \(DFFHQN.*\) is a flop on no chain$$' \
+	        $(SCAN_FLOP_FAULT_DIR)/trace.log \
+	    || { echo "scan-flush-flop-fault: FAIL, no finding for the plain flop"; exit 1; }
+	@echo "scan-flush-flop-fault: PASS, the trace rejects the plain flop"

@@ -155,7 +155,10 @@ Every own check of release 1.1 passed (``reports/pass14_summary.txt``):
   12 synchronizer stages are on no chain"), and on the placed block with
   one plain flop added (``make floorplan-flop-fault``);
 * the scan flush: 19,446 scan flops on 16 chains, 2,802 shift cycles,
-  every bit right (``reports/pass14_scan_flush_r11.txt``);
+  every bit right (``reports/pass14_scan_flush_r11.txt``). The flush's
+  trace now also fails on any flop off the chains but the synchronizer
+  stages; run alone on pass-14's final database after the run, the trace
+  passes, and on pass-13's it reports the 345 clones without scan;
 * the Chase stage report: ten stages within the band, worst stage slack
   53.5 ps; 2,059 kernel feeders, the 345 clones among them, highest 16
   loads, 0 over (``reports/pass14_kernel_fanout_r11.rpt``), and its fault;

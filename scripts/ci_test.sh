@@ -144,6 +144,7 @@ scan_cells() {
 step scan_cells scan_cells
 spawn scan_flush make --no-print-directory scan-flush SCD_DB="$PWD/$placed"
 spawn scan_flush_fault make --no-print-directory scan-flush-fault SCD_DB="$PWD/$placed"
+spawn scan_flush_flop_fault make --no-print-directory scan-flush-flop-fault NUM_CORES=2 SCD_DB="$PWD/$placed"
 
 spawn floorplan make --no-print-directory check-floorplan NUM_CORES=2 SCD_CHECK_ODB="$PWD/$placed"
 spawn early verdict "$out/early.out" signoff run signoff/scd.toml --early "$placed" \
@@ -175,7 +176,7 @@ spawn floorplan_fault floorplan_fault
 spawn floorplan_flop_fault make --no-print-directory floorplan-flop-fault NUM_CORES=2 \
     SCD_FAULT_SOURCE="$PWD/$placed"
 
-for name in scan_flush scan_flush_fault floorplan early bounds_fault floorplan_fault floorplan_flop_fault \
+for name in scan_flush scan_flush_fault scan_flush_flop_fault floorplan early bounds_fault floorplan_fault floorplan_flop_fault \
         power_sources chase_fault; do
     collect "$name"
 done

@@ -168,6 +168,19 @@ foreach inst $scan_flops {
     }
 }
 
+# Full scan: every other flip-flop or latch of the kit is a fault too, but
+# the synchronizer stages, which keep their asynchronous clear and no scan.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master] || [string match SDFH* $master]} {
+        continue
+    }
+    if {[string match DFFASR* $master] && [regexp {(^|\.)u_[a-z_]*sync\.} [$inst getName]]} {
+        continue
+    }
+    lappend problems "[$inst getName] ($master) is a flop on no chain"
+}
+
 # ------------------------------------------------------------------------------
 # Chain description
 # ------------------------------------------------------------------------------

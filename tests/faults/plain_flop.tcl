@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # Run through the flow's 'run' target. Writes fault_plain_flop.odb beside the
-# placed database, for check_floorplan.tcl through SCD_CHECK_ODB.
+# placed database, or SCD_FAULT_OUT, for check_floorplan.tcl through
+# SCD_CHECK_ODB and for scan_flush.tcl.
 
 if {[info exists ::env(SCD_FAULT_SOURCE)]} {
     read_db $::env(SCD_FAULT_SOURCE)
@@ -35,4 +36,8 @@ $copy setLocation [lindex $location 0] [lindex $location 1]
 $copy setPlacementStatus PLACED
 puts "plain_flop.tcl: added [$copy getName]"
 
-write_db $::env(RESULTS_DIR)/fault_plain_flop.odb
+if {[info exists ::env(SCD_FAULT_OUT)]} {
+    write_db $::env(SCD_FAULT_OUT)
+} else {
+    write_db $::env(RESULTS_DIR)/fault_plain_flop.odb
+}
