@@ -157,6 +157,7 @@ pass-14           9c78808,    1.1 with scan     +14.5     0        +4.8       0 
                   (note 45)   nets goal), own
                               checks pass
 ci-6e65d13        6e65d13     global place      -         -        -          -         -      -           (note 46)
+ci-f7d9a62        f7d9a62     global place      -         -        -          -         -      -           (note 47)
 fence-1           ece4721     global place      -         -        -          -         -      -           ``output_fence.rst``
                   (note 25)   (diverged)
 fence-2           ece4721     clock tree        -         -        -          -         -      -           ``output_fence.rst``
@@ -510,6 +511,9 @@ Notes:
     with ``make floorplan-flop-fault`` added and the ``framing_double_cut``
     case in the release 1.1 bench: 17 of 17 in 17 min 30 s, beside the
     second sign-off reading of pass-14.
+
+47. CI (``CI=true bash .ci/run`` on a clean clone, empty home) on f7d9a62,
+    with ``make scan-flush-flop-fault`` added: 18 of 18 in 14 min.
 
 Cell area is the standard-cell area without the register files (2,201.5
 um2 for the eight).
